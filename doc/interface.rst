@@ -1,0 +1,352 @@
+Interface
+=========
+
+The block has two levels. ``toa_combiner`` is the top that chip integration
+instantiates. ``toa_chain`` is the chain partition, hardened once and placed
+eight times inside the top. Every port below is active high unless its name
+ends in ``_n``. Widths are in bits.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz in ``func``, 100 MHz in ``shift``
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - Fabric clock, 400 MHz in ``func``, 100 MHz in ``shift``, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode: resets taken from the pins, clock gates transparent to ``scan_en``
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable
+   * - ``scan_in[35:0]``
+     - in
+     - 36
+     - both
+     - Scan chain inputs: bits 4k to 4k+3 for chain partition k, 32 to 34 for the top's core chains, 35 for the top's fabric chain
+   * - ``scan_out[35:0]``
+     - out
+     - 36
+     - both
+     - Scan chain outputs, numbered as ``scan_in``
+   * - ``cir{k}_valid``, k = 0 to 7
+     - in
+     - 1
+     - core
+     - Impulse-response beat valid, chain k
+   * - ``cir{k}_data[63:0]``
+     - in
+     - 64
+     - core
+     - Impulse-response beat: bits 31:0 tap 2j, bits 63:32 tap 2j+1
+   * - ``cir{k}_ready``
+     - out
+     - 1
+     - core
+     - Chain k accepts a beat
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - Result record valid
+   * - ``res_data[47:0]``
+     - out
+     - 48
+     - core
+     - Result record
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - Result record taken
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - AHB-Lite slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - 12
+     - fabric
+     - Byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - 2
+     - fabric
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - Write
+   * - ``ahb_hsize[2:0]``
+     - in
+     - 3
+     - fabric
+     - Transfer size, only word (3'b010) is accepted
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - 32
+     - fabric
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - Bus ready
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - 32
+     - fabric
+     - Read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - Slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - Slave response, 1 for ERROR
+
+Partition ports
+---------------
+
+Every partition port is on ``clk_core``. Every input is registered at the
+partition boundary, and every output comes from a register, with the one
+exception noted for ``cir_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Synchronized core reset from the top, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in[3:0]``
+     - in
+     - 4
+     - Scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - Scan chain outputs
+   * - ``cir_valid``
+     - in
+     - 1
+     - Beat valid. It meets ``cir_ready`` in one gate ahead of its first register.
+   * - ``cir_data[63:0]``
+     - in
+     - 64
+     - Beat data
+   * - ``cir_ready``
+     - out
+     - 1
+     - Beat accepted when high together with ``cir_valid``
+   * - ``buf_start``
+     - out
+     - 1
+     - High for one cycle after beat 0 of a measurement is accepted
+   * - ``buf_full``
+     - out
+     - 1
+     - All 1,024 beats are written and the buffers hold a measurement
+   * - ``buf_release``
+     - in
+     - 1
+     - One-cycle pulse: the buffers are free for the next ingest
+   * - ``cmd_valid``
+     - in
+     - 1
+     - Read command valid
+   * - ``cmd_tap[9:0]``
+     - in
+     - 10
+     - Logical tap index of the read, before the chain offset
+   * - ``cal_we``
+     - in
+     - 1
+     - Calibration write enable
+   * - ``cal_addr[2:0]``
+     - in
+     - 3
+     - Calibration word: 0 offset, 1 + i coefficient i
+   * - ``cal_data[15:0]``
+     - in
+     - 16
+     - Calibration data
+   * - ``pwr_valid``
+     - out
+     - 1
+     - Chain power sample valid, nine cycles after the macro read
+   * - ``pwr_data[32:0]``
+     - out
+     - 33
+     - Chain power of both segments
+
+Impulse-response streams
+------------------------
+
+Each chain's stream is a valid/ready interface on ``clk_core``. A beat moves at
+an edge that samples ``cir{k}_valid`` and ``cir{k}_ready`` high. The estimator
+may raise ``cir{k}_valid`` at any time and must hold the beat until it is
+taken. ``cir{k}_ready`` is high while chain k's buffers are being filled and
+fewer than 1,024 beats have been taken, and low otherwise, during a core reset
+and until the buffers are released by the detection pass. The chains fill
+independently. The stream has no framing, so after a core reset each stream
+must restart at beat 0 of a new NDP, with ``cir{k}_valid`` held low from the
+assertion of ``rst_core_n`` until its release.
+
+Result port
+-----------
+
+``res_valid`` rises when a record is loaded and stays high, with
+``res_data`` stable, until an edge samples ``res_ready`` high. A record is
+never dropped or overwritten. While a record waits, the next measurement's
+detection pass does not start, so its buffers stay full and the chains'
+``cir{k}_ready`` stay low. ``res_ready`` may be held high.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[11:0]`` and accepts only word transfers. The
+address phase is registered at a fabric edge that samples ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY
+transfers get a zero-wait OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+   * - Read of a mapped register
+     - OKAY, zero wait states
+   * - Write of a read-write register
+     - OKAY, zero wait states, written at the end of the data phase
+   * - Write of ``CTRL`` while no snapshot is in progress
+     - OKAY, zero wait states
+   * - Write of ``CTRL`` while a snapshot is in progress
+     - ``ahb_hreadyout`` low until the snapshot ends, then OKAY
+   * - Unmapped address, ``ahb_hsize`` other than word, address not word aligned,
+       or write of a read-only register
+     - ERROR (two cycles), no effect
+   * - First transfer cycle after a fabric reset releases
+     - ERROR (two cycles), see the specification's Resets section
+
+Register map
+~~~~~~~~~~~~
+
+Offsets are byte addresses. Bits not listed read 0 and ignore writes. Reads of
+calibration registers return the staging set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 18 42
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - WO
+     - 0
+     - bit 0 ``COMMIT``: writing 1 copies the staging set into the committed set. Reads return 0.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 15:0 ``COMMIT_SEQ``: sequence number of the first measurement that used the last commit. Bit 16 ``COMMIT_PENDING``: a commit has not yet been taken by a snapshot.
+   * - 0x008
+     - ``CONFIG``
+     - RO
+     - N
+     - bits 2:0 ``INTERP_TAPS``
+   * - 0x00C
+     - ``SCALE``
+     - RW
+     - 0x0400
+     - bits 15:0 threshold scale, unsigned Q8.8 (reset value 4.0)
+   * - 0x100 + 0x20 k
+     - ``OFFSET[k]``, k = 0 to 7
+     - RW
+     - 0
+     - bits 9:0 tap offset of chain k
+   * - 0x104 + 0x20 k + 4 i
+     - ``COEF[k][i]``, i = 0 to N - 1
+     - RW
+     - 0x4000 for i = K0, else 0
+     - bits 15:0 coefficient i of chain k, signed Q2.14
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Commit and snapshot
+     - A ``CTRL`` write meeting a snapshot in progress waits. A commit that completes at the fabric edge where the acknowledge rises is taken by that snapshot.
+   * - Staging write during a snapshot
+     - Performed at once. It reaches a measurement only through a later commit.
+   * - Two commits before a snapshot
+     - The second overwrites the committed set. ``COMMIT_SEQ`` names the measurement that used the second.
+   * - Fabric reset during a transfer
+     - The transfer is not performed. It ends with the ERROR response after release.
+   * - Fabric reset during a snapshot
+     - The core discards the copy and requests again after release. The measurement waits for that snapshot and uses the reset calibration unless software commits again first.
+   * - Core reset during a snapshot
+     - The request is withdrawn. ``COMMIT_SEQ`` may name a measurement that the reset cancelled, and the next snapshot takes the same committed set.
+   * - Core reset during ingest, passes or fit
+     - The measurement is abandoned, no record is given, and the sequence number restarts at 0.
+   * - Record waiting on ``res_ready``
+     - The next detection pass waits, then its buffers, then ``cir{k}_ready``.

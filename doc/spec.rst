@@ -1,0 +1,517 @@
+TOA combiner specification
+==========================
+
+The TOA combiner is the first-path time-of-arrival unit of an 802.11az access
+point with eight receive chains. For each ranging NDP it takes the channel
+estimator's impulse response of both 80 MHz segments from every chain,
+calibrates and interpolates each chain's taps, sums the power of all chains,
+finds the first path ahead of the strongest peak and reports its arrival time
+to a fraction of a tap. It is built on the ASAP7 kit and runs at 1.1 GHz.
+
+The design has two levels. ``toa_chain`` is the chain partition, hardened once
+and placed eight times. ``toa_combiner`` is the top, which holds the shared
+logic and the eight partitions. Ports and registers are listed in the
+interface document, and the macro instances in the memory map.
+
+Throughout this document an edge is a rising edge of ``clk_core`` unless a
+fabric edge is named. A register "loaded at edge E" shows its new value in the
+cycle after E. A signal "sampled at E" is the value it holds in the cycle
+before E.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``INTERP_TAPS`` (N)
+     - 4
+     - Interpolator length, 2 to 5, set in ``toa_pkg``
+   * - K0
+     - floor((N - 1) / 2)
+     - Centre tap of the interpolator
+   * - Taps per segment
+     - 1,024
+     -
+   * - Beats per measurement
+     - 1,024
+     - 512 per segment
+
+Data formats
+------------
+
+Taps and beats
+~~~~~~~~~~~~~~
+
+A tap is a complex sample with I in bits 15:0 and Q in bits 31:16, both signed
+two's complement. A beat carries two taps of one segment. Beat b of a
+measurement (b = 0 to 1023, counted from the first beat accepted after the
+buffers were released or the core left reset) belongs to segment s = b / 512
+and carries taps 2j and 2j + 1 of that segment, where j = b mod 512.
+``cir_data[31:0]`` is tap 2j and ``cir_data[63:32]`` is tap 2j + 1.
+
+Calibration
+~~~~~~~~~~~
+
+Each chain has a 10-bit tap offset and N signed 16-bit coefficients c0 to
+c(N-1) in Q2.14. The threshold scale is a 16-bit unsigned value in Q8.8,
+shared by all chains.
+
+Interpolated taps
+~~~~~~~~~~~~~~~~~
+
+For each segment separately, with x the stored taps of that segment and
+``off`` the chain offset, output sample n (n = 0 to 1023) is
+
+    acc[n] = sum over k = 0 .. N-1 of c_k * x[(n + off + k - K0) mod 1024]
+
+computed exactly for I and Q separately (35-bit signed sums), then rounded
+and saturated:
+
+    y[n] = saturate16((acc[n] + 2^13) >> 14)
+
+where ``>>`` is an arithmetic shift (rounding half towards plus infinity) and
+``saturate16`` limits the value to -32768 .. 32767.
+
+Powers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Definition
+   * - Segment power
+     - 32 unsigned
+     - yI[n]^2 + yQ[n]^2
+   * - Chain power ``pwr_data``
+     - 33 unsigned
+     - segment 0 power + segment 1 power
+   * - Combined power p[n]
+     - 36 unsigned
+     - sum of the eight chain powers
+   * - Noise sum
+     - 44 unsigned
+     - sum of p[n] for n = 768 .. 1023 of the noise pass
+   * - Noise floor
+     - 36 unsigned
+     - noise sum >> 8
+   * - Threshold T
+     - 44 unsigned
+     - (noise floor * scale) >> 8
+   * - Flag
+     - 1
+     - p[n] > T
+
+Detection
+~~~~~~~~~
+
+The detection pass presents p[0] .. p[1023] in order to the detection step,
+one sample a cycle. The step keeps the peak, a history of the last 48 flags
+and the last 49 powers, and a first-path candidate.
+
+* At sample 0 the history, the peak and the candidate are cleared, so sample 0
+  is always a new peak and nothing of the previous measurement is searched.
+* Sample n is a new peak when n = 0 or p[n] is greater than the peak. Equal
+  powers do not replace the peak, so the earliest of equal maxima is kept.
+* On a new peak at sample n the candidate becomes f, the smallest m in
+  max(0, n - 48) .. n with a flag set. If no sample in that range is flagged the
+  candidate is cleared. The three powers a = p[f-1], b = p[f] and
+  c = p[f+1] are captured. When f = n, c is captured from sample n + 1 in the
+  next cycle, unless sample n + 1 is itself a new peak, whose capture then
+  replaces the candidate.
+* The search never reaches below sample 0. When f = 0 or f = 1023 the fit is
+  skipped.
+
+Fit
+~~~
+
+After the last sample the fit refines the candidate f to 1/256 of a tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Arrival (taps x 256)
+     - Status
+   * - No candidate (no sample above T)
+     - 0
+     - no tap above threshold
+   * - f = 0 or f = 1023
+     - 256 f
+     - detected, fit at window edge
+   * - D >= 0
+     - 256 f + 128 if c > a, 256 f - 128 if a > c, 256 f if a = c
+     - detected, fit clamped
+   * - D < 0 and abs(E) > abs(D)
+     - 256 f - 128 sign(E)
+     - detected, fit clamped
+   * - D < 0 and abs(E) <= abs(D)
+     - 256 f - sign(E) floor(128 abs(E) / abs(D))
+     - detected
+
+with D = a - 2b + c and E = a - c (signed, 38 bits). The parabola through
+the three powers has its vertex at f + E / (2D). A curve that is not concave
+(D >= 0) has no vertex between the neighbours, so the offset is half a tap
+towards the larger neighbour and the fit is marked clamped.
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 17:0
+     - ``arrival``
+     - First-path arrival in taps, unsigned 10.8
+   * - 27:18
+     - ``peak``
+     - Tap index of the peak
+   * - 28
+     - ``detected``
+     - A candidate was found
+   * - 29
+     - ``none_above``
+     - No tap above threshold
+   * - 30
+     - ``clamped``
+     - The fit offset was limited to half a tap
+   * - 31
+     - ``edge``
+     - The candidate was tap 0 or tap 1023
+   * - 47:32
+     - ``sequence``
+     - Measurement sequence number
+
+Measurement sequence
+--------------------
+
+A measurement runs in four phases: ingest, noise pass, detection pass, and
+fit and report. The partitions fill their buffers independently. The top then
+reads all chains in lockstep.
+
+Ingest
+~~~~~~
+
+``cir_ready`` is a register. A beat is accepted at edge E when ``cir_valid``
+and ``cir_ready`` are both sampled high at E.
+
+* The accepting edge of beat 0 loads ``buf_start`` high for one cycle.
+* The beat is held in the partition's boundary register and written into the
+  even and odd macros of its bank at edge E + 1.
+* The accepting edge of beat 1023 loads ``cir_ready`` low. ``buf_full`` is
+  loaded high at edge E + 1 and stays high until the buffers are released.
+* ``buf_release`` sampled high at edge X loads ``buf_full`` low and
+  ``cir_ready`` high at edge X + 1. The next beat 0 can be accepted at X + 2.
+
+With ``cir_valid`` held high, a chain accepts beats at 1,024 consecutive edges.
+
+Start of a measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers ``buf_full`` and ``buf_start`` of every chain at each edge.
+The start edge S is the first edge at which the sequencer is idle and samples
+
+* all eight registered ``buf_full`` high,
+* a valid calibration snapshot, and
+* the fit unit idle.
+
+If no snapshot or fit holds it, S is three edges after the accepting edge of the
+last chain's beat 1023. S assigns the measurement its sequence number (0 for
+the first measurement after a core reset, then counting up modulo 2^16) and
+consumes the snapshot.
+
+Calibration load
+~~~~~~~~~~~~~~~~
+
+The top writes the snapshot's calibration into the partitions over the shared
+calibration bus. Write w = 0 .. 8(N+1) - 1 is loaded into the top's bus
+registers at edge S + 1 + w. It goes to chain k = w / (N + 1) (``cal_we`` of that
+chain only), at address a = w mod (N + 1): address 0 is the offset, address
+1 + i is coefficient i. The partition registers the bus at its boundary and
+writes its calibration register one edge later.
+
+Noise pass
+~~~~~~~~~~
+
+Read command i = 0 .. N + 254 is loaded into the top's command registers at edge
+R0 + i, with R0 = S + 8(N + 1) + 1 and
+
+    cmd_tap = (768 - K0 + i) mod 1024
+
+Reads i >= N - 1 produce sample n = 768 + i - (N - 1). The first N - 1 reads
+only fill the window and their powers are ignored. The noise sum covers the
+256 samples n = 768 .. 1023, and the threshold is ready before the detection
+pass presents its first sample.
+
+Detection pass
+~~~~~~~~~~~~~~
+
+The first detection read is loaded at edge D0, the first edge at or after
+R0 + N + 263 at which the top samples ``res_valid`` low. A record waiting on
+``res_ready`` therefore holds the detection pass. Read i = 0 .. N + 1022 is
+loaded at edge D0 + i with
+
+    cmd_tap = (i - K0) mod 1024
+
+and read i >= N - 1 produces sample n = i - (N - 1). The top loads
+``buf_release`` high for one cycle at edge D0 + N + 1023, one edge after the
+last read command.
+
+Fit and report
+~~~~~~~~~~~~~~
+
+The last detection sample reaches the detection step at edge
+L = D0 + N + 1039. The result record is loaded and ``res_valid`` rises at edge
+L + 12 = D0 + N + 1051. ``res_valid`` falls at the first edge that samples
+``res_valid`` and ``res_ready`` both high. The sequencer and the fit are idle
+from L + 12, so the next start edge is L + 13 at the earliest.
+
+Throughput
+~~~~~~~~~~
+
+With every stream at full rate and ``res_ready`` high, the top loads
+``buf_release`` at X = D0 + N + 1023. The partitions sample it at X + 1, accept
+the next beat 0 at X + 3 and the next beat 1023 at X + 1026, and the next start
+edge is S' = X + 1029. The next D0 follows S' by 8(N + 1) + 1 + N + 263 edges.
+One measurement therefore takes 10N + 2324 cycles: 2,364 at N = 4, and 2,374
+at the largest N of 5. The requirement is at most 2,400.
+
+Pipeline and latency
+--------------------
+
+Latency from the macro read to the combined power register is exactly 13
+cycles. Edge 0 is the edge at which the macro samples the address of the newest
+tap that power sample n needs. For a read command loaded at the top at edge C,
+edge 0 is C + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+   * - C
+     - top
+     - read command
+   * - C + 1
+     - partition
+     - command boundary register
+   * - C + 2
+     - partition
+     - read address (tap + offset mod 1024, bank and parity decode)
+   * - 0 (C + 3)
+     - partition
+     - macro samples the address; the 4:1 read select follows in the same cycle
+   * - 1
+     - partition
+     - tap window
+   * - 2
+     - partition
+     - partial products (two 16 x 8 products a coefficient)
+   * - 3
+     - partition
+     - products
+   * - 4
+     - partition
+     - sum of N products
+   * - 5
+     - partition
+     - rounded and saturated tap
+   * - 6
+     - partition
+     - partial squares
+   * - 7
+     - partition
+     - I and Q squares
+   * - 8
+     - partition
+     - segment power
+   * - 9
+     - partition
+     - two-segment sum, ``pwr_data`` output register
+   * - 10
+     - top
+     - capture register at the spine
+   * - 11, 12
+     - top
+     - adder levels one and two
+   * - 13
+     - top
+     - combined power register
+   * - 14
+     - top
+     - detection step (threshold compare, peak update, history insert)
+
+The partition may move stage boundaries between edges 1 and 9, and the top
+between 10 and 13, but neither level changes its count. The single-cycle
+detection step cannot be pipelined, because the history insert of one sample
+feeds the search of the next.
+
+Memories
+--------
+
+Each chain holds two logical buffers, one a segment, of 1,024 taps of 32 bits.
+Each buffer is four ``fakeram7_256x32`` macros. Tap t is in bank t[9], parity
+t[0], word t[8:1]. A beat writes both of its taps in one cycle into the even and
+odd macros of one bank. A read takes one tap from one macro. Only the accessed
+macro has ``ce_in`` high, and no macro is enabled in scan shift. The withdrawn
+256x64 macro is not used anywhere.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk_core``
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+     - partitions and all top logic but the AHB slave and register file
+   * - ``clk_fabric``
+     - 400 MHz (2.5 ns), asynchronous to the core
+     - 100 MHz
+     - AHB slave, register file, fabric side of the snapshot
+
+Setup uncertainty is 3% of each period, and hold uncertainty 8 ps, in both
+modes. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as
+well. The SRAM views are typical only and are derated by 10%.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a two-flop
+synchronizer in its own domain. In ``test_mode`` the synchronized reset is taken
+from the pin. All other flops reset synchronously.
+
+Core reset
+~~~~~~~~~~
+
+Let P be the first edge that samples ``rst_core_n`` low in the synchronizer.
+
+* The synchronizer output, which is the partitions' ``rst_core_n`` port, is
+  low from P + 1.
+* Every ``cir_ready`` is loaded low at P + 2.
+* The top's and each partition's reset register is loaded at P + 2, and every
+  other core register takes its reset value at P + 3. ``res_valid`` is low
+  from P + 3, the snapshot request is withdrawn, and the sequence number
+  restarts at 0.
+
+After release, with Q the first edge that samples ``rst_core_n`` high, core
+registers run normally from Q + 3 and ``cir_ready`` rises at Q + 3.
+
+Because the stream has no framing, a core reset alone requires the estimator
+to hold every ``cir*_valid`` low from the assertion of ``rst_core_n`` until its
+release, and to start each stream at beat 0 of a new NDP. Beats presented after
+release wait for ``cir_ready``. The fabric domain keeps running through a core
+reset.
+
+The minimum core reset is 24 ``clk_core`` cycles with both clocks running. It
+covers the synchronizer, the reset register, the clock gates' latches and two
+edges at every gated register, and lets the fabric side see the withdrawn
+snapshot request and drop its acknowledge before the core leaves reset.
+
+Fabric reset
+~~~~~~~~~~~~
+
+Let P be the first fabric edge that samples ``rst_fabric_n`` low in its
+synchronizer. Fabric registers take their reset values at P + 2, so
+``ahb_hreadyout`` is low from P + 2 and no transfer completes while the slave
+is in reset. A transfer caught by the reset is not performed. The staging and
+committed calibration take their reset values, and a snapshot in flight is
+discarded by the core and retried after release.
+
+With Q the first fabric edge that samples ``rst_fabric_n`` high, the slave
+leaves reset at Q + 2 with a two-cycle ERROR response, whether a transfer was in
+its data phase or not. ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the
+cycle after Q + 2, and high with ``ahb_hreadyout`` high in the next cycle. The
+address phase sampled at the end of that second cycle is accepted normally. A
+master that had a transfer in its data phase sees it fail. A master with no
+transfer in progress ignores the response.
+
+The minimum fabric reset is 8 ``clk_fabric`` cycles. The core domain keeps
+running through a fabric reset, but a measurement cannot start until a
+snapshot has completed after release.
+
+Calibration snapshot
+--------------------
+
+Calibration and the threshold scale are double-buffered in the fabric domain.
+AHB writes go to the staging set. A commit (a write of 1 to ``CTRL.COMMIT``)
+copies the staging set into the committed set. The snapshot copies the
+committed set into core shadow registers once per measurement, so a
+measurement never sees half of an update.
+
+Core side
+~~~~~~~~~
+
+The core arms the snapshot at reset and at each start edge S. At the first edge
+that samples any registered ``buf_start`` high while armed, it raises ``req``
+and disarms. ``req`` carries the sequence number of the next measurement,
+held stable while ``req`` is high.
+
+1. While ``req`` is high, the first edge that samples the synchronized
+   acknowledge high loads the shadow registers from the committed set.
+2. Three edges later, if the synchronized acknowledge is still sampled high, the
+   snapshot is kept: the snapshot-valid flag is set and ``req`` is dropped.
+   Otherwise the copy is discarded and step 1 repeats with ``req`` still high.
+3. After ``req`` is dropped, the core waits for the synchronized acknowledge to
+   fall before it can arm again.
+
+The snapshot-valid flag is cleared at S.
+
+Fabric side
+~~~~~~~~~~~
+
+``ack`` is a register loaded with the synchronized ``req`` at every fabric
+edge. The snapshot is in progress while the synchronized ``req`` or ``ack`` is
+high. A write to ``CTRL`` that meets a snapshot in progress is held with
+``ahb_hreadyout`` low until the snapshot ends, so the committed set is stable
+from the rise of ``ack`` until ``req`` is dropped. The fabric edge at which
+``ack`` rises records the request's sequence number in ``STATUS.COMMIT_SEQ``
+if a commit is pending, or completes at that same edge.
+
+A commit completed before the first beat of a measurement is accepted always
+applies to that measurement. A commit that completes after that beat applies
+to that measurement or the next, and ``STATUS.COMMIT_SEQ`` tells which.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper, with the test
+enable on ``scan_en``. The synchronized reset is ORed into every gate's enable,
+so every gated register sees reset edges.
+
+* The partition's datapath gate opens from the first read command and stays
+  open while any read or pipeline stage holds a valid sample.
+* The partition's ingest gate is open in the ingest state.
+* The top's history gate is open during the detection pass and its drain.
+
+Scan
+----
+
+Every flop is on a scan chain. Chains never mix clock domains, hold at most
+2,000 flops, and never end on a synchronizer's first stage. Each partition has
+four chains. The top has three core chains and one fabric chain of its own.
+In ``shift`` both clocks run at 100 MHz, ``test_mode`` and ``scan_en`` are high,
+and no macro is enabled.
+
+Sizes and margins
+-----------------
+
+The plan estimates 25,000 cells a partition at N = 4 and 17,000 at the top.
+N is set from the first synthesis and the cells that placement adds, about five
+hold buffers a macro input (64 x 42 x 5 = 13,440) and 10% for trees, ports and
+repair, to come nearest 217,000 placed cells. Measured counts are in the run
+records.

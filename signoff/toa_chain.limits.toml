@@ -1,0 +1,29 @@
+# Chain partition: one per receive chain, placed eight times under toa_combiner.
+# Port budgets of the partition follow from the top's and are not fixed here.
+kind = "block"
+kit = "asap7"
+cells = 50000                    # ceiling: twice the planned 25,000 cells
+
+[limits]
+ir_drop_pct = 0.8                # share of the 3% static drop per rail; the top takes 2.2%
+
+[routing]
+top_layer = "M6"                 # partitions are routed on M1 to M6
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram7_256x32 = 1.5 }   # SRAM power assumed for the drop analysis
+
+# Core clock: 1.1 GHz in functional mode, 100 MHz in scan shift.
+# Setup uncertainty is 3% of the period, hold uncertainty 8 ps.
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.0273]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
