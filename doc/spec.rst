@@ -28,8 +28,8 @@ Parameters
      - Value
      - Meaning
    * - ``INTERP_TAPS`` (N)
-     - 4
-     - Interpolator length, 2 to 5, set in ``toa_pkg``
+     - 5
+     - Interpolator length, 2 to 5, set in ``toa_pkg`` from the first synthesis
    * - K0
      - floor((N - 1) / 2)
      - Centre tap of the interpolator
@@ -68,8 +68,7 @@ For each segment separately, with x the stored taps of that segment and
 
     acc[n] = sum over k = 0 .. N-1 of c_k * x[(n + off + k - K0) mod 1024]
 
-computed exactly for I and Q separately (35-bit signed sums), then rounded
-and saturated:
+computed exactly for I and Q separately, then rounded and saturated:
 
     y[n] = saturate16((acc[n] + 2^13) >> 14)
 
@@ -315,10 +314,10 @@ edge 0 is C + 3.
      - tap window
    * - 2
      - partition
-     - partial products (two 16 x 8 products a coefficient)
+     - partial products (four 8 x 8 byte products a coefficient)
    * - 3
      - partition
-     - products
+     - partial sums grouped by bit weight
    * - 4
      - partition
      - sum of N products
