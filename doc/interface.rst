@@ -222,14 +222,10 @@ exception noted for ``cir_valid``.
      - in
      - 16
      - Calibration data
-   * - ``pwr_valid``
-     - out
-     - 1
-     - Chain power sample valid, nine cycles after the macro read
    * - ``pwr_data[32:0]``
      - out
      - 33
-     - Chain power of both segments
+     - Chain power of both segments, loaded nine edges after the macro read. The top tags the samples itself, since every read gives one.
 
 Impulse-response streams
 ------------------------

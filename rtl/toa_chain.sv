@@ -21,7 +21,6 @@ module toa_chain
   input  logic                         cal_we,
   input  logic [2:0]                   cal_addr,
   input  logic [15:0]                  cal_data,
-  output logic                         pwr_valid,
   output logic [CHAIN_POWER_BITS-1:0]  pwr_data
 );
 
@@ -43,7 +42,7 @@ module toa_chain
   logic [3:0]                   lane_select;
   logic [31:0]                  segment_tap [2];
   logic [31:0]                  interpolated [2];
-  logic [9:1]                   stage_valid;  // bit e is loaded at edge e after the macro read
+  logic [8:1]                   stage_valid;  // bit e is loaded at edge e after the macro read
 
   // RESET
   // The registered reset fans out to the partition. In test mode the port
@@ -56,7 +55,7 @@ module toa_chain
 
   // CLOCK GATES
   assign ingest_enable = !reset_n || ingest_active;
-  assign datapath_enable = !reset_n || command_valid || macro_select != 4'd0 || lane_select != 4'd0 || stage_valid != 9'd0;
+  assign datapath_enable = !reset_n || command_valid || macro_select != 4'd0 || lane_select != 4'd0 || stage_valid != 8'd0;
 
   toa_clock_gate u_ingest_gate (
     .clk       (clk_core),
@@ -171,13 +170,11 @@ module toa_chain
   // SAMPLE VALID
   always_ff @(posedge datapath_clk) begin
     if (!reset_n) begin
-      stage_valid <= 9'd0;
+      stage_valid <= 8'd0;
     end else begin
-      stage_valid <= {stage_valid[8:1], lane_select != 4'd0};
+      stage_valid <= {stage_valid[7:1], lane_select != 4'd0};
     end
   end
-
-  assign pwr_valid = stage_valid[9];
 
   // SCAN
   assign scan_out = '0;

@@ -7,7 +7,6 @@ package toa_pkg;
 
   // BUFFERS
   localparam int TAPS = 1024;                        // taps per segment
-  localparam int BEATS = 1024;                       // beats per measurement
   localparam int TAP_BITS = 10;
 
   // SCAN

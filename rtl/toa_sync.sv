@@ -1,0 +1,21 @@
+// Two-flop synchronizer for a handshake signal entering a clock domain.
+module toa_sync (
+  input  logic clk,
+  input  logic reset_n,   // reset of the receiving domain
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_stage <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule
