@@ -7,3 +7,8 @@ SIM := poppy sim
 EQUIV := eqcheck
 EQUIV_JOB := tools/hooks/equiv.sh
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Simulator file-list words, so that project rules hold none of its options
+SIM_FILES := -f
+SIM_LIBRARY := -v
+SIM_TOP := --top
