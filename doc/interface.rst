@@ -331,13 +331,15 @@ Outcomes where requests meet
    * - Case
      - Outcome
    * - Commit and snapshot
-     - A ``CTRL`` write meeting a snapshot in progress waits. A commit that completes at the fabric edge where the acknowledge rises is taken by that snapshot.
+     - A ``CTRL`` write meeting a snapshot in progress waits until the snapshot ends, and its commit is taken by the next snapshot.
+   * - Read right after a write of the same register
+     - Returns the new value.
    * - Staging write during a snapshot
      - Performed at once. It reaches a measurement only through a later commit.
    * - Two commits before a snapshot
      - The second overwrites the committed set. ``COMMIT_SEQ`` names the measurement that used the second.
    * - Fabric reset during a transfer
-     - The transfer is not performed. It ends with the ERROR response after release.
+     - A transfer that completes before ``ahb_hreadyout`` falls is performed. One still in its data phase is not performed and ends with the ERROR response after release.
    * - Fabric reset during a snapshot
      - The core discards the copy and requests again after release. The measurement waits for that snapshot and uses the reset calibration unless software commits again first.
    * - Core reset during a snapshot

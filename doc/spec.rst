@@ -425,9 +425,10 @@ Fabric reset
 ~~~~~~~~~~~~
 
 Let P be the first fabric edge that samples ``rst_fabric_n`` low in its
-synchronizer. Fabric registers take their reset values at P + 2, so
-``ahb_hreadyout`` is low from P + 2 and no transfer completes while the slave
-is in reset. A transfer caught by the reset is not performed. The staging and
+synchronizer. The synchronizer output holds ``ahb_hreadyout`` low from P + 1,
+and fabric registers take their reset values at P + 2, so no transfer
+completes at or after the edge that clears them. A transfer that completes at
+P + 1 is performed. A transfer caught by the reset is not performed. The staging and
 committed calibration take their reset values, and a snapshot in flight is
 discarded by the core and retried after release.
 
@@ -456,8 +457,9 @@ Core side
 ~~~~~~~~~
 
 The core arms the snapshot at reset and at each start edge S. At the first edge
-that samples any registered ``buf_start`` high while armed, it raises ``req``
-and disarms. ``req`` carries the sequence number of the next measurement,
+that samples any registered ``buf_start`` high while armed, and after the
+acknowledge of the previous snapshot has fallen, it raises ``req`` and
+disarms. ``req`` carries the sequence number of the next measurement,
 held stable while ``req`` is high.
 
 1. While ``req`` is high, the first edge that samples the synchronized
@@ -474,12 +476,14 @@ Fabric side
 ~~~~~~~~~~~
 
 ``ack`` is a register loaded with the synchronized ``req`` at every fabric
-edge. The snapshot is in progress while the synchronized ``req`` or ``ack`` is
-high. A write to ``CTRL`` that meets a snapshot in progress is held with
-``ahb_hreadyout`` low until the snapshot ends, so the committed set is stable
-from the rise of ``ack`` until ``req`` is dropped. The fabric edge at which
-``ack`` rises records the request's sequence number in ``STATUS.COMMIT_SEQ``
-if a commit is pending, or completes at that same edge.
+edge. Both synchronizers reset with their own domain. The snapshot is in
+progress while the synchronized ``req`` or ``ack`` is high. A write to
+``CTRL`` in its data phase holds ``ahb_hreadyout`` low in every cycle in which
+a snapshot is in progress, so a commit completes only at an edge that samples
+both low, and the committed set is stable from the rise of ``ack`` until
+``req`` is dropped. A commit therefore never completes at the edge at which
+``ack`` rises. That edge records the request's sequence number in
+``STATUS.COMMIT_SEQ`` if a commit is pending.
 
 A commit completed before the first beat of a measurement is accepted always
 applies to that measurement. A commit that completes after that beat applies

@@ -92,10 +92,14 @@ module toa_ahb_slave
   // A commit must not change the committed set while the core copies it, so
   // any write of CTRL waits for the snapshot to end.
   assign stall = control_write && commit_hold;
-  assign ahb_hreadyout = response == RESPONSE_IDLE
-                      || response == RESPONSE_READ
-                      || response == RESPONSE_ERROR_SECOND
-                      || (response == RESPONSE_WRITE && !stall);
+
+  // The synchronized reset holds the bus one edge before the registers reset,
+  // so no transfer completes at the edge that clears them.
+  assign ahb_hreadyout = reset_n
+                      && (response == RESPONSE_IDLE
+                          || response == RESPONSE_READ
+                          || response == RESPONSE_ERROR_SECOND
+                          || (response == RESPONSE_WRITE && !stall));
   assign ahb_hresp = response == RESPONSE_ERROR_FIRST || response == RESPONSE_ERROR_SECOND;
   assign ahb_hrdata = response == RESPONSE_READ ? read_data : 32'd0;
   assign write_enable = response == RESPONSE_WRITE && ahb_hready;

@@ -605,6 +605,9 @@ module toa_model (
       data_state = next_state;
     end
 
+    // The synchronized reset lowers hreadyout one edge before the registers reset.
+    if (!fabric_sync2_n) next_hreadyout = 1'b0;
+
     hreadyout_q = next_hreadyout;
     ahb_hreadyout <= next_hreadyout;
     ahb_hresp <= next_hresp;
