@@ -18,7 +18,7 @@ CHAIN_NETLIST := $(CHAIN_BUILD)/synth/toa_chain.v
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 CHAIN_ENV := BUILD_DIR=$(CHAIN_BUILD) DESIGN=toa_chain SDC=$(CHAIN_SDC) SETTINGS=$(CHAIN_SETTINGS)
 
-.PHONY: all kit synth place abstract picture equiv targets ci ci-flow check-withdrawn check-withdrawn-case clean-chain
+.PHONY: all kit synth place route gds abstract picture equiv targets ci ci-flow check-withdrawn check-withdrawn-case clean-chain
 all: place abstract picture
 
 # KIT
@@ -50,28 +50,60 @@ $(CHAIN_BUILD)/scan_swap.odb: $(CHAIN_BUILD)/pins.odb
 $(CHAIN_BUILD)/global_place.odb: $(CHAIN_BUILD)/scan_swap.odb
 $(CHAIN_BUILD)/scan_stitch.odb: $(CHAIN_BUILD)/global_place.odb
 $(CHAIN_BUILD)/detail_place.odb: $(CHAIN_BUILD)/scan_stitch.odb
+$(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/detail_place.odb
+$(CHAIN_BUILD)/hold.odb: $(CHAIN_BUILD)/cts.odb
+$(CHAIN_BUILD)/route.odb: $(CHAIN_BUILD)/hold.odb
+$(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb
+$(CHAIN_BUILD)/finish.odb: $(CHAIN_BUILD)/eco.odb
 
 $(CHAIN_BUILD)/%.odb: flow/toa_chain/%.tcl $(CHAIN_SETTINGS) $(FLOW_COMMON) $(CHAIN_SDC)
 	mkdir -p $(CHAIN_BUILD)/logs $(CHAIN_BUILD)/reports
 	$(CHAIN_ENV) $(PNR) flow/toa_chain/$*.tcl > $(CHAIN_BUILD)/logs/$*.log 2>&1 \
 	  || { tail -30 $(CHAIN_BUILD)/logs/$*.log; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/$*.log || { echo "$*: constraint warnings above"; exit 1; }
-	@grep -E '^(floorplan|macros|taps|pins|scan|check|placed):' $(CHAIN_BUILD)/logs/$*.log || true
+	@grep -E '^(floorplan|macros|taps|pins|scan|check|placed|cts|hold|routed|eco|final):' $(CHAIN_BUILD)/logs/$*.log || true
 
+# The stage writes these beside its database; the recipe has make read their new times.
 $(CHAIN_BUILD)/placed.def: $(CHAIN_BUILD)/detail_place.odb
+	test -s $@
+$(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.v $(CHAIN_BUILD)/final.spef: $(CHAIN_BUILD)/finish.odb
+	test -s $@
 
 place: $(CHAIN_BUILD)/detail_place.odb
 
-# ABSTRACT
-# Until the partition is routed, its abstract and timing view come from the placed database.
-CHAIN_ABSTRACT_STAGE := detail_place
-CHAIN_ABSTRACT := $(CHAIN_BUILD)/toa_chain.lef $(CHAIN_BUILD)/toa_chain_slow.lib
+# GDS
+# The routed DEF is streamed with the kit's cell layouts. The kit has no layout for its SRAM model, which
+# stays an empty cell, as in the kit's own flow.
+CHAIN_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(KIT_DIR)/lef/fakeram7_256x32.lef
+CHAIN_CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-abstract: $(CHAIN_ABSTRACT)
+gds: $(CHAIN_BUILD)/final.gds
 
-$(CHAIN_ABSTRACT) &: $(CHAIN_BUILD)/$(CHAIN_ABSTRACT_STAGE).odb flow/toa_chain/abstract.tcl
-	$(CHAIN_ENV) ABSTRACT_STAGE=$(CHAIN_ABSTRACT_STAGE) $(PNR) flow/toa_chain/abstract.tcl \
-	  > $(CHAIN_BUILD)/logs/abstract.log 2>&1 || { tail -20 $(CHAIN_BUILD)/logs/abstract.log; exit 1; }
+$(CHAIN_BUILD)/final.gds: $(CHAIN_BUILD)/final.def flow/common/merge_gds.py
+	python3 flow/common/merge_gds.py --def $< --technology $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CHAIN_LEFS)) $(addprefix --gds ,$(CHAIN_CELL_GDS)) --empty 'fakeram7_256x32$$' \
+	  --out $@ > $(CHAIN_BUILD)/logs/gds.log 2>&1 || { tail -20 $(CHAIN_BUILD)/logs/gds.log; exit 1; }
+	tail -1 $(CHAIN_BUILD)/logs/gds.log
+
+route: $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds
+
+# VIEWS
+# The top reads the routed partition as one cell: its abstract, and a timing view at each corner written
+# in a session of its own.
+CHAIN_VIEWS := $(CHAIN_BUILD)/toa_chain.lef $(foreach corner,slow typical fast,$(CHAIN_BUILD)/toa_chain_$(corner).lib)
+
+abstract: $(CHAIN_VIEWS)
+
+$(CHAIN_BUILD)/toa_chain.lef: $(CHAIN_BUILD)/finish.odb flow/toa_chain/views.tcl
+	$(CHAIN_ENV) VIEW=abstract $(PNR) flow/toa_chain/views.tcl > $(CHAIN_BUILD)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(CHAIN_BUILD)/logs/views_abstract.log; exit 1; }
+
+$(CHAIN_BUILD)/toa_chain_%.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_BUILD)/final.spef flow/toa_chain/views.tcl
+	$(CHAIN_ENV) VIEW=$* $(PNR) flow/toa_chain/views.tcl > $(CHAIN_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(CHAIN_BUILD)/logs/views_$*.log; exit 1; }
+	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/views_$*.log || { echo "views $*: constraint warnings above"; exit 1; }
+	@grep '^views:' $(CHAIN_BUILD)/logs/views_$*.log
 
 # EQUIVALENCE
 # The last netlist of the CI flow, stitched and placed, against the RTL with scan held off.
@@ -93,11 +125,14 @@ $(CHAIN_BUILD)/equiv/passed: $(CHAIN_FUNCTION) $(CHAIN_NETLIST) $(EQUIV_JOB)
 	touch $@
 
 # PICTURE
-picture: $(CHAIN_BUILD)/placed.png
+picture: $(CHAIN_BUILD)/placed.png $(CHAIN_BUILD)/routed.png
 
 $(CHAIN_BUILD)/placed.png: $(CHAIN_BUILD)/placed.def flow/toa_chain/picture.tcl
-	BUILD_DIR=$(CHAIN_BUILD) $(PICTURE) flow/toa_chain/picture.tcl > $(CHAIN_BUILD)/logs/picture.log 2>&1 \
-	  || { tail -20 $(CHAIN_BUILD)/logs/picture.log; exit 1; }
+$(CHAIN_BUILD)/routed.png: $(CHAIN_BUILD)/final.def flow/toa_chain/picture.tcl
+
+$(CHAIN_BUILD)/placed.png $(CHAIN_BUILD)/routed.png:
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/toa_chain/picture.tcl > $(CHAIN_BUILD)/logs/picture_$(basename $(@F)).log 2>&1 \
+	  || { tail -20 $(CHAIN_BUILD)/logs/picture_$(basename $(@F)).log; exit 1; }
 	test -s $@
 
 # CHECKS
@@ -129,3 +164,4 @@ clean-chain:
 	rm -rf $(CHAIN_BUILD)
 
 -include flow/toa_combiner/rules.mk
+-include scripts/checks/rules.mk

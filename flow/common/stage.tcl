@@ -10,20 +10,39 @@ source [file dirname [info script]]/cells.tcl
 source $::env(SETTINGS)
 
 # VIEWS
-proc read_views {} {
-  global kit
+# Corners go by role. A session with more than one defines them as timing corners, slow first. The SRAM
+# has a typical view only, so every corner reads the same one.
+set corner_process {slow SS typical TT fast FF}
+
+proc read_views {{corners slow}} {
+  global kit corner_process
   read_lef $kit/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $kit/lef/fakeram7_256x32.lef
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
-                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib} {
-      read_liberty $kit/lib/NLDM/asap7sc7p5t_[subst $group]
-    }
+  set corner_option {}
+  # The SRAM's one view is read again for each corner under its own name, and the kit's fast RVT library
+  # lacks a timing group of four XOR and XNOR arcs that the slow one has. Both are known and passed by.
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    suppress_message STA 1140
+    suppress_message STA 1122
   }
-  read_liberty $kit/lib/NLDM/fakeram7_256x32.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    set process [dict get $corner_process $corner]
+    foreach vt {RVT LVT SLVT} {
+      foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                       OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${process}_nldm_220123.lib] {
+        read_liberty {*}$corner_option $kit/lib/NLDM/asap7sc7p5t_$group
+      }
+    }
+    read_liberty {*}$corner_option $kit/lib/NLDM/fakeram7_256x32.lib
+  }
 }
 
 # CONSTRAINTS AND WIRES
@@ -36,9 +55,9 @@ proc read_constraints {} {
 }
 
 # STAGES
-proc open_stage {stage} {
+proc open_stage {stage {corners slow}} {
   global build
-  read_views
+  read_views $corners
   read_db $build/$stage.odb
   read_constraints
 }

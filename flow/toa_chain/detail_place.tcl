@@ -2,9 +2,13 @@ source flow/common/stage.tcl
 source flow/common/checks.tcl
 open_stage scan_stitch
 
+# PORT BUFFERS
+# Every input that switches meets a buffer before its logic, so the top sees one known load per pin.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+buffer_ports -inputs -buffer_cell $port_buffer
+
 # REPAIR
 # The scan enable reaches every flop; repair_design builds its buffer tree with the other long nets.
-set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 detailed_placement

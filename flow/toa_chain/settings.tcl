@@ -16,6 +16,7 @@ set pin_layer M5                     ;# every pin is on the north edge
 set clock_pin_fraction 0.5           ;# clk_core at the middle of the north edge, the same place in every copy
 set stream_pin_span {0.02 0.46}      ;# cir_* on the west part, as fractions of the width
 set spine_pin_span {0.54 0.98}       ;# commands, calibration, status and power on the east part
+set pin_spacing 0.144                ;# least distance between pin centres, three M5 tracks
 
 # TAPS
 set tap_distance 25
@@ -24,7 +25,7 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7               ;# three straps over each SRAM, which draws its current through its M4 pins
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
@@ -40,6 +41,32 @@ set scan_band 5.4                    ;# height of the bands that a chain snakes 
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M6
 set clock_layers M4-M6
 set max_utilization 70               ;# percent of the core that setup repair may fill
+
+# CLOCK TREE
+# The tree is built at the slow corner, to 60 ps of slew at the registers. Sign-off holds clock pins to
+# 60 ps at the typical corner, where the same tree is faster.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 25                ;# port registers must arrive within 30 ps of their mean
+set clock_cluster_size 24
+set clock_cluster_diameter 18
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer_offset 1.5    ;# above the SRAM clock pins, at the head of the pin channel
+
+# HOLD
+set hold_corners {slow fast}
+set hold_margin 10                   ;# flat timing at the top reads hold inside a partition a few ps worse
+
+# ROUTING
+set route_drc_iterations 64
+set fill_cells {}                    ;# each threshold voltage has its own implant, so its own filler
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,35 @@
+source flow/common/stage.tcl
+set view $::env(VIEW)
+
+# ABSTRACT
+# Outline, north-edge pins, M6 supply straps as pins, and every layer up to M6 blocked over the die.
+if {$view eq "abstract"} {
+  read_views
+  read_db $build/finish.odb
+  write_abstract_lef -bloat_occupied_layers $build/toa_chain.lef
+  exit
+}
+
+# TIMING VIEW
+# One corner a session, so that each view gets its own corner's delays. The SDC is read without its
+# driving cells, which the model would otherwise add to every arc from a port.
+set ::clock_tree_built 1
+set ::mode func
+read_views [list $view]
+read_db $build/finish.odb
+
+set file [open $::env(SDC)]
+set lines [split [read $file] \n]
+close $file
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+require {[llength $kept] < [llength $lines]} "no set_driving_cell line found in $::env(SDC)"
+file mkdir $build/views
+set file [open $build/views/toa_chain_views.sdc w]
+puts $file [join $kept \n]
+close $file
+read_sdc $build/views/toa_chain_views.sdc
+source $kit/setRC.tcl
+read_spef $build/final.spef
+
+write_timing_model -library_name toa_chain_$view -cell_name toa_chain $build/toa_chain_$view.lib
+puts [format "views: %s, setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
