@@ -165,3 +165,11 @@ clean-chain:
 
 -include flow/toa_combiner/rules.mk
 -include scripts/checks/rules.mk
+
+# RUN RECORD PICTURES
+# Reduced copies of the layout pictures for runs/ and the README.
+.PHONY: runs-pictures
+runs-pictures: $(CHAIN_BUILD)/routed.png
+	convert $(CHAIN_BUILD)/routed.png -resize 600x600 -colors 128 runs/toa_chain_routed.png
+	test ! -s build/toa_combiner/routed.png || convert build/toa_combiner/routed.png -resize 900x -colors 128 runs/toa_combiner_routed.png
+	test ! -s build/toa_combiner/placed.png || convert build/toa_combiner/placed.png -resize 900x -colors 128 runs/toa_combiner_placed.png

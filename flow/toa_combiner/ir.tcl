@@ -1,0 +1,38 @@
+source flow/toa_combiner/settings.tcl
+source flow/toa_combiner/views.tcl
+set_thread_count $threads
+read_db $out_dir/detail_place.odb
+read_sdc $func_sdc
+source $rc_script
+
+# The kit gives M8 and M9 no resistance, which stops the analysis. They take the extraction rules' values.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# PARTITION LOAD
+# A partition's own run gives its power at sign-off. Until then each is taken at its SRAMs and logic estimate.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $chain_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $partition_power_w
+  }
+}
+
+# STATIC DROP
+set report [open $out_dir/ir.rpt w]
+foreach net_name {VDD VSS} {
+  analyze_power_grid -net $net_name -vsrc $out_dir/$net_name.vsrc -voltage_file $out_dir/$net_name.voltage.csv
+  set worst 0.0
+  set pins 0
+  set csv [open $out_dir/$net_name.voltage.csv]
+  gets $csv
+  while {[gets $csv line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net_name eq "VDD" ? $supply_volts - $volts : $volts}]
+    set worst [expr {max($worst, $drop)}]
+    incr pins
+  }
+  close $csv
+  if {$pins == 0} { error "no pin voltages of $net_name in $out_dir/$net_name.voltage.csv" }
+  puts $report [format "%s worst static drop %.2f mV, %.2f %% of %.2f V" $net_name [expr {$worst * 1000}] [expr {100 * $worst / $supply_volts}] $supply_volts]
+}
+close $report

@@ -1,0 +1,87 @@
+# INPUTS
+set kit_dir $::env(KIT_DIR)
+set out_dir $::env(OUT_DIR)
+set netlist $::env(NETLIST)
+set chain_lef $::env(CHAIN_LEF)
+set chain_lib $::env(CHAIN_LIB)
+set func_sdc constraints/toa_combiner_func.sdc
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# LIBRARIES
+set vt_flavors {R L SL}
+set corner SS
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set chain_master toa_chain
+set west_margin 2.16                 ;# die edge to partitions, for the west pins
+set east_margin 0.0
+set south_margin 4.32                ;# rows for the buffers of the south pins
+set north_margin 0.0
+set row_channel 12.0                 ;# between the south and north rows, at most
+set column_channel 6.0               ;# between columns 0 and 1, and 2 and 3
+set spine_min_width 20.0
+set spine_density 0.35               ;# share of the spine that the top's own cells would fill
+set partition_halo 1.0
+set south_orient {R0 R0 MY MY}
+set north_orient {MX MX R180 R180}
+
+# PINS
+set south_pin_layer M7
+set south_pin_tracks 2               ;# M7 tracks between neighbouring pins
+set west_pin_layer M6
+set west_pin_tracks 2
+set clock_pin_gap 4                  ;# free M6 tracks on each side of a clock pin
+set pin_depth 0.6
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.288                   ;# narrow, so that the spine keeps its vertical tracks
+set m7_spacing 0.48
+set m7_pitch 4.32                    ;# the partitions draw their current through these straps
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 5.2
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 5.2
+set m6_m7_cut_pitch {0.34 0.08}
+set m7_m8_cut_pitch 0.114
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# BUMPS
+set bump_step 25.0                   ;# neighbouring bumps alternate rails, so each rail repeats at twice this
+set bump_pad 16.0
+set bump_point_step 4.0
+set sram_band 42.0                   ;# height of the SRAM row along each partition's far edge
+set supply_volts 0.63
+set partition_power_w 0.024          ;# eight SRAMs at 1.5 mW and the partition's logic
+
+# SCAN
+set scan_enable_port scan_en
+set core_scan_chains {32 33 34}      ;# the partitions own chains 0 to 31
+set fabric_scan_chains {35}
+set scan_max_flops 2000
+set scan_band 5.4
+set synchronizer_first_stage {*first_stage*}
+
+# PLACEMENT
+set place_density 0.65
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set setup_margin 0.0

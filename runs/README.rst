@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at SS with 5% OCV and 3%
+setup uncertainty in ``func`` (hold at FF), in ps. Cells are standard cells
+without taps and fill. The records below the table give the cause and the
+fix. The pictures are written by ``make picture`` and reduced for this folder
+by ``make runs-pictures``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Commit
+   * - r01
+     - toa_chain
+     - synthesis, N = 4 and 5
+     - -69 (estimate, N = 4)
+     -
+     -
+     -
+     -
+     - 5,499 (N = 5, with macros)
+     - 15,987 (N = 4), 18,736 (N = 5)
+     - 3407448
+   * - r02
+     - toa_chain
+     - detailed placement
+     - +31.7
+     - 0
+     -
+     -
+     -
+     - 11,152 die
+     - 19,524
+     - 7e5e8bc
+   * - r03
+     - toa_chain
+     - GDS, whole sign-off
+     - +23.4
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 11,211 die
+     - 20,551
+     - d645392
+   * - r04
+     - toa_combiner
+     - detailed placement of the top's own logic
+     - -8.7
+     - -8.7
+     -
+     -
+     -
+     - 108,350 die
+     - 35,531 placed at the top
+     - d645392
+
+Records
+-------
+
+.. toctree::
+
+   r01_sizing
+   r03_chain_signoff
+   r04_top_placement
