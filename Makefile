@@ -18,7 +18,7 @@ CHAIN_NETLIST := $(CHAIN_BUILD)/synth/toa_chain.v
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 CHAIN_ENV := BUILD_DIR=$(CHAIN_BUILD) DESIGN=toa_chain SDC=$(CHAIN_SDC) SETTINGS=$(CHAIN_SETTINGS)
 
-.PHONY: all kit synth place route gds abstract picture equiv targets ci ci-flow check-withdrawn check-withdrawn-case clean-chain
+.PHONY: all kit synth place route gds abstract picture equiv targets targets-case ci ci-flow ci-function ci-early check-withdrawn check-withdrawn-case clean-chain
 all: place abstract picture
 
 # KIT
@@ -156,9 +156,35 @@ check-withdrawn-case:
 	  echo "check_withdrawn_macro refuses tests/cases/withdrawn_macro.v"; \
 	fi
 
+# The check must refuse settings that the placed partition does not meet.
+targets-case: $(CHAIN_BUILD)/detail_place.odb
+	@if $(CHAIN_ENV) SETTINGS=tests/cases/targets_settings.tcl $(PNR) flow/toa_chain/targets.tcl \
+	  > $(CHAIN_BUILD)/logs/targets_case.log 2>&1; then \
+	  echo "targets passed tests/cases/targets_settings.tcl"; exit 1; \
+	fi
+	@grep -c '^targets: FAIL' $(CHAIN_BUILD)/logs/targets_case.log > /dev/null \
+	  || { tail -5 $(CHAIN_BUILD)/logs/targets_case.log; echo "targets failed without its verdict"; exit 1; }
+	@echo "targets refuses tests/cases/targets_settings.tcl:"; grep '^targets: FAIL' $(CHAIN_BUILD)/logs/targets_case.log
+
 ci-flow: $(CHAIN_BUILD)/scan_stitch.odb check-withdrawn
 
-ci: ci-flow targets equiv
+# CONTINUOUS INTEGRATION
+# Function of both levels with mutants, the partition's flow through placement with its targets and its
+# equivalence to the RTL, and the early sign-off of both levels. The top is synthesized for its early run
+# into a folder of its own, with the partition as a black box, since CI builds no partition views.
+CI_OUT := build/ci
+
+ci: ci-function ci-flow targets targets-case equiv ci-early
+
+ci-function:
+	signoff run signoff/toa_combiner.toml --only lock,design,bench,mutants --out $(CI_OUT)/toa_combiner_function
+	signoff run signoff/toa_chain.toml --only lock,design,bench,mutants --out $(CI_OUT)/toa_chain_function
+
+ci-early: $(CHAIN_BUILD)/placed.def
+	signoff run signoff/toa_chain.toml --early $(CHAIN_BUILD)/placed.def --out $(CI_OUT)/toa_chain_early
+	$(MAKE) top-synth TOP_BUILD=$(CI_OUT)/toa_combiner TOP_CHAIN_LIB=
+	signoff run signoff/toa_combiner.toml --early $(CI_OUT)/toa_combiner/synth/toa_combiner.v \
+	  --out $(CI_OUT)/toa_combiner_early
 
 clean-chain:
 	rm -rf $(CHAIN_BUILD)
