@@ -35,12 +35,12 @@ bench runs are named by their ``+test`` plusarg.
      - Gated registers see no edge during a synchronous reset, so ``pwr_valid`` stays unknown.
      - serious
      - The synchronized reset is ORed into every gate enable. The minimum reset lengths cover the gate latch and two edges.
-     - ``random_start``, four-state simulation
+     - ``random`` with a random start state, four-state check (``make check-four-state``)
    * - R5
      - Fabric reset during an AHB write answers OKAY while the write is lost.
      - serious
      - ``ahb_hreadyout`` is low through the reset, and the slave leaves reset with a two-cycle ERROR (see S3).
-     - ``resets``
+     - ``fabric_resets``
    * - R6
      - ``res_ready`` low for 3,000 cycles makes the next record overwrite the waiting one.
      - serious
@@ -50,7 +50,7 @@ bench runs are named by their ``+test`` plusarg.
      - A lone core reset mid-ingest shifts the unframed stream for every later measurement.
      - moderate
      - The estimator restarts each stream at beat 0 after a core reset. This is an integration rule.
-     - ``resets``
+     - ``core_resets``
    * - R8
      - A snapshot between three calibration writes gives one measurement a mixed calibration.
      - moderate
@@ -65,7 +65,7 @@ bench runs are named by their ``+test`` plusarg.
      - A square partition at 52% is narrower than the 103 um macro row.
      - moderate
      - Partition width from the macro row, height from utilization.
-     - Floorplan target check in CI
+     - Floorplan target check in CI (``make targets``)
    * - R11
      - Sizing N to 217,000 synthesized cells ignores hold, tree and repair buffers.
      - moderate
@@ -80,14 +80,14 @@ bench runs are named by their ``+test`` plusarg.
      - The snapshot is taken while the core waits for data, before software commits, so the next NDP uses old calibration.
      - serious
      - The partition reports its first accepted beat (``buf_start``), and the snapshot is requested on the first one from any chain. A commit completed before that beat applies.
-     - ``calibration``
+     - ``calibration``, ``probe``
    * - S3
      - An AHB transfer held through fabric reset either performs a write that no master issued or loses a real one.
      - serious
      - The held address phase resets to idle, and the slave always leaves fabric reset through a two-cycle ERROR response.
-     - ``resets``
+     - ``fabric_resets``
    * - S4
      - Beats accepted between the assertion of the core reset and the clearing of ``cir_ready`` shift a stream permanently.
      - moderate
      - ``cir_ready`` is cleared one edge before the ingest logic resets, and the estimator holds ``cir*_valid`` low from the assertion of ``rst_core_n`` until its release.
-     - ``resets``
+     - ``core_resets``

@@ -510,11 +510,86 @@ four chains. The top has three core chains and one fabric chain of its own.
 In ``shift`` both clocks run at 100 MHz, ``test_mode`` and ``scan_en`` are high,
 and no macro is enabled.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's width is set by its macro row. The eight macros (8.36 x 42 um,
+pins on one long edge on M4) stand along the south edge in four facing pairs,
+the west macro of each pair mirrored (MY) so that both pin edges face an 8 um
+access channel with room for hold buffers. With 1.296 um between pairs and at
+the sides, and a 1.08 um core margin, the die is 107.568 um wide. The height
+follows from 52% starting utilization, counted as standard-cell plus macro
+area over the core: 2,745 um2 of cells and 2,809 um2 of macros at N = 5 give
+103.68 um. Every signal pin is on the north edge on M5: the impulse-response
+pins on the west part, the command, calibration, status and power pins on the
+east part, and ``clk_core`` at the middle, so it stands at the same place in
+every mirrored copy. The datapath of segment 0 is placed over the west macros
+and segment 1 over the east ones, with the power sum near the output pins.
+Signals are routed on M2 to M6.
+
+The partition's grid has M1 and M2 rails, M5 straps at 2.7 um and M6 straps at
+5.4 um. The M6 straps are the supply pins. The M5 pitch gives three straps
+over each macro, whose current enters through its M4 pins.
+
+Top
+~~~
+
+The eight partitions stand in two rows of four. Column c holds chain c in the
+south row and chain c + 4 in the north row. The north row is mirrored (MX, and
+R180 in the east half) and the east half is mirrored (MY, R180), so every pin
+edge faces the row channel and the output and command pins face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Row channel
+     - 11.88 um
+     - Power, command and calibration buses to the spine, the clock trunk, and the stream buffers beside the partition pins. At most 12 um.
+   * - Column channels 0-1 and 2-3
+     - 6.0 um
+     - Repeaters only
+   * - Spine between columns 1 and 2
+     - 37.9 um
+     - The top's own cells at 35% density over the die height
+   * - South margin
+     - 4.32 um
+     - Rows for the input buffers of the south pins
+   * - Die
+     - 482.3 x 224.6 um
+     - Four partitions, two channels and the spine across, two rows and the row channel up
+
+The south edge carries the estimator buses in the order 0, 4, 1, 5, 2, 6, 3, 7
+from the west on M7, with the result and AHB groups under the spine. Each
+column's two buses run north on M7 over the south partition, which uses no
+layer above M6. Clocks, resets and scan enter on the west edge on M6, at the
+row channel. Signals are routed on M1 to M7. M8 and M9 carry a power mesh that
+reaches the partitions' M6 pins through M7 straps. The drop analysis feeds each
+rail from bumps at under 50 um, each a 16 um pad on the M9 straps, with a bump
+row over each band of edge macros.
+
+Static drop is shared as 0.8% inside a partition and 2.2% at the top, 3% per
+rail in all, with 1.5 mW for each SRAM macro.
+
 Sizes and margins
 -----------------
 
 The plan estimates 25,000 cells a partition at N = 4 and 17,000 at the top.
 N is set from the first synthesis and the cells that placement adds, about five
 hold buffers a macro input (64 x 42 x 5 = 13,440) and 10% for trees, ports and
-repair, to come nearest 217,000 placed cells. Measured counts are in the run
-records.
+repair, to come nearest 217,000 placed cells. Synthesis gives 15,987 cells a
+partition at N = 4 and 18,736 at N = 5, and 19,384 at the top, which predicts
+about 177,000 and 201,000 placed cells. N = 5 is the nearest allowed value.
+Measured counts are in the run records.
+
+Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) and 300 ps in
+``shift``. The partition's port budgets follow from the top's floorplan. The
+impulse-response pins see the top's 360 ps plus up to 100 ps of M7 wiring from
+the south edge to the row channel, so they have 460 ps. Every other partition
+pin meets a top register at the spine, whose clock-to-output and wiring take up
+to 250 ps.
