@@ -78,7 +78,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/toa_model.sv",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "toa_chain"
   ],
   "platform": "asap7",
   "flow": {
