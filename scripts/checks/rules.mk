@@ -13,13 +13,14 @@ CHECK_TOP_ROUTED = $(wildcard build/toa_combiner/final.def)
 
 .PHONY: checks checks-cases check-four-state check-latency check-vt-mix check-utilization check-channels \
         check-layers check-drop-sum check-flat-timing check-four-state-case check-latency-case check-vt-mix-case \
-        check-utilization-case check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case
+        check-utilization-case check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case \
+        check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-case
 
 checks: check-four-state check-latency check-vt-mix check-utilization check-channels check-layers check-drop-sum \
-        check-flat-timing
+        check-flat-timing check-scan-shift
 
 checks-cases: check-four-state-case check-latency-case check-vt-mix-case check-utilization-case check-channels-case \
-              check-layers-case check-drop-sum-case check-flat-timing-case
+              check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case
 
 # SIMULATION
 # $(1) check, $(2) run name, $(3) design files. The cell models come last, since their timescale would
@@ -146,3 +147,74 @@ check-flat-timing-case: $(KIT_DIR)/.done
 	fi; \
 	grep '^flat_timing: FAIL' $(CHECKS_BUILD)/flat_timing_case.log \
 	  && echo "flat_timing refuses tests/cases/flat_timing_top.v"
+
+# SCAN SHIFT
+# Every chain of both levels is shifted in the stitched netlists with the kit's cell models. The kit models
+# its cells at one threshold voltage only, so the other two are copies under their own names.
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_KIT_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(KIT_DIR)/verilog/stdcell/empty.v)
+SCAN_MODELS = $(SCAN_KIT_MODELS) $(foreach vt,L SL,$(patsubst $(KIT_DIR)/verilog/stdcell/%.v,$(SCAN_BUILD)/cells/%_$(vt).v,$(SCAN_KIT_MODELS)))
+SCAN_BENCH := tb/models/fakeram7_256x32.sv scripts/checks/scan_shift_driver.sv
+SCAN_CHAIN_NETLIST := build/toa_chain/final.v
+SCAN_TOP_NETLIST = $(firstword $(wildcard build/toa_combiner/final.v) $(SCAN_BUILD)/toa_combiner.v)
+
+$(SCAN_BUILD)/cells/.done: $(KIT_DIR)/.done
+	test -n "$(SCAN_KIT_MODELS)"
+	mkdir -p $(@D)
+	for model in $(SCAN_KIT_MODELS); do \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v || exit 1; \
+	  done; \
+	done
+	touch $@
+
+# $(1) level, $(2) run name, $(3) design top, $(4) bench, $(5) netlists, $(6) clocks. The trace sets the
+# cycle counts and each clock's chains. The run fails unless both the simulation and the verdict pass.
+define scan_shift_run
+{ rm -f $(addprefix $(SCAN_BUILD)/$(2).,json args f log verdict) \
+  && python3 scripts/checks/scan_shift.py trace --level $(1) --top $(3) $(addprefix --netlist ,$(5)) \
+    $(addprefix --cells ,$(SCAN_MODELS) tb/models/fakeram7_256x32.sv) $(addprefix --clock ,$(6)) \
+    --trace $(SCAN_BUILD)/$(2).json --plusargs $(SCAN_BUILD)/$(2).args \
+  && { printf '%s\n' $(5) $(SCAN_BENCH) scripts/checks/$(4).sv; \
+       for model in $(SCAN_MODELS); do echo "$(SIM_LIBRARY) $$model"; done; \
+       echo "$(SIM_TOP) $(4)"; cat $(SCAN_BUILD)/$(2).args; } > $(SCAN_BUILD)/$(2).f \
+  && { $(SIM) $(SIM_FILES) $(SCAN_BUILD)/$(2).f > $(SCAN_BUILD)/$(2).log 2>&1; \
+       status=$$?; \
+       python3 scripts/checks/scan_shift.py verdict --trace $(SCAN_BUILD)/$(2).json --log $(SCAN_BUILD)/$(2).log \
+         > $(SCAN_BUILD)/$(2).verdict; \
+       verdict=$$?; \
+       test $$status -eq 0 || { tail -5 $(SCAN_BUILD)/$(2).log; echo "scan_shift: FAIL the simulation ended with $$status"; }; \
+       test $$status -eq 0 && test $$verdict -eq 0; }; }
+endef
+
+check-scan-shift: check-scan-shift-partition check-scan-shift-top
+
+check-scan-shift-partition: $(SCAN_BUILD)/cells/.done
+	@$(call scan_shift_run,partition,partition,toa_chain,scan_shift_chain_bench,$(SCAN_CHAIN_NETLIST),clk_core); \
+	  status=$$?; \
+	  cat $(SCAN_BUILD)/partition.verdict 2>/dev/null; \
+	  exit $$status
+
+# Until the top is routed, its chains are read from the netlist of its placed database.
+check-scan-shift-top: $(SCAN_BUILD)/cells/.done
+	$(if $(wildcard build/toa_combiner/final.v),,DATABASE=build/toa_combiner/detail_place.odb NETLIST=$(SCAN_BUILD)/toa_combiner.v \
+	  $(PNR) scripts/checks/scan_shift_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1 \
+	  || { tail -5 $(SCAN_BUILD)/netlist.log; echo "scan_shift: FAIL no netlist of the top"; exit 1; })
+	@$(call scan_shift_run,top,top,toa_combiner,scan_shift_top_bench,$(SCAN_TOP_NETLIST) $(SCAN_CHAIN_NETLIST),clk_core clk_fabric); \
+	  status=$$?; \
+	  cat $(SCAN_BUILD)/top.verdict 2>/dev/null; \
+	  exit $$status
+
+# The bad input is the partition's netlist with the scan enable of its first scan flop tied low, so that
+# the chain takes functional data at that flop.
+check-scan-shift-case: $(SCAN_BUILD)/cells/.done
+	mkdir -p $(SCAN_BUILD)/cases
+	sed -f tests/cases/scan_shift_broken_chain.sed $(SCAN_CHAIN_NETLIST) > $(SCAN_BUILD)/cases/toa_chain.v
+	! cmp -s $(SCAN_CHAIN_NETLIST) $(SCAN_BUILD)/cases/toa_chain.v
+	@if $(call scan_shift_run,partition,partition_case,toa_chain,scan_shift_chain_bench,$(SCAN_BUILD)/cases/toa_chain.v,clk_core) \
+	    > /dev/null; then \
+	  echo "scan_shift passed tests/cases/scan_shift_broken_chain.sed"; exit 1; \
+	fi; \
+	grep '^scan_shift: FAIL' $(SCAN_BUILD)/partition_case.verdict \
+	  || { echo "scan_shift failed tests/cases/scan_shift_broken_chain.sed without its verdict"; exit 1; }; \
+	echo "scan_shift refuses tests/cases/scan_shift_broken_chain.sed"

@@ -1,0 +1,8 @@
+/^ *SDF[HL]x/,/\.SE(/ {
+  s/\.SE([^)]*)/.SE(1'b0)/
+  t rest
+}
+b
+:rest
+n
+b rest
