@@ -199,3 +199,15 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 	convert $(CHAIN_BUILD)/routed.png -resize 600x600 -colors 128 runs/toa_chain_routed.png
 	test ! -s build/toa_combiner/routed.png || convert build/toa_combiner/routed.png -resize 900x -colors 128 runs/toa_combiner_routed.png
 	test ! -s build/toa_combiner/placed.png || convert build/toa_combiner/placed.png -resize 900x -colors 128 runs/toa_combiner_placed.png
+
+# SIGN-OFF
+# Every level from the checkout to GDS, ECO stages included, then the sign-off command on each level (the
+# partition first, since the top's levels check reads its run) and the project's own checks. Every step
+# runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff: route abstract picture top
+	status=0; \
+	signoff run signoff/toa_chain.toml || status=1; \
+	signoff run signoff/toa_combiner.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

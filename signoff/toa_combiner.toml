@@ -31,3 +31,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fabric_n"]
+to = ["u_core_reset_sync.first_stage", "u_fabric_reset_sync.first_stage"]
+reason = "each reset pin enters its own domain through a two-flop synchronizer"
+
+# Synthesis builds the core reset's test-mode bypass as one OA222 gate with the consensus term of the pin
+# and the synchronized reset. With test_mode at 0 the gate's output is the synchronized reset for either
+# value of the pin, without a hazard, but the pin still reaches the gate's loads by structure.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["core_reset_register", "u_chain_*.rst_core_n"]
+reason = "the pin reaches these loads only through the consensus term of the test-mode bypass, which test_mode at 0 masks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot.request", "u_snapshot_fabric.acknowledge"]
+reason = "four-phase snapshot request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.committed_scale", "u_register_file.committed_offset", "u_register_file.committed_coefficient"]
+to = ["u_snapshot.shadow_scale", "u_snapshot.shadow_offset", "u_snapshot.shadow_coefficient"]
+reason = "the committed set is held from acknowledge to the end of the request, and the shadows load on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.next_sequence"]
+to = ["u_register_file.commit_sequence"]
+reason = "the sequence number is held while the request stands, and the status copy loads on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has a field above bit 16, and bits not listed in the register map read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and no writable field is wider than 16 bits"

@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--technology", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--gds", action="append", default=[])
+parser.add_argument("--macro-gds", action="append", default=[])
 parser.add_argument("--empty", default="^$")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -36,6 +37,24 @@ top = tops[0]
 # CELL LAYOUTS
 for path in args.gds:
     layout.read(path)
+
+# HARDENED BLOCKS
+# A block's GDS holds the kit's cells and vias again under the same names. Those already read are kept,
+# and only the block's own cells are added, so that no cell gets its shapes twice.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in args.macro_gds:
+    block = db.Layout()
+    block.read(path)
+    names = [cell.name for cell in block.top_cells()]
+    if len(names) != 1:
+        sys.exit(f"merge_gds: {len(names)} top cells in {path}")
+    target = layout.cell(names[0])
+    if target is None:
+        sys.exit(f"merge_gds: the design has no instance of {names[0]} from {path}")
+    layout.read(path, block_options)
+    if target.is_empty():
+        sys.exit(f"merge_gds: {names[0]} stays empty after reading {path}")
 
 # CHECKS
 # Only cells named by --empty may stay without layout; the kit ships none for its SRAM model.

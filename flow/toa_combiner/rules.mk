@@ -1,6 +1,7 @@
 # TOP LEVEL
 TOP_BUILD := build/toa_combiner
 TOP_FUNC_SDC := constraints/toa_combiner_func.sdc
+TOP_SHIFT_SDC := constraints/toa_combiner_shift.sdc
 TOP_RTL := rtl/toa_pkg.sv $(filter-out rtl/toa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP_BUILD)/synth/toa_combiner.v
 TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/common/cells.tcl flow/common/scan.tcl
@@ -9,13 +10,16 @@ TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/comm
 # derates an abstract that was written at one corner alone as a typical-only view.
 TOP_CHAIN_LEF ?= build/toa_chain/toa_chain.lef
 TOP_CHAIN_LIB ?= build/toa_chain/toa_chain_slow.lib
+TOP_CHAIN_FAST_LIB ?= build/toa_chain/toa_chain_fast.lib
 TOP_CHAIN_VIEWS ?= corners
 
 TOP_ENV := KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) THREADS=$(THREADS) \
-           CHAIN_LEF=$(TOP_CHAIN_LEF) CHAIN_LIB=$(TOP_CHAIN_LIB) CHAIN_VIEWS=$(TOP_CHAIN_VIEWS)
+           CHAIN_LEF=$(TOP_CHAIN_LEF) CHAIN_LIB=$(TOP_CHAIN_LIB) CHAIN_FAST_LIB=$(TOP_CHAIN_FAST_LIB) \
+           CHAIN_VIEWS=$(TOP_CHAIN_VIEWS) ROUTE_SETTINGS=$(ROUTE_SETTINGS)
 
-.PHONY: top top-synth top-floorplan top-power top-global-place top-place top-bumps top-ir top-picture clean-top
-top: top-place top-ir top-picture
+.PHONY: top top-synth top-floorplan top-power top-global-place top-place top-cts top-hold top-route top-eco top-gds \
+        top-bumps top-ir top-picture clean-top
+top: top-gds top-ir top-picture
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -34,15 +38,23 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_CHAIN_LEF) $(TOP_CHAIN_LIB)
 $(TOP_BUILD)/power.odb: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/power.odb
 $(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/global_place.odb
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(ROUTE_SETTINGS)
+$(TOP_BUILD)/hold.odb: $(TOP_BUILD)/cts.odb $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/hold.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/finish.odb: $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/%.odb: flow/toa_combiner/%.tcl $(TOP_FLOW) $(TOP_FUNC_SDC)
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) $(PNR) flow/toa_combiner/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) (STA|ODB|PDN|PPL)-' $(TOP_BUILD)/logs/$*.log || { echo "$*: warnings above"; exit 1; }
-	@grep -E '^(die|scan|tns|wns|worst slack)' $(TOP_BUILD)/logs/$*.log || true
+	@grep -E '^(die|tns|wns|worst slack|(scan|cts|hold|routed|eco|final):)' $(TOP_BUILD)/logs/$*.log || true
 
+# The stages write these beside their databases; the recipes have make read their new times.
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/detail_place.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/finish.odb
+	test -s $@
 
 # PLACEMENT REPORT
 $(TOP_BUILD)/place_setup.rpt: $(TOP_BUILD)/detail_place.odb flow/toa_combiner/report_place.tcl
@@ -51,10 +63,28 @@ $(TOP_BUILD)/place_setup.rpt: $(TOP_BUILD)/detail_place.odb flow/toa_combiner/re
 	@! grep -E '\[(WARNING|ERROR) STA-' $(TOP_BUILD)/logs/report_place.log || { echo "report_place: warnings above"; exit 1; }
 	@grep -E '^(tns|wns|worst slack|Design area)' $(TOP_BUILD)/logs/report_place.log
 
+# GDS
+# The routed DEF is streamed with the kit's cell layouts and the partition's own GDS. The SRAM model has
+# no layout, in the partition as in the kit's flow.
+TOP_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_CHAIN_LEF)
+TOP_CHAIN_GDS ?= build/toa_chain/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_CHAIN_GDS) flow/common/merge_gds.py
+	python3 flow/common/merge_gds.py --def $< --technology $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(CHAIN_CELL_GDS)) --macro-gds $(TOP_CHAIN_GDS) \
+	  --empty 'fakeram7_256x32$$' --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/gds.log
+
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-power: $(TOP_BUILD)/power.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-place: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/place_setup.rpt
+top-cts: $(TOP_BUILD)/cts.odb
+top-hold: $(TOP_BUILD)/hold.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 
 # BUMPS AND DROP
 # The bump list feeds the sign-off drop analysis ([power] sources) and the drop report before routing.
@@ -78,14 +108,17 @@ $(TOP_BUILD)/ir.rpt: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/power_sources.to
 	@cat $@
 
 # PICTURE
-top-picture: $(TOP_BUILD)/placed.png
+top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/toa_combiner/picture.tcl
-	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE=$@ $(PICTURE) flow/toa_combiner/picture.tcl \
-	  > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def flow/toa_combiner/picture.tcl
+
+$(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png:
+	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ $(PICTURE) flow/toa_combiner/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_$(basename $(@F)).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_$(basename $(@F)).log; exit 1; }
 	test -s $@
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	rm -f $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.rpt $(TOP_BUILD)/*.png $(TOP_BUILD)/*.toml \
-	  $(TOP_BUILD)/*.vsrc $(TOP_BUILD)/*.csv
+	  $(TOP_BUILD)/*.vsrc $(TOP_BUILD)/*.csv $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.gds $(TOP_BUILD)/final.v

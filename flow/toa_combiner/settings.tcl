@@ -4,12 +4,15 @@ set out_dir $::env(OUT_DIR)
 set netlist $::env(NETLIST)
 set chain_lef $::env(CHAIN_LEF)
 set chain_lib $::env(CHAIN_LIB)
+set chain_libs [dict create slow $chain_lib]
+if {[info exists ::env(CHAIN_FAST_LIB)]} { dict set chain_libs fast $::env(CHAIN_FAST_LIB) }
 set func_sdc constraints/toa_combiner_func.sdc
+set shift_sdc constraints/toa_combiner_shift.sdc
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LIBRARIES
 set vt_flavors {R L SL}
-set corner SS
+set corner_process {slow SS typical TT fast FF}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # FLOORPLAN
@@ -85,3 +88,27 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 set setup_margin 0.0
+set eco_setup_margin 20.0            ;# flat timing reads the paths through partition pins some 15 ps worse than the views
+
+# CLOCK TREE
+# Built at the slow corner on M5 wires, to 60 ps of slew at the registers.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 18
+
+# HOLD
+# Sign-off reads hold inside the partitions a few ps worse when they are timed flat.
+set hold_corners {slow fast}
+set hold_margin 10
+
+# ROUTING
+set route_drc_iterations 64
+set route_overflow_limit 10          ;# gcell edges that detailed routing is left to resolve, at the partitions' edges
+set fill_cells {}                    ;# each threshold voltage has its own implant, so its own filler
+foreach flavor $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

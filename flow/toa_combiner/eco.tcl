@@ -1,0 +1,76 @@
+source flow/toa_combiner/settings.tcl
+set timing_corners $hold_corners
+source flow/toa_combiner/views.tcl
+source flow/common/checks.tcl
+set_thread_count $threads
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $rc_script
+set_dont_use $dont_use
+source $::env(ROUTE_SETTINGS)
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# The last repair works on the extracted routed wires, which read setup and hold some ps away from the
+# estimates of global routing.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/eco_routed.spef
+read_spef $out_dir/eco_routed.spef
+puts [format "eco: before, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+set before [cell_places]
+
+# REPAIR
+# Slew and load limits first: a net whose wires grew in detailed routing can break them.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $func_sdc
+detailed_placement
+check_placement -verbose
+
+# ROUTES OF CHANGED CELLS
+# Each net of a new, resized or moved cell loses its wires and is routed again.
+set after [cell_places]
+set nets {}
+set changed 0
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells changed, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+
+detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_drc_iterations \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+set violations 0
+if {[file exists $out_dir/eco_drc.rpt]} {
+  set file [open $out_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "eco: $violations router violations"
+if {$violations > 0} { error "$violations violations left after the ECO route, see $out_dir/eco_drc.rpt" }
+write_db $out_dir/eco.odb
