@@ -169,7 +169,7 @@ targets-case: $(CHAIN_BUILD)/detail_place.odb
 ci-flow: $(CHAIN_BUILD)/scan_stitch.odb check-withdrawn
 
 # CONTINUOUS INTEGRATION
-# Function of both levels with mutants, the partition's flow through placement with its targets and its
+# Function of both levels with coverage and mutants, the partition's flow through placement with its targets and its
 # equivalence to the RTL, and the early sign-off of both levels. The top is synthesized for its early run
 # into a folder of its own, with the partition as a black box, since CI builds no partition views.
 CI_OUT := build/ci
@@ -177,8 +177,8 @@ CI_OUT := build/ci
 ci: ci-function ci-flow targets targets-case equiv ci-early
 
 ci-function:
-	signoff run signoff/toa_combiner.toml --only lock,design,bench,mutants --out $(CI_OUT)/toa_combiner_function
-	signoff run signoff/toa_chain.toml --only lock,design,bench,mutants --out $(CI_OUT)/toa_chain_function
+	signoff run signoff/toa_combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_function
+	signoff run signoff/toa_chain.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_chain_function
 
 ci-early: $(CHAIN_BUILD)/placed.def
 	signoff run signoff/toa_chain.toml --early $(CHAIN_BUILD)/placed.def --out $(CI_OUT)/toa_chain_early

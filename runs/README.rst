@@ -65,6 +65,17 @@ by ``make runs-pictures``.
      - 108,350 die
      - 35,531 placed at the top
      - d645392
+   * - r05
+     - toa_combiner
+     - GDS, whole sign-off
+     - +12.8
+     - 0
+     - +13.6
+     - 1 edge at global route, 0 after
+     - 0
+     - 108,350 die
+     - 28,769 at the top, 193,177 all levels
+     - 85c4e3d
 
 Records
 -------
@@ -74,3 +85,4 @@ Records
    r01_sizing
    r03_chain_signoff
    r04_top_placement
+   r05_top_signoff

@@ -12,3 +12,17 @@ toa_chain,setup_slack_ns,0.023373
 toa_chain,synth_cells,19118
 toa_chain,timed_endpoints,11044
 toa_chain,wire_length_um,143327
+toa_combiner,bench_measurement_cycles,2374
+toa_combiner,cell_area_um2,4260.26
+toa_combiner,core_area_um2,108220
+toa_combiner,die_area_um2,108350
+toa_combiner,excepted_endpoints,3046
+toa_combiner,exceptions,14
+toa_combiner,hold_slack_ns,0.013639
+toa_combiner,max_delays_ns,10.909
+toa_combiner,period_ns,0.909
+toa_combiner,power_mw,356.442
+toa_combiner,setup_slack_ns,0.012765
+toa_combiner,synth_cells,19862
+toa_combiner,timed_endpoints,23166
+toa_combiner,wire_length_um,479557
