@@ -77,6 +77,10 @@ by ``make runs-pictures``.
      - 28,769 at the top, 193,177 all levels
      - 85c4e3d
 
+RTL freeze is declared at commit cbac839, the last RTL change before runs r03
+to r05. Later RTL changes need a reason from a report, a review or a failing
+test.
+
 Records
 -------
 

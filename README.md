@@ -10,42 +10,57 @@ ahead of the strongest peak and reports it to 1/256 of a tap, with an
 AHB-Lite register file on a second clock. The buffers use the memory
 release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 
-![Routed chain partition](runs/toa_chain_routed.png)
+![Routed top with its eight partitions](runs/toa_combiner_routed.png)
 
 ## Targets and results
 
-Figures come from commit d645392 (partition sign-off, run r03) and b33683a
-(top placement, run r04) unless the row says otherwise. Run records are in
-[runs/](runs/README.rst).
+Figures come from the layouts of commit 85c4e3d, signed off whole at both
+levels (runs r03 and r05), and the project's checks run on them. Run records
+are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) at SS 0.63 V 100 C, OCV | partition: setup +23.4 ps signed off; top: placed WNS -8.7 ps, ideal clocks | r03, r04 |
-| Hold at FF | met | partition: +15.4 ps signed off; top: not yet routed | r03 |
-| Fabric clock | 400 MHz | top placed, not yet signed off | r04 |
+| Core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | partition +23.4 ps, top +12.8 ps; flat across the hierarchy -3.8 ps (open) | r03, r05, `make check-flat-timing` |
+| Hold at FF and SS | met in both modes | partition +15.4 ps, top +13.6 ps | r03, r05 |
+| Fabric clock | 400 MHz | met in the top's run | r05 |
 | Throughput | at most 2,400 core cycles a measurement | 2,374 (`FIGURE measurement_cycles`) | bench, workload run |
 | Latency SRAM read to combined power | exactly 13 cycles | 13 on every chain and segment | `make check-latency` |
-| SLVT share over all levels | at most 28% | 7.8% of 200,427 placed cells | `make check-vt-mix` |
-| Placed cells, all levels | about 217,000 | 200,427 (N = 5, the largest allowed) | r01, r04 |
+| SLVT share over all levels | at most 28% | 9.6% | `make check-vt-mix` |
+| Placed cells, all levels | about 217,000 | 193,177 (N = 5, the largest allowed) | r01, `make check-vt-mix` |
 | Partition utilization at floorplan | 52% | 51.9% | `make check-utilization` |
 | Plain channels | at most 12 um | 11.88 um | `make check-channels` |
-| Static drop, partition | 0.8% per rail | 0.20% VDD and VSS | r03 |
-| Static drop, top | 2.2% per rail | 0.63% VDD before routing, estimate | r04 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r03 |
-| Top sign-off | SIGNOFF PASS | not yet run | |
+| Routing layers | partition M1 to M6, top M1 to M7 | met | `make check-layers` |
+| Static drop per rail | 3% (0.8% partition, 2.2% top) | 0.20% + 1.29% = 1.49% | `make check-drop-sum` |
+| Scan chains | every flop, at most 2,000 a chain | 36 chains shift through, 644 to 1,508 flops | `make check-scan-shift` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r03 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels included | r05 |
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL of both levels, the reference model and
-the self-checking bench (11 runs, 100% of lines, mutants 28 of 30 at each
-level), and the partition, which is routed to GDS and passes every sign-off
-check.
+The sign-off command passes at both levels on the routed layouts, and every
+project check passes except flat timing. The design is not signed off,
+because the project's flat timing across the hierarchy misses `func` setup at
+SS by 3.8 ps on a partition scan output routed to the west edge
+(`signoff/pending`, run r05). A stronger output buffer on the partition's
+scan outputs is the next step.
 
-Open: the top's clock tree, routing, GDS and whole sign-off run; flat timing
-across the hierarchy and the drop sum over both levels, which need the routed
-top; the scan shift simulation through every chain; RTL freeze. These are
-listed in `signoff/pending` as they are measured. The design is not signed
-off.
+Other open points:
+
+- The placed design holds 193,177 cells against the planned 217,000, with the
+  interpolator at its largest allowed length (run r01).
+- Mutants pass their bars at both levels, but the survivors (four in the
+  top's draw, three in the partition's) are not yet answered by better tests:
+  clock-gate enable terms of the partition's datapath gate, which the
+  four-state check covers but the bench cannot see, a fit load and a sequencer
+  count whose changes no port shows, and a read-data bit of a tap buffer and a
+  partial-product bit whose effect on the power does not move a result
+  record.
+- The core reset's test-mode bypass is one gate in which the pin reaches the
+  partitions' reset pins by structure. Its crossing is listed on its reason and
+  is printed by sign-off as not verified.
+
+RTL freeze is declared at commit cbac839, the last RTL change. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -58,8 +73,10 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
   of both levels, the partition's flow through placement with its floorplan
   and scan targets, equivalence of that netlist with the RTL, and the early
   sign-off of both levels.
+- `make signoff` rebuilds both levels to GDS, runs the sign-off command on
+  each and the project's own checks.
 - `make route abstract picture` builds the partition to GDS and writes its
-  LEF and timing views. `make top` places the top.
+  LEF and timing views. `make top` builds the top to GDS.
 - `make checks` runs the project's own checks, and `make checks-cases` shows
   each of them failing on its bad input.
 
