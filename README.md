@@ -50,8 +50,8 @@ Other open points:
   interpolator at its largest allowed length (run r01).
 - Mutants pass their bars at both levels, but the survivors (four in the
   top's draw, three in the partition's) are not yet answered by better tests:
-  clock-gate enable terms of the partition's datapath gate, which the
-  four-state check covers but the bench cannot see, a fit load and a sequencer
+  clock-gate enable terms of the partition's datapath gate, whose loss the
+  two-state bench cannot see, a fit load and a sequencer
   count whose changes no port shows, and a read-data bit of a tap buffer and a
   partial-product bit whose effect on the power does not move a result
   record.
