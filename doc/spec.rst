@@ -592,4 +592,5 @@ Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) and 300 ps in
 impulse-response pins see the top's 360 ps plus up to 100 ps of M7 wiring from
 the south edge to the row channel, so they have 460 ps. Every other partition
 pin meets a top register at the spine, whose clock-to-output and wiring take up
-to 250 ps.
+to 250 ps. The scan outputs run up to about 420 um to the top's west edge,
+whose own budget is 450 ps, and get 650 ps.

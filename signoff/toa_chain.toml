@@ -29,6 +29,12 @@ modes = ["func"]
 input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.46]
 
+# The scan outputs run up to about 420 um to the top's west edge, whose own budget is 450 ps.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
 [[timing.port]]
 name = ["clk_core"]
 driver = "BUFx4_ASAP7_75t_R"

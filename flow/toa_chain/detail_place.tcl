@@ -7,6 +7,10 @@ open_stage scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -buffer_cell $port_buffer
 
+# The top carries the scan outputs some 400 um to its west edge within the func output budget, so every
+# output leaves the partition through a strong buffer at its pin.
+buffer_ports -outputs -buffer_cell $output_buffer
+
 # REPAIR
 # The scan enable reaches every flop; repair_design builds its buffer tree with the other long nets.
 estimate_parasitics -placement

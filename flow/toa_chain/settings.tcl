@@ -42,6 +42,7 @@ set scan_band 5.4                    ;# height of the bands that a chain snakes 
 # PLACEMENT
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M6
 set clock_layers M4-M6
 set max_utilization 70               ;# percent of the core that setup repair may fill

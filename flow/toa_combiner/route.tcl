@@ -17,13 +17,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The stage stops before detailed routing if the global route leaves more than a few gcell edges over
 # capacity. A scan hop from the row channel to the south margin can be left one track short where it
 # turns beside a partition, and the detailed router finds that track.
+# The router writes the report only where overflow is left; with none left it writes no file. Stale
+# reports are deleted before each route.
 proc overflow_count {report} {
-  if {![file exists $report]} { error "no congestion report $report" }
+  if {![file exists $report]} { return 0 }
   set file [open $report]
   set count [regexp -all -line {^violation type} [read $file]]
   close $file
   return $count
 }
+file delete $out_dir/congestion.rpt $out_dir/congestion_incremental.rpt
 global_route -verbose -congestion_report_file $out_dir/congestion.rpt
 set overflow [overflow_count $out_dir/congestion.rpt]
 puts "routed: global, $overflow gcell edges over capacity"
