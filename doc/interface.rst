@@ -225,7 +225,7 @@ exception noted for ``cir_valid``.
    * - ``pwr_data[32:0]``
      - out
      - 33
-     - Chain power of both segments, loaded nine edges after the macro read. The top tags the samples itself, since every read gives one.
+     - Chain power of both segments, loaded nine edges after the macro read, which is eleven edges after the edge that samples ``cmd_valid``. The top tags the samples itself, since every read gives one. Between passes it holds its last value.
 
 Impulse-response streams
 ------------------------

@@ -497,7 +497,9 @@ enable on ``scan_en``. The synchronized reset is ORed into every gate's enable,
 so every gated register sees reset edges.
 
 * The partition's datapath gate opens from the first read command and stays
-  open while any read or pipeline stage holds a valid sample.
+  open while any read or pipeline stage holds a valid sample. While it is
+  closed the datapath holds, so ``pwr_data`` changes at no edge after C + 12
+  for the last read command loaded at edge C, except in reset.
 * The partition's ingest gate is open in the ingest state.
 * The top's history gate is open during the detection pass and its drain.
 
