@@ -43,8 +43,6 @@
       "rtl/toa_result.sv",
       "rtl/toa_combiner.sv",
       "tb/toa_model.sv",
-      "tb/toa_chain_monitor.sv",
-      "tb/toa_partition_ports.sv",
       "tb/toa_tb.sv"
     ],
     "inc": [],

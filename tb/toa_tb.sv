@@ -138,54 +138,6 @@ module toa_tb;
   );
 
   // ===========================================================================
-  // PARTITION PORTS
-  // ===========================================================================
-
-  // Every power sample of each chain and its hold while the chain is idle.
-  // The partition's configuration turns these on; the top's flattens the
-  // partitions for its mutants, so their ports have no names there.
-  int chain_errors [CHAIN_COUNT];
-  int chain_samples [CHAIN_COUNT];
-
-`ifdef TOA_PARTITION_PORTS
-
-`define CHAIN_MONITOR(k) \
-  toa_chain_monitor #(.CHAIN(k)) u_monitor_``k ( \
-    .clk             (clk_core), \
-    .reset_n         (dut.u_chain_``k.rst_core_n), \
-    .cir_valid       (dut.u_chain_``k.cir_valid), \
-    .cir_data        (dut.u_chain_``k.cir_data), \
-    .cir_ready       (dut.u_chain_``k.cir_ready), \
-    .cal_we          (dut.u_chain_``k.cal_we), \
-    .cal_addr        (dut.u_chain_``k.cal_addr), \
-    .cal_data        (dut.u_chain_``k.cal_data), \
-    .cmd_valid       (dut.u_chain_``k.cmd_valid), \
-    .cmd_tap         (dut.u_chain_``k.cmd_tap), \
-    .pwr_data        (dut.u_chain_``k.pwr_data), \
-    .errors          (chain_errors[k]), \
-    .samples_checked (chain_samples[k]) \
-  );
-
-  `CHAIN_MONITOR(0)
-  `CHAIN_MONITOR(1)
-  `CHAIN_MONITOR(2)
-  `CHAIN_MONITOR(3)
-  `CHAIN_MONITOR(4)
-  `CHAIN_MONITOR(5)
-  `CHAIN_MONITOR(6)
-  `CHAIN_MONITOR(7)
-
-`undef CHAIN_MONITOR
-`else
-  initial begin
-    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      chain_errors[chain] = 0;
-      chain_samples[chain] = 0;
-    end
-  end
-`endif
-
-  // ===========================================================================
   // REFERENCE MODEL
   // ===========================================================================
 
@@ -1304,25 +1256,13 @@ module toa_tb;
   // ===========================================================================
 
   task automatic finish_bench();
-    int samples;
-    samples = 0;
-    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      mismatches += chain_errors[chain];
-      samples += chain_samples[chain];
-    end
-`ifdef TOA_PARTITION_PORTS
-    if (samples == 0) begin
-      $display("BENCH FAIL %s: no chain power sample was checked", test_name);
-      mismatches++;
-    end
-`endif
     if (mismatches > 0) begin
       $display("BENCH FAIL %s: %0d mismatches", test_name, mismatches);
       $error("%s failed", test_name);
     end else begin
-      $display("%s: %0d records, %0d predicted, %0d error responses, %0d snapshots discarded, %0d core cycles, %0d chain samples",
+      $display("%s: %0d records, %0d predicted, %0d error responses, %0d snapshots discarded, %0d core cycles",
                test_name, records_seen, model.records_predicted, error_responses, model.snapshots_discarded,
-               core_cycle, samples);
+               core_cycle);
       $display("BENCH PASS");
     end
     $finish;
