@@ -146,7 +146,7 @@ $(CHAIN_BUILD)/reports/targets.txt: $(CHAIN_BUILD)/detail_place.odb flow/toa_cha
 	cat $@
 
 check-withdrawn: $(CHAIN_NETLIST) check-withdrawn-case
-	scripts/check_withdrawn_macro.sh $(sort $(CHAIN_NETLIST) $(wildcard build/*/synth/*.v))
+	scripts/check_withdrawn_macro.sh $(sort $(CHAIN_NETLIST) $(wildcard build/*/synth/*.v build/*/final.v))
 
 # The check must refuse the small netlist that instantiates the withdrawn shape.
 check-withdrawn-case:

@@ -17,7 +17,7 @@ CHECK_TOP_ROUTED = $(wildcard build/toa_combiner/final.def)
         check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-case
 
 checks: check-four-state check-latency check-vt-mix check-utilization check-channels check-layers check-drop-sum \
-        check-flat-timing check-scan-shift
+        check-flat-timing check-scan-shift check-withdrawn
 
 checks-cases: check-four-state-case check-latency-case check-vt-mix-case check-utilization-case check-channels-case \
               check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case
