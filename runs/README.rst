@@ -76,6 +76,28 @@ by ``make runs-pictures``.
      - 108,350 die
      - 28,769 at the top, 193,177 all levels
      - 85c4e3d
+   * - r06
+     - both
+     - GDS, whole sign-off of both levels, flat timing
+     - partition +32.5, top +52.5, flat +2.2
+     - 0
+     - partition +14.0, top +13.9, flat +14.4
+     - 0
+     - 0
+     - 11,211 and 108,326 die
+     - 20,494 a partition, 28,052 at the top, 192,004 all levels
+     - 8fa3fd8
+   * - r07
+     - toa_chain
+     - partition bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 mutants caught, 20 of 20 in control logic
+     - 0b9e8f4
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -90,3 +112,5 @@ Records
    r03_chain_signoff
    r04_top_placement
    r05_top_signoff
+   r06_scan_output_budget
+   r07_partition_port_checks

@@ -1,28 +1,28 @@
 name,figure,value
 toa_chain,bench_measurement_cycles,2374
-toa_chain,cell_area_um2,3084.71
+toa_chain,cell_area_um2,3086.05
 toa_chain,core_area_um2,10757.9
 toa_chain,die_area_um2,11210.7
 toa_chain,excepted_endpoints,0
 toa_chain,exceptions,4
-toa_chain,hold_slack_ns,0.015408
+toa_chain,hold_slack_ns,0.014001
 toa_chain,period_ns,0.909
-toa_chain,power_mw,43.3803
-toa_chain,setup_slack_ns,0.023373
+toa_chain,power_mw,43.4113
+toa_chain,setup_slack_ns,0.032474
 toa_chain,synth_cells,19118
 toa_chain,timed_endpoints,11044
-toa_chain,wire_length_um,143327
+toa_chain,wire_length_um,144863
 toa_combiner,bench_measurement_cycles,2374
-toa_combiner,cell_area_um2,4260.26
-toa_combiner,core_area_um2,108220
-toa_combiner,die_area_um2,108350
+toa_combiner,cell_area_um2,4264.99
+toa_combiner,core_area_um2,108196
+toa_combiner,die_area_um2,108326
 toa_combiner,excepted_endpoints,3046
 toa_combiner,exceptions,14
-toa_combiner,hold_slack_ns,0.013639
+toa_combiner,hold_slack_ns,0.013857
 toa_combiner,max_delays_ns,10.909
 toa_combiner,period_ns,0.909
-toa_combiner,power_mw,356.442
-toa_combiner,setup_slack_ns,0.012765
-toa_combiner,synth_cells,19862
+toa_combiner,power_mw,356.603
+toa_combiner,setup_slack_ns,0.052478
+toa_combiner,synth_cells,19768
 toa_combiner,timed_endpoints,23166
-toa_combiner,wire_length_um,479557
+toa_combiner,wire_length_um,464213
