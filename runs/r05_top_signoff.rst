@@ -93,5 +93,5 @@ partition (clock-to-output and a ``BUFx2`` driving the pin) and 206 ps in the
 top's route of about 400 um. An ECO margin of 20 ps took it from -12.9 ps to
 -3.8 ps. Moving the first top buffer to the partition pin changed nothing, and
 delaying the top's clock helped only the view-based timing (flat -7.6 ps), so
-both were reverted. The miss stands in ``signoff/pending``. The drop summed
+both were reverted. The miss stood in ``signoff/pending`` until run r06. The drop summed
 over both levels is 1.49% against 3% (``make check-drop-sum``).
