@@ -49,10 +49,12 @@ resets the partition mid-ingest or mid-pass. The monitor compares every
 ``pwr_data`` sample of a full interpolation window with the model's formula,
 eleven edges after the command, and checks that ``pwr_data`` holds from the
 twelfth edge after the last command, which the specification now states.
-The three runs check 1,230 to 5,708 samples each.
+The three runs check 4,607 to 5,708 samples each. The last measurement of
+the resets run is never reset, since an early draw of seeds reset all four
+measurements of some runs and left no sample to check.
 
 The partition's draw then had no survivor, with all three caught by the
-resets run. The design's own bench alone, which is what binds at a release,
+partition bench's first run. The design's own bench alone, which is what binds at a release,
 still catches 28 of 30 and 19 of 20 in control logic.
 
 The top's draw is judged by the top-level bench, and its four survivors stay:
@@ -72,5 +74,4 @@ The top's draw is judged by the top-level bench, and its four survivors stay:
 
 No test was written for 94 and 97, because by this reasoning no input
 sequence reaches a difference. The mutants check passes its bars at both
-levels (runs of ``signoff run --only design,bench,coverage,mutants`` on
-commit 0b9e8f4).
+levels (runs of ``signoff run --only design,bench,coverage,mutants``).

@@ -86,6 +86,7 @@ module toa_chain_tb;
   int seed;
   int errors;
   int beats_taken;
+  int resets_done;
   logic [63:0] random_state;
 
   function automatic logic [31:0] random_word();
@@ -137,6 +138,7 @@ module toa_chain_tb;
     buf_release = 1'b0;
     cycles(length);
     rst_core_n = 1'b1;
+    resets_done++;
     cycles(2);
   endtask
 
@@ -199,9 +201,8 @@ module toa_chain_tb;
   endtask
 
   // MEASUREMENTS
-  task automatic measurement(int gap_percent, logic with_reset);
-    int reset_at;
-    reset_at = with_reset ? random_range(0, 2) : -1;
+  // A reset at 0 falls mid-ingest, at 1 mid-pass, and at -1 not at all.
+  task automatic measurement(int gap_percent, int reset_at);
     calibrate();
     ingest(gap_percent, reset_at == 0 ? random_range(1, 1023) : 1 << 30);
     if (reset_at == 0) begin
@@ -230,6 +231,7 @@ module toa_chain_tb;
     repeat (4) void'(random_word());
     errors = 0;
     beats_taken = 0;
+    resets_done = 0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -249,8 +251,12 @@ module toa_chain_tb;
 
     @(negedge clk_core);
     reset(RESET_CYCLES);
+    // The last measurement of the resets run is left whole, so that every run
+    // checks samples.
     for (int round = 0; round < MEASUREMENTS; round++) begin
-      measurement(test_name == "passes" ? 0 : 30, test_name == "resets");
+      int reset_at;
+      reset_at = (test_name == "resets" && round < MEASUREMENTS - 1) ? random_range(-1, 1) : -1;
+      measurement(test_name == "passes" ? 0 : 30, reset_at);
     end
     cycles(20);
 
@@ -260,7 +266,8 @@ module toa_chain_tb;
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("%s failed", test_name);
     end else begin
-      $display("%s: %0d beats, %0d power samples checked", test_name, beats_taken, samples_checked);
+      $display("%s: %0d beats, %0d resets, %0d power samples checked", test_name, beats_taken, resets_done,
+               samples_checked);
       $display("BENCH PASS");
     end
     $finish;
