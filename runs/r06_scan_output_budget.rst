@@ -62,7 +62,8 @@ The worst flat path is now ``u_chain_3`` scan chain 0 to ``scan_out[12]`` with
 2.2 ps to spare, so the scan outputs remain the top's closest paths in
 ``func``. The ``final`` rows are the flow's own reports; the sign-off rows come
 from whole runs of ``signoff run --record`` on the layouts of commit 8fa3fd8,
-with the benches of commit 0b9e8f4. Both levels gave SIGNOFF PASS::
+the top's with the benches of commit 0b9e8f4 and the partition's last with
+those of commit 8757245. Both levels gave SIGNOFF PASS::
 
    SIGNOFF PASS toa_chain: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    PASS  levels       1 of 1 items passed, 0 s

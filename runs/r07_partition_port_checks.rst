@@ -54,8 +54,8 @@ the resets run is never reset, since an early draw of seeds reset all four
 measurements of some runs and left no sample to check.
 
 The partition's draw then had no survivor, with all three caught by the
-partition bench's first run. The design's own bench alone, which is what binds at a release,
-still catches 28 of 30 and 19 of 20 in control logic.
+partition bench's first run. The design's own bench alone, which is what
+binds at a release, still catches 28 of 30 and 19 of 20 in control logic.
 
 The top's draw is judged by the top-level bench, and its four survivors stay:
 

@@ -15,8 +15,8 @@ release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 ## Targets and results
 
 The design is signed off. Figures come from the layouts of commit 8fa3fd8,
-signed off whole at both levels with the benches of commit 0b9e8f4 (run r06),
-and the project's checks run on them. Run records are in
+signed off whole at both levels (run r06, the partition last with its bench of
+commit 8757245), and the project's checks run on them. Run records are in
 [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
