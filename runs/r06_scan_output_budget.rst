@@ -80,4 +80,10 @@ them::
    vt_mix: PASS SLVT 10.97% of 192004 cells over all levels (at most 28%), not counted 27242 tap, 1507296 fill, 0 decap
 
 The flat-timing row of the pending list was removed, and the list with it,
-since nothing else was open.
+since nothing else was open. A ``make signoff`` on a clean clone of commit
+83c48d2 then rebuilt both levels from an empty build folder in 26 minutes on
+eight threads and repeated these results, with the record check comparing
+against ``runs/signoff.csv``::
+
+   SIGNOFF PASS toa_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS toa_combiner: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -45,6 +45,11 @@ passes, flat timing across the hierarchy included, so the design is signed
 off and nothing stands in `signoff/pending`. The flat `func` setup margin is
 2.2 ps, on a partition scan output routed to the west edge (run r06).
 
+`make signoff` on a clean clone of commit 83c48d2 rebuilt both levels from
+an empty build folder in 26 minutes on eight threads, gave SIGNOFF PASS at
+both levels with every figure within its tolerance of `runs/signoff.csv`, and
+passed every project check with the figures above.
+
 Points that remain:
 
 - The placed design holds 192,004 cells against the planned 217,000, with the
