@@ -60,7 +60,8 @@ binds at a release, still catches 28 of 30 and 19 of 20 in control logic.
 The top's draw is judged by the top-level bench, and its four survivors stay:
 
 - 7 and 29 are in the partition's RTL, whose copy in the partition's draw is
-  now caught. At the top no port can show them, since untagged samples
+  checked by the partition bench, which caught mutant 105 of the same
+  reset term. At the top no port can show them, since untagged samples
   reach no state of the threshold or the detector.
 - 94 reloads the fit's tap from the detector between the fit's start and its
   end. The detector's candidate does not change until the next detection

@@ -57,8 +57,8 @@ Points that remain:
 - Four mutants of the top's draw survive, within the bars (run r07). Two are
   terms of a partition's datapath clock gate, which change `pwr_data` only
   between passes, where no top port can show them. The partition's own bench
-  checks that hold at its ports and catches the same mutants in the
-  partition's draw. The other two, a load condition of the fit's tap
+  checks that hold at its ports, and catches a mutant of the same gate's
+  reset term in the partition's draw. The other two, a load condition of the fit's tap
   register and of the sequencer's count, give the same register values on
   every reachable path by the reasoning in r07, and have no test.
 - The partition's mutant score of 30 of 30 counts its own bench, listed as an
