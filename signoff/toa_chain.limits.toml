@@ -27,3 +27,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: the 52% starting utilization gives a die of 11,211 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 11250

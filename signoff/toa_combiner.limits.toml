@@ -78,3 +78,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_measurement_cycles"
 max = 2400
+
+# Outline at RTL freeze: eight partitions at 52% starting utilization, channels of
+# at most 12 um and the spine give a die of 108,326 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 108500
