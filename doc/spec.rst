@@ -581,14 +581,6 @@ rail in all, with 1.5 mW for each SRAM macro.
 Sizes and margins
 -----------------
 
-The plan estimates 25,000 cells a partition at N = 4 and 17,000 at the top.
-N is set from the first synthesis and the cells that placement adds, about five
-hold buffers a macro input (64 x 42 x 5 = 13,440) and 10% for trees, ports and
-repair, to come nearest 217,000 placed cells. Synthesis gives 15,987 cells a
-partition at N = 4 and 18,736 at N = 5, and 19,384 at the top, which predicts
-about 177,000 and 201,000 placed cells. N = 5 is the nearest allowed value.
-Measured counts are in the run records.
-
 Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) and 300 ps in
 ``shift``. The partition's port budgets follow from the top's floorplan. The
 impulse-response pins see the top's 360 ps plus up to 100 ps of M7 wiring from
@@ -596,3 +588,50 @@ the south edge to the row channel, so they have 460 ps. Every other partition
 pin meets a top register at the spine, whose clock-to-output and wiring take up
 to 250 ps. The scan outputs run up to about 420 um to the top's west edge,
 whose own budget is 450 ps, and get 650 ps.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimated 25,000 cells a partition at N = 4 and 17,000 at the
+top, about 217,000 placed cells in all. N was to be chosen from the first
+synthesis plus what placement was predicted to add, which was five hold buffers
+a macro input (64 x 42 x 5 = 13,440) and 10% for trees, ports and repair.
+Synthesis gave 15,987 cells a partition at N = 4 and 18,736 at N = 5, and
+19,384 at the top, which predicted about 177,000 and 201,000 placed cells. We
+set N = 5, the nearest allowed value and also the largest.
+
+The planned size is now the placed design of run r06 (commit 8fa3fd8), counted
+without taps and fill by ``make check-vt-mix``. We added no logic to reach a
+size, and the limits' cell ceilings stay at twice the first estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Level
+     - First estimate
+     - Placed cells (r06)
+     - Cause of the difference
+   * - ``toa_chain``, each of eight
+     - 25,000 at N = 4
+     - 20,494 at N = 5
+     - The interpolator splits every multiply into byte products summed by
+       column, which synthesized smaller than estimated (r01 Sizing of the
+       interpolator). The estimate's SRAM hold buffers, about 1,680 a
+       partition, were not needed. With each macro pair on its own clock leaf,
+       the clock tree and hold repair together added 308 cells (r03 Partition
+       from placement to sign-off).
+   * - ``toa_combiner``, own logic
+     - 17,000
+     - 28,052
+     - Synthesis alone gave 19,384 cells (r01). The long wires of the
+       482 um die then took port buffers, a second buffer for every estimator
+       port in the row channel and repair buffers, for 26,609 placed cells
+       (r04 Top placement on the designed floorplan). Hold repair in both
+       modes added 1,664 more (r05 Top from placement to sign-off).
+   * - All levels
+     - 217,000
+     - 192,004
+     - Eight partitions of 20,494 and the top. The smaller partitions
+       outweigh the larger top, so the design is 11.5% under the estimate
+       with N at its largest allowed value.
