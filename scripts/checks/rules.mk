@@ -14,13 +14,14 @@ CHECK_TOP_ROUTED = $(wildcard build/toa_combiner/final.def)
 .PHONY: checks checks-cases check-four-state check-latency check-vt-mix check-utilization check-channels \
         check-layers check-drop-sum check-flat-timing check-four-state-case check-latency-case check-vt-mix-case \
         check-utilization-case check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case \
-        check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-case
+        check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-case check-memory-map \
+        check-memory-map-case
 
 checks: check-four-state check-latency check-vt-mix check-utilization check-channels check-layers check-drop-sum \
-        check-flat-timing check-scan-shift check-withdrawn
+        check-flat-timing check-scan-shift check-withdrawn check-memory-map
 
 checks-cases: check-four-state-case check-latency-case check-vt-mix-case check-utilization-case check-channels-case \
-              check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case
+              check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case check-memory-map-case
 
 # SIMULATION
 # $(1) check, $(2) run name, $(3) design files. The cell models come last, since their timescale would
@@ -218,3 +219,25 @@ check-scan-shift-case: $(SCAN_BUILD)/cells/.done
 	grep '^scan_shift: FAIL' $(SCAN_BUILD)/partition_case.verdict \
 	  || { echo "scan_shift failed tests/cases/scan_shift_broken_chain.sed without its verdict"; exit 1; }; \
 	echo "scan_shift refuses tests/cases/scan_shift_broken_chain.sed"
+
+# MEMORY MAP
+# The synthesized netlists are always read, the final ones once the levels are routed. MEMORY_MAP_NETLISTS
+# adds further copies of either level, such as the hand-off netlists.
+MEMORY_MAP_NETLISTS ?=
+CHECK_MEMORY_MAP_NETLISTS = $(wildcard build/toa_chain/final.v build/toa_combiner/final.v) \
+                            build/toa_chain/synth/toa_chain.v build/toa_combiner/synth/toa_combiner.v $(MEMORY_MAP_NETLISTS)
+
+check-memory-map:
+	python3 scripts/checks/memory_map.py --map doc/memory_map.rst $(CHECK_MEMORY_MAP_NETLISTS)
+
+# The bad input is the map with one instance path that no netlist holds. A failure to read the netlists
+# does not count as a refusal.
+check-memory-map-case:
+	@mkdir -p $(CHECKS_BUILD)
+	@if python3 scripts/checks/memory_map.py --map tests/cases/memory_map_wrong_instance.rst \
+	    $(CHECK_MEMORY_MAP_NETLISTS) > $(CHECKS_BUILD)/memory_map_case.log 2>&1; then \
+	  echo "memory_map passed tests/cases/memory_map_wrong_instance.rst"; exit 1; \
+	fi; \
+	grep -E '^memory_map: FAIL [0-9]+ mismatch' $(CHECKS_BUILD)/memory_map_case.log \
+	  || { tail -5 $(CHECKS_BUILD)/memory_map_case.log; echo "memory_map failed without a mismatch"; exit 1; }; \
+	echo "memory_map refuses tests/cases/memory_map_wrong_instance.rst"
