@@ -69,6 +69,14 @@ if {[llength $clock_gates] > 0} {
 }
 puts "synthesis: [llength $clock_gates] clock gates kept"
 
+# The reset synchronizers' test-mode select is drawn in kit cells and kept as drawn, since a select built
+# from the RTL mux gave a gate in which the reset pin still reached the reset loads with test_mode low.
+set reset_selects [get_cells -quiet -hierarchical {*.u_mode_inverter *.u_bypass_select}]
+if {[llength $reset_selects] > 0} {
+  set_dont_touch $reset_selects
+}
+puts "synthesis: [llength $reset_selects] reset select cells kept"
+
 # SYNTHESIS
 synthesize -stages $out/stages
 report_results > $out/results.txt
