@@ -168,13 +168,20 @@ targets-case: $(CHAIN_BUILD)/detail_place.odb
 
 ci-flow: $(CHAIN_BUILD)/scan_stitch.odb check-withdrawn
 
+# The route stages' gates must refuse router output without its summary, with overflow, or without a count.
+.PHONY: route-gates-case
+route-gates-case:
+	@mkdir -p build; $(PNR) tests/cases/route_gates.tcl > build/route_gates_case.log 2>&1; status=$$?; \
+	  grep '^route gates:' build/route_gates_case.log || tail -5 build/route_gates_case.log; \
+	  test $$status -eq 0 && grep -q '^route gates: PASS' build/route_gates_case.log
+
 # CONTINUOUS INTEGRATION
 # Function of both levels with coverage and mutants, the partition's flow through placement with its targets and its
 # equivalence to the RTL, and the early sign-off of both levels. The top is synthesized for its early run
 # into a folder of its own, with the partition as a black box, since CI builds no partition views.
 CI_OUT := build/ci
 
-ci: ci-function ci-flow targets targets-case equiv ci-early
+ci: ci-function ci-flow targets targets-case route-gates-case equiv ci-early
 
 ci-function:
 	signoff run signoff/toa_combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_function
@@ -191,6 +198,8 @@ clean-chain:
 
 -include flow/toa_combiner/rules.mk
 -include scripts/checks/rules.mk
+-include flow/handoff/rules.mk
+-include tests/formal/rules.mk
 
 # RUN RECORD PICTURES
 # Reduced copies of the layout pictures for runs/ and the README.

@@ -88,3 +88,37 @@ proc vt_mix {} {
   }
   return "$cells cells, [join $words {, }]"
 }
+
+# ROUTER FIGURES
+# The gates count what the router itself states for the run: the total of its final congestion table after
+# a global route, and its violation count after a detailed route. A run that states neither fails.
+proc congestion_total {text} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+  if {[llength $totals] == 0} {
+    error "check: the router stated no final congestion report"
+  }
+  return [lindex $totals end]
+}
+
+proc routed_overflow {args} {
+  tee -variable text [list global_route -verbose {*}$args]
+  return [congestion_total $text]
+}
+
+proc routed_violations {report} {
+  if {[catch {detailed_route_num_drvs} count]} {
+    error "check: the router gave no violation count ($count)"
+  }
+  if {![string is integer -strict $count]} {
+    error "check: the router gave the violation count '$count'"
+  }
+  if {$count == 0 && [file exists $report]} {
+    set file [open $report]
+    set listed [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$listed > 0} {
+      error "check: the router counts no violations but $report lists $listed"
+    }
+  }
+  return $count
+}

@@ -56,17 +56,15 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed cells changed, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.txt
+set overflow [routed_overflow -end_incremental -congestion_report_file $build/reports/congestion_eco.txt]
+puts "eco: global route, $overflow gcell overflow"
+require {$overflow == 0} "the ECO's global route left $overflow gcell overflow, see $build/reports/congestion_eco.txt"
 
 lassign [split $signal_layers -] lowest highest
+file delete $build/reports/eco_drc.txt
 detailed_route -output_drc $build/reports/eco_drc.txt -droute_end_iter $route_drc_iterations \
   -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-set violations 0
-if {[file exists $build/reports/eco_drc.txt]} {
-  set file [open $build/reports/eco_drc.txt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set violations [routed_violations $build/reports/eco_drc.txt]
 puts "eco: $violations router violations"
 require {$violations == 0} "$violations violations left after the ECO route, see $build/reports/eco_drc.txt"
 save_stage eco

@@ -8,7 +8,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # GLOBAL ROUTE
 # The router stops here if overflow is left, before any detailed routing is spent on it.
-global_route -verbose -congestion_report_file $build/reports/congestion.txt
+set overflow [routed_overflow -congestion_report_file $build/reports/congestion.txt]
+puts "routed: global, $overflow gcell overflow"
+require {$overflow == 0} "global route left $overflow gcell overflow, see $build/reports/congestion.txt"
 estimate_parasitics -global_routing
 puts [format "routed: global, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -19,7 +21,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.txt
+set overflow [routed_overflow -end_incremental -congestion_report_file $build/reports/congestion_incremental.txt]
+puts "routed: repaired global route, $overflow gcell overflow"
+require {$overflow == 0} "repaired global route left $overflow gcell overflow, see $build/reports/congestion_incremental.txt"
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 puts [format "routed: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] \
@@ -27,14 +31,10 @@ puts [format "routed: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] lowest highest
+file delete $build/reports/route_drc.txt
 detailed_route -output_drc $build/reports/route_drc.txt -droute_end_iter $route_drc_iterations \
   -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-set violations 0
-if {[file exists $build/reports/route_drc.txt]} {
-  set file [open $build/reports/route_drc.txt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set violations [routed_violations $build/reports/route_drc.txt]
 set antennas [check_antennas -report_file $build/reports/antenna.txt]
 puts "routed: $violations router violations, $antennas antenna violations"
 require {$violations == 0} "$violations violations left after detailed routing, see $build/reports/route_drc.txt"

@@ -61,16 +61,14 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: $changed cells changed, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+set overflow [routed_overflow -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt]
+puts "eco: global route, $overflow gcell overflow"
+if {$overflow > $route_overflow_limit} { error "the ECO's global route left $overflow gcell overflow, see $out_dir/congestion_eco.rpt" }
 
+file delete $out_dir/eco_drc.rpt
 detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_drc_iterations \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-set violations 0
-if {[file exists $out_dir/eco_drc.rpt]} {
-  set file [open $out_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set violations [routed_violations $out_dir/eco_drc.rpt]
 puts "eco: $violations router violations"
 if {$violations > 0} { error "$violations violations left after the ECO route, see $out_dir/eco_drc.rpt" }
 write_db $out_dir/eco.odb

@@ -17,20 +17,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The stage stops before detailed routing if the global route leaves more than a few gcell edges over
 # capacity. A scan hop from the row channel to the south margin can be left one track short where it
 # turns beside a partition, and the detailed router finds that track.
-# The router writes the report only where overflow is left; with none left it writes no file. Stale
-# reports are deleted before each route.
-proc overflow_count {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-file delete $out_dir/congestion.rpt $out_dir/congestion_incremental.rpt
-global_route -verbose -congestion_report_file $out_dir/congestion.rpt
-set overflow [overflow_count $out_dir/congestion.rpt]
-puts "routed: global, $overflow gcell edges over capacity"
-if {$overflow > $route_overflow_limit} { error "global route left $overflow gcell edges over capacity, see $out_dir/congestion.rpt" }
+set overflow [routed_overflow -congestion_report_file $out_dir/congestion.rpt]
+puts "routed: global, $overflow gcell overflow"
+if {$overflow > $route_overflow_limit} { error "global route left $overflow gcell overflow, see $out_dir/congestion.rpt" }
 estimate_parasitics -global_routing
 puts [format "routed: global, setup %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
@@ -42,10 +31,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/congestion_incremental.rpt
-set overflow [overflow_count $out_dir/congestion_incremental.rpt]
-puts "routed: repaired global route, $overflow gcell edges over capacity"
-if {$overflow > $route_overflow_limit} { error "repaired global route left $overflow gcell edges over capacity, see $out_dir/congestion_incremental.rpt" }
+set overflow [routed_overflow -end_incremental -congestion_report_file $out_dir/congestion_incremental.rpt]
+puts "routed: repaired global route, $overflow gcell overflow"
+if {$overflow > $route_overflow_limit} { error "repaired global route left $overflow gcell overflow, see $out_dir/congestion_incremental.rpt" }
 read_sdc $func_sdc
 estimate_parasitics -global_routing
 puts [format "routed: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
@@ -53,14 +41,10 @@ puts [format "routed: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the 
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
 # DETAILED ROUTE
+file delete $out_dir/route_drc.rpt
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $route_drc_iterations \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-set violations 0
-if {[file exists $out_dir/route_drc.rpt]} {
-  set file [open $out_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set violations [routed_violations $out_dir/route_drc.rpt]
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "routed: $violations router violations, $antennas antenna violations"
 if {$violations > 0} { error "$violations violations left after detailed routing, see $out_dir/route_drc.rpt" }

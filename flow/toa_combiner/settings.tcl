@@ -107,7 +107,7 @@ set hold_margin 10
 
 # ROUTING
 set route_drc_iterations 64
-set route_overflow_limit 10          ;# gcell edges that detailed routing is left to resolve, at the partitions' edges
+set route_overflow_limit 10          ;# tracks of global-route overflow left to detailed routing, at the partitions' edges
 set fill_cells {}                    ;# each threshold voltage has its own implant, so its own filler
 foreach flavor $vt_flavors {
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
