@@ -211,12 +211,13 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 
 # SIGN-OFF
 # Every level from the checkout to GDS, ECO stages included, then the sign-off command on each level (the
-# partition first, since the top's levels check reads its run) and the project's own checks. Every step
+# partition first, since the top's levels check and drop report read its run) and the project's own checks. Every step
 # runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff
 signoff: route abstract picture top
 	status=0; \
 	signoff run signoff/toa_chain.toml || status=1; \
+	$(MAKE) top-ir || status=1; \
 	signoff run signoff/toa_combiner.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

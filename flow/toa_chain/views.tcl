@@ -31,5 +31,23 @@ read_sdc $build/views/toa_chain_views.sdc
 source $kit/setRC.tcl
 read_spef $build/final.spef
 
+# REGISTER LATENCY
+# The top balances its own registers against the mean clock latency of the partition's registers, which
+# the view's clock tree arcs (earliest and latest register) don't give. SRAMs and clock gates are no sinks.
+set latency_sum 0.0
+set latency_count 0
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_register_clock"] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+  set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
+  incr latency_count
+}
+require {$latency_count > 0} "no register clock pins of clk_core found"
+set latency [expr {$latency_sum / $latency_count}]
+set file [open $build/toa_chain_$view.latency w]
+puts $file [format "clk_core %.2f %d" $latency $latency_count]
+close $file
+
 write_timing_model -library_name toa_chain_$view -cell_name toa_chain $build/toa_chain_$view.lib
-puts [format "views: %s, setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "views: %s, setup %.1f ps, hold %.1f ps, mean register latency %.1f ps" $view [sta::worst_slack -max] \
+  [sta::worst_slack -min] $latency]

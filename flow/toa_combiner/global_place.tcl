@@ -55,4 +55,55 @@ foreach domain {core fabric} chains [list $core_scan_chains $fabric_scan_chains]
   }
 }
 
+# PARTITION CHAIN ENDS
+# Each partition chain ends in a scan flop of the top, placed with its pin's buffer beside the pin on the
+# west edge. The way from an east partition to the pin then takes a whole cycle, where it had only what the
+# port budget leaves after the partition's own share. The flop takes the chain in shift and capture alike.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set clock_net [[$block findBTerm clk_core] getNet]
+set end_master [[ord::get_db] findMaster $scan_end_flop]
+set ends 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $chain_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    # The placer may have put buffers on the way; the flop goes in ahead of the one at the pin.
+    set net [$iterm getNet]
+    set buffer ""
+    while {[llength [$net getBTerms]] == 0} {
+      set loads [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
+        expr {[$load isOutputSignal] ? "" : $load}
+      }] ""]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "scan: [$inst getName]/scan_out\[$bit\] reaches no port through buffers alone"
+      }
+      set buffer [[lindex $loads 0] getInst]
+      set net [[$buffer findITerm Y] getNet]
+    }
+    if {$buffer eq ""} { error "scan: [$inst getName]/scan_out\[$bit\] has no port buffer" }
+    set port [lindex [$net getBTerms] 0]
+    set place [list [[$block getCoreArea] xMin] [[$port getBBox] yMin]]
+    set name scan_end_[$inst getName]_$bit
+    set flop [odb::dbInst_create $block $end_master $name]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set output [odb::dbNet_create $block ${name}_q]
+    $input disconnect
+    $input connect $output
+    [$flop findITerm D] connect $feed
+    [$flop findITerm SI] connect $feed
+    [$flop findITerm QN] connect $output
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
+    foreach cell [list $flop $buffer] {
+      $cell setLocation {*}$place
+      $cell setPlacementStatus PLACED
+    }
+    incr ends
+  }
+}
+if {$ends != 32} { error "scan: $ends partition chains found, not 32" }
+global_connect
+puts "scan: $ends partition chains end in a flop beside their pins"
+
 write_db $out_dir/global_place.odb

@@ -10,12 +10,22 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
 # PARTITION LOAD
-# A partition's own run gives its power at sign-off. Until then each is taken at its SRAMs and logic estimate.
+# Each partition draws the power that its own sign-off run gives, its SRAMs at the model's figure included.
+set file [open $::env(CHAIN_SIGNOFF_REPORT)]
+set text [read $file]
+close $file
+if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $text -> partition_power_mw]} {
+  error "no power_mw figure in $::env(CHAIN_SIGNOFF_REPORT)"
+}
+set partition_power_w [expr {$partition_power_mw / 1000.0}]
+set partitions 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $chain_master} {
     set_pdnsim_inst_power -inst [$inst getName] -power $partition_power_w
+    incr partitions
   }
 }
+if {$partitions != 8} { error "$partitions partitions found, not 8" }
 
 # STATIC DROP
 set report [open $out_dir/ir.rpt w]
@@ -35,4 +45,5 @@ foreach net_name {VDD VSS} {
   if {$pins == 0} { error "no pin voltages of $net_name in $out_dir/$net_name.voltage.csv" }
   puts $report [format "%s worst static drop %.2f mV, %.2f %% of %.2f V" $net_name [expr {$worst * 1000}] [expr {100 * $worst / $supply_volts}] $supply_volts]
 }
+puts $report [format "partition load %.2f mW each, from %s" $partition_power_mw $::env(CHAIN_SIGNOFF_REPORT)]
 close $report

@@ -4,7 +4,8 @@ TOP_FUNC_SDC := constraints/toa_combiner_func.sdc
 TOP_SHIFT_SDC := constraints/toa_combiner_shift.sdc
 TOP_RTL := rtl/toa_pkg.sv $(filter-out rtl/toa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP_BUILD)/synth/toa_combiner.v
-TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/common/cells.tcl flow/common/scan.tcl
+TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/common/cells.tcl flow/common/scan.tcl \
+            flow/common/checks.tcl
 
 # The partition enters the top by its abstract and slow-corner timing view. TOP_CHAIN_VIEWS = typical
 # derates an abstract that was written at one corner alone as a typical-only view.
@@ -19,7 +20,7 @@ TOP_ENV := KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) THREAD
 
 .PHONY: top top-synth top-floorplan top-power top-global-place top-place top-cts top-hold top-route top-eco top-gds \
         top-bumps top-ir top-picture clean-top
-top: top-gds top-ir top-picture
+top: top-gds top-picture
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -38,7 +39,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_CHAIN_LEF) $(TOP_CHAIN_LIB)
 $(TOP_BUILD)/power.odb: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/power.odb
 $(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/global_place.odb
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(ROUTE_SETTINGS)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(ROUTE_SETTINGS) $(TOP_CHAIN_LIB)
 $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/cts.odb $(TOP_SHIFT_SDC)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/hold.odb
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
@@ -100,10 +101,15 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/power.odb flow/toa_combiner/bumps.
 signoff-bumps: $(TOP_BUILD)/power_sources.toml
 	cp $< signoff/toa_combiner.bumps.toml
 
+# The partitions draw the power of the partition's own sign-off run, which must stand before this report.
+TOP_CHAIN_SIGNOFF_REPORT ?= build/signoff/toa_chain/report.json
+
 top-ir: $(TOP_BUILD)/ir.rpt
 
-$(TOP_BUILD)/ir.rpt: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/power_sources.toml flow/toa_combiner/ir.tcl
-	$(TOP_ENV) $(PNR) flow/toa_combiner/ir.tcl > $(TOP_BUILD)/logs/ir.log 2>&1 \
+$(TOP_BUILD)/ir.rpt: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/power_sources.toml flow/toa_combiner/ir.tcl \
+                     $(wildcard $(TOP_CHAIN_SIGNOFF_REPORT))
+	@test -s $(TOP_CHAIN_SIGNOFF_REPORT) || { echo "top-ir: no partition sign-off report $(TOP_CHAIN_SIGNOFF_REPORT)"; exit 1; }
+	$(TOP_ENV) CHAIN_SIGNOFF_REPORT=$(TOP_CHAIN_SIGNOFF_REPORT) $(PNR) flow/toa_combiner/ir.tcl > $(TOP_BUILD)/logs/ir.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/ir.log; exit 1; }
 	@cat $@
 

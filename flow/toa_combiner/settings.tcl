@@ -72,7 +72,6 @@ set bump_pad 16.0
 set bump_point_step 4.0
 set sram_band 42.0                   ;# height of the SRAM row along each partition's far edge
 set supply_volts 0.63
-set partition_power_w 0.024          ;# eight SRAMs at 1.5 mW and the partition's logic
 
 # SCAN
 set scan_enable_port scan_en
@@ -80,6 +79,7 @@ set core_scan_chains {32 33 34}      ;# the partitions own chains 0 to 31
 set fabric_scan_chains {35}
 set scan_max_flops 2000
 set scan_band 5.4
+set scan_end_flop SDFHx1_ASAP7_75t_R  ;# ends each partition chain beside its scan_out pin
 set synchronizer_first_stage {*first_stage*}
 
 # PLACEMENT
@@ -99,6 +99,7 @@ set clock_max_slew 60
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 18
+set clock_balance_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # HOLD
 # Sign-off reads hold inside the partitions a few ps worse when they are timed flat.
