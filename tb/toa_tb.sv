@@ -921,6 +921,20 @@ module toa_tb;
       push_profile(ndp, profile);
     end
 
+    // The last sample moves the first path onto an edge tap and off one. A
+    // fit that takes its tap before the last sample is stepped reports the
+    // earlier first path's edge flag.
+    profile = empty_profile();
+    add_path(profile, -1, 0, 300, 4000, 0);
+    add_path(profile, -1, 0, 1023, 12000, 0);
+    push_profile(ndp, profile);
+    profile = empty_profile();
+    add_path(profile, -1, 0, 0, 3000, 0);
+    add_path(profile, -1, 0, 20, 6000, 0);
+    add_path(profile, -1, 0, 1000, 3000, 0);
+    add_path(profile, -1, 0, 1023, 12000, 0);
+    push_profile(ndp, profile);
+
     // First path at each distance before the peak that the history holds
     for (int age = 1; age <= 48; age++) begin
       profile = empty_profile();
