@@ -1,0 +1,61 @@
+# FORMAL PROOFS
+# A proof passes only when every one of its tasks reports PASS. A counterexample, an undecided induction, a
+# time-out or an error fails it. The *-case target runs the same proof with one unit replaced by its copy
+# patched from tests/cases and passes only when a task there fails with a counterexample.
+FORMAL_BUILD ?= build/formal
+FORMAL := sby -f -j 2
+FORMAL_PROOFS := load_state
+
+.PHONY: prove prove-case $(addprefix prove-,$(FORMAL_PROOFS)) $(addprefix prove-case-,$(FORMAL_PROOFS))
+
+prove: $(addprefix prove-,$(FORMAL_PROOFS))
+
+prove-case: $(addprefix prove-case-,$(FORMAL_PROOFS))
+
+# $(1) proof, $(2) .sby file, $(3) work folder. Prints each task's verdict and sets status and verdicts.
+define formal_run
+	mkdir -p $(3); \
+	$(FORMAL) --prefix $(3)/$(1) $(2) > $(3)/$(1).log 2>&1; \
+	status=$$?; \
+	verdicts=; \
+	tasks=$$(sby --dumptasks $(2)); \
+	test -n "$$tasks" || { echo "$(1): no tasks in $(2)"; status=1; }; \
+	for task in $$tasks; do \
+	  verdict=$$(cut -d' ' -f1 $(3)/$(1)_$$task/status 2>/dev/null); \
+	  verdict=$${verdict:-ERROR}; \
+	  echo "$(1) $$task: $$verdict"; \
+	  verdicts="$$verdicts $$verdict"; \
+	  test "$$verdict" = PASS || status=1; \
+	done
+endef
+
+# LOAD STATE
+# The loader is busy in the first cycle of the sequencer's load state, and the count is 1 when the noise pass
+# begins. The first holds with the loader as the top joins it; the second holds for any loader timing.
+prove-load_state:
+	@$(call formal_run,load_state,tests/formal/load_state.sby,$(FORMAL_BUILD)); \
+	  if [ $$status -ne 0 ]; then grep -E 'Assert failed|FAIL|ERROR|TIMEOUT|UNKNOWN' $(FORMAL_BUILD)/load_state.log | head -10; fi; \
+	  test $$status -eq 0
+
+# Two bad inputs: a sequencer that sets the count while the loader is busy rather than as the load ends, and
+# a loader that starts one edge after the load state.
+LOAD_STATE_CASES := tests/cases/load_state_count_at_busy.patch tests/cases/load_state_loader_late.patch
+
+prove-case-load_state:
+	@for case_patch in $(LOAD_STATE_CASES); do \
+	  name=$$(basename $$case_patch .patch); \
+	  work=$(FORMAL_BUILD)/cases/$$name; \
+	  target=$$(sed -n 's|^--- \([^[:space:]]*\).*|\1|p' $$case_patch | head -1); \
+	  test -f "$$target" || { echo "$$case_patch names no file of the checkout"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  patch -s -o - $$target $$case_patch > $$work/$$(basename $$target) || exit 1; \
+	  sed "s|^$$target\$$|$$work/$$(basename $$target)|" tests/formal/load_state.sby > $$work/load_state.sby; \
+	  grep -q "^$$work/" $$work/load_state.sby || { echo "load_state.sby does not read $$target"; exit 1; }; \
+	  $(call formal_run,load_state,$$work/load_state.sby,$$work); \
+	  if [ $$status -eq 0 ]; then echo "load_state passed $$case_patch"; exit 1; fi; \
+	  for verdict in $$verdicts; do \
+	    case $$verdict in PASS|FAIL) ;; *) echo "load_state did not finish on $$case_patch"; exit 1;; esac; \
+	  done; \
+	  case " $$verdicts " in *" FAIL "*) ;; *) echo "load_state gave no counterexample on $$case_patch"; exit 1;; esac; \
+	  echo "load_state refuses $$case_patch"; \
+	done
