@@ -38,17 +38,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_fabric_n"]
 to = ["u_core_reset_sync.first_stage", "u_fabric_reset_sync.first_stage"]
-reason = "each reset pin enters its own domain through a two-flop synchronizer"
-
-# Synthesis builds the core reset's test-mode bypass as one OA222 gate with the consensus term of the pin
-# and the synchronized reset. With test_mode at 0 the gate's output is the synchronized reset for either
-# value of the pin, without a hazard, but the pin still reaches the gate's loads by structure.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_core_n"]
-to = ["core_reset_register", "u_chain_*.rst_core_n"]
-reason = "the pin reaches these loads only through the consensus term of the test-mode bypass, which test_mode at 0 masks"
+reason = "each reset pin enters its own domain through a two-flop synchronizer, and the kept test-mode select masks the pin with test_mode low"
 
 [[crossing]]
 scheme = "synchroniser"

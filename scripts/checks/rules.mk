@@ -3,7 +3,7 @@
 # *-case target runs a check on its bad input in tests/cases and passes only when the check fails there.
 CHECKS_BUILD := build/checks
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_combiner.json"))["files"]))')
-CHECKS_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECKS_CELLS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 CHECKS_BENCH := tb/models/fakeram7_256x32.sv scripts/checks/toa_read_probe.sv scripts/checks/toa_check_bench.sv
 
 CHECK_CHAIN_DEF = $(firstword $(wildcard build/toa_chain/final.def) build/toa_chain/placed.def)
@@ -11,24 +11,26 @@ CHECK_TOP_DEF = $(firstword $(wildcard build/toa_combiner/final.def) build/toa_c
 CHECK_CHAIN_ROUTED = $(wildcard build/toa_chain/final.def)
 CHECK_TOP_ROUTED = $(wildcard build/toa_combiner/final.def)
 
-.PHONY: checks checks-cases check-four-state check-latency check-vt-mix check-utilization check-channels \
-        check-layers check-drop-sum check-flat-timing check-four-state-case check-latency-case check-vt-mix-case \
-        check-utilization-case check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case \
-        check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-case check-memory-map \
-        check-memory-map-case
+.PHONY: checks checks-cases check-four-state check-reset-bypass check-latency check-vt-mix check-utilization \
+        check-channels check-layers check-drop-sum check-flat-timing check-four-state-case check-reset-bypass-case \
+        check-latency-case check-vt-mix-case check-utilization-case check-channels-case check-layers-case \
+        check-drop-sum-case check-flat-timing-case check-scan-shift check-scan-shift-partition check-scan-shift-top \
+        check-scan-shift-case check-memory-map check-memory-map-case
 
-checks: check-four-state check-latency check-vt-mix check-utilization check-channels check-layers check-drop-sum \
-        check-flat-timing check-scan-shift check-withdrawn check-memory-map
+checks: check-four-state check-reset-bypass check-latency check-vt-mix check-utilization check-channels check-layers \
+        check-drop-sum check-flat-timing check-scan-shift check-withdrawn check-memory-map
 
-checks-cases: check-four-state-case check-latency-case check-vt-mix-case check-utilization-case check-channels-case \
-              check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case check-memory-map-case
+checks-cases: check-four-state-case check-reset-bypass-case check-latency-case check-vt-mix-case check-utilization-case \
+              check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case \
+              check-memory-map-case
 
 # SIMULATION
 # $(1) check, $(2) run name, $(3) design files. The cell models come last, since their timescale would
 # otherwise carry into the files after them.
 define checks_simulate
 	mkdir -p $(CHECKS_BUILD)
-	printf '%s\n' $(3) $(CHECKS_BENCH) "$(SIM_LIBRARY) $(CHECKS_CELLS)" "$(SIM_TOP) toa_check_bench" > $(CHECKS_BUILD)/$(2).f
+	printf '%s\n' $(3) $(CHECKS_BENCH) $(foreach cells,$(CHECKS_CELLS),"$(SIM_LIBRARY) $(cells)") \
+	  "$(SIM_TOP) toa_check_bench" > $(CHECKS_BUILD)/$(2).f
 	$(SIM) $(SIM_FILES) $(CHECKS_BUILD)/$(2).f +check=$(1) > $(CHECKS_BUILD)/$(2).log 2>&1; \
 	  status=$$?; \
 	  grep -E '^$(1): (PASS|FAIL)' $(CHECKS_BUILD)/$(2).log || { tail -5 $(CHECKS_BUILD)/$(2).log; echo "$(1): FAIL no verdict"; }; \
@@ -38,10 +40,14 @@ endef
 check-four-state: $(KIT_DIR)/.done
 	$(call checks_simulate,four_state,four_state,$(CHECKS_RTL))
 
+# In test mode each reset must reach its domain without the synchronizer's delay.
+check-reset-bypass: $(KIT_DIR)/.done
+	$(call checks_simulate,reset_bypass,reset_bypass,$(CHECKS_RTL))
+
 check-latency: $(KIT_DIR)/.done
 	$(call checks_simulate,latency,latency,$(CHECKS_RTL))
 
-check-four-state-case check-latency-case: check-%-case: $(KIT_DIR)/.done
+check-four-state-case check-reset-bypass-case check-latency-case: check-%-case: $(KIT_DIR)/.done
 	mkdir -p $(CHECKS_BUILD)/cases
 	@check=$(subst -,_,$*); \
 	  case_patch=$(firstword $(wildcard tests/cases/$(subst -,_,$*)_*.patch)); \
@@ -50,7 +56,8 @@ check-four-state-case check-latency-case: check-%-case: $(KIT_DIR)/.done
 	  for file in $(CHECKS_RTL) $(CHECKS_BENCH); do \
 	    if [ $$file = $$target ]; then echo $(CHECKS_BUILD)/cases/$$(basename $$target); else echo $$file; fi; \
 	  done > $(CHECKS_BUILD)/$${check}_case.f; \
-	  printf '%s\n' "$(SIM_LIBRARY) $(CHECKS_CELLS)" "$(SIM_TOP) toa_check_bench" >> $(CHECKS_BUILD)/$${check}_case.f; \
+	  printf '%s\n' $(foreach cells,$(CHECKS_CELLS),"$(SIM_LIBRARY) $(cells)") "$(SIM_TOP) toa_check_bench" \
+	    >> $(CHECKS_BUILD)/$${check}_case.f; \
 	  if $(SIM) $(SIM_FILES) $(CHECKS_BUILD)/$${check}_case.f +check=$$check > $(CHECKS_BUILD)/$${check}_case.log 2>&1; then \
 	    echo "$$check passed $$case_patch"; exit 1; \
 	  fi; \

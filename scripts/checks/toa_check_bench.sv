@@ -1,4 +1,4 @@
-// Driver bench of the four-state reset check and the read-to-power latency check.
+// Driver bench of the four-state reset, reset bypass and read-to-power latency checks.
 `timescale 1ns / 1fs
 module toa_check_bench;
 
@@ -13,6 +13,7 @@ module toa_check_bench;
   localparam int COMMAND_TO_READ = 3;
   localparam int LATENCY_TIMEOUT = 6000;
   localparam int FIRST_TAP = 100;    // clear of the noise pass, which reads taps 766 to 1023 and 0 to 2
+  localparam int BYPASS_SETTLE_CYCLES = 20;
 
   // CLOCKS
   // The fabric edges are set off the core's, so no two edges coincide.
@@ -27,6 +28,8 @@ module toa_check_bench;
   end
 
   // DEVICE UNDER TEST
+  // Only the reset bypass check runs in test mode, with scan_en low as in capture.
+  logic                   test_mode = $test$plusargs("check=reset_bypass");
   logic                   rst_core_n;
   logic                   rst_fabric_n;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -44,7 +47,7 @@ module toa_check_bench;
     .clk_fabric    (clk_fabric),
     .rst_core_n    (rst_core_n),
     .rst_fabric_n  (rst_fabric_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      (scan_out),
@@ -211,6 +214,67 @@ module toa_check_bench;
     end
   end
 
+  // RESET BYPASS CHECK
+  // In test mode each reset pin must reach its domain without passing the
+  // synchronizer. Each partition loads cir_ready from its rst_core_n port, so
+  // every cir_ready must fall, and rise again, at the first core edge after
+  // the pin does, where the synchronized reset takes three edges.
+  // ahb_hreadyout is gated by the fabric reset itself, so it must fall as soon
+  // as the fabric pin does, before any fabric edge. Its release cannot be seen
+  // there, since the slave answers two error cycles after any reset.
+  int    bypass_misses = 0;
+  string bypass_first = "";
+
+  function automatic void bypass_miss(string what);
+    bypass_misses++;
+    if (bypass_first == "") bypass_first = what;
+  endfunction
+
+  task automatic reset_bypass_run();
+    int pin_edge;
+    int pin_fabric_edge;
+
+    // core pin low at a falling edge, for the minimum length
+    wait (core_edge == CORE_RELEASE + BYPASS_SETTLE_CYCLES);
+    @(negedge clk_core);
+    if (cir_ready !== '1) bypass_miss($sformatf("cir_ready is %b before the core pin falls", cir_ready));
+    rst_core_n = 1'b0;
+    pin_edge = core_edge;
+    repeat (CORE_RESET_CYCLES) begin
+      @(negedge clk_core);
+      if (cir_ready !== '0) begin
+        bypass_miss($sformatf("cir_ready is %b at core edge %0d after the core pin fell", cir_ready, core_edge - pin_edge));
+      end
+    end
+    rst_core_n = 1'b1;
+    pin_edge = core_edge;
+    @(negedge clk_core);
+    if (cir_ready !== '1) begin
+      bypass_miss($sformatf("cir_ready is %b at core edge %0d after the core pin rose", cir_ready, core_edge - pin_edge));
+    end
+
+    // fabric pin low between fabric edges
+    @(negedge clk_fabric);
+    if (ahb_hreadyout !== 1'b1) bypass_miss($sformatf("ahb_hreadyout is %b before the fabric pin falls", ahb_hreadyout));
+    rst_fabric_n = 1'b0;
+    pin_fabric_edge = fabric_edge;
+    #0.1;
+    if (fabric_edge != pin_fabric_edge) bypass_miss("a fabric edge came before ahb_hreadyout was sampled");
+    if (ahb_hreadyout !== 1'b0) begin
+      bypass_miss($sformatf("ahb_hreadyout is %b before any fabric edge after the fabric pin fell", ahb_hreadyout));
+    end
+    repeat (FABRIC_RESET_CYCLES) @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+
+    if (bypass_misses == 0) begin
+      $display("reset_bypass: PASS in test mode cir_ready follows the core pin at the first core edge on all %0d chains, %s",
+               CHAINS, "and ahb_hreadyout follows the fabric pin before any fabric edge");
+    end else begin
+      $display("reset_bypass: FAIL %0d misses, first: %s", bypass_misses, bypass_first);
+      $fatal(1);
+    end
+  endtask
+
   // LATENCY CHECK
   // The probe in every macro wrapper reports reads. Edge 0 of sample n is the
   // read of its newest tap, n + N - 1 - K0 with the reset calibration (offset
@@ -264,8 +328,8 @@ module toa_check_bench;
   // RUN
   initial begin
     if (!$value$plusargs("check=%s", check)) check = "";
-    if (check != "four_state" && check != "latency") begin
-      $display("check_bench: FAIL no check named, give +check=four_state or +check=latency");
+    if (check != "four_state" && check != "latency" && check != "reset_bypass") begin
+      $display("check_bench: FAIL no check named, give +check=four_state, +check=reset_bypass or +check=latency");
       $fatal(1);
     end
     for (int k = 0; k < CHAINS; k++) begin
@@ -293,6 +357,8 @@ module toa_check_bench;
                  unknown_samples, low_misses, core_samples, fabric_samples, first_miss);
         $fatal(1);
       end
+    end else if (check == "reset_bypass") begin
+      reset_bypass_run();
     end else begin
       int worst;
       int misses;
