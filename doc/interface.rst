@@ -161,7 +161,7 @@ exception noted for ``cir_valid``.
    * - ``rst_core_n``
      - in
      - 1
-     - Synchronized core reset from the top, active low
+     - Synchronized core reset from the top, active low (the top's ``rst_core_n`` pin in test mode)
    * - ``test_mode``
      - in
      - 1

@@ -394,6 +394,13 @@ Both resets are active low and asynchronous at the pins. Each passes a two-flop
 synchronizer in its own domain. In ``test_mode`` the synchronized reset is taken
 from the pin. All other flops reset synchronously.
 
+The choice between the pin and the synchronizer is drawn in kit cells (an
+inverter on ``test_mode`` and an AO22) that synthesis keeps, so with
+``test_mode`` low the pin reaches nothing but the synchronizer's first stage.
+In ``test_mode`` the core pin drives the partitions' ``rst_core_n`` directly.
+Every ``cir_ready`` is then loaded low at the first core edge after the pin
+falls, and may rise at the first core edge after it rises.
+
 Core reset
 ~~~~~~~~~~
 
