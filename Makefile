@@ -177,11 +177,11 @@ route-gates-case:
 
 # CONTINUOUS INTEGRATION
 # Function of both levels with coverage and mutants, the partition's flow through placement with its targets and its
-# equivalence to the RTL, and the early sign-off of both levels. The top is synthesized for its early run
+# equivalence to the RTL, the route gates' and the load-state proof's bad inputs, and the early sign-off of both levels. The top is synthesized for its early run
 # into a folder of its own, with the partition as a black box, since CI builds no partition views.
 CI_OUT := build/ci
 
-ci: ci-function ci-flow targets targets-case route-gates-case equiv ci-early
+ci: ci-function ci-flow targets targets-case route-gates-case prove prove-case equiv ci-early
 
 ci-function:
 	signoff run signoff/toa_combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_function
