@@ -30,7 +30,7 @@ lib = { slow = "build/toa_chain/toa_chain_slow.lib", typical = "build/toa_chain/
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own scan chains are stitched after global placement"
+reason = "the top's own scan chains are stitched after global placement, and each partition chain ends in a top scan flop beside its scan_out pin"
 
 # CROSSINGS
 [[crossing]]
