@@ -56,12 +56,21 @@ foreach domain {core fabric} chains [list $core_scan_chains $fabric_scan_chains]
 }
 
 # PARTITION CHAIN ENDS
-# Each partition chain ends in a scan flop of the top, placed with its pin's buffer beside the pin on the
-# west edge. The way from an east partition to the pin then takes a whole cycle, where it had only what the
-# port budget leaves after the partition's own share. The flop takes the chain in shift and capture alike.
+# Each partition chain ends in a scan flop of the top near its scan_out pin on the west edge. The way from an
+# east partition to the pin then takes a whole cycle, where it had only what the port budget leaves after
+# the partition's own share. The flop takes the chain in shift and capture alike. The flops stand in the
+# row channel beside the westmost partition clock pin with the pins' buffers, which leaves the channel's
+# mouth to the clock's root. Placed at the die edge, they made the whole tree some 70 to 90 ps longer.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set clock_net [[$block findBTerm clk_core] getNet]
 set end_master [[ord::get_db] findMaster $scan_end_flop]
+set west_clock {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $chain_master} {
+    lappend west_clock [[[$inst findITerm clk_core] getBBox] xMin]
+  }
+}
+set west_clock [tcl::mathfunc::min {*}$west_clock]
 set ends 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $chain_master} continue
@@ -82,7 +91,7 @@ foreach inst [$block getInsts] {
     }
     if {$buffer eq ""} { error "scan: [$inst getName]/scan_out\[$bit\] has no port buffer" }
     set port [lindex [$net getBTerms] 0]
-    set place [list [[$block getCoreArea] xMin] [[$port getBBox] yMin]]
+    set row [[$port getBBox] yMin]
     set name scan_end_[$inst getName]_$bit
     set flop [odb::dbInst_create $block $end_master $name]
     set input [$buffer findITerm A]
@@ -96,7 +105,7 @@ foreach inst [$block getInsts] {
     [$flop findITerm SE] connect $enable_net
     [$flop findITerm CLK] connect $clock_net
     foreach cell [list $flop $buffer] {
-      $cell setLocation {*}$place
+      $cell setLocation $west_clock $row
       $cell setPlacementStatus PLACED
     }
     incr ends

@@ -91,9 +91,10 @@ set setup_margin 0.0
 set eco_setup_margin 20.0            ;# flat timing reads the paths through partition pins some 15 ps worse than the views
 
 # CLOCK TREE
-# Built at the slow corner on M5 wires, to 60 ps of slew at the registers.
+# Built at the slow corner on M5 wires, to 60 ps of slew at the registers. Given BUFx4, the builder put it
+# on the trunk's long wires at up to 70 ps a stage, and the tree came out about 80 ps longer.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 25
