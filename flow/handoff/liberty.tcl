@@ -1,0 +1,24 @@
+source flow/handoff/session.tcl
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# The model would count each port's driving cell, the clock port's too, into every arc from that port.
+set file [open $::env(SDC)]
+set lines [split [read $file] \n]
+close $file
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+  error "liberty: no set_driving_cell line in $::env(SDC)"
+}
+set view_sdc $::env(VIEW_SDC)
+set file [open $view_sdc w]
+puts $file [join $kept \n]
+close $file
+
+# TIMING VIEW
+set ::clock_tree_built 1
+set ::mode func
+read_spef $::env(SPEF)
+read_sdc $view_sdc
+read_spef $::env(SPEF)
+write_timing_model -library_name ${level}_$role -cell_name $level $::env(LIB)
+puts [format "liberty: %s %s, setup %.1f ps, hold %.1f ps" $level $role [sta::worst_slack -max] [sta::worst_slack -min]]

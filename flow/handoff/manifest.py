@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def fail(text):
+    print(f"manifest: FAIL {text}")
+    sys.exit(2)
+
+
+def commit():
+    """HEAD, marked dirty when the work tree differs from it."""
+    try:
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"cannot read the commit: {error}")
+    return head + ("-dirty" if status.strip() else "")
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def note_name(package, path):
+    return os.path.relpath(path, package).replace(os.sep, "__")
+
+
+def read_note(folder, name):
+    path = os.path.join(folder, name)
+    if not os.path.isfile(path):
+        return None
+    with open(path) as note:
+        return note.read().strip()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--package", required=True)
+    parser.add_argument("--expected", required=True, help="file listing every file that the package needs")
+    parser.add_argument("--notes", required=True, help="folder of the notes that each step leaves")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        with open(args.expected) as listing:
+            expected = [line.strip() for line in listing if line.strip()]
+    except OSError as error:
+        fail(f"cannot read {args.expected}: {error}")
+    if not expected:
+        fail(f"{args.expected} lists no file")
+    made = os.path.join(args.notes, "made")
+    failed = os.path.join(args.notes, "failed")
+    revision = commit()
+
+    # FILES
+    # Every expected file, then whatever else the package folder holds (logs and step notes aside).
+    present = []
+    skipped = {os.path.normpath(made), os.path.normpath(failed), os.path.normpath(args.out)}
+    for root, folders, files in os.walk(args.package):
+        folders[:] = [name for name in folders if os.path.normpath(os.path.join(root, name)) not in skipped]
+        present += [os.path.normpath(os.path.join(root, name)) for name in files
+                    if os.path.normpath(os.path.join(root, name)) not in skipped]
+    listed = [os.path.normpath(path) for path in expected]
+    extra = sorted(set(present) - set(listed))
+
+    rows = []
+    missing = 0
+    for path in listed + extra:
+        name = note_name(args.package, path)
+        note = read_note(made, name)
+        maker, source = note.split("\t", 1) if note and "\t" in note else (note or "log of a step", "-")
+        if os.path.isfile(path):
+            rows.append([os.path.relpath(path, args.package), str(os.path.getsize(path)), checksum(path), maker, source,
+                         revision])
+        else:
+            reason = read_note(failed, name) or "not made: a step before it failed or was not run (see the make output)"
+            rows.append([os.path.relpath(path, args.package), "-", "-", f"MISSING: {reason}", source, revision])
+            missing += 1
+
+    with open(args.out, "w") as out:
+        out.write(f"# hand-off package of toa_chain and toa_combiner, commit {revision}\n")
+        out.write("\t".join(["file", "bytes", "sha256", "made by", "source", "commit"]) + "\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
+    if missing:
+        print(f"manifest: FAIL {missing} of {len(listed)} files of the package missing, listed in {args.out}")
+        sys.exit(1)
+    print(f"manifest: PASS {len(listed)} files of the package and {len(extra)} logs and reports listed in {args.out}, "
+          f"commit {revision}")
+
+
+if __name__ == "__main__":
+    main()

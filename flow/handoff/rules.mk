@@ -1,0 +1,358 @@
+# HAND-OFF PACKAGE
+# GDS, abstracts, timing views, netlists, parasitics, constraints and reports of both levels for chip
+# integration, from the routed layouts and sign-off runs as they stand. No rule here names a layout or a
+# partition view as a prerequisite, since the flow's own rules would rebuild them: each step checks that
+# its inputs exist and stops with their names when one is missing, and the manifest lists what was not made.
+ifndef HANDOFF_RULES
+HANDOFF_RULES := $(lastword $(MAKEFILE_LIST))
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_RULES)
+
+HANDOFF_LEVELS := toa_chain toa_combiner
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SIGNOFF_REPORTS := setup hold min_period min_pulse_width max_skew max_slew max_capacitance max_fanout
+HANDOFF_TIMING_REPORTS := setup hold clock_latency clock_skew electrical
+handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_sdc = $(if $(filter toa_chain,$(1)),constraints/toa_chain.sdc,constraints/toa_combiner_$(2).sdc)
+
+# The top's timing view must give the slacks of the top's own timing at its ports within 5 ps. The view
+# holds its arcs as tables over slew and load, and read back at the ports' own slews and loads it moved
+# no port by more than 2 ps at any corner (run r13), so 5 ps leaves room for interpolation while a view of
+# another corner is hundreds of ps off. The reset pins are listed but not judged at setup: they are
+# bounded by a delay that ignores clock latency, which a model cannot hold, since its arcs count the
+# clock tree to the synchronizers, so the view reads them 180 to 370 ps optimistic.
+HANDOFF_VIEWS_BOUND := 5
+HANDOFF_VIEWS_EXEMPT := rst_core_n:setup rst_fabric_n:setup
+HANDOFF_FLAT_BOUND := 5
+
+# INPUTS
+HANDOFF_CHAIN := build/toa_chain
+HANDOFF_TOP := build/toa_combiner
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_CHAIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(corner)).lib)
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/finish.odb build/$(level)/final.gds build/$(level)/final.v \
+                    $(HANDOFF_SIGNOFF)/$(level)/report.json \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef \
+                      $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/, \
+                        effective.sdc $(addsuffix .rpt,$(HANDOFF_SIGNOFF_REPORTS))))) \
+                    $(foreach rail,VDD VSS,$(addprefix $(HANDOFF_SIGNOFF)/$(level)/ir/$(rail).,log voltage.csv current.csv))) \
+                  $(HANDOFF_CHAIN)/toa_chain.lef $(HANDOFF_CHAIN_LIBS) $(HANDOFF_CHAIN)/views/toa_chain_views.sdc \
+                  constraints/toa_chain.sdc constraints/toa_combiner_func.sdc constraints/toa_combiner_shift.sdc
+
+# Sizes and times of every input. The file changes only when an input does, so the package is made again
+# after a new layout or sign-off run, and not otherwise.
+HANDOFF_STAMP := $(HANDOFF_LOGS)/inputs.tsv
+
+.PHONY: handoff-inputs-scan
+$(HANDOFF_STAMP): handoff-inputs-scan
+	@mkdir -p $(@D)
+	@for input in $(HANDOFF_INPUTS); do \
+	  if test -e $$input; then stat --printf '%n\t%s\t%Y\n' $$input; else printf '%s\tmissing\n' $$input; fi; \
+	done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STEP NOTES
+# Each step leaves a note per file with what made it and from what, which the manifest reads, and a step
+# that cannot run leaves its reason. $(1) files, $(2) what made them, $(3) source.
+handoff_note = mkdir -p $(HANDOFF_LOGS)/made && for file in $(1); do \
+  printf '%s\t%s\n' '$(2)' '$(3)' > $(HANDOFF_LOGS)/made/$$(echo $${file\#$(HANDOFF_DIR)/} | sed 's|/|__|g'); done
+handoff_failed = mkdir -p $(HANDOFF_LOGS)/failed && for file in $(1); do \
+  echo "$(2)" > $(HANDOFF_LOGS)/failed/$$(echo $${file\#$(HANDOFF_DIR)/} | sed 's|/|__|g'); done
+
+# $(1) files of the step, $(2) inputs that it reads, $(3) -e where an input may be empty (-s otherwise)
+handoff_need = for input in $(2); do \
+  test $(or $(3),-s) $$input || { echo "handoff: $$input is missing, and this target builds no layout or view (make route abstract top signoff)"; \
+    $(call handoff_failed,$(1),input $$input is missing); exit 1; }; done
+
+# $(1) files of the step, $(2) log. A failed step leaves the last line of its log as its reason.
+handoff_run = || { tail -5 $(2); $(call handoff_failed,$(1),failed: $$(tail -1 $(2) | tr -d '\t'), see $(2)); exit 1; }
+
+# $(1) files of the step, $(2) log. Constraints that match nothing and parasitics that miss nets of the
+# database show as timer warnings, and stop the step.
+handoff_warnings = ! grep -E '\[(WARNING|ERROR) STA-' $(2) \
+  || { $(call handoff_failed,$(1),timer warnings in $(2)); rm -f $(1); exit 1; }
+
+HANDOFF_FILES :=
+
+# COPIES
+# $(1) package file, $(2) source, $(3) what made the source, $(4) -e where the source may be empty
+define handoff_copy
+HANDOFF_FILES += $(1)
+$(1): $(HANDOFF_STAMP)
+	@$$(call handoff_need,$$@,$(2),$(4))
+	mkdir -p $$(@D)
+	cp $(2) $$@
+	@$$(call handoff_note,$$@,$(3),$(2))
+endef
+
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/gds/toa_chain.gds,$(HANDOFF_CHAIN)/final.gds,make gds (flow/common/merge_gds.py)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/gds/toa_combiner.gds,$(HANDOFF_TOP)/final.gds,make top-gds (flow/common/merge_gds.py with the partition GDS)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lef/toa_chain.lef,$(HANDOFF_CHAIN)/toa_chain.lef,make abstract (flow/toa_chain/views.tcl)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_views.sdc,$(HANDOFF_CHAIN)/views/toa_chain_views.sdc,make abstract (flow/toa_chain/views.tcl)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_$(call handoff_role,$(corner)).lib,$(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(corner)).lib,make abstract (flow/toa_chain/views.tcl))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/netlist/$(level).v,build/$(level)/final.v,flow/$(level)/finish.tcl)))
+
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/sdc/toa_chain.sdc,constraints/toa_chain.sdc,constraints of both modes))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/sdc/toa_combiner_$(mode).sdc,constraints/toa_combiner_$(mode).sdc,constraints of the $(mode) mode)))
+
+# Sign-off extracts each layout itself, and writes the constraints as it read them and its own reports, of
+# which a check with nothing to list leaves an empty one.
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/spef/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef,signoff run signoff/$(level).toml (its own extraction))) \
+  $(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/sdc/effective/$(mode)_$(corner).sdc,$(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/effective.sdc,signoff run signoff/$(level).toml (constraints as read))) \
+    $(foreach report,$(HANDOFF_SIGNOFF_REPORTS), \
+      $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/reports/signoff/timing/$(mode)/$(corner)/$(report).rpt,$(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/$(report).rpt,signoff run signoff/$(level).toml,-e))))) \
+  $(foreach rail,VDD VSS,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/reports/signoff/ir/$(rail).log,$(HANDOFF_SIGNOFF)/$(level)/ir/$(rail).log,signoff run signoff/$(level).toml))))
+
+# SESSION ENVIRONMENTS
+# The partition's session reads its cells as its stages do; the top's reads the partition by its abstract
+# and the timing view of the session's corner.
+HANDOFF_CHAIN_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(HANDOFF_CHAIN) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) \
+                    LEVEL=toa_chain DATABASE=$(HANDOFF_CHAIN)/finish.odb THREADS=$(THREADS)
+HANDOFF_TOP_ENV = KIT_DIR=$(KIT_DIR) OUT_DIR=$(HANDOFF_TOP) NETLIST=$(HANDOFF_TOP)/final.v CHAIN_LEF=$(HANDOFF_CHAIN)/toa_chain.lef \
+                  LEVEL=toa_combiner DATABASE=$(HANDOFF_TOP)/finish.odb THREADS=$(THREADS)
+# $(1) level, $(2) corner (SS when not given), $(3) mode (func when not given)
+handoff_env = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN_ENV),$(HANDOFF_TOP_ENV) \
+              CHAIN_LIB=$(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(or $(2),SS)).lib) SDC=$(call handoff_sdc,$(1),$(or $(3),func))
+handoff_inputs = build/$(1)/finish.odb $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHAIN)/toa_chain.lef \
+                 $(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(or $(2),SS)).lib)
+
+# NETLISTS WITH SUPPLIES
+define handoff_pg_netlist
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/netlist/$(1).pg.v
+$(HANDOFF_DIR)/$(1)/netlist/$(1).pg.v: $(HANDOFF_STAMP) flow/handoff/netlist.tcl flow/handoff/session.tcl
+	@$$(call handoff_need,$$@,$(call handoff_inputs,$(1)))
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$(call handoff_env,$(1)) CORNER=slow NETLIST_OUT=$$@ $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1 \
+	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/$(1)_netlist.log)
+	@grep '^netlist:' $(HANDOFF_LOGS)/$(1)_netlist.log
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/netlist.tcl,build/$(1)/finish.odb)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_pg_netlist,$(level))))
+
+# TOP ABSTRACT
+# The chip's bumps land on the M9 straps, which become the supply pins.
+HANDOFF_FILES += $(HANDOFF_DIR)/toa_combiner/lef/toa_combiner.lef
+$(HANDOFF_DIR)/toa_combiner/lef/toa_combiner.lef: $(HANDOFF_STAMP) flow/handoff/abstract.tcl flow/handoff/session.tcl
+	@$(call handoff_need,$@,$(call handoff_inputs,toa_combiner))
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call handoff_env,toa_combiner) CORNER=slow STRAP_LAYER=M9 LEF=$@ $(PNR) flow/handoff/abstract.tcl \
+	  > $(HANDOFF_LOGS)/toa_combiner_abstract.log 2>&1 $(call handoff_run,$@,$(HANDOFF_LOGS)/toa_combiner_abstract.log)
+	@grep '^abstract:' $(HANDOFF_LOGS)/toa_combiner_abstract.log
+	@$(call handoff_note,$@,$(PNR) flow/handoff/abstract.tcl,build/toa_combiner/finish.odb with build/toa_chain/toa_chain.lef)
+
+# TOP TIMING VIEWS
+# One session a corner, each with the partition's view of that corner and sign-off's extraction.
+define handoff_top_view
+HANDOFF_FILES += $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib
+$(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib: $(HANDOFF_STAMP) flow/handoff/liberty.tcl flow/handoff/session.tcl
+	@$$(call handoff_need,$$@,$(call handoff_inputs,toa_combiner,$(1)) $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$(call handoff_env,toa_combiner,$(1)) CORNER=$(call handoff_role,$(1)) SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef \
+	  VIEW_SDC=$(HANDOFF_LOGS)/toa_combiner_views_$(call handoff_role,$(1)).sdc LIB=$$@ $(PNR) flow/handoff/liberty.tcl \
+	  > $(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log 2>&1 $$(call handoff_run,$$@,$(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log)
+	@$$(call handoff_warnings,$$@,$(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log)
+	@grep '^liberty:' $(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/liberty.tcl,build/toa_combiner/finish.odb with toa_chain_$(call handoff_role,$(1)).lib and $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+
+# TIMING REPORTS
+# One session per level, mode and corner on the final database with sign-off's extraction of that corner.
+# The top's sessions also write the slack tables that the view checks compare.
+handoff_reports = $(addprefix $(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3)/,$(addsuffix .rpt,$(HANDOFF_TIMING_REPORTS)))
+handoff_tables = $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHECKS)/view_pins_$(2)_$(3).tsv \
+                 $(if $(filter func,$(2)),$(HANDOFF_CHECKS)/final_ports_$(3).tsv))
+
+define handoff_timing
+HANDOFF_FILES += $(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3))
+$(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)) &: $(HANDOFF_STAMP) flow/handoff/timing.tcl \
+    flow/handoff/tables.tcl flow/handoff/session.tcl
+	@$$(call handoff_need,$(call handoff_reports,$(1),$(2),$(3)),$(call handoff_inputs,$(1),$(3)) $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef)
+	mkdir -p $(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) $(HANDOFF_CHECKS) $(HANDOFF_LOGS)
+	$(call handoff_env,$(1),$(3),$(2)) MODE=$(2) CORNER=$(call handoff_role,$(3)) \
+	  SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef REPORTS=$(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) \
+	  $(if $(filter toa_combiner,$(1)),PIN_TABLE=$(HANDOFF_CHECKS)/view_pins_$(2)_$(3).tsv) \
+	  $(if $(filter toa_combiner,$(1)),$(if $(filter func,$(2)),PORT_TABLE=$(HANDOFF_CHECKS)/final_ports_$(3).tsv)) \
+	  $(PNR) flow/handoff/timing.tcl > $(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log 2>&1 \
+	  $$(call handoff_run,$(call handoff_reports,$(1),$(2),$(3)),$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log)
+	@$$(call handoff_warnings,$(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)),$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log)
+	@grep '^timing:' $(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log
+	@$$(call handoff_note,$(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)),$(PNR) flow/handoff/timing.tcl,build/$(1)/finish.odb with $(call handoff_sdc,$(1),$(2)) and $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+# IR DROP
+HANDOFF_IR := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/reports/ir/VDD.txt $(HANDOFF_DIR)/$(level)/reports/ir/VSS.txt) \
+              $(HANDOFF_DIR)/ir_drop_sum.txt
+HANDOFF_FILES += $(HANDOFF_IR)
+$(HANDOFF_IR) &: $(HANDOFF_STAMP) flow/handoff/ir_report.py scripts/checks/drop_sum.py
+	@$(call handoff_need,$(HANDOFF_IR),$(filter %.log %.csv %/report.json %/final.v,$(HANDOFF_INPUTS)))
+	mkdir -p $(HANDOFF_LOGS)
+	python3 flow/handoff/ir_report.py --partition $(HANDOFF_SIGNOFF)/toa_chain --top $(HANDOFF_SIGNOFF)/toa_combiner \
+	  --partition-netlist $(HANDOFF_CHAIN)/final.v --top-netlist $(HANDOFF_TOP)/final.v --out $(HANDOFF_DIR) \
+	  > $(HANDOFF_LOGS)/ir_report.log 2>&1 $(call handoff_run,$(HANDOFF_IR),$(HANDOFF_LOGS)/ir_report.log)
+	@tail -1 $(HANDOFF_LOGS)/ir_report.log
+	@$(call handoff_note,$(HANDOFF_IR),python3 flow/handoff/ir_report.py,drop logs and tables and report.json of $(HANDOFF_SIGNOFF)/toa_chain and $(HANDOFF_SIGNOFF)/toa_combiner)
+
+# SIGN-OFF INPUTS
+# The package stands for the signed-off layouts only while the files that each sign-off run read are unchanged.
+HANDOFF_FILES += $(HANDOFF_CHECKS)/signoff_inputs.txt
+$(HANDOFF_CHECKS)/signoff_inputs.txt: $(HANDOFF_STAMP) flow/handoff/signoff_inputs.py
+	@$(call handoff_need,$@,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json))
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	python3 flow/handoff/signoff_inputs.py $(foreach level,$(HANDOFF_LEVELS),--report $(HANDOFF_SIGNOFF)/$(level)/report.json) \
+	  --out $(HANDOFF_LOGS)/signoff_inputs.txt > $(HANDOFF_LOGS)/signoff_inputs.log 2>&1 \
+	  $(call handoff_run,$@,$(HANDOFF_LOGS)/signoff_inputs.log)
+	cp $(HANDOFF_LOGS)/signoff_inputs.txt $@
+	@tail -1 $@
+	@$(call handoff_note,$@,python3 flow/handoff/signoff_inputs.py,report.json of both sign-off runs)
+
+# WITHDRAWN MACRO
+HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/netlist/$(level).v $(HANDOFF_DIR)/$(level)/netlist/$(level).pg.v)
+HANDOFF_FILES += $(HANDOFF_CHECKS)/withdrawn_macro.txt
+$(HANDOFF_CHECKS)/withdrawn_macro.txt: $(HANDOFF_NETLISTS) scripts/check_withdrawn_macro.sh
+	mkdir -p $(@D)
+	scripts/check_withdrawn_macro.sh $(HANDOFF_NETLISTS) > $@.log 2>&1 \
+	  || { cat $@.log; $(call handoff_failed,$@,$$(grep -m1 instantiates $@.log || tail -1 $@.log)); exit 1; }
+	mv $@.log $@
+	@cat $@
+	@$(call handoff_note,$@,scripts/check_withdrawn_macro.sh,the netlists of the package)
+
+# MEMORY MAP
+HANDOFF_FILES += $(HANDOFF_CHECKS)/memory_map.txt
+$(HANDOFF_CHECKS)/memory_map.txt: $(HANDOFF_NETLISTS) scripts/checks/memory_map.py doc/memory_map.rst
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory check-memory-map MEMORY_MAP_NETLISTS="$(HANDOFF_NETLISTS)" > $@.log 2>&1 \
+	  || { cat $@.log; $(call handoff_failed,$@,$$(grep '^memory_map:' $@.log | tail -1)); rm -f $@.log; exit 1; }
+	mv $@.log $@
+	@tail -1 $@
+	@$(call handoff_note,$@,make check-memory-map (scripts/checks/memory_map.py),the netlists of the package and doc/memory_map.rst)
+
+# VIEW CHECKS
+# The top's timing view read back as one cell of a harness with the top's own ports and constraints.
+HANDOFF_HARNESS := $(HANDOFF_CHECKS)/toa_combiner_harness.v
+HANDOFF_FILES += $(HANDOFF_HARNESS)
+$(HANDOFF_HARNESS): $(HANDOFF_STAMP) flow/handoff/harness_netlist.py
+	@$(call handoff_need,$@,$(HANDOFF_TOP)/final.v)
+	mkdir -p $(@D)
+	python3 flow/handoff/harness_netlist.py --netlist $(HANDOFF_TOP)/final.v --module toa_combiner --out $@
+	@$(call handoff_note,$@,python3 flow/handoff/harness_netlist.py,ports of $(HANDOFF_TOP)/final.v)
+
+# $(1) corner of the view, $(2) corner of the harness, $(3) table, $(4) log
+define handoff_harness
+$(3): $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib $(HANDOFF_HARNESS) flow/handoff/harness.tcl \
+    flow/handoff/tables.tcl $(TOP_FUNC_SDC)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) CORNER=$(call handoff_role,$(2)) TOP=toa_combiner HARNESS=$(HANDOFF_HARNESS) \
+	  LIB=$$< SDC=$(TOP_FUNC_SDC) PORT_TABLE=$$@ $(PNR) flow/handoff/harness.tcl > $(4) 2>&1 $$(call handoff_run,$$@,$(4))
+	@$$(call handoff_warnings,$$@,$(4))
+	@grep '^harness:' $(4)
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/harness.tcl,toa_combiner_$(call handoff_role,$(1)).lib at $(2))
+endef
+
+# $(1) corner. The full comparison stays beside the verdict.
+define handoff_views
+HANDOFF_FILES += $(HANDOFF_CHECKS)/harness_ports_$(1).tsv $(HANDOFF_CHECKS)/views_$(1).txt
+$(eval $(call handoff_harness,$(1),$(1),$(HANDOFF_CHECKS)/harness_ports_$(1).tsv,$(HANDOFF_LOGS)/harness_$(1).log))
+$(HANDOFF_CHECKS)/views_$(1).txt: $(HANDOFF_CHECKS)/harness_ports_$(1).tsv $(HANDOFF_CHECKS)/final_ports_$(1).tsv flow/handoff/compare_slacks.py
+	python3 flow/handoff/compare_slacks.py --check views --label $(call handoff_role,$(1)) --kind ports \
+	  --reference $(HANDOFF_CHECKS)/final_ports_$(1).tsv --candidate $$< --bound $(HANDOFF_VIEWS_BOUND) \
+	  $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT)) --report $$@.full > $$@.verdict \
+	  || { cat $$@.verdict; $$(call handoff_failed,$$@,$$$$(tail -1 $$@.verdict)); \
+	       mv -f $$@.full $(HANDOFF_LOGS)/$$(notdir $$@) 2>/dev/null; rm -f $$@.verdict; exit 1; }
+	cat $$@.full $$@.verdict > $$@
+	rm $$@.full $$@.verdict
+	@tail -1 $$@
+	@$$(call handoff_note,$$@,python3 flow/handoff/compare_slacks.py,final_ports_$(1).tsv and harness_ports_$(1).tsv)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner))))
+
+# The check must refuse the slow view read at the fast corner.
+HANDOFF_CASE := $(HANDOFF_LOGS)/cases
+$(eval $(call handoff_harness,SS,FF,$(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv,$(HANDOFF_CASE)/harness_slow_view_FF.log))
+
+# $(1) check, $(2) what the bad input is, $(3) log of the comparison. Only a verdict of FAIL counts as a
+# refusal; a comparison that cannot run ends with 2.
+define handoff_refuses
+status=$$?; \
+tail -1 $(3); \
+if [ $$status -eq 0 ]; then echo "$(1) passed $(2)"; exit 1; fi; \
+if [ $$status -ne 1 ] || ! grep -q '^$(1): FAIL' $(3); then echo "$(1) failed on $(2) without its verdict"; exit 1; fi; \
+echo "$(1) refuses $(2)"
+endef
+
+.PHONY: handoff-views-case
+handoff-views-case: $(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv $(HANDOFF_CHECKS)/final_ports_FF.tsv
+	@mkdir -p $(HANDOFF_CASE)
+	@python3 flow/handoff/compare_slacks.py --check views --label "slow view at FF" --kind ports \
+	  --reference $(HANDOFF_CHECKS)/final_ports_FF.tsv --candidate $< --bound $(HANDOFF_VIEWS_BOUND) \
+	  $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT)) > $(HANDOFF_CASE)/views.log; \
+	$(call handoff_refuses,views,the slow view at the fast corner,$(HANDOFF_CASE)/views.log)
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# Every partition pin timed flat, both final netlists with sign-off's extraction of each level, against the
+# top's own timing with the partition's views. The figures go into the package whatever they show;
+# handoff-flat holds them to the bound.
+define handoff_flat
+HANDOFF_FILES += $(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv $(HANDOFF_CHECKS)/flat_$(1)_$(2).txt
+$(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv: $(HANDOFF_STAMP) flow/handoff/flat.tcl flow/handoff/tables.tcl
+	@$$(call handoff_need,$$@,$(HANDOFF_CHAIN)/final.v $(HANDOFF_TOP)/final.v $(HANDOFF_SIGNOFF)/toa_chain/parasitics/$(2).spef \
+	  $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	KIT_DIR=$(KIT_DIR) BUILD_DIR=$(HANDOFF_CHAIN) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) THREADS=$(THREADS) \
+	  SDC=constraints/toa_combiner_$(1).sdc MODE=$(1) CORNER=$(call handoff_role,$(2)) \
+	  CHAIN_NETLIST=$(HANDOFF_CHAIN)/final.v TOP_NETLIST=$(HANDOFF_TOP)/final.v \
+	  CHAIN_SPEF=$(HANDOFF_SIGNOFF)/toa_chain/parasitics/$(2).spef TOP_SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef \
+	  PIN_TABLE=$$@ $(PNR) flow/handoff/flat.tcl > $(HANDOFF_LOGS)/flat_$(1)_$(2).log 2>&1 \
+	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/flat_$(1)_$(2).log)
+	@$$(call handoff_warnings,$$@,$(HANDOFF_LOGS)/flat_$(1)_$(2).log)
+	@grep '^flat:' $(HANDOFF_LOGS)/flat_$(1)_$(2).log
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/flat.tcl,both final netlists with the $(2) extraction of sign-off)
+
+$(HANDOFF_CHECKS)/flat_$(1)_$(2).txt: $(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv $(HANDOFF_CHECKS)/view_pins_$(1)_$(2).tsv \
+    flow/handoff/compare_slacks.py
+	python3 flow/handoff/compare_slacks.py --check flat --label "$(1) $(2)" --kind pins --reference $$< \
+	  --candidate $(HANDOFF_CHECKS)/view_pins_$(1)_$(2).tsv --bound $(HANDOFF_FLAT_BOUND) --report $$@.full > $$@.verdict; \
+	  test $$$$? -le 1 || { cat $$@.verdict; $$(call handoff_failed,$$@,$$$$(tail -1 $$@.verdict)); rm -f $$@.full $$@.verdict; exit 1; }
+	cat $$@.full $$@.verdict > $$@
+	rm $$@.full $$@.verdict
+	@tail -1 $$@
+	@$$(call handoff_note,$$@,python3 flow/handoff/compare_slacks.py,flat_pins_$(1)_$(2).tsv and view_pins_$(1)_$(2).tsv)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_flat,$(mode),$(corner)))))
+
+.PHONY: handoff-flat handoff-flat-case
+handoff-flat: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(mode)_$(corner).txt))
+	@status=0; for report in $^; do tail -1 $$report; grep -q '^flat: PASS' $$report || status=1; done; exit $$status
+
+# The check must refuse flat timing at the slow corner against the views' timing at the fast one.
+handoff-flat-case: $(HANDOFF_CHECKS)/flat_pins_func_SS.tsv $(HANDOFF_CHECKS)/view_pins_func_FF.tsv
+	@mkdir -p $(HANDOFF_CASE)
+	@python3 flow/handoff/compare_slacks.py --check flat --label "flat SS against views FF" --kind pins \
+	  --reference $< --candidate $(word 2,$^) --bound $(HANDOFF_FLAT_BOUND) > $(HANDOFF_CASE)/flat.log; \
+	$(call handoff_refuses,flat,flat timing at SS against the views at FF,$(HANDOFF_CASE)/flat.log)
+
+# PACKAGE
+# Every step runs even when one before it fails, then the manifest lists each file, and each missing one
+# with its reason, and the target fails if anything is missing.
+.PHONY: handoff handoff-files
+handoff-files: $(HANDOFF_FILES)
+
+handoff:
+	rm -rf $(HANDOFF_LOGS)/failed
+	@status=0; \
+	$(HANDOFF_MAKE) -k handoff-files || status=1; \
+	mkdir -p $(HANDOFF_LOGS); \
+	printf '%s\n' $(HANDOFF_FILES) > $(HANDOFF_LOGS)/expected.txt; \
+	python3 flow/handoff/manifest.py --package $(HANDOFF_DIR) --expected $(HANDOFF_LOGS)/expected.txt \
+	  --notes $(HANDOFF_LOGS) --out $(HANDOFF_DIR)/MANIFEST.tsv || status=1; \
+	exit $$status
+
+endif
