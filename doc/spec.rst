@@ -515,7 +515,8 @@ Scan
 
 Every flop is on a scan chain. Chains never mix clock domains, hold at most
 2,000 flops, and never end on a synchronizer's first stage. Each partition has
-four chains. The top has three core chains and one fabric chain of its own.
+four chains, each of which ends at the top in one more scan flop of the top's
+own. The top has three core chains and one fabric chain of its own.
 In ``shift`` both clocks run at 100 MHz, ``test_mode`` and ``scan_en`` are high,
 and no macro is enabled.
 
@@ -570,7 +571,7 @@ edge faces the row channel and the output and command pins face the spine.
      - 4.32 um
      - Rows for the input buffers of the south pins
    * - Die
-     - 482.3 x 224.6 um
+     - 482.9 x 224.6 um
      - Four partitions, two channels and the spine across, two rows and the row channel up
 
 The south edge carries the estimator buses in the order 0, 4, 1, 5, 2, 6, 3, 7
@@ -593,8 +594,17 @@ Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) and 300 ps in
 impulse-response pins see the top's 360 ps plus up to 100 ps of M7 wiring from
 the south edge to the row channel, so they have 460 ps. Every other partition
 pin meets a top register at the spine, whose clock-to-output and wiring take up
-to 250 ps. The scan outputs run up to about 420 um to the top's west edge,
-whose own budget is 450 ps, and get 650 ps.
+to 250 ps. The scan outputs get 650 ps. Each partition chain ends in a top
+scan flop in the row channel near the west pins, so the wire of up to 430 um
+from an east partition to that flop has a whole cycle.
+
+Port budgets count from the mean clock arrival at the registers, and the
+partitions hold most of them. The top's tree therefore brings the mean
+latency of the top's own registers and of the partitions' registers together.
+Each partition view states the mean latency of its registers, and each
+partition's clock pin gets one buffer that matches the two after the tree is
+built. The top's run with the partition views and flat timing then count the
+budgets from the same arrival.
 
 Planned size
 ~~~~~~~~~~~~

@@ -98,10 +98,66 @@ by ``make runs-pictures``.
      -
      - 30 of 30 mutants caught, 20 of 20 in control logic
      - 0b9e8f4
+   * - r08
+     - both
+     - GDS, whole sign-off of both levels, flat timing, boundary report
+     - partition +32.5, top +70.3, flat +24.8 (+90.2 through partition pins)
+     - 0
+     - partition +14.0, top +14.7, flat +14.9
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 20,494 a partition, 28,976 at the top, 192,928 all levels
+     - 3d2ff04
+   * - r09
+     - toa_combiner
+     - reset bypass in kept cells, synthesis and project checks
+     -
+     -
+     -
+     -
+     -
+     - 49,726 synthesized
+     - 20,310 synthesized
+     - 6f036f4
+   * - r10
+     - both
+     - route gates, partition power in the drop report
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - ded2c1c
+   * - r11
+     - toa_combiner
+     - bench test and proof for mutants 94 and 97
+     -
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 mutants caught, 19 of 20 in control logic
+     - a7ed424
+   * - r12
+     - both
+     - hand-off package and view checks
+     - views within 1.6 ps of the top's own port timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - d509fda
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
-test.
+test. The one since is the reset synchronizer's bypass (r09), for the
+crossings report's line that the core reset's crossing was not verified.
 
 Records
 -------
@@ -114,3 +170,8 @@ Records
    r05_top_signoff
    r06_scan_output_budget
    r07_partition_port_checks
+   r08_boundary_timing
+   r09_reset_bypass
+   r10_route_gates_and_partition_power
+   r11_mutant_invariants
+   r12_handoff_views

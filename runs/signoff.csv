@@ -13,16 +13,16 @@ toa_chain,synth_cells,19118
 toa_chain,timed_endpoints,11044
 toa_chain,wire_length_um,144863
 toa_combiner,bench_measurement_cycles,2374
-toa_combiner,cell_area_um2,4264.99
-toa_combiner,core_area_um2,108196
-toa_combiner,die_area_um2,108326
-toa_combiner,excepted_endpoints,3046
+toa_combiner,cell_area_um2,4307.94
+toa_combiner,core_area_um2,108341
+toa_combiner,die_area_um2,108471
+toa_combiner,excepted_endpoints,3024
 toa_combiner,exceptions,14
-toa_combiner,hold_slack_ns,0.013857
+toa_combiner,hold_slack_ns,0.014691
 toa_combiner,max_delays_ns,10.909
 toa_combiner,period_ns,0.909
-toa_combiner,power_mw,356.603
-toa_combiner,setup_slack_ns,0.052478
-toa_combiner,synth_cells,19768
-toa_combiner,timed_endpoints,23166
-toa_combiner,wire_length_um,464213
+toa_combiner,power_mw,356.95
+toa_combiner,setup_slack_ns,0.070287
+toa_combiner,synth_cells,20302
+toa_combiner,timed_endpoints,23292
+toa_combiner,wire_length_um,451697

@@ -21,7 +21,7 @@ handoff_sdc = $(if $(filter toa_chain,$(1)),constraints/toa_chain.sdc,constraint
 
 # The top's timing view must give the slacks of the top's own timing at its ports within 5 ps. The view
 # holds its arcs as tables over slew and load, and read back at the ports' own slews and loads it moved
-# no port by more than 2 ps at any corner (run r13), so 5 ps leaves room for interpolation while a view of
+# no port by more than 2 ps at any corner (run r12), so 5 ps leaves room for interpolation while a view of
 # another corner is hundreds of ps off. The reset pins are listed but not judged at setup: they are
 # bounded by a delay that ignores clock latency, which a model cannot hold, since its arcs count the
 # clock tree to the synchronizers, so the view reads them 180 to 370 ps optimistic.

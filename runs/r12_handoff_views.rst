@@ -1,4 +1,4 @@
-r13 Hand-off package and the top's timing views
+r12 Hand-off package and the top's timing views
 ================================================
 
 ``make handoff`` writes the package for chip integration into

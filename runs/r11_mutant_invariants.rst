@@ -1,4 +1,4 @@
-r12 Mutants 94 and 97 of the top's draw
+r11 Mutants 94 and 97 of the top's draw
 =======================================
 
 Run r07 left two survivors of the top's draw in control logic that rested on
@@ -124,7 +124,7 @@ touch none of the units above, and the draw numbered 94 and 97 as in r07.
 
    * - Figure
      - r07
-     - r12
+     - r11
    * - Mutants caught, all
      - 28 of 30
      - 28 of 30
