@@ -617,7 +617,7 @@ Synthesis gave 15,987 cells a partition at N = 4 and 18,736 at N = 5, and
 19,384 at the top, which predicted about 177,000 and 201,000 placed cells. We
 set N = 5, the nearest allowed value and also the largest.
 
-The planned size is now the placed design of run r06 (commit 8fa3fd8), counted
+The planned size is now the placed design of run r08 (commit 3d2ff04), counted
 without taps and fill by ``make check-vt-mix``. We added no logic to reach a
 size, and the limits' cell ceilings stay at twice the first estimates.
 
@@ -627,7 +627,7 @@ size, and the limits' cell ceilings stay at twice the first estimates.
 
    * - Level
      - First estimate
-     - Placed cells (r06)
+     - Placed cells (r08)
      - Cause of the difference
    * - ``toa_chain``, each of eight
      - 25,000 at N = 4
@@ -640,15 +640,17 @@ size, and the limits' cell ceilings stay at twice the first estimates.
        from placement to sign-off).
    * - ``toa_combiner``, own logic
      - 17,000
-     - 28,052
+     - 28,976
      - Synthesis alone gave 19,384 cells (r01). The long wires of the
        482 um die then took port buffers, a second buffer for every estimator
        port in the row channel and repair buffers, for 26,609 placed cells
        (r04 Top placement on the designed floorplan). Hold repair in both
-       modes added 1,664 more (r05 Top from placement to sign-off).
+       modes added 1,664 more (r05 Top from placement to sign-off). The
+       partitions' chain-end flops and clock-pin buffers, and the reset
+       synchronizers' kept select cells, came later (r08, r09).
    * - All levels
      - 217,000
-     - 192,004
+     - 192,928
      - Eight partitions of 20,494 and the top. The smaller partitions
-       outweigh the larger top, so the design is 11.5% under the estimate
+       outweigh the larger top, so the design is 11.1% under the estimate
        with N at its largest allowed value.
