@@ -7,21 +7,23 @@ places it in the access point's baseband. The ports and the register map are
 in the interface document, the behaviour in the specification, and the macro
 instances in the memory map.
 
-The figures below come from run r06 (layouts of commit 8fa3fd8, SIGNOFF PASS at
-both levels) and, for mutants, run r07. Figures that rest on the SRAM model are
-marked as estimates (see `SRAM model`_).
+The figures below come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS
+at both levels in whole runs). The release build, run r13 on commit f4af08d,
+repeats these layouts exactly. The package and its view checks are described
+in run r12, and the mutants of the top's draw in run r11. Figures that rest on
+the SRAM model are marked as estimates (see `SRAM model`_).
 
 Package
 -------
 
-.. check against flow/handoff
-
-``make handoff`` writes ``build/handoff/`` with one set of views for each
-level, ``toa_chain`` and ``toa_combiner``, and a manifest that names the commit
-they were built from. Each Liberty view is written in a session of its own, at
-that one corner alone.
-
-.. check against flow/handoff
+``make handoff`` writes ``build/handoff/`` from the routed layouts and the
+sign-off runs as they stand, and builds no layout or view. It holds one set of
+views for each level, ``toa_chain`` and ``toa_combiner``, its checks and
+``MANIFEST.tsv``. The manifest lists every file with its size,
+SHA-256 checksum, the step that made it, its source and the checkout's commit
+(marked dirty when the work tree differed from it). A file that could not be
+made is listed with its reason, and the target then fails. Each Liberty view
+is written in a session of its own, at that one corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -38,35 +40,54 @@ that one corner alone.
    * - LEF
      - Abstract of the level
      - Outline and edge pins, the grid's top straps as supply pins, and every
-       layer in use blocked over the die.
+       layer in use blocked over the die. The partition's straps are on M6.
+       The top's are the M9 straps where the chip's bumps land (93 on
+       ``VDD``, 92 on ``VSS``), and M1 to M9 are blocked.
    * - Liberty
      - Slow, typical and fast, of the ``func`` mode
      - From the extracted parasitics and the ``func`` constraints with the
        ``set_driving_cell`` lines removed, so that no arc from a port, the
-       clock port's included, carries the driving cell's delay.
+       clock port's included, carries the driving cell's delay. The
+       partition's views are the ones the top was built and signed off with,
+       on the flow's extraction. The top's views are written from its final
+       database with sign-off's extraction of the same corner and the
+       partition's view of that corner.
    * - Verilog
      - Final netlist, and a copy with supply connections
-     - Written from the finished database without taps and fill.
+     - Both without taps and fill. The copy is written from the finished
+       database.
    * - SPEF
      - SS, TT and FF
      - Sign-off's own extraction of the final layout.
    * - SDC
      - ``func`` and ``shift``
-     - The constraints of each mode as sign-off reads them.
+     - The project's constraints (the partition's one file holds both
+       modes), the constraints of each mode and corner as sign-off read them,
+       and those the partition's views were written from.
    * - Timing reports
      - Each mode at each corner
-     - Sign-off's timing runs.
+     - Sign-off's own reports (setup, hold, minimum period and pulse width,
+       slew, capacitance, skew and fanout), and our own sessions on the final
+       database with sign-off's extraction (setup, hold, clock latency, clock
+       skew and electrical).
    * - IR reports
      - ``VDD``, ``VSS`` and their sum over both levels
-     - Sign-off's static drop at each level, and the project's drop sum.
+     - Sign-off's drop logs of each level, the 20 worst instances of each
+       rail, and the drop of both levels summed per rail.
+   * - Checks
+     - View checks and netlist checks
+     - The top's views against its own port timing, the partition's views
+       against flat timing, the sign-off runs' inputs against the files that
+       the package reads, and the withdrawn-macro and memory-map checks on
+       the package's four netlists.
    * - Manifest
-     - Commit and file list
+     - File list, checksums and commit
      -
 
-Note that sign-off extracts the slow and the fast corner with one set of RC
-rules, so the SS and FF parasitics carry the same wiring.
+Note that sign-off extracts every corner with one set of RC rules. The three
+SPEF files of each level are identical (the manifest gives them one checksum).
 
-.. list-table:: Timing at hand-off
+.. list-table:: Timing at hand-off (r08)
    :header-rows: 1
 
    * - Figure
@@ -74,17 +95,35 @@ rules, so the SS and FF parasitics carry the same wiring.
      - ``toa_combiner``
      - Flat over both levels
    * - ``func`` setup at SS
-     - +32.5 ps (r06)
-     - +52.5 ps (r06)
-     - +2.2 ps (r06)
+     - +32.5 ps
+     - +70.3 ps
+     - +24.8 ps, and +90.2 ps through partition pins
    * - Hold at FF
-     - +14.0 ps (r06, estimate)
-     - +13.9 ps (r06)
-     - +14.4 ps (r06)
+     - +14.0 ps (estimate)
+     - +14.7 ps
+     - +14.9 ps, and +19.6 ps through partition pins
 
-The top's own run times the partitions by their Liberty views. Flat timing
-across the hierarchy is the project's check (``make check-flat-timing``), and
-its closest paths are the partitions' scan outputs to the west edge.
+The top's own run times the partitions by their Liberty views. Its worst setup
+path runs from ``u_adder_tree.power[0]`` to ``u_detector.after_pending``, and
+its worst output is ``cir2_ready`` at +130.5 ps. Flat timing across the
+hierarchy is the project's check (``make check-flat-timing``, on the flow's
+extraction). Its worst setup path lies inside a partition, at +24.8 ps where
+sign-off's own extraction gives +32.5 ps. The closest setup path through a
+partition pin runs from ``cir2_valid`` to the ingest's ready register of
+``u_chain_2``, and the closest hold path through one from ``scan_in[16]`` into
+the first scan flop of ``u_chain_4``.
+
+The top's timing views, read back as the one cell of a harness with the top's
+ports and ``func`` constraints, agree with the top's own port timing within
+1.6 ps at SS, TT and FF (r12, ``checks/views_*.txt``). The reset pins are
+listed there but not judged at setup. Their bound ignores clock latency, which
+a timing model cannot hold, and the views read ``rst_core_n`` and
+``rst_fabric_n`` 367 and 268 ps optimistic at SS. A chip-level check of those
+two bounds must time the top's own netlist.
+
+The partition's views read the partition pins up to 27.9 ps apart from flat
+timing with sign-off's extraction, and ``make handoff-flat``, which holds them
+to 5 ps, fails (see `Open items`_).
 
 Clocks
 ------
@@ -109,10 +148,12 @@ Both clocks enter on the west edge at the row channel. The constraints take
      - AHB slave, register file, fabric side of the snapshot
 
 The insertion delay below is sign-off's mean clock arrival at the top's own
-registers on the extracted layout. The port budgets count from it, so the
-chip's tree should take it as the block's latency.
+registers on the extracted layout, as its clocks check gives it (the figures
+``clock_arrival_*``, which its port-skew items show as the mean). It is the
+same in both modes. The port budgets count from it, so the chip's tree should
+take it as the block's latency.
 
-.. list-table:: Insertion delay (r06)
+.. list-table:: Insertion delay (r08, sign-off's clocks check)
    :header-rows: 1
 
    * - Pin
@@ -120,21 +161,87 @@ chip's tree should take it as the block's latency.
      - TT
      - FF
    * - ``clk_core``
-     - 410 ps
-     - 309 ps
-     - 251 ps
+     - 399.5 ps
+     - 304.0 ps
+     - 249.8 ps
    * - ``clk_fabric``
-     - 268 ps
-     - 204 ps
-     - 168 ps
+     - 298.2 ps
+     - 231.9 ps
+     - 193.3 ps
+
+The flow's clock tree stage put the means at 451.3 ps (``clk_core``) and
+323.8 ps (``clk_fabric``) at SS, with placement parasitics before repair and
+routing. Those figures steer the build and are not the block's latency.
 
 The partitions' registers hang below their own ``clk_core`` pins, which add
-171 ps at SS, 124 ps at TT and 99 ps at FF (r06). At the clock tree stage the
-top's tree put the eight partition pins at 241 to 250 ps at SS (r06). With the
-partition's own 171 ps that places their registers at about 412 to 421 ps,
-against the top's mean of 410 ps, an estimate that joins two stages.
+170.9 ps at SS, 124.0 ps at TT and 98.6 ps at FF (the partition's own clocks
+check, r08). The partitions hold most of the core registers, and the port
+budgets count from the mean arrival, so their registers must arrive with the
+top's own. After the tree is built, each partition clock pin gets one balance
+buffer (instances ``clock_balance_*``). The flow tries six buffer cells on each
+pin and keeps the one that brings the mean latency of that partition's
+registers (166.4 ps from its pin at SS, written beside the partition's view)
+closest to the mean of the top's registers. The table gives the delay each pin
+wanted and the delay its buffer added, with placement parasitics. The tree
+builder itself is given no ``BUFx4``, which it had put on the trunk's long
+wires at up to 70 ps a stage (r08).
 
-.. list-table:: Skew left by the top's tree (r06)
+.. list-table:: Balance buffers at the clock tree stage (r08, SS, flow's log)
+   :header-rows: 1
+
+   * - Pin
+     - Buffer
+     - Wanted
+     - Added
+     - Pin arrival
+   * - ``u_chain_0/clk_core``
+     - ``BUFx4_ASAP7_75t_R``
+     - 40.2 ps
+     - 43.4 ps
+     - 282.7 ps
+   * - ``u_chain_1/clk_core``
+     - ``BUFx3_ASAP7_75t_R``
+     - 39.1 ps
+     - 36.4 ps
+     - 271.5 ps
+   * - ``u_chain_2/clk_core``
+     - ``BUFx3_ASAP7_75t_R``
+     - 36.8 ps
+     - 36.1 ps
+     - 278.8 ps
+   * - ``u_chain_3/clk_core``
+     - ``BUFx2_ASAP7_75t_L``
+     - 31.3 ps
+     - 34.1 ps
+     - 283.2 ps
+   * - ``u_chain_4/clk_core``
+     - ``BUFx2_ASAP7_75t_R``
+     - 43.4 ps
+     - 41.7 ps
+     - 284.6 ps
+   * - ``u_chain_5/clk_core``
+     - ``BUFx2_ASAP7_75t_R``
+     - 44.8 ps
+     - 39.6 ps
+     - 281.0 ps
+   * - ``u_chain_6/clk_core``
+     - ``BUFx4_ASAP7_75t_R``
+     - 40.3 ps
+     - 40.8 ps
+     - 286.0 ps
+   * - ``u_chain_7/clk_core``
+     - ``BUFx3_ASAP7_75t_R``
+     - 34.6 ps
+     - 33.4 ps
+     - 284.3 ps
+
+The final netlist holds the same eight cells. On the final layout, flat timing
+puts the mean clock arrival of the partitions' registers at 428.3 ps and of the
+top's own at 424.5 ps at SS (flow's extraction, r08). The port budgets of the
+top's run with the views and of flat timing now count from arrivals 1.6 ps
+apart (395.7 and 397.3 ps), where r06 had them 29 ps apart.
+
+.. list-table:: Skew left by the top's tree (r08)
    :header-rows: 1
 
    * - Figure
@@ -142,31 +249,33 @@ against the top's mean of 410 ps, an estimate that joins two stages.
      - ``clk_fabric``
      - Source
    * - Port registers, ``func``, SS / TT / FF
-     - 9.3 / 10.7 / 10.8 ps (at most 45.5)
-     - 5.1 / 5.1 / 9.8 ps (at most 125)
+     - 11.0 / 10.3 / 11.1 ps (at most 45.5)
+     - 8.3 / 6.2 / 7.1 ps (at most 125)
      - sign-off, check clocks
    * - Port registers, ``shift``, SS / TT / FF
-     - 13.5 / 11.4 / 12.0 ps (at most 500)
-     - 5.1 / 5.1 / 9.8 ps (at most 500)
+     - 11.0 / 11.2 / 12.3 ps (at most 500)
+     - 8.3 / 6.2 / 7.1 ps (at most 500)
      - sign-off, check clocks
    * - Worst setup skew, extracted, SS
-     - 193.4 ps
-     - 107.0 ps
+     - 194.8 ps
+     - 102.1 ps
      - flow's final skew report
    * - Latency spread at the clock tree stage, SS
-     - 379 to 528 ps
-     - 287 to 344 ps
+     - 395.9 to 499.3 ps
+     - 329.0 to 394.5 ps
      - flow's clock tree latency report
 
 The worst core pair in the final skew report runs from an adder-tree register
-(430.4 ps) to the clock pin of the detector's history gate (232.5 ps). A clock
+(416.6 ps) to the clock pin of the detector's history gate (233.5 ps). A clock
 gate's pin sits ahead of the registers it feeds, so that figure is the gate's
 own place in the tree, not the spread between registers. The fabric pair is
-two register-file registers at 278.7 and 230.6 ps. Both figures include the
-setup uncertainty (27.3 and 75 ps) less CRPR (31.8 and 16.1 ps). The clock
-tree stage's spread is taken with early and late derates and without CRPR,
-before routing. Sign-off's skew figure over the top's own registers is
-27.7 ps, and the worst clock-pin slew is 29.7 ps at TT against 60 ps (r06).
+two register-file registers at 314.3 and 265.4 ps. Both figures include the
+setup uncertainty (27.3 and 75 ps) less CRPR (15.6 and 21.8 ps). Both flow
+reports count each partition pin with its view's internal clock latency. The
+clock tree stage's spread is taken with early and late derates and without
+CRPR, before routing, and its earliest core sink is the partition pin
+``u_chain_2/clk_core``. Sign-off's skew figure over the top's own registers is
+25.0 ps, and the worst clock-pin slew is 28.1 ps at TT against 60 ps (r08).
 
 Port budgets
 ------------
@@ -271,7 +380,17 @@ response, and its address phase at the end of the second cycle is accepted
 normally. Software commits its calibration again after a fabric reset.
 
 Hold ``test_mode`` low in functional operation. In test mode each synchronized
-reset is taken straight from its pin.
+reset is taken straight from its pin. The select in each synchronizer is built
+of kit cells that synthesis keeps, an inverter on ``test_mode``
+(``u_mode_inverter``) and an ``AO22x2`` (``u_bypass_select``) that has the pin
+in its ``test_mode`` term alone. With ``test_mode`` low the pin therefore
+reaches only the synchronizer's first stage, which sign-off's crossings check
+verifies for both pins in ``func`` (r08, r09). The final netlist holds both
+selects under these names, with the inverters resized by the flow.
+``make check-reset-bypass`` runs the RTL in test mode with ``scan_en`` low.
+With the r08 checks it passed: every ``cir{k}_ready`` follows the core pin at
+the first core edge, and ``ahb_hreadyout`` follows the fabric pin before any
+fabric edge.
 
 Impulse-response streams
 ------------------------
@@ -305,15 +424,16 @@ Results
   a consumer that stalls for long stalls the estimator too.
 * The record's sequence number restarts at 0 after a core reset.
 * With every stream at full rate a measurement takes 2,374 core cycles
-  (bench workload run, r06).
+  (bench workload run, r08).
 
 Physical
 --------
 
-* The die is 482.2 x 224.6 um (r06). All wide interfaces are on the south
-  edge, in the estimator's chain order 0, 4, 1, 5, 2, 6, 3, 7 from the west,
-  with the result and AHB groups in the middle. Clocks, resets and scan are on
-  the west edge.
+* The die is 482.9 x 224.6 um (108,471 um2 against the goal of 108,500 um2),
+  and the partition's is 107.6 x 104.2 um (11,211 um2 against 11,250 um2, r08).
+  All wide interfaces are on the south edge, in the estimator's chain order 0,
+  4, 1, 5, 2, 6, 3, 7 from the west, with the result and AHB groups in the
+  middle. Clocks, resets and scan are on the west edge.
 * The top routes signals on M1 to M7, and the partitions use no layer above
   M6. M8 and M9 carry the power mesh, which reaches the partitions' M6 supply
   pins through M7 straps.
@@ -324,23 +444,27 @@ Power feed and static drop
 The drop analysis feeds the M9 mesh from the package's bumps, never from every
 strap. ``flow/toa_combiner/bumps.tcl`` places them from the top's power grid,
 and ``make signoff-bumps`` copies its output into the top's sign-off
-configuration as ``signoff/toa_combiner.bumps.toml``.
+configuration as ``signoff/toa_combiner.bumps.toml``. That list was
+regenerated for the r08 die, which is 0.65 um wider than r06's, since the M9
+straps under some bumps had moved. The figures below are counted from it.
 
-* The bumps stand in 9 rows 22.29 um apart and 20 columns 24.54 um apart. The
+* The bumps stand in 9 rows 22.29 um apart and 20 columns 24.57 um apart. The
   outer rows lie over the SRAM bands of the south and north partition rows
-  (y = 25.32 and 203.64 um), and the columns run from x = 8.0 to 474.2 um.
+  (y = 25.32 and 203.64 um), and the columns run from x = 8.0 to 474.9 um.
 * Neighbouring bumps alternate between the rails, giving 90 bumps a rail. Each
   rail repeats at 49.1 um along a row and 44.6 um along a column, within the
   50 um pitch of the plan.
 * Each bump is a 16 um pad. It feeds its rail at points 4 um apart along every
-  M9 strap of that rail under the pad, 1,116 points on ``VDD`` and 1,096 on
+  M9 strap of that rail under the pad, 1,116 points on ``VDD`` and 1,100 on
   ``VSS``.
 
 The 3% static drop per rail is shared between the levels, because their drops
 add. Each level's limits hold its share (``ir_drop_pct``), and the project's
-drop sum adds the worst of each level.
+drop sum adds the worst of each level. Sign-off analyzes the drop at 0.70 V
+with the power of the workload at TT, and gives each drop as a share of that
+supply.
 
-.. list-table:: Static drop at 0.63 V (r06, estimates)
+.. list-table:: Static drop (r08, estimates)
    :header-rows: 1
 
    * - Level
@@ -355,30 +479,40 @@ drop sum adds the worst of each level.
      - its 19 M6 supply pin shapes a rail
    * - ``toa_combiner``
      - 2.2%
-     - 1.158% (8.11 mV)
-     - 1.287% (9.01 mV)
+     - 1.253% (8.77 mV)
+     - 1.291% (9.04 mV)
      - the bump points above
-   * - Sum of the worst
+   * - Sum per rail
      - 3%
-     - 1.510%
+     - 1.476%
+     - 1.490%
+     - hand-off drop report
+   * - Sum of the worst of each level
+     - 3%
+     - 1.515%
      -
      - ``make check-drop-sum``
 
 The top's analysis loads each partition with the 43.41 mW of the partition's
-own workload run, and the block draws 356.6 mW at TT on the workload (r06,
-estimates). The worst top points lie in the south-row partitions
-``u_chain_2`` (``VDD``) and ``u_chain_1`` (``VSS``), just north of their SRAM
-rows.
+own workload run, and the block draws 357.0 mW at TT on the workload (r08,
+estimates). The worst top points on both rails are the supply connection of the
+south-row partition ``u_chain_2``. The other partitions' connections follow
+within 3.0 mV on ``VDD`` and 1.5 mV on ``VSS``.
+
+The flow's drop report before routing now loads each partition with the
+partition's own sign-off power (43.41 mW) in place of a typed estimate. It reads 9.58 mV on ``VDD`` and
+8.38 mV on ``VSS`` (1.52% and 1.33% of 0.63 V) with vectorless activity,
+against sign-off's 8.77 and 9.04 mV with the workload's (r08, r10).
 
 Scan
 ----
 
-Every flop is on one of 36 chains, 25,950 flops in all. Chains never mix clock
+Every flop is on one of 36 chains, 25,982 flops in all. Chains never mix clock
 domains, hold at most 2,000 flops and never end on a synchronizer's first
 stage. Each partition's four chains and the top's own are stitched by location
 after a first global placement, snaking through one column of flops each.
 
-.. list-table:: Chains (r06)
+.. list-table:: Chains (r08)
    :header-rows: 1
 
    * - Chains
@@ -386,11 +520,11 @@ after a first global placement, snaking through one column of flops each.
      - Clock
      - Flops
      - Output inverted
-   * - 4k to 4k + 3, in partition ``u_chain_k``
+   * - 4k to 4k + 3, in partition ``u_chain_k`` and its end flops
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
      - ``clk_core``
-     - 644, 645, 644, 645
-     - second and fourth
+     - 645, 646, 645, 646
+     - first and third
    * - 32 to 34, top
      - ``scan_in[34:32]``, ``scan_out[34:32]``
      - ``clk_core``
@@ -401,6 +535,16 @@ after a first global placement, snaking through one column of flops each.
      - ``clk_fabric``
      - 1,508
      - no
+
+Inside the partition the chains hold 644, 645, 644 and 645 flops, and the
+second and fourth invert. Each partition chain ends at the top in one more scan
+flop, ``scan_end_u_chain_k_b`` for chain b of ``u_chain_k``, which stands in
+the row channel beside the westmost partition clock pin, near the west pins.
+The flop is an ``SDFHx1_ASAP7_75t_R`` whose D and SI both take the partition's
+``scan_out[b]``, and whose inverted output drives the port through the pin's
+buffer. It is therefore one more stage of the chain in shift and in capture
+alike, and it inverts the chain once more. The wire from an east partition to
+the west pins then has a whole cycle.
 
 Shift holds ``test_mode`` and ``scan_en`` high and runs both clocks at 100 MHz.
 The clock gates pass the clock while ``scan_en`` is high, no macro is enabled,
@@ -416,8 +560,8 @@ between the domains is bounded to one shift period there, since the tester
 runs the two clocks unrelated.
 
 ``make check-scan-shift`` shifts a flush and a pattern through every chain of
-the final netlists without delays. On the r06 layouts it passed both levels,
-4 chains of 644 to 645 flops in the partition and 36 chains of 644 to 1,508 at
+the final netlists without delays. On the r08 layouts it passed both levels,
+4 chains of 644 to 645 flops in the partition and 36 chains of 645 to 1,508 at
 the top.
 
 SRAM model
@@ -427,12 +571,12 @@ The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
 
 * The constraints derate the macro by 0.90 early and 1.10 late at every corner,
   in place of the 5% on other cells. Slacks of paths that touch a macro are
-  estimates at SS and FF. The partition's worst hold at FF (+14.0 ps, r06) ends
+  estimates at SS and FF. The partition's worst hold at FF (+14.0 ps, r08) ends
   at a macro's write-data pin.
-* The requirements assume 1.5 mW a macro for the drop analysis, which the
-  partition's limits state. The r06 power run took the macro's power from its
-  typical view and the workload's activity instead, about 3.1 mW a macro. The
-  power and drop figures above rest on that view and are estimates.
+* The specification assumes 1.5 mW a macro for the drop analysis, which the
+  partition's limits state. Sign-off's power run of r08 took the macro's power
+  from its typical view and the workload's activity instead, about 3.1 mW a
+  macro. The power and drop figures above rest on that view and are estimates.
 * DRC and LVS take the macro as its LEF pins, and the GDS holds it as an empty
   cell.
 * The kit's simulation model ORs writes into the old word. The project
@@ -442,22 +586,21 @@ The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
 What sign-off left unproven
 ---------------------------
 
-The sign-off command passed every check that applied at both levels in r06.
+The sign-off command passed every check that applied at both levels in r08.
 Its notes say what it left out:
 
 * Equivalence of netlist and RTL was checked with ``scan_en`` at 0, and the
   scan outputs were not compared. The chains are covered by the ``shift``
   timing and the project's shift simulation.
 * Part of that comparison rests on 20,000 random cycles rather than proof:
-  1,243 of 8,114 compare points in the partition (squarer cross terms) and 43
+  1,243 of 8,114 compare points in the partition (squarer cross terms) and 45
   of 16,909 at the top (threshold product).
 * The crossing check did not search ``shift``, and takes an input that the
   constraints time against a clock as synchronous. It checks structure only,
   and leaves Gray coding, pulse widths and the data's stability to the bench.
-* The core reset's test-mode bypass is listed with its reason and not
-  verified. The pin reaches the top's reset register and the partitions'
-  reset pins through one gate's consensus term, which ``test_mode`` at 0
-  masks.
+  In ``func`` it verified the reset entry (both pins reach only their
+  synchronizers' first stages) and found no unlisted crossing. The reset's
+  test-mode path is covered by ``make check-reset-bypass`` alone.
 * The top is timed by the partitions' Liberty views, not flat. The project's
   flat timing covers both levels.
 * Power comes from a simulation without cell delays, so glitch power is left
@@ -465,38 +608,54 @@ Its notes say what it left out:
 * One set of RC rules serves the slow and the fast corner.
 * The DRC deck ran on 36 of the partition's 121 windows and 226 of the top's
   1,127. Markers in rules that a stock block breaks too are not judged: 20,715
-  in 11 rules in the partition and 185,880 in 14 at the top.
+  in 11 rules in the partition and 182,022 in 14 at the top.
 * The kit has no LVS deck. Metal and vias were traced to
   the cells' pins without device extraction, and at the top the partition was
   traced to its pins and not checked inside.
 * Nets with a non-default rule were held to the LEF's spacing, not to that
   rule's. Neither Liberty nor the constraints limit fanout, so fanout was not
   checked.
-* Two control mutants of the partition's draw were set aside by rule without
-  proof and redrawn. Four mutants of the top's draw survive (r07).
+* Two control mutants of the partition's draw (90 and 96) were set aside by
+  rule without proof and redrawn. The partition's scores of 30 of 30 and 20 of
+  20 count its own bench, listed as an extra bench. By the top-level bench
+  alone, which is what a release counts, they are 28 of 30 and 19 of 20.
+* Three mutants of the top's draw survive (7, 29 and 97, r11).
 * The top lists 15 constant outputs (``ahb_hrdata[31:17]``) and 17 unread
   inputs (``ahb_htrans[0]``, ``ahb_hwdata[31:16]``) with their reasons.
 * Antenna, frozen, rebuilt, faults and record had nothing to judge. The kit has
-  no antenna rules, no ECO freeze, rebuilt view or fault is listed, and r06 wrote its
+  no antenna rules, no ECO freeze, rebuilt view or fault is listed, and r08 wrote its
   figures to the run table rather than comparing them.
 * The top's constraints check noted that the design description gives the
   flow both modes' constraints, while the main mode reads only the functional
   ones.
-* The die-area goals entered the limits after r06, which did not judge them.
-  The dies are 11,211 um2 against 11,250 and 108,326 um2 against 108,500.
 
 Open items
 ----------
 
-* The placed design holds 192,004 cells against the planned 217,000, with the
-  interpolator at its largest allowed length (r01, r06).
-* Four mutants of the top's draw survive, within the bars (r07). Two are terms
-  of a partition's datapath clock gate, which no top port can show. The other
-  two give the same register values on every reachable path by the reasoning
-  in r07, and have no test.
-* The partition's mutant score of 30 of 30 counts its own bench, listed as an
-  extra bench. The top-level bench alone catches 28 of 30 and 19 of 20 there
-  (r07).
-* The core reset's test-mode bypass stays listed and not verified.
+* ``make handoff-flat`` fails, and is listed in ``signoff/pending``. It holds
+  the partition's Liberty views to flat timing within 5 ps at every partition
+  pin with sign-off's extraction. At ``func`` SS the views read -10.6 to
+  +9.0 ps from flat timing between registers, mostly on ``pwr_data``,
+  ``buf_start`` and ``buf_full``, whose weak output buffers have arcs that bend
+  between the views' load points. On port paths they read up to 27.9 ps lower
+  on ``cir_ready``, because flat timing takes a partition register as the port
+  budgets' reference and gives the paths that leave that partition more
+  reconvergence credit (r08, r12). Where the views read higher than flat
+  timing, it is by at most 3.0 ps at setup, and at hold by up to 9.0 ps
+  between registers and 13.7 ps on port paths (``cir_ready``).
+* The placed design holds 192,928 cells against the first estimate of about
+  217,000, with the interpolator at its largest allowed length. The
+  specification now states the placed figures as the planned size (r01, r08).
+* Three mutants of the top's draw survive, within the bars. Two (7 and 29) are
+  terms of a partition's datapath clock gate, which change ``pwr_data`` only
+  between passes, where no top port can show them. The partition's extra bench
+  checks that hold at the partition's ports and catches a mutant of the same
+  gate in the partition's draw (r07), but a release does not count an extra
+  bench. Mutant 97 changes no output, by a proof of the invariant that it
+  would break on the sequencer and loader (r11). The mutants check still
+  counts it as a survivor.
 * The equivalence of RTL and netlist leaves the compare points above to random
   cycles.
+* The top's drop report before routing reads 1.52% at ``VDD`` with vectorless
+  activity, against sign-off's 1.25% with the workload's (r10).
+* The top's die is 108,471 um2 against its goal of 108,500 um2.
