@@ -153,6 +153,17 @@ by ``make runs-pictures``.
      -
      -
      - d509fda
+   * - r13
+     - both
+     - release 1.0: clean clone, make signoff, --release, make handoff
+     - partition +32.5, top +70.3, flat +24.8
+     - 0
+     - partition +14.0, top +14.7, flat +14.9
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 20,494 a partition, 28,976 at the top, 192,928 all levels
+     - f4af08d
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -175,3 +186,4 @@ Records
    r10_route_gates_and_partition_power
    r11_mutant_invariants
    r12_handoff_views
+   r13_release_1_0
