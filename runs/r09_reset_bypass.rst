@@ -124,3 +124,20 @@ show:
 - timing of the core reset net, now an ``AO22x2`` output before the
   partitions' buffer trees, and of the detector path above
 - the scan shift check through the top's chains
+
+Routed top
+----------
+
+The top was then placed and routed with this RTL (r08), and the release
+build repeated it (r13). On that layout sign-off's crossings check passed
+with no unlisted crossing and no entry taken on its reason alone:
+
+.. code-block:: text
+
+   unlisted/func: 0 crossings with no [[crossing]] entry
+   reset/rst_core_n: 2 crossings
+
+Both synchronizers' select cells stand in the final netlist under their
+names, the rtl and equiv checks passed, ``make check-scan-shift`` passed
+through all 36 chains, and the top met setup by +70.3 ps and hold by
++14.7 ps at sign-off.
