@@ -59,14 +59,16 @@ Open, and listed in `signoff/pending`:
 - `make handoff-flat`, which holds the partitions' Liberty views to flat
   timing within 5 ps at every partition pin with sign-off's extraction, fails.
   At `func` SS the views read -10.6 to +9.0 ps from flat timing between
-  registers, mostly on `pwr_data`, `buf_start` and `buf_full`, whose output
-  buffers are weak enough that their arcs bend between the views' load
-  points. On port paths they read up to 27.9 ps lower on `cir_ready`, because
+  registers. The largest gap is on `buf_start`, whose `BUFx2` output buffer
+  gives an arc that is steep in load between the view's table points (11.5
+  and 46 fF); `pwr_data` and `buf_full` read up to 8.6 ps apart and were not
+  traced further. On port paths they read up to 27.9 ps lower on `cir_ready`, because
   flat timing takes a partition register as the port budgets' reference and
   gives the paths that leave that partition more reconvergence credit (r08,
   r12). Where the views read higher than flat timing, it is by at most 3.0 ps
   at setup between registers and 2.3 ps on port paths, and at hold by up to
-  9.0 and 13.7 ps.
+  9.0 and 13.7 ps. In `shift` the views, which are of `func` alone, read the
+  core reset into the partitions up to 278 ps optimistic.
 
 Other points that remain:
 
