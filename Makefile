@@ -89,9 +89,13 @@ $(CHAIN_BUILD)/final.gds: $(CHAIN_BUILD)/final.def flow/common/merge_gds.py
 route: $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds
 
 # VIEWS
-# The top reads the routed partition as one cell: its abstract, and a timing view at each corner written
-# in a session of its own.
-CHAIN_VIEWS := $(CHAIN_BUILD)/toa_chain.lef $(foreach corner,slow typical fast,$(CHAIN_BUILD)/toa_chain_$(corner).lib)
+# The top reads the routed partition as one cell: its abstract, and timing views at each corner written
+# in sessions of their own. The layout flow reads the functional views. Sign-off and the hand-off package
+# read views for both modes, in which test_mode selects the functional or the shift arcs.
+CHAIN_VIEW_CORNERS := slow typical fast
+CHAIN_MODE_VIEWS := $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/views/toa_chain_$(corner)_modes.lib)
+CHAIN_VIEWS := $(CHAIN_BUILD)/toa_chain.lef $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/toa_chain_$(corner).lib) \
+               $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/views/toa_chain_$(corner)_shift.lib) $(CHAIN_MODE_VIEWS)
 
 abstract: $(CHAIN_VIEWS)
 
@@ -104,6 +108,29 @@ $(CHAIN_BUILD)/toa_chain_%.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_BUILD)/final.s
 	  || { tail -20 $(CHAIN_BUILD)/logs/views_$*.log; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/views_$*.log || { echo "views $*: constraint warnings above"; exit 1; }
 	@grep '^views:' $(CHAIN_BUILD)/logs/views_$*.log
+
+$(CHAIN_BUILD)/views/toa_chain_%_shift.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_BUILD)/final.spef flow/toa_chain/views.tcl
+	$(CHAIN_ENV) VIEW=$* VIEW_MODE=shift $(PNR) flow/toa_chain/views.tcl > $(CHAIN_BUILD)/logs/views_$*_shift.log 2>&1 \
+	  || { tail -20 $(CHAIN_BUILD)/logs/views_$*_shift.log; exit 1; }
+	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/views_$*_shift.log || { echo "views $* shift: constraint warnings above"; exit 1; }
+	@grep '^views:' $(CHAIN_BUILD)/logs/views_$*_shift.log
+
+$(CHAIN_BUILD)/views/toa_chain_%_modes.lib: $(CHAIN_BUILD)/toa_chain_%.lib $(CHAIN_BUILD)/views/toa_chain_%_shift.lib \
+    flow/toa_chain/merge_views.py
+	python3 flow/toa_chain/merge_views.py --func $< --shift $(word 2,$^) --select test_mode --library toa_chain_$* --out $@
+
+# The merge must refuse a shift view whose pins are not the functional view's.
+.PHONY: merge-views-case
+merge-views-case: $(CHAIN_BUILD)/toa_chain_slow.lib $(CHAIN_BUILD)/views/toa_chain_slow_shift.lib
+	@mkdir -p $(CHAIN_BUILD)/cases
+	@sed -f tests/cases/merge_views_renamed_pin.sed $(word 2,$^) > $(CHAIN_BUILD)/cases/toa_chain_slow_shift.lib
+	@if python3 flow/toa_chain/merge_views.py --func $< --shift $(CHAIN_BUILD)/cases/toa_chain_slow_shift.lib --select test_mode \
+	  --library toa_chain_slow --out $(CHAIN_BUILD)/cases/toa_chain_slow_modes.lib > $(CHAIN_BUILD)/cases/merge_views.log 2>&1; then \
+	  echo "merge_views passed a shift view with a renamed pin"; exit 1; \
+	fi
+	@grep '^merge_views: pins differ' $(CHAIN_BUILD)/cases/merge_views.log \
+	  || { cat $(CHAIN_BUILD)/cases/merge_views.log; echo "merge_views failed without its verdict"; exit 1; }
+	@echo "merge_views refuses a shift view with a renamed pin (tests/cases/merge_views_renamed_pin.sed)"
 
 # EQUIVALENCE
 # The last netlist of the CI flow, stitched and placed, against the RTL with scan held off.

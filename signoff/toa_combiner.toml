@@ -24,7 +24,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "toa_chain"
 lef = "build/toa_chain/toa_chain.lef"
 gds = "build/toa_chain/final.gds"
-lib = { slow = "build/toa_chain/toa_chain_slow.lib", typical = "build/toa_chain/toa_chain_typical.lib", fast = "build/toa_chain/toa_chain_fast.lib" }
+# Views for both modes: test_mode selects the functional or the shift arcs.
+lib = { slow = "build/toa_chain/views/toa_chain_slow_modes.lib", typical = "build/toa_chain/views/toa_chain_typical_modes.lib", fast = "build/toa_chain/views/toa_chain_fast_modes.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

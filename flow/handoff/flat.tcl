@@ -34,7 +34,7 @@ proc read_parasitics {} {
 read_parasitics
 set ::clock_tree_built 1
 set ::mode $mode
-read_sdc $::env(SDC)
+read_sdc_at_reference $::env(SDC) $::env(REFERENCE_SDC) $::env(CONSTRAINTS_COPY)
 read_parasitics
 
 # PARTITION PINS

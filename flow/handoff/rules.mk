@@ -33,7 +33,9 @@ HANDOFF_FLAT_BOUND := 5
 HANDOFF_CHAIN := build/toa_chain
 HANDOFF_TOP := build/toa_combiner
 HANDOFF_SIGNOFF := build/signoff
-HANDOFF_CHAIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(corner)).lib)
+# The partition's views for both modes, which sign-off reads too. The layout flow reads the functional ones.
+handoff_chain_lib = $(HANDOFF_CHAIN)/views/toa_chain_$(call handoff_role,$(1))_modes.lib
+HANDOFF_CHAIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_chain_lib,$(corner)))
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/finish.odb build/$(level)/final.gds build/$(level)/final.v \
                     $(HANDOFF_SIGNOFF)/$(level)/report.json \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef \
@@ -93,7 +95,7 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/gds/toa_chain.gds,$(HANDOFF_
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/gds/toa_combiner.gds,$(HANDOFF_TOP)/final.gds,make top-gds (flow/common/merge_gds.py with the partition GDS)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lef/toa_chain.lef,$(HANDOFF_CHAIN)/toa_chain.lef,make abstract (flow/toa_chain/views.tcl)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_views.sdc,$(HANDOFF_CHAIN)/views/toa_chain_views.sdc,make abstract (flow/toa_chain/views.tcl)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_$(call handoff_role,$(corner)).lib,$(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(corner)).lib,make abstract (flow/toa_chain/views.tcl))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_$(call handoff_role,$(corner)).lib,$(call handoff_chain_lib,$(corner)),make abstract (flow/toa_chain/views.tcl and merge_views.py))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/netlist/$(level).v,build/$(level)/final.v,flow/$(level)/finish.tcl)))
 
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/sdc/toa_chain.sdc,constraints/toa_chain.sdc,constraints of both modes))
@@ -118,9 +120,9 @@ HANDOFF_TOP_ENV = KIT_DIR=$(KIT_DIR) OUT_DIR=$(HANDOFF_TOP) NETLIST=$(HANDOFF_TO
                   LEVEL=toa_combiner DATABASE=$(HANDOFF_TOP)/finish.odb THREADS=$(THREADS)
 # $(1) level, $(2) corner (SS when not given), $(3) mode (func when not given)
 handoff_env = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN_ENV),$(HANDOFF_TOP_ENV) \
-              CHAIN_LIB=$(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(or $(2),SS)).lib) SDC=$(call handoff_sdc,$(1),$(or $(3),func))
+              CHAIN_LIB=$(call handoff_chain_lib,$(or $(2),SS))) SDC=$(call handoff_sdc,$(1),$(or $(3),func))
 handoff_inputs = build/$(1)/finish.odb $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHAIN)/toa_chain.lef \
-                 $(HANDOFF_CHAIN)/toa_chain_$(call handoff_role,$(or $(2),SS)).lib)
+                 $(call handoff_chain_lib,$(or $(2),SS)))
 
 # NETLISTS WITH SUPPLIES
 define handoff_pg_netlist
@@ -173,10 +175,12 @@ define handoff_timing
 HANDOFF_FILES += $(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3))
 $(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)) &: $(HANDOFF_STAMP) flow/handoff/timing.tcl \
     flow/handoff/tables.tcl flow/handoff/session.tcl
-	@$$(call handoff_need,$(call handoff_reports,$(1),$(2),$(3)),$(call handoff_inputs,$(1),$(3)) $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef)
+	@$$(call handoff_need,$(call handoff_reports,$(1),$(2),$(3)),$(call handoff_inputs,$(1),$(3)) $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc)
 	mkdir -p $(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) $(HANDOFF_CHECKS) $(HANDOFF_LOGS)
 	$(call handoff_env,$(1),$(3),$(2)) MODE=$(2) CORNER=$(call handoff_role,$(3)) \
 	  SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef REPORTS=$(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) \
+	  REFERENCE_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc CONSTRAINTS_COPY=$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).sdc \
 	  $(if $(filter toa_combiner,$(1)),PIN_TABLE=$(HANDOFF_CHECKS)/view_pins_$(2)_$(3).tsv) \
 	  $(if $(filter toa_combiner,$(1)),$(if $(filter func,$(2)),PORT_TABLE=$(HANDOFF_CHECKS)/final_ports_$(3).tsv)) \
 	  $(PNR) flow/handoff/timing.tcl > $(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log 2>&1 \
@@ -304,12 +308,13 @@ define handoff_flat
 HANDOFF_FILES += $(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv $(HANDOFF_CHECKS)/flat_$(1)_$(2).txt
 $(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv: $(HANDOFF_STAMP) flow/handoff/flat.tcl flow/handoff/tables.tcl
 	@$$(call handoff_need,$$@,$(HANDOFF_CHAIN)/final.v $(HANDOFF_TOP)/final.v $(HANDOFF_SIGNOFF)/toa_chain/parasitics/$(2).spef \
-	  $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef)
+	  $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef $(HANDOFF_SIGNOFF)/toa_combiner/timing/$(1)/$(2)/effective.sdc)
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	KIT_DIR=$(KIT_DIR) BUILD_DIR=$(HANDOFF_CHAIN) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) THREADS=$(THREADS) \
 	  SDC=constraints/toa_combiner_$(1).sdc MODE=$(1) CORNER=$(call handoff_role,$(2)) \
 	  CHAIN_NETLIST=$(HANDOFF_CHAIN)/final.v TOP_NETLIST=$(HANDOFF_TOP)/final.v \
 	  CHAIN_SPEF=$(HANDOFF_SIGNOFF)/toa_chain/parasitics/$(2).spef TOP_SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef \
+	  REFERENCE_SDC=$(HANDOFF_SIGNOFF)/toa_combiner/timing/$(1)/$(2)/effective.sdc CONSTRAINTS_COPY=$(HANDOFF_LOGS)/flat_$(1)_$(2).sdc \
 	  PIN_TABLE=$$@ $(PNR) flow/handoff/flat.tcl > $(HANDOFF_LOGS)/flat_$(1)_$(2).log 2>&1 \
 	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/flat_$(1)_$(2).log)
 	@$$(call handoff_warnings,$$@,$(HANDOFF_LOGS)/flat_$(1)_$(2).log)

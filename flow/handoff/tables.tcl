@@ -22,14 +22,52 @@ proc data_ports {} {
   return $ports
 }
 
+# CONSTRAINTS AT SIGN-OFF'S REFERENCE
+# The port budgets count from the register nearest the mean clock arrival, which each session would pick
+# again from its own view of the design: flat timing then takes a partition register. The budgets are
+# counted instead from the register that sign-off's run of the level took, as its effective constraints
+# name it, so that every reading holds the ports to the same clock arrival.
+proc read_sdc_at_reference {sdc reference_sdc copy} {
+  set file [open $reference_sdc]
+  set effective [read $file]
+  close $file
+  set ::reference_pins {}
+  foreach {line clock pin} [regexp -all -inline -line \
+      {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $effective] {
+    if {[dict exists $::reference_pins $clock] && [dict get $::reference_pins $clock] ne $pin} {
+      error "tables: $reference_sdc names two reference registers of $clock"
+    }
+    dict set ::reference_pins $clock $pin
+  }
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set calls [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text]
+  if {![llength $calls]} {
+    error "tables: $sdc counts no budget from the mean clock arrival"
+  }
+  foreach {call clock} $calls {
+    if {![dict exists $::reference_pins $clock]} {
+      error "tables: $reference_sdc names no reference register of $clock"
+    }
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {[dict get $::reference_pins $clock]}\]\]"] $text]
+  }
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc $copy
+}
+
 proc write_slack_table {file_name kind objects} {
   set file [open $file_name w]
   puts $file "# $::level $::mode $::corner $kind"
   foreach clock [all_clocks] {
-    set words [at_mean_arrival $clock]
-    set at [lsearch -exact $words -reference_pin]
-    set pin [expr {$at < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
-    puts $file "# reference [get_name $clock] $pin"
+    set name [get_name $clock]
+    set pin none
+    if {[info exists ::reference_pins] && [dict exists $::reference_pins $name]} {
+      set pin [dict get $::reference_pins $name]
+    }
+    puts $file "# reference $name $pin"
   }
   puts $file [join {object direction side slack arrival startpoint endpoint} \t]
   foreach object $objects {

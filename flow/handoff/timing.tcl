@@ -10,7 +10,7 @@ file mkdir $reports
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 set ::mode $mode
-read_sdc $::env(SDC)
+read_sdc_at_reference $::env(SDC) $::env(REFERENCE_SDC) $::env(CONSTRAINTS_COPY)
 read_spef $::env(SPEF)
 
 # PATHS

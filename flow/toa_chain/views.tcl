@@ -11,10 +11,10 @@ if {$view eq "abstract"} {
 }
 
 # TIMING VIEW
-# One corner a session, so that each view gets its own corner's delays. The SDC is read without its
-# driving cells, which the model would otherwise add to every arc from a port.
+# One corner and one mode a session, so that each view gets its own corner's delays. The SDC is read
+# without its driving cells, which the model would otherwise add to every arc from a port.
 set ::clock_tree_built 1
-set ::mode func
+set ::mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 read_views [list $view]
 read_db $build/finish.odb
 
@@ -30,6 +30,14 @@ close $file
 read_sdc $build/views/toa_chain_views.sdc
 source $kit/setRC.tcl
 read_spef $build/final.spef
+
+# SHIFT VIEW
+# Written beside the functional one, which the layout flow reads, and merged with it for sign-off.
+if {$::mode eq "shift"} {
+  write_timing_model -library_name toa_chain_${view}_shift -cell_name toa_chain $build/views/toa_chain_${view}_shift.lib
+  puts [format "views: %s shift, setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
+  exit
+}
 
 # REGISTER LATENCY
 # The top balances its own registers against the mean clock latency of the partition's registers, which

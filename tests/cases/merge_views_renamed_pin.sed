@@ -1,0 +1,1 @@
+s/pin("buf_start")/pin("buf_begin")/
