@@ -1,0 +1,58 @@
+# DRC DRAWS
+# Sign-off's drc check on further random draws of windows, and the windows that the draws cover together.
+# `make -f scripts/drc_coverage.mk -j 2 drc-review` repeats every draw whose layouts changed in content.
+# Keep -j at 2 or less, since each draw takes four cores.
+DRC_DRAWS := build/drc_draws
+DRC_CORES := 4
+DRC_CHAIN_SEEDS ?= default 11 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115 116
+DRC_TOP_SEEDS ?= 101 102 103 104 105 106 107 108
+DRC_LAYOUTS := build/toa_chain/final.def build/toa_chain/final.gds build/toa_combiner/final.def \
+               build/toa_combiner/final.gds
+
+drc_draw = $(DRC_DRAWS)/$(1)_$(if $(filter default,$(2)),default,s$(2))/report.json
+DRC_CHAIN_DRAWS := $(foreach seed,$(DRC_CHAIN_SEEDS),$(call drc_draw,toa_chain,$(seed)))
+DRC_TOP_DRAWS := $(foreach seed,$(DRC_TOP_SEEDS),$(call drc_draw,toa_combiner,$(seed)))
+
+# Top draws go first, so that with two at a time the long ones run beside the partition's.
+.PHONY: drc-draws drc-review drc-coverage drc-coverage-case drc-layouts
+drc-draws: $(DRC_TOP_DRAWS) $(DRC_CHAIN_DRAWS)
+
+# The checksum file changes only when a layout's content does, so a touched layout starts no draw again.
+$(DRC_DRAWS)/layouts.md5: drc-layouts
+	mkdir -p $(DRC_DRAWS)
+	md5sum $(DRC_LAYOUTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A draw whose verdict is FAIL still leaves its report for drc-coverage, which fails on it.
+$(DRC_DRAWS)/%/report.json: $(DRC_DRAWS)/layouts.md5
+	@run=$*; level=$${run%_*}; draw=$${run##*_}; \
+	  case $$draw in default) seed= ;; *) seed="--seed $${draw#s}" ;; esac; \
+	  date +%s > $(DRC_DRAWS)/$$run.start; \
+	  echo "signoff run signoff/$$level.toml --only drc $$seed -j $(DRC_CORES) --out $(DRC_DRAWS)/$$run"; \
+	  signoff run signoff/$$level.toml --only drc $$seed -j $(DRC_CORES) --out $(DRC_DRAWS)/$$run \
+	    > $(DRC_DRAWS)/$$run.log 2>&1; \
+	  tail -1 $(DRC_DRAWS)/$$run.log; \
+	  test -s $@
+
+drc-review: drc-draws
+	$(MAKE) -f scripts/drc_coverage.mk drc-coverage
+
+# Only finished draws are read, so the coverage can be taken while others run.
+drc-coverage:
+	python3 scripts/drc_coverage.py --gds build/toa_chain/final.gds --def build/toa_chain/final.def \
+	  --table $(DRC_DRAWS)/toa_chain_coverage.csv $(patsubst %/report.json,%,$(wildcard $(DRC_CHAIN_DRAWS))) \
+	  > $(DRC_DRAWS)/toa_chain_coverage.txt; status=$$?; cat $(DRC_DRAWS)/toa_chain_coverage.txt; exit $$status
+	python3 scripts/drc_coverage.py --gds build/toa_combiner/final.gds --def build/toa_combiner/final.def \
+	  --instance toa_chain=build/toa_chain/final.def --table $(DRC_DRAWS)/toa_combiner_coverage.csv \
+	  $(patsubst %/report.json,%,$(wildcard $(DRC_TOP_DRAWS))) \
+	  > $(DRC_DRAWS)/toa_combiner_coverage.txt; status=$$?; cat $(DRC_DRAWS)/toa_combiner_coverage.txt; exit $$status
+
+# The case's clip is the layout's window c01r01 moved by half a window, so no window of the grid holds it.
+# tests/cases/drc_coverage/make_case.py writes the case's files.
+drc-coverage-case:
+	@if python3 scripts/drc_coverage.py --gds tests/cases/drc_coverage/layout.gds \
+	    --def tests/cases/drc_coverage/layout.def tests/cases/drc_coverage/shifted_draw; then \
+	  echo "drc_coverage passed tests/cases/drc_coverage"; exit 1; \
+	else \
+	  echo "drc_coverage refuses tests/cases/drc_coverage"; \
+	fi
