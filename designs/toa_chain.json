@@ -26,42 +26,20 @@
     "sync": true
   },
   "bench": {
-    "top": "toa_tb",
+    "top": "toa_chain_tb",
     "files": [
-      "rtl/toa_sync.sv",
-      "rtl/toa_reset_sync.sv",
-      "rtl/toa_register_file.sv",
-      "rtl/toa_ahb_slave.sv",
-      "rtl/toa_snapshot_fabric.sv",
-      "rtl/toa_snapshot.sv",
-      "rtl/toa_calibration_loader.sv",
-      "rtl/toa_sequencer.sv",
-      "rtl/toa_adder_tree.sv",
-      "rtl/toa_threshold.sv",
-      "rtl/toa_detector.sv",
-      "rtl/toa_fit.sv",
-      "rtl/toa_result.sv",
-      "rtl/toa_combiner.sv",
-      "tb/toa_model.sv",
-      "tb/toa_tb.sv"
+      "tb/toa_chain_monitor.sv",
+      "tb/toa_chain_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1fs",
-    "instance": "dut.u_chain_0",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=calibration +seed=2",
-      "+test=detection",
-      "+test=core_resets +seed=3",
-      "+test=fabric_resets +seed=4",
-      "+test=random +seed=5",
-      "+test=probe +seed=8",
-      "+test=threshold +seed=9",
-      "+test=random +seed=6",
-      "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=passes +seed=1",
+      "+test=gaps +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,9 @@ module toa_chain_monitor
   input logic        cir_valid,
   input logic [63:0] cir_data,
   input logic        cir_ready,
+  input logic        buf_start,
+  input logic        buf_full,
+  input logic        buf_release,
   input logic        cal_we,
   input logic [2:0]  cal_addr,
   input logic [15:0] cal_data,
@@ -36,6 +39,13 @@ module toa_chain_monitor
   longint      sample_power [HISTORY];
   int          quiet_edges;
   logic [32:0] last_power;
+  logic        start_expected;
+  logic        full_expected;
+  logic        filled;                          // beat 1023 taken and no release since
+  logic        last_taken;
+  logic        release_sampled;
+  int          reset_edges;                     // edges since the reset port was last sampled low
+  logic        reset_seen;
 
   function automatic longint saturate16(longint value);
     if (value > 32767) return 32767;
@@ -94,6 +104,11 @@ module toa_chain_monitor
     end
     quiet_edges = 0;
     last_power = '0;
+    start_expected = 1'b0;
+    full_expected = 1'b0;
+    filled = 1'b0;
+    reset_edges = 0;
+    reset_seen = 1'b0;
     samples_checked = 0;
     errors = 0;
   end
@@ -113,6 +128,24 @@ module toa_chain_monitor
     // measurement's beats may overwrite the buffers before its sample is loaded.
     sample_due[0] = window_full();
     if (sample_due[0]) sample_power[0] = power_of(int'(cmd_tap) - (N - 1) + K0);
+
+    // Buffer status due after this edge. buf_full follows the edge that takes
+    // beat 1023 and clears one edge after the release is sampled.
+    start_expected = cir_valid && cir_ready && beat == 0;
+    full_expected = last_taken || (full_expected && !release_sampled);
+    release_sampled = buf_release;
+    last_taken = reset_n && cir_valid && cir_ready && beat == 1023;
+    if (buf_release) filled = 1'b0;
+    if (reset_n && cir_valid && cir_ready && filled) report("a beat was taken with full buffers");
+    if (last_taken) filled = 1'b1;
+    if (!reset_n) begin
+      reset_seen = 1'b1;
+      filled = 1'b0;
+      full_expected = 1'b0;
+      reset_edges = 0;
+    end else if (reset_edges < 2) begin
+      reset_edges++;
+    end
 
     if (!reset_n) begin
       for (int h = 0; h < HISTORY; h++) sample_due[h] = 1'b0;
@@ -141,6 +174,13 @@ module toa_chain_monitor
                          command_tap[LOAD_EDGE]));
       end
     end
+    if (reset_seen && buf_start != start_expected) begin
+      report($sformatf("buf_start is %b, expected %b", buf_start, start_expected));
+    end
+    if (reset_edges >= 2 && buf_full != full_expected) begin
+      report($sformatf("buf_full is %b, expected %b", buf_full, full_expected));
+    end
+    if (filled && cir_ready) report("cir_ready high after beat 1023 was taken");
     if (quiet_edges > HOLD_EDGES && pwr_data != last_power) begin
       report($sformatf("pwr_data moved from %0d to %0d %0d edges after the last command", last_power, pwr_data,
                        quiet_edges));
