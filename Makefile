@@ -90,38 +90,45 @@ route: $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds
 
 # VIEWS
 # The top reads the routed partition as one cell: its abstract, and timing views at each corner written
-# in sessions of their own. The layout flow reads the functional views. Sign-off and the hand-off package
-# read views for both modes, in which test_mode selects the functional or the shift arcs.
+# in sessions of their own. The layout flow reads functional views from the flow's extraction. Sign-off
+# and the hand-off package read views from sign-off's extraction in both modes, merged into one view a
+# corner in which test_mode selects the functional or the shift arcs, so they follow the partition's run.
 CHAIN_VIEW_CORNERS := slow typical fast
-CHAIN_MODE_VIEWS := $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/views/toa_chain_$(corner)_modes.lib)
-CHAIN_VIEWS := $(CHAIN_BUILD)/toa_chain.lef $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/toa_chain_$(corner).lib) \
-               $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/views/toa_chain_$(corner)_shift.lib) $(CHAIN_MODE_VIEWS)
+CHAIN_VIEWS := $(CHAIN_BUILD)/toa_chain.lef $(foreach corner,$(CHAIN_VIEW_CORNERS),$(CHAIN_BUILD)/toa_chain_$(corner).lib)
+CHAIN_SIGNOFF_VIEWS := $(foreach corner,$(CHAIN_VIEW_CORNERS),$(foreach mode,func shift modes,$(CHAIN_BUILD)/views/toa_chain_$(corner)_$(mode).lib))
 
+include flow/toa_chain/view_extraction.mk
+
+.PHONY: signoff-views
 abstract: $(CHAIN_VIEWS)
+signoff-views: $(CHAIN_SIGNOFF_VIEWS)
 
 $(CHAIN_BUILD)/toa_chain.lef: $(CHAIN_BUILD)/finish.odb flow/toa_chain/views.tcl
 	$(CHAIN_ENV) VIEW=abstract $(PNR) flow/toa_chain/views.tcl > $(CHAIN_BUILD)/logs/views_abstract.log 2>&1 \
 	  || { tail -20 $(CHAIN_BUILD)/logs/views_abstract.log; exit 1; }
 
+# $(1) log, then the view's environment
+chain_view = $(CHAIN_ENV) $(2) $(PNR) flow/toa_chain/views.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }; \
+  ! grep -E '\[(WARNING|ERROR) STA-' $(1) || { echo "$(1): constraint warnings above"; exit 1; }; \
+  grep '^views:' $(1)
+
 $(CHAIN_BUILD)/toa_chain_%.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_BUILD)/final.spef flow/toa_chain/views.tcl
-	$(CHAIN_ENV) VIEW=$* $(PNR) flow/toa_chain/views.tcl > $(CHAIN_BUILD)/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(CHAIN_BUILD)/logs/views_$*.log; exit 1; }
-	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/views_$*.log || { echo "views $*: constraint warnings above"; exit 1; }
-	@grep '^views:' $(CHAIN_BUILD)/logs/views_$*.log
+	@$(call chain_view,$(CHAIN_BUILD)/logs/views_$*.log,VIEW=$* VIEW_MODE=func VIEW_SPEF=$(CHAIN_BUILD)/final.spef \
+	  VIEW_LIB=$@ VIEW_LATENCY=$(basename $@).latency)
 
-$(CHAIN_BUILD)/views/toa_chain_%_shift.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_BUILD)/final.spef flow/toa_chain/views.tcl
-	$(CHAIN_ENV) VIEW=$* VIEW_MODE=shift $(PNR) flow/toa_chain/views.tcl > $(CHAIN_BUILD)/logs/views_$*_shift.log 2>&1 \
-	  || { tail -20 $(CHAIN_BUILD)/logs/views_$*_shift.log; exit 1; }
-	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/views_$*_shift.log || { echo "views $* shift: constraint warnings above"; exit 1; }
-	@grep '^views:' $(CHAIN_BUILD)/logs/views_$*_shift.log
+$(CHAIN_BUILD)/views/toa_chain_%_func.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_VIEW_EXTRACTION) flow/toa_chain/views.tcl
+	@$(call chain_view,$(CHAIN_BUILD)/logs/views_$*_func.log,VIEW=$* VIEW_MODE=func VIEW_SPEF=$(call chain_view_spef,$*) VIEW_LIB=$@)
 
-$(CHAIN_BUILD)/views/toa_chain_%_modes.lib: $(CHAIN_BUILD)/toa_chain_%.lib $(CHAIN_BUILD)/views/toa_chain_%_shift.lib \
+$(CHAIN_BUILD)/views/toa_chain_%_shift.lib: $(CHAIN_BUILD)/finish.odb $(CHAIN_VIEW_EXTRACTION) flow/toa_chain/views.tcl
+	@$(call chain_view,$(CHAIN_BUILD)/logs/views_$*_shift.log,VIEW=$* VIEW_MODE=shift VIEW_SPEF=$(call chain_view_spef,$*) VIEW_LIB=$@)
+
+$(CHAIN_BUILD)/views/toa_chain_%_modes.lib: $(CHAIN_BUILD)/views/toa_chain_%_func.lib $(CHAIN_BUILD)/views/toa_chain_%_shift.lib \
     flow/toa_chain/merge_views.py
 	python3 flow/toa_chain/merge_views.py --func $< --shift $(word 2,$^) --select test_mode --library toa_chain_$* --out $@
 
 # The merge must refuse a shift view whose pins are not the functional view's.
 .PHONY: merge-views-case
-merge-views-case: $(CHAIN_BUILD)/toa_chain_slow.lib $(CHAIN_BUILD)/views/toa_chain_slow_shift.lib
+merge-views-case: $(CHAIN_BUILD)/views/toa_chain_slow_func.lib $(CHAIN_BUILD)/views/toa_chain_slow_shift.lib
 	@mkdir -p $(CHAIN_BUILD)/cases
 	@sed -f tests/cases/merge_views_renamed_pin.sed $(word 2,$^) > $(CHAIN_BUILD)/cases/toa_chain_slow_shift.lib
 	@if python3 flow/toa_chain/merge_views.py --func $< --shift $(CHAIN_BUILD)/cases/toa_chain_slow_shift.lib --select test_mode \
@@ -238,12 +245,14 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 
 # SIGN-OFF
 # Every level from the checkout to GDS, ECO stages included, then the sign-off command on each level (the
-# partition first, since the top's levels check and drop report read its run) and the project's own checks. Every step
-# runs even when one before it fails, and the target fails if any did.
+# partition first, since its views for the top's run come from its extraction, and the top's levels check and drop
+# report read its run) and the project's own checks. Every step runs even when one before it fails, and the target
+# fails if any did.
 .PHONY: signoff
 signoff: route abstract picture top
 	status=0; \
 	signoff run signoff/toa_chain.toml || status=1; \
+	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-ir || status=1; \
 	signoff run signoff/toa_combiner.toml || status=1; \
 	$(MAKE) -k checks || status=1; \

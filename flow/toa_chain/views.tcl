@@ -13,8 +13,16 @@ if {$view eq "abstract"} {
 # TIMING VIEW
 # One corner and one mode a session, so that each view gets its own corner's delays. The SDC is read
 # without its driving cells, which the model would otherwise add to every arc from a port.
+# The layout flow's views are written from the flow's extraction, and the top's flow balances its clock
+# against their register latency. Sign-off's views are written in both modes from sign-off's extraction
+# of their corner, since the flow's reads about 13% more capacitance and put the output arcs up to
+# 10.6 ps late at SS (run r18).
+foreach name {VIEW_MODE VIEW_SPEF VIEW_LIB} {
+  require {[info exists ::env($name)]} "views: $name is not set"
+}
+require {[file isfile $::env(VIEW_SPEF)] && [file size $::env(VIEW_SPEF)] > 0} "$::env(VIEW_SPEF) is missing or empty"
 set ::clock_tree_built 1
-set ::mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set ::mode $::env(VIEW_MODE)
 read_views [list $view]
 read_db $build/finish.odb
 
@@ -29,33 +37,28 @@ puts $file [join $kept \n]
 close $file
 read_sdc $build/views/toa_chain_views.sdc
 source $kit/setRC.tcl
-read_spef $build/final.spef
-
-# SHIFT VIEW
-# Written beside the functional one, which the layout flow reads, and merged with it for sign-off.
-if {$::mode eq "shift"} {
-  write_timing_model -library_name toa_chain_${view}_shift -cell_name toa_chain $build/views/toa_chain_${view}_shift.lib
-  puts [format "views: %s shift, setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
-  exit
-}
+read_spef $::env(VIEW_SPEF)
 
 # REGISTER LATENCY
 # The top balances its own registers against the mean clock latency of the partition's registers, which
 # the view's clock tree arcs (earliest and latest register) don't give. SRAMs and clock gates are no sinks.
-set latency_sum 0.0
-set latency_count 0
-foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_register_clock"] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
-  set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
-  incr latency_count
+if {[info exists ::env(VIEW_LATENCY)]} {
+  set latency_sum 0.0
+  set latency_count 0
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_register_clock"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
+    incr latency_count
+  }
+  require {$latency_count > 0} "no register clock pins of clk_core found"
+  set latency [expr {$latency_sum / $latency_count}]
+  set file [open $::env(VIEW_LATENCY) w]
+  puts $file [format "clk_core %.2f %d" $latency $latency_count]
+  close $file
+  puts [format "views: mean register latency %.1f ps" $latency]
 }
-require {$latency_count > 0} "no register clock pins of clk_core found"
-set latency [expr {$latency_sum / $latency_count}]
-set file [open $build/toa_chain_$view.latency w]
-puts $file [format "clk_core %.2f %d" $latency $latency_count]
-close $file
 
-write_timing_model -library_name toa_chain_$view -cell_name toa_chain $build/toa_chain_$view.lib
-puts [format "views: %s, setup %.1f ps, hold %.1f ps, mean register latency %.1f ps" $view [sta::worst_slack -max] \
-  [sta::worst_slack -min] $latency]
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name toa_chain $::env(VIEW_LIB)
+puts [format "views: %s %s from %s, setup %.1f ps, hold %.1f ps" $view $::mode [file tail $::env(VIEW_SPEF)] \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
