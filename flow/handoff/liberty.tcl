@@ -15,10 +15,12 @@ puts $file [join $kept \n]
 close $file
 
 # TIMING VIEW
+# One mode a session: the functional and the shift view are merged afterwards.
 set ::clock_tree_built 1
-set ::mode func
+set ::mode $::env(MODE)
 read_spef $::env(SPEF)
 read_sdc $view_sdc
 read_spef $::env(SPEF)
-write_timing_model -library_name ${level}_$role -cell_name $level $::env(LIB)
-puts [format "liberty: %s %s, setup %.1f ps, hold %.1f ps" $level $role [sta::worst_slack -max] [sta::worst_slack -min]]
+write_timing_model -library_name [file rootname [file tail $::env(LIB)]] -cell_name $level $::env(LIB)
+puts [format "liberty: %s %s %s, setup %.1f ps, hold %.1f ps" $level $role $::mode [sta::worst_slack -max] \
+  [sta::worst_slack -min]]

@@ -149,18 +149,33 @@ $(HANDOFF_DIR)/toa_combiner/lef/toa_combiner.lef: $(HANDOFF_STAMP) flow/handoff/
 	@$(call handoff_note,$@,$(PNR) flow/handoff/abstract.tcl,build/toa_combiner/finish.odb with build/toa_chain/toa_chain.lef)
 
 # TOP TIMING VIEWS
-# One session a corner, each with the partition's view of that corner and sign-off's extraction.
-define handoff_top_view
-HANDOFF_FILES += $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib
-$(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib: $(HANDOFF_STAMP) flow/handoff/liberty.tcl flow/handoff/session.tcl
+# One session a corner and mode, each with the partition's view of that corner and sign-off's extraction.
+# The functional and the shift view are merged into one, in which test_mode selects the arcs, as for the
+# partition.
+# $(1) corner, $(2) mode
+define handoff_top_mode_view
+$(HANDOFF_LOGS)/toa_combiner_$(call handoff_role,$(1))_$(2).lib: $(HANDOFF_STAMP) flow/handoff/liberty.tcl flow/handoff/session.tcl
 	@$$(call handoff_need,$$@,$(call handoff_inputs,toa_combiner,$(1)) $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
-	mkdir -p $$(@D) $(HANDOFF_LOGS)
-	$(call handoff_env,toa_combiner,$(1)) CORNER=$(call handoff_role,$(1)) SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef \
-	  VIEW_SDC=$(HANDOFF_LOGS)/toa_combiner_views_$(call handoff_role,$(1)).sdc LIB=$$@ $(PNR) flow/handoff/liberty.tcl \
-	  > $(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log 2>&1 $$(call handoff_run,$$@,$(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log)
-	@$$(call handoff_warnings,$$@,$(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log)
-	@grep '^liberty:' $(HANDOFF_LOGS)/toa_combiner_liberty_$(1).log
-	@$$(call handoff_note,$$@,$(PNR) flow/handoff/liberty.tcl,build/toa_combiner/finish.odb with toa_chain_$(call handoff_role,$(1)).lib and $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_env,toa_combiner,$(1),$(2)) MODE=$(2) CORNER=$(call handoff_role,$(1)) SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef \
+	  VIEW_SDC=$(HANDOFF_LOGS)/toa_combiner_views_$(call handoff_role,$(1))_$(2).sdc LIB=$$@ $(PNR) flow/handoff/liberty.tcl \
+	  > $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log; rm -f $$@; exit 1; }
+	@! grep -E '\[(WARNING|ERROR) STA-' $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log || { rm -f $$@; exit 1; }
+	@grep '^liberty:' $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log
+endef
+
+define handoff_top_view
+$(eval $(call handoff_top_mode_view,$(1),func))
+$(eval $(call handoff_top_mode_view,$(1),shift))
+HANDOFF_FILES += $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib
+$(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib: $(HANDOFF_LOGS)/toa_combiner_$(call handoff_role,$(1))_func.lib \
+    $(HANDOFF_LOGS)/toa_combiner_$(call handoff_role,$(1))_shift.lib flow/toa_chain/merge_views.py
+	mkdir -p $$(@D)
+	python3 flow/toa_chain/merge_views.py --func $$< --shift $$(word 2,$$^) --select test_mode \
+	  --library toa_combiner_$(call handoff_role,$(1)) --out $$@ > $(HANDOFF_LOGS)/toa_combiner_merge_$(1).log 2>&1 \
+	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/toa_combiner_merge_$(1).log)
+	@cat $(HANDOFF_LOGS)/toa_combiner_merge_$(1).log
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/liberty.tcl in func and in shift and flow/toa_chain/merge_views.py,build/toa_combiner/finish.odb with toa_chain_$(call handoff_role,$(1))_modes.lib and $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 

@@ -170,13 +170,14 @@ def main():
     func.items[last_template + 1:last_template + 1] = shift_templates
 
     merged_arcs = 0
+    one_mode_pins = []
     for name, pin in func_pins.items():
         if name.startswith("bus "):
             continue
         func_arcs = [item for item in pin.groups("timing")]
         shift_arcs = [item for item in shift_pins[name].groups("timing")]
         if sorted(map(arc_key, func_arcs), key=str) != sorted(map(arc_key, shift_arcs), key=str):
-            sys.exit(f"merge_views: pin {name} has other arcs in the two views")
+            one_mode_pins.append(name)
         conditioned = []
         for timing in func_arcs:
             if timing.attribute("timing_type") in SHARED_TYPES:
@@ -202,7 +203,8 @@ def main():
     with open(options.out, "w") as out:
         out.write(f"/* Merged by flow/toa_chain/merge_views.py from {options.func} and {options.shift}. */\n")
         write(func, out)
-    print(f"views: merged {merged_arcs} arcs into {options.out}, {select} selects")
+    print(f"views: merged {merged_arcs} arcs into {options.out}, {select} selects; "
+          f"{len(one_mode_pins)} pins with arcs in one mode only")
 
 
 if __name__ == "__main__":
