@@ -115,9 +115,11 @@ capacitance. A Liberty pin cannot express the wire, so we leave it.
 Fix
 ---
 
-The view session reads sign-off's extraction of its own corner
-(``flow/toa_chain/view_parasitics.tcl``, sourced by the view script in place
-of its read of ``final.spef``). Before the views are written,
+The view session reads sign-off's extraction of its own corner, named by
+``VIEW_SPEF``, for the views that sign-off and the hand-off read (``make
+signoff-views``, commit 2e20109). The layout flow's functional views still
+read the flow's extraction, so the top's layout and its clock balance are
+unchanged. Before the views are written,
 ``flow/toa_chain/view_extraction.py`` checks that sign-off's record of the
 partition run holds the checksum of the current ``final.def``, since an
 extraction of an older layout would still match every net name. ``make
@@ -202,12 +204,8 @@ each view writes for the top's clock balance moves from 166.4, 123.0 and
 What was not run
 ----------------
 
-- The top was not rebuilt and no sign-off run was made on the new views.
-  The top's layout flow would see the partition's output arcs 5 to 7 ps
-  earlier, and its clock balance would be chosen against a mean latency
-  1.1 ps shorter at SS.
-- The views in these results were written outside the flow's own rules. The
-  views script, the flow's rule order and the views' prerequisites still
-  read the flow's extraction, so ``make handoff-flat`` on the build folder
-  fails until they change.
+- The top's layout was not rebuilt on the new views, by choice: its flow
+  keeps the views from the flow's extraction, which read the partition's
+  output arcs 5 to 7 ps later at SS and a mean register latency 1.1 ps
+  longer.
 - The 1.0 to 1.5 ps at the partitions' clock pins remain, as above.
