@@ -739,6 +739,21 @@ module toa_tb;
     @(negedge clk_core);
     stall_request = 2500;
     wait_records(6);
+
+    // A waiting record holds the next detection pass past its earliest
+    // start. The record is taken in the first cycle of that wait, then after
+    // a random one.
+    ready_mode = 0;
+    for (int round = 0; round < 2; round++) begin
+      @(negedge clk_core);
+      stall_request = 1 << 20;
+      wait_phase(PHASE_WAIT);
+      core_cycles(round == 0 ? 0 : random_range(1, 1500));
+      stall_left = 0;
+      while (model.phase == PHASE_WAIT) @(negedge clk_core);
+      if (verbose) $display("detection pass released at core cycle %0d", core_cycle);
+    end
+    wait_records(records_seen + 1);
   endtask
 
   // Calibration at its limits and commits at random cycles during measurements
@@ -948,6 +963,66 @@ module toa_tb;
     end
 
     start_streams();
+    wait_records(ndp);
+  endtask
+
+  // Weak first paths just above a low threshold, at every distance from the
+  // peak that reaches the history. The neighbours of the first path are
+  // below 128 and the first path below 4,096, so that an error of one
+  // power bit from bit 7 up moves the fraction by at least one step.
+  //
+  // Then single taps of +-1 on every chain and segment, with coefficients
+  // a few units short of a rounding tie, so that every interpolated sample
+  // around the first path is that close to rounding the other way. The
+  // taps that feed the first path and the one after it round to +-1, the
+  // earlier ones to 0, and the noise is zero, so the threshold is zero too.
+  // A small error in any partial product then either moves the first path
+  // or changes one of the fit's powers of 32. The signs are drawn for each
+  // measurement, so each direction of error is met.
+  task automatic run_weak_paths();
+    int ndp;
+    int weak_count;
+    ndp = 0;
+    for (int age = 2; age <= HISTORY; age++) begin
+      profile_t profile;
+      profile = empty_profile();
+      profile.noise = 2;
+      profile.noise_from = 768;
+      add_path(profile, 0, 0, 299, random_range(0, 7), random_range(0, 7));
+      add_path(profile, 0, 0, 300, random_range(24, 44), random_range(0, 44));
+      add_path(profile, 0, 0, 301, random_range(0, 7), random_range(0, 7));
+      add_path(profile, 0, 0, 300 + age, 25000, 0);
+      push_profile(ndp, profile);
+    end
+    weak_count = ndp;
+    ndp_limit = weak_count;
+    start_streams();
+    wait_records(weak_count);
+    wait_idle();
+
+    // Coefficients k > 1 give 0 and k <= 1 give +-1 for a tap of +-1
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      ahb_write(offset_address(chain), 32'h0);
+      for (int k = 0; k < N; k++) begin
+        int magnitude;
+        magnitude = (k > 1 ? 8191 : 24575) - random_range(0, 3);
+        ahb_write(coef_address(chain, k), 32'(16'(random_range(0, 1) == 1 ? magnitude : -magnitude)));
+      end
+    end
+    commit();
+    for (int round = 0; round < 8; round++) begin
+      profile_t profile;
+      profile = empty_profile();
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        for (int segment = 0; segment < 2; segment++) begin
+          add_path(profile, chain, segment, 300, random_range(0, 1) == 1 ? 1 : -1, random_range(0, 1) == 1 ? 1 : -1);
+        end
+      end
+      add_path(profile, 0, 0, random_range(306, 340), 20000, 0);
+      push_profile(ndp, profile);
+    end
+    @(negedge clk_core);
+    ndp_limit = ndp;
     wait_records(ndp);
   endtask
 
@@ -1378,6 +1453,7 @@ module toa_tb;
       "stalls": run_stalls();
       "calibration": run_calibration();
       "detection": run_detection();
+      "weak_paths": run_weak_paths();
       "core_resets": run_core_resets();
       "fabric_resets": run_fabric_resets();
       "random": run_random();
