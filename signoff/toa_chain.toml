@@ -7,6 +7,14 @@ synth = "build/toa_chain/synth/toa_chain.v"
 def = "build/toa_chain/final.def"
 gds = "build/toa_chain/final.gds"
 
+[vars]
+power_corner = "SS"
+
+# POWER
+# Power and drop at the targets' corner (SS, 0.63 V, 100 C). -D power_corner=TT gives the typical figures.
+[power]
+corner = "$power_corner"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_chain.sdc"]

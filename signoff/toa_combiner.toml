@@ -8,6 +8,15 @@ synth = "build/toa_combiner/synth/toa_combiner.v"
 def = "build/toa_combiner/final.def"
 gds = "build/toa_combiner/final.gds"
 
+[vars]
+power_corner = "SS"
+
+# POWER
+# Power and drop at the targets' corner (SS, 0.63 V, 100 C). -D power_corner=TT gives the typical figures.
+# The bump sources of [power] come from the included bump list.
+[power]
+corner = "$power_corner"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_combiner_func.sdc"]
