@@ -59,3 +59,60 @@ prove-case-load_state:
 	  case " $$verdicts " in *" FAIL "*) ;; *) echo "load_state gave no counterexample on $$case_patch"; exit 1;; esac; \
 	  echo "load_state refuses $$case_patch"; \
 	done
+
+# BAD INPUT OF A PROOF
+# $(1) proof, $(2) case patch. The proof reads the one file that the patch names from its patched copy, and
+# must end with a counterexample.
+define formal_case
+	name=$$(basename $(2) .patch); \
+	work=$(FORMAL_BUILD)/cases/$$name; \
+	target=$$(sed -n 's|^--- \([^[:space:]]*\).*|\1|p' $(2) | head -1); \
+	test -f "$$target" || { echo "$(2) names no file of the checkout"; exit 1; }; \
+	rm -rf $$work; mkdir -p $$work; \
+	patch -s -o - $$target $(2) > $$work/$$(basename $$target) || exit 1; \
+	sed "s|^$$target\$$|$$work/$$(basename $$target)|" tests/formal/$(1).sby > $$work/$(1).sby; \
+	grep -q "^$$work/" $$work/$(1).sby || { echo "$(1).sby does not read $$target"; exit 1; }; \
+	$(call formal_run,$(1),$$work/$(1).sby,$$work); \
+	if [ $$status -eq 0 ]; then echo "$(1) passed $(2)"; exit 1; fi; \
+	for verdict in $$verdicts; do \
+	  case $$verdict in PASS|FAIL) ;; *) echo "$(1) did not finish on $(2)"; exit 1;; esac; \
+	done; \
+	case " $$verdicts " in *" FAIL "*) ;; *) echo "$(1) gave no counterexample on $(2)"; exit 1;; esac; \
+	echo "$(1) refuses $(2)"
+endef
+
+# DATAPATH GATE
+# The partition's datapath gate is open on every edge that moves a read through the datapath, for any command
+# stream, and every valid term of the gate is zero from the third cycle of a reset. The bad input closes the
+# gate one edge before the last stage loads pwr_data.
+.PHONY: prove-datapath_gate prove-case-datapath_gate
+
+prove: prove-datapath_gate
+
+prove-case: prove-case-datapath_gate
+
+prove-datapath_gate:
+	@$(call formal_run,datapath_gate,tests/formal/datapath_gate.sby,$(FORMAL_BUILD)); \
+	  if [ $$status -ne 0 ]; then grep -E 'Assert failed|FAIL|ERROR|TIMEOUT|UNKNOWN' $(FORMAL_BUILD)/datapath_gate.log | head -10; fi; \
+	  test $$status -eq 0
+
+prove-case-datapath_gate:
+	@$(call formal_case,datapath_gate,tests/cases/datapath_gate_short_drain.patch)
+
+# READ PATTERN
+# With the sequencer, the calibration loader and a partition joined as in the top, no macro is enabled at the
+# edge after one that reads it, and every run of read commands is at least two long. The bad input is a
+# sequencer that starts before the buffers are full.
+.PHONY: prove-read_pattern prove-case-read_pattern
+
+prove: prove-read_pattern
+
+prove-case: prove-case-read_pattern
+
+prove-read_pattern:
+	@$(call formal_run,read_pattern,tests/formal/read_pattern.sby,$(FORMAL_BUILD)); \
+	  if [ $$status -ne 0 ]; then grep -E 'Assert failed|FAIL|ERROR|TIMEOUT|UNKNOWN' $(FORMAL_BUILD)/read_pattern.log | head -10; fi; \
+	  test $$status -eq 0
+
+prove-case-read_pattern:
+	@$(call formal_case,read_pattern,tests/cases/read_pattern_early_start.patch)
