@@ -117,16 +117,29 @@ check-layers-case:
 	fi
 
 # IR DROP OVER BOTH LEVELS
-check-drop-sum:
-	python3 scripts/checks/drop_sum.py
+# The targets hold at SS. DROP_SUM_CORNER = TT sums the typical runs for comparison.
+DROP_SUM_CORNER ?= SS
+DROP_SUM_RUNS ?= build/signoff*
 
+check-drop-sum:
+	python3 scripts/checks/drop_sum.py --partition '$(DROP_SUM_RUNS)/toa_chain/report.json' \
+	  --top '$(DROP_SUM_RUNS)/toa_combiner/report.json' --corner $(DROP_SUM_CORNER)
+
+# The bad inputs are a partition over its share at SS, and two levels within their shares at TT alone.
 check-drop-sum-case:
-	@if python3 scripts/checks/drop_sum.py --partition tests/cases/drop_sum/toa_chain/report.json \
-	    --top tests/cases/drop_sum/toa_combiner/report.json; then \
-	  echo "drop_sum passed tests/cases/drop_sum"; exit 1; \
-	else \
-	  echo "drop_sum refuses tests/cases/drop_sum"; \
-	fi
+	@status=0; \
+	for case in "drop_sum:FAIL 3.100% on VDD" "drop_sum_typical:FAIL the partition's power and drop are at TT"; do \
+	  folder=tests/cases/$${case%%:*}; \
+	  if output=$$(python3 scripts/checks/drop_sum.py --partition $$folder/toa_chain/report.json \
+	      --top $$folder/toa_combiner/report.json); then \
+	    echo "$$output"; echo "drop_sum passed $$folder"; status=1; \
+	  elif echo "$$output" | grep -qF "drop_sum: $${case#*:}"; then \
+	    echo "drop_sum refuses $$folder: $$(echo "$$output" | tail -1)"; \
+	  else \
+	    echo "$$output"; echo "drop_sum refused $$folder for another reason"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # FLAT TIMING
 # Both modes, each in a session of its own, since a session keeps the constraints it has read.
