@@ -101,7 +101,8 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/power.odb flow/toa_combiner/bumps.
 signoff-bumps: $(TOP_BUILD)/power_sources.toml
 	cp $< signoff/toa_combiner.bumps.toml
 
-# The partitions draw the power of the partition's own sign-off run, which must stand before this report.
+# The partitions draw the power of the partition's own sign-off run, which must stand before this report and
+# be of its corner (SS, as the slow views that the report reads).
 TOP_CHAIN_SIGNOFF_REPORT ?= build/signoff/toa_chain/report.json
 
 top-ir: $(TOP_BUILD)/ir.rpt
