@@ -46,6 +46,7 @@ module toa_chain_monitor
   logic        release_sampled;
   int          reset_edges;                     // edges since the reset port was last sampled low
   logic        reset_seen;
+  int          reset_quiet_edges;               // edges since reset ended with no read, -1 after a read
 
   function automatic longint saturate16(longint value);
     if (value > 32767) return 32767;
@@ -109,6 +110,7 @@ module toa_chain_monitor
     filled = 1'b0;
     reset_edges = 0;
     reset_seen = 1'b0;
+    reset_quiet_edges = -1;
     samples_checked = 0;
     errors = 0;
   end
@@ -160,6 +162,12 @@ module toa_chain_monitor
       else if (int'(cal_addr) <= N) coefficient[int'(cal_addr) - 1] = cal_data;
     end
 
+    // The datapath gate closes as reset ends, so pwr_data may load at the edge
+    // that first samples the reset port high and at no later edge before a read.
+    if (!reset_n) reset_quiet_edges = 0;
+    else if (cmd_valid) reset_quiet_edges = -1;
+    else if (reset_quiet_edges >= 0 && reset_quiet_edges < 2) reset_quiet_edges++;
+
     if (!reset_n || cmd_valid) quiet_edges = 0;
     else if (quiet_edges < HOLD_EDGES + 1) quiet_edges++;
   end
@@ -181,6 +189,9 @@ module toa_chain_monitor
       report($sformatf("buf_full is %b, expected %b", buf_full, full_expected));
     end
     if (filled && cir_ready) report("cir_ready high after beat 1023 was taken");
+    if (reset_quiet_edges >= 2 && pwr_data != last_power) begin
+      report($sformatf("pwr_data moved from %0d to %0d after reset with no read", last_power, pwr_data));
+    end
     if (quiet_edges > HOLD_EDGES && pwr_data != last_power) begin
       report($sformatf("pwr_data moved from %0d to %0d %0d edges after the last command", last_power, pwr_data,
                        quiet_edges));
