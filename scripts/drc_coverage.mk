@@ -40,10 +40,13 @@ drc-review: drc-draws
 # Only finished draws are read, so the coverage can be taken while others run.
 drc-coverage:
 	python3 scripts/drc_coverage.py --gds build/toa_chain/final.gds --def build/toa_chain/final.def \
-	  --table $(DRC_DRAWS)/toa_chain_coverage.csv $(patsubst %/report.json,%,$(wildcard $(DRC_CHAIN_DRAWS))) \
+	  --cache $(DRC_DRAWS)/windows --table $(DRC_DRAWS)/toa_chain_coverage.csv \
+	  --parent build/toa_combiner/final.gds build/toa_combiner/final.def \
+	  $(patsubst %/report.json,%,$(wildcard $(DRC_CHAIN_DRAWS))) \
+	  --parent-runs $(patsubst %/report.json,%,$(wildcard $(DRC_TOP_DRAWS))) \
 	  > $(DRC_DRAWS)/toa_chain_coverage.txt; status=$$?; cat $(DRC_DRAWS)/toa_chain_coverage.txt; exit $$status
 	python3 scripts/drc_coverage.py --gds build/toa_combiner/final.gds --def build/toa_combiner/final.def \
-	  --instance toa_chain=build/toa_chain/final.def --table $(DRC_DRAWS)/toa_combiner_coverage.csv \
+	  --instance toa_chain=build/toa_chain/final.def --cache $(DRC_DRAWS)/windows --table $(DRC_DRAWS)/toa_combiner_coverage.csv \
 	  $(patsubst %/report.json,%,$(wildcard $(DRC_TOP_DRAWS))) \
 	  > $(DRC_DRAWS)/toa_combiner_coverage.txt; status=$$?; cat $(DRC_DRAWS)/toa_combiner_coverage.txt; exit $$status
 

@@ -17,6 +17,7 @@ HALO_UM = 0.6
 WINDOW_UM = 10.0
 ROUTING_VIAS = (21, 25, 35, 45, 55, 65, 75, 85)  # V1 to V8
 FILL_CELL = re.compile(r"^(FILLER|TAP|DECAP)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_")
 
 
 class CoverageError(Exception):
@@ -54,7 +55,7 @@ def read_die(path):
 
 
 def read_components(path, units):
-    """Yields (name, cell, x, y) of every placed component."""
+    """Yields (name, cell, x, y, orientation) of every placed component."""
     tokens = def_tokens(path, "COMPONENTS")
     name = cell = None
     for token in tokens:
@@ -65,7 +66,8 @@ def read_components(path, units):
             next(tokens)
             x = float(next(tokens)) / units
             y = float(next(tokens)) / units
-            yield name, cell, x, y
+            next(tokens)
+            yield name, cell, x, y, next(tokens)
 
 
 def read_pins(path, units):
@@ -242,7 +244,7 @@ def read_markers(path):
     return counts, markers
 
 
-def read_run(folder, grid, layout, top):
+def read_run(folder, grid, layout, top, cache):
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
         raise CoverageError(f"{folder}: no report.json")
@@ -262,7 +264,19 @@ def read_run(folder, grid, layout, top):
                    key=lambda name: int(name[6:-4]))
     if len(clips) != int(drawn.group(1)):
         raise CoverageError(f"{drc_folder}: {len(clips)} clips, the note says {drawn.group(1)}")
-    windows = [identify_clip(os.path.join(drc_folder, clip), grid, layout, top) for clip in clips]
+    # Placing a top clip takes about a third of a second, so the windows of a run are kept by its report's checksum.
+    cache_path = None
+    if cache:
+        cache_path = os.path.join(cache, f"{checksum(report_path)}.json")
+    if cache_path and os.path.isfile(cache_path):
+        with open(cache_path) as cache_file:
+            windows = [tuple(window) for window in json.load(cache_file)]
+    else:
+        windows = [identify_clip(os.path.join(drc_folder, clip), grid, layout, top) for clip in clips]
+        if cache_path:
+            os.makedirs(cache, exist_ok=True)
+            with open(cache_path, "w") as cache_file:
+                json.dump(windows, cache_file)
     if len(set(windows)) != len(windows):
         raise CoverageError(f"{drc_folder}: a window is drawn twice")
     counts, markers = read_markers(os.path.join(drc_folder, "violations.txt"))
@@ -292,15 +306,17 @@ def read_run(folder, grid, layout, top):
     }
 
 
-# WHAT A TOP WINDOW HOLDS
+# WHAT A WINDOW HOLDS
 
-def top_contents(def_path, units, grid, instance_size):
+def window_contents(def_path, units, grid, instance_size=None):
     contents = {(column, row): {"instances": {}, "signal": {}, "power": {}, "cells": 0, "fill": 0,
                                 "pins": 0} for column in range(grid.columns) for row in range(grid.rows)}
     instances = {}
-    for name, cell, x, y in read_components(def_path, units):
-        if cell == instance_size[0]:
+    for name, cell, x, y, orientation in read_components(def_path, units):
+        if instance_size and cell == instance_size[0]:
             instances[name] = (x, y, x + instance_size[1], y + instance_size[2])
+            continue
+        if not STANDARD_CELL.search(cell):
             continue
         columns, rows = grid.span((x, y, x, y))
         key = "fill" if FILL_CELL.match(cell) else "cells"
@@ -331,8 +347,8 @@ def top_contents(def_path, units, grid, instance_size):
     return contents, instances
 
 
-def describe(content):
-    """Returns the window's class, its share in each partition instance, and the top's wiring in it."""
+def describe(content, hierarchical):
+    """Returns the window's class, its share in each partition instance, and the level's own wiring in it."""
     shares = sorted(content["instances"].items(), key=lambda item: -item[1])
     top_share = 1.0 - sum(share for name, share in shares)
     place = " ".join(f"{name}:{100 * share:.1f}%" for name, share in shares)
@@ -340,11 +356,64 @@ def describe(content):
         place = (place + " " if place else "") + f"top:{100 * top_share:.1f}%"
     signal = " ".join(f"{layer}:{count}" for layer, count in sorted(content["signal"].items()))
     power = " ".join(f"{layer}:{count}" for layer, count in sorted(content["power"].items()))
-    if shares and shares[0][1] >= 0.99 and not (content["cells"] or content["fill"] or content["pins"]):
+    if not hierarchical:
+        place = ""
+        kind = "logic" if content["cells"] else "fill and taps only" if content["fill"] else "no cells"
+    elif shares and shares[0][1] >= 0.99 and not (content["cells"] or content["fill"] or content["pins"]):
         kind = "partition under top wires" if signal else "partition"
     else:
         kind = "top level"
     return kind, place, signal or "none", power or "none"
+
+
+# COVERAGE THROUGH THE TOP
+
+def placed_box(box, origin, orientation, size):
+    """A block's box in the top, for the block placed at origin in a DEF orientation without rotation."""
+    x0, y0, x1, y1 = box
+    width, height = size
+    if orientation in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    if orientation in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    if orientation not in ("N", "FN", "FS", "S"):
+        raise CoverageError(f"orientation {orientation} is not read")
+    return (origin[0] + x0, origin[1] + y0, origin[0] + x1, origin[1] + y1)
+
+
+def through_parent(grid, cell, parent_gds, parent_def, parent_runs, cache):
+    """Windows of this block that lie wholly inside windows that the top's draws checked, in some instance."""
+    parent = db.Layout()
+    parent.read(parent_gds)
+    if len(parent.top_cells()) != 1:
+        raise CoverageError(f"{parent_gds}: {len(parent.top_cells())} top cells")
+    parent_top = parent.top_cells()[0]
+    bounds = parent_top.dbbox()
+    parent_grid = Grid((bounds.left, bounds.bottom, bounds.right, bounds.top))
+    checksums = {checksum(parent_gds), checksum(parent_def)}
+    drawn = db.Region()
+    nanometre = 0.001
+    for folder in parent_runs:
+        run = read_run(folder, parent_grid, parent, parent_top, cache)
+        if not checksums <= set(run["inputs"].values()):
+            raise CoverageError(f"{run['run']}: ran on another GDS or DEF than {parent_gds} and {parent_def}")
+        for window in run["windows"]:
+            drawn.insert(db.DBox(*parent_grid.box(*window)).to_itype(nanometre))
+    drawn.merge()
+    units, die = read_die(parent_def)
+    placements = [(name, (x, y), orientation) for name, placed, x, y, orientation in read_components(parent_def, units)
+                  if placed == cell]
+    if not placements:
+        raise CoverageError(f"{parent_def}: no instance of {cell}")
+    size = (grid.x1 - grid.x0, grid.y1 - grid.y0)
+    through = {}
+    for column in range(grid.columns):
+        for row in range(grid.rows):
+            for name, origin, orientation in placements:
+                box = db.DBox(*placed_box(grid.box(column, row), origin, orientation, size)).to_itype(nanometre)
+                if (db.Region(box) - drawn).is_empty():
+                    through.setdefault((column, row), []).append(name)
+    return through
 
 
 # MAIN
@@ -356,6 +425,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="its DEF, for the die and the top's contents")
     parser.add_argument("--instance", help="CELL=DEF of a partition placed in the top, to say what each window holds")
     parser.add_argument("--table", help="CSV of every window and the runs that drew it")
+    parser.add_argument("--cache", help="folder for the windows found in each run")
+    parser.add_argument("--parent", nargs=2, metavar=("GDS", "DEF"), help="the top that places this block")
+    parser.add_argument("--parent-runs", nargs="*", default=[], help="the top's drc draws")
     parser.add_argument("runs", nargs="+", help="sign-off run folders of drc draws")
     arguments = parser.parse_args()
 
@@ -371,7 +443,7 @@ def main():
         if math.hypot(bounds.left - die[0], bounds.bottom - die[1]) > 0.001:
             raise CoverageError(f"{arguments.gds}: origin {bounds.p1} is not the DEF's die origin")
         checksums = {checksum(arguments.gds), checksum(arguments.def_path)}
-        runs = [read_run(folder, grid, layout, top) for folder in arguments.runs]
+        runs = [read_run(folder, grid, layout, top, arguments.cache) for folder in arguments.runs]
         for run in runs:
             if not checksums <= set(run["inputs"].values()):
                 raise CoverageError(f"{run['run']}: ran on another GDS or DEF than {arguments.gds} and "
@@ -398,45 +470,51 @@ def main():
                          and grid.box(*window, HALO_UM)[1] <= box[1] <= grid.box(*window, HALO_UM)[3]]
                 print(f"  judged {rule} at {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f} in {' '.join(place)}")
 
-        contents = None
+        size = None
         if arguments.instance:
             cell, instance_def = arguments.instance.split("=", 1)
             instance_units, instance_die = read_die(instance_def)
             size = (cell, instance_die[2] - instance_die[0], instance_die[3] - instance_die[1])
-            contents, instances = top_contents(arguments.def_path, units, grid, size)
-            if not instances:
-                raise CoverageError(f"{arguments.def_path}: no instance of {cell}")
+        contents, instances = window_contents(arguments.def_path, units, grid, size)
+        if size and not instances:
+            raise CoverageError(f"{arguments.def_path}: no instance of {size[0]}")
+
+        through = {}
+        if arguments.parent:
+            through = through_parent(grid, top.name, *arguments.parent, arguments.parent_runs, arguments.cache)
 
         missing = sorted(window for window, names in drawn_by.items() if not names)
-        if contents:
-            for window in missing:
-                kind, place, signal, power = describe(contents[window])
-                content = contents[window]
-                print(f"  never drawn {window_name(*window)} {kind}, {place}; top signal wiring {signal}; "
-                      f"top power {power}; top cells {content['cells']}, fill and taps {content['fill']}, "
-                      f"pins {content['pins']}")
-        elif missing:
-            print(f"  never drawn {' '.join(window_name(*window) for window in missing)}")
+        for window in missing:
+            kind, place, signal, power = describe(contents[window], bool(size))
+            content = contents[window]
+            inside = f"; inside the top's draws in {' '.join(through[window])}" if window in through else ""
+            print(f"  never drawn {window_name(*window)} {kind}{', ' + place if place else ''}; "
+                  f"signal wiring {signal}; power {power}; cells {content['cells']}, "
+                  f"fill and taps {content['fill']}, pins {content['pins']}{inside}")
 
         if arguments.table:
             with open(arguments.table, "w", newline="") as table_file:
                 writer = csv.writer(table_file)
                 header = ["window", "x0", "y0", "x1", "y1", "draws", "runs"]
-                if contents:
-                    header += ["class", "place", "top_signal", "top_power", "top_cells", "fill_and_taps", "pins"]
+                header += ["class", "place", "signal", "power", "cells", "fill_and_taps", "pins", "inside_top_draws"]
                 writer.writerow(header)
                 for window in sorted(drawn_by):
                     row = [window_name(*window)] + [f"{value:.3f}" for value in grid.box(*window)]
                     row += [len(drawn_by[window]), " ".join(drawn_by[window])]
-                    if contents:
-                        content = contents[window]
-                        row += list(describe(content)) + [content["cells"], content["fill"], content["pins"]]
+                    content = contents[window]
+                    row += list(describe(content, bool(size))) + [content["cells"], content["fill"], content["pins"]]
+                    row.append(" ".join(through.get(window, [])))
                     writer.writerow(row)
 
         failed = [run["run"] for run in runs if run["status"] != "pass"]
         share = 100.0 * len(covered) / grid.count
         print(f"drc_coverage: {top.name} {len(covered)} of {grid.count} windows ({share:.1f}%) in "
               f"{len(runs)} draws, {len(missing)} never drawn; drc failed in {' '.join(failed) or 'no draw'}")
+        if arguments.parent:
+            joined = covered | set(through)
+            print(f"drc_coverage: {top.name} {len(joined)} of {grid.count} windows "
+                  f"({100.0 * len(joined) / grid.count:.1f}%) with the {len(arguments.parent_runs)} draws of "
+                  f"the top, where {len(through)} lie wholly inside drawn windows of an instance")
         return 1 if failed else 0
     except (CoverageError, OSError, ValueError, KeyError, StopIteration) as error:
         print(f"drc_coverage: FAIL {error}")
