@@ -66,7 +66,7 @@
       "+test=stalls +seed=1",
       "+test=calibration +seed=2",
       "+test=detection",
-      "+test=weak_paths +seed=10",
+      "+test=first_paths +seed=10",
       "+test=core_resets +seed=3",
       "+test=fabric_resets +seed=4",
       "+test=random +seed=5",

@@ -191,6 +191,7 @@ module toa_tb;
   longint max_record_interval;
   logic res_valid_seen;
   int error_responses;
+  int compare_hold;        // core edges left without comparison to the model
 
   task automatic mismatch(string what);
     mismatches++;
@@ -201,7 +202,9 @@ module toa_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
-    if (model_core_known) begin
+    if (compare_hold > 0) begin
+      compare_hold--;
+    end else if (model_core_known) begin
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         if (cir_ready[chain] !== model_cir_ready[chain]) begin
           mismatch($sformatf("cir%0d_ready is %b, model %b", chain, cir_ready[chain], model_cir_ready[chain]));
@@ -966,25 +969,19 @@ module toa_tb;
     wait_records(ndp);
   endtask
 
-  // Weak first paths just above a low threshold, at every distance from the
-  // peak that reaches the history. The neighbours of the first path are
-  // below 128 and the first path below 4,096, so that an error of one
-  // power bit from bit 7 up moves the fraction by at least one step.
-  //
-  // Then single taps of +-1 on every chain and segment, with coefficients
-  // a few units short of a rounding tie, so that every interpolated sample
-  // around the first path is that close to rounding the other way. The
-  // taps that feed the first path and the one after it round to +-1, the
-  // earlier ones to 0, and the noise is zero, so the threshold is zero too.
-  // A small error in any partial product then either moves the first path
-  // or changes one of the fit's powers of 32. The signs are drawn for each
-  // measurement, so each direction of error is met.
-  task automatic run_weak_paths();
+  // First paths whose fit and search show an error in a single power bit
+  task automatic run_first_paths();
+    profile_t profile;
     int ndp;
     int weak_count;
+    logic [1:0] signs [CHAIN_COUNT][2];
     ndp = 0;
+
+    // Weak first paths just above a low threshold, at every distance from
+    // the peak that reaches the history. The neighbours of the first path
+    // are below 128 and the first path below 4,096, so that an error of one
+    // power bit from bit 7 up moves the fraction by at least one step.
     for (int age = 2; age <= HISTORY; age++) begin
-      profile_t profile;
       profile = empty_profile();
       profile.noise = 2;
       profile.noise_from = 768;
@@ -994,13 +991,45 @@ module toa_tb;
       add_path(profile, 0, 0, 300 + age, 25000, 0);
       push_profile(ndp, profile);
     end
+
+    // Strong first paths at the oldest history entry, with powers of random
+    // bits up to bit 34 that have passed every history stage
+    for (int round = 0; round < 3; round++) begin
+      profile = empty_profile();
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        for (int segment = 0; segment < 2; segment++) begin
+          for (int tap = 299; tap <= 301; tap++) begin
+            add_path(profile, chain, segment, tap, random_range(-12000, 12000), random_range(-12000, 12000));
+          end
+        end
+      end
+      add_path(profile, -1, 0, 348, 30000, 30000);
+      push_profile(ndp, profile);
+    end
+
+    // A first path 26 samples before the peak and one more crossing 5
+    // samples before it, with nothing above threshold between. A mask bit
+    // of the search that is lost for one pair of ages shows only with flags
+    // at exactly those two.
+    profile = empty_profile();
+    add_path(profile, 0, 0, 300, 30, 0);
+    add_path(profile, 0, 0, 321, 30, 0);
+    add_path(profile, 0, 0, 326, 20000, 0);
+    push_profile(ndp, profile);
+
     weak_count = ndp;
     ndp_limit = weak_count;
     start_streams();
     wait_records(weak_count);
     wait_idle();
 
-    // Coefficients k > 1 give 0 and k <= 1 give +-1 for a tap of +-1
+    // Single taps of +-1 on every chain and segment, with coefficients a few
+    // units short of a rounding tie, so that every interpolated sample
+    // around the first path is that close to rounding the other way.
+    // Coefficients k > 1 give 0 and k <= 1 give +-1, and the noise is zero,
+    // so the threshold is zero too. A small error in any partial product
+    // then either moves the first path or changes one of the fit's powers
+    // of 32.
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       ahb_write(offset_address(chain), 32'h0);
       for (int k = 0; k < N; k++) begin
@@ -1010,15 +1039,21 @@ module toa_tb;
       end
     end
     commit();
+
+    // Two measurements for each macro of the tap buffers, the second with
+    // every sign of the first inverted, so that errors of both signs meet a
+    // tie on their side
     for (int round = 0; round < 8; round++) begin
-      profile_t profile;
+      int tap;
+      tap = (round / 2 % 2 == 0 ? 300 : 812) + round / 4;
       profile = empty_profile();
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         for (int segment = 0; segment < 2; segment++) begin
-          add_path(profile, chain, segment, 300, random_range(0, 1) == 1 ? 1 : -1, random_range(0, 1) == 1 ? 1 : -1);
+          signs[chain][segment] = (round % 2 == 0) ? 2'(random_word()) : ~signs[chain][segment];
+          add_path(profile, chain, segment, tap, signs[chain][segment][0] ? 1 : -1, signs[chain][segment][1] ? 1 : -1);
         end
       end
-      add_path(profile, 0, 0, random_range(306, 340), 20000, 0);
+      add_path(profile, 0, 0, tap + random_range(6, 40), 20000, 0);
       push_profile(ndp, profile);
     end
     @(negedge clk_core);
@@ -1085,6 +1120,26 @@ module toa_tb;
       ahb_read(ADDR_STATUS, value);
     end
     wait_records(records_seen + 2);
+
+    // In test mode the top and the partitions take the core pin itself, so
+    // a waiting record and every cir_ready fall at the first core edge after
+    // the pin. The model resets through the synchronizer alone, so it is not
+    // compared until it is in reset too. test_mode falls while the pin is
+    // still low, after the synchronizer has taken it, and the release is
+    // the functional one.
+    @(negedge clk_core);
+    stall_request = 5000;
+    while (res_valid !== 1'b1) @(negedge clk_core);
+    test_mode = 1'b1;
+    core_reset_request = CORE_RESET_MIN;
+    @(negedge clk_core);
+    compare_hold = 6;
+    @(negedge clk_core);
+    check(res_valid === 1'b0, "res_valid did not fall at the first edge of a core reset in test mode");
+    check(cir_ready === '0, $sformatf("cir_ready is %b at the first edge of a core reset in test mode", cir_ready));
+    core_cycles(3);
+    test_mode = 1'b0;
+    wait_records(records_seen + 1);
   endtask
 
   // Fabric reset at each cycle of a write and a read, and during the snapshot
@@ -1375,6 +1430,7 @@ module toa_tb;
     max_record_interval = 0;
     res_valid_seen = 1'b0;
     error_responses = 0;
+    compare_hold = 0;
 
     streams_on = 1'b0;
     ndp_limit = 1 << 30;
@@ -1453,7 +1509,7 @@ module toa_tb;
       "stalls": run_stalls();
       "calibration": run_calibration();
       "detection": run_detection();
-      "weak_paths": run_weak_paths();
+      "first_paths": run_first_paths();
       "core_resets": run_core_resets();
       "fabric_resets": run_fabric_resets();
       "random": run_random();
