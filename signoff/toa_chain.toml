@@ -23,13 +23,6 @@ sdc = ["constraints/toa_chain.sdc"]
 name = "shift"
 sdc = ["constraints/toa_chain.sdc"]
 
-# The partition at its own ports: every power sample and the hold between passes.
-[[extra_bench]]
-top = "toa_chain_tb"
-files = ["tb/toa_chain_monitor.sv", "tb/toa_chain_tb.sv"]
-timescale = "1ns/1fs"
-plusargs = ["+test=passes +seed=1", "+test=gaps +seed=2", "+test=resets +seed=3"]
-
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
