@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -15,6 +16,8 @@ LOG_FIGURES = {
     "percent": re.compile(r"^Percentage drop\s*:\s*(\S+)\s*%"),
     "max_current": re.compile(r"^Maximum current\s*:\s*(\S+)\s*A"),
 }
+STANDARD_CELL = re.compile(r"_ASAP7_75t_\w+$")
+SPECIFIED_SRAM_MW = 1.5
 INSTANCE = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 
 
@@ -89,6 +92,31 @@ def largest_current(path):
     return largest
 
 
+def macro_power(folder, report_path):
+    """Macro power of a level as sign-off's report gives it, split into the macros' own figure (their
+    views and the workload, per instance in power/instances.tsv) and what sign-off adds to each instance."""
+    path = os.path.join(folder, "power", "instances.tsv")
+    own = {}
+    try:
+        with open(path, newline="") as table:
+            for row in csv.DictReader(table, delimiter="\t"):
+                if not STANDARD_CELL.search(row["cell"]):
+                    own.setdefault(row["cell"], []).append(float(row["total_w"]) * 1e3)
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not own:
+        fail(f"{path} lists no macro")
+    try:
+        with open(report_path) as report_file:
+            figures = json.load(report_file)["figures"]
+        total, macros = float(figures["power_mw"]), float(figures["macro_power_mw"])
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read the power figures of {report_path}: {error}")
+    count = sum(len(values) for values in own.values())
+    added = (macros - sum(sum(values) for values in own.values())) / count
+    return total, macros, {cell: (len(values), sum(values) / len(values)) for cell, values in own.items()}, added
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="sign-off folder of the partition")
@@ -97,6 +125,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--out", required=True, help="folder of the package")
     parser.add_argument("--worst", type=int, default=20)
+    parser.add_argument("--corner", default=drop_sum.CORNER, help="the corner that both levels' runs must be of")
     args = parser.parse_args()
 
     levels = {
@@ -104,12 +133,20 @@ def main():
         "top": ("toa_combiner", args.top, args.top_netlist),
     }
     worst = {}
+    runs = {}
     for level, (design, folder, netlist) in levels.items():
         cells = netlist_instances(netlist)
         # The level's figure in sign-off's report, as the drop sum reads it, must be the worse rail of its logs.
-        report, report_pct, _ = drop_sum.level_drops(os.path.join(folder, "report.json"))
+        run = runs[level] = drop_sum.level_drops(os.path.join(folder, "report.json"))
+        report, report_pct = run.path, run.worst_pct
+        if run.corner != args.corner:
+            fail(f"{design}: power and drop are at {run.corner}, not at {args.corner} ({report})")
+        basis = f"of {run.supply_v:.3f} V at {run.corner}"
         for rail in RAILS:
             log = read_log(os.path.join(folder, "ir", f"{rail}.log"))
+            if rail == "VDD" and abs(log["supply"] - run.supply_v) > 0.005:
+                fail(f"{design} {rail}: the log's supply is {log['supply']:.3f} V, the report's drop a share of "
+                     f"{run.supply_v:.3f} V")
             drops, left_out = rail_drops(os.path.join(folder, "ir", f"{rail}.voltage.csv"), log["supply"], cells)
             current = largest_current(os.path.join(folder, "ir", f"{rail}.current.csv"))
             ranked = sorted(drops.items(), key=lambda item: -item[1][0])
@@ -119,9 +156,9 @@ def main():
             path = os.path.join(args.out, design, "reports", "ir", f"{rail}.txt")
             os.makedirs(os.path.dirname(path), exist_ok=True)
             lines = [
-                f"{design} {rail}, static drop from sign-off ({folder}/ir)",
-                f"supply {log['supply']:.3f} V, worst drop {log['worst_drop'] * 1e3:.2f} mV ({log['percent']:.2f}%) "
-                f"by the log",
+                f"{design} {rail}, static drop from sign-off ({folder}/ir) at {run.corner}",
+                f"supply {log['supply']:.3f} V, worst drop {log['worst_drop'] * 1e3:.2f} mV ({log['percent']:.2f}% "
+                f"{basis}) by the log",
                 f"worst instance drop {ranked[0][1][0] * 1e3:.3f} mV, largest grid current {current * 1e3:.3f} mA "
                 f"(log {log['max_current'] * 1e3:.3f} mA)",
                 f"{len(drops)} instances of the final netlist; {left_out} rows of taps and fill left out",
@@ -141,8 +178,10 @@ def main():
 
     # SUM OVER THE HIERARCHY
     # A partition's drop adds to the top's at its supply pins, so the limit holds for the sum of each rail.
-    supply = worst["top"]["VDD"]["log"]["supply"]
-    lines = [f"Static drop per rail over both levels, as a share of {supply:.3f} V",
+    supply = runs["top"].supply_v
+    if abs(runs["partition"].supply_v - supply) > 0.005:
+        fail(f"the levels' drops are shares of {runs['partition'].supply_v:.3f} V and {supply:.3f} V")
+    lines = [f"Static drop per rail over both levels at {args.corner}, as a share of {supply:.3f} V",
              "",
              "\t".join(["rail", "partition (mV)", "partition (%)", "top (mV)", "top (%)", "sum (mV)", "sum (%)"])]
     sums = {}
@@ -157,8 +196,25 @@ def main():
             if max(worst[level][name]["instance_drop"] for name in RAILS) / supply * 100 > drop_sum.SHARES_PCT[level]]
     verdict = "PASS" if sums[rail] <= drop_sum.TOTAL_LIMIT_PCT and not over else "FAIL"
     lines += ["", f"shares {drop_sum.SHARES_PCT['partition']:g}% partition and {drop_sum.SHARES_PCT['top']:g}% top, "
-              f"{drop_sum.TOTAL_LIMIT_PCT:g}% in all; levels over their share: {', '.join(over) or 'none'}",
-              f"ir_report: {verdict} {sums[rail]:.3f}% on {rail} over both levels"]
+              f"{drop_sum.TOTAL_LIMIT_PCT:g}% in all; levels over their share: {', '.join(over) or 'none'}"]
+
+    # POWER BEHIND THE DROP
+    lines += ["", f"Power behind the drop at {args.corner}, from sign-off's power reports", ""]
+    for level, (design, folder, _) in levels.items():
+        total, macros, own, added = macro_power(folder, runs[level].path)
+        parts = ", ".join(f"{count} {cell} at {each:.3f} mW each" for cell, (count, each) in sorted(own.items()))
+        lines.append(f"{design}: {total:.2f} mW, macros {macros:.2f} mW of it: their own figure from view and "
+                     f"workload ({parts}), and {added:.3f} mW added to each by power.macro_mw (for a hardened "
+                     f"block, the power of its own run)")
+    _, _, own, added = macro_power(args.partition, runs["partition"].path)
+    if "fakeram7_256x32" not in own:
+        fail(f"{args.partition}/power/instances.tsv lists no fakeram7_256x32")
+    sram = own["fakeram7_256x32"][1] + added
+    lines.append(f"SRAM power {sram:.3f} mW a macro, {sram / SPECIFIED_SRAM_MW:.2f} times the specification's "
+                 f"{SPECIFIED_SRAM_MW:g} mW, so the drop above carries "
+                 f"{'more' if sram > SPECIFIED_SRAM_MW else 'less'} current than the specification assumes")
+    lines += ["", f"ir_report: {verdict} {sums[rail]:.3f}% on {rail} over both levels at {args.corner}, "
+              f"of {supply:.2f} V"]
     path = os.path.join(args.out, "ir_drop_sum.txt")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
