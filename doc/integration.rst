@@ -10,8 +10,9 @@ instances in the memory map.
 The figures below come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS
 at both levels in whole runs). The release build, run r13 on commit f4af08d,
 repeats these layouts exactly. The package and its view checks are described
-in run r12, and the mutants of the top's draw in run r11. Figures that rest on
-the SRAM model are marked as estimates (see `SRAM model`_).
+in run r12, and the mutants of the top's draw in run r11. Power and static
+drop come from run r15, at SS on the same layouts. Figures that rest on the
+SRAM model are marked as estimates (see `SRAM model`_).
 
 Package
 -------
@@ -73,7 +74,8 @@ is written in a session of its own, at that one corner alone.
    * - IR reports
      - ``VDD``, ``VSS`` and their sum over both levels
      - Sign-off's drop logs of each level, the 20 worst instances of each
-       rail, and the drop of both levels summed per rail.
+       rail, and the drop of both levels summed per rail at SS, with the
+       power behind it.
    * - Checks
      - View checks and netlist checks
      - The top's views against its own port timing, the partition's views
@@ -460,49 +462,71 @@ straps under some bumps had moved. The figures below are counted from it.
 
 The 3% static drop per rail is shared between the levels, because their drops
 add. Each level's limits hold its share (``ir_drop_pct``), and the project's
-drop sum adds the worst of each level. Sign-off analyzes the drop at 0.70 V
-with the power of the workload at TT, and gives each drop as a share of that
-supply.
+drop sum adds the two levels rail by rail. The targets hold at SS, so
+sign-off analyzes power and drop at SS (0.63 V, 100 C), and every share
+below is of 0.63 V. The typical figures, shares of 0.70 V, are given for
+comparison with release 1.0.
 
-.. list-table:: Static drop (r08, estimates)
+.. list-table:: Static drop (r15, estimates)
    :header-rows: 1
 
    * - Level
      - Share
-     - ``VDD``
-     - ``VSS``
+     - ``VDD`` at SS
+     - ``VSS`` at SS
+     - ``VDD`` at TT
+     - ``VSS`` at TT
      - Fed from
    * - ``toa_chain``
      - 0.8%
-     - 0.224% (1.56 mV)
+     - 0.247% (1.56 mV)
+     - 0.246% (1.55 mV)
+     - 0.224% (1.57 mV)
      - 0.199% (1.40 mV)
      - its 19 M6 supply pin shapes a rail
    * - ``toa_combiner``
      - 2.2%
-     - 1.253% (8.77 mV)
-     - 1.291% (9.04 mV)
+     - 1.512% (9.52 mV)
+     - 1.558% (9.81 mV)
+     - 1.259% (8.81 mV)
+     - 1.297% (9.08 mV)
      - the bump points above
    * - Sum per rail
      - 3%
-     - 1.476%
-     - 1.490%
-     - hand-off drop report
-   * - Sum of the worst of each level
-     - 3%
-     - 1.515%
-     -
-     - ``make check-drop-sum``
+     - 1.758%
+     - 1.804%
+     - 1.483%
+     - 1.496%
+     - ``make check-drop-sum`` and the hand-off drop report
 
-The top's analysis loads each partition with the 43.41 mW of the partition's
-own workload run, and the block draws 357.0 mW at TT on the workload (r08,
-estimates). The worst top points on both rails are the supply connection of the
-south-row partition ``u_chain_2``. The other partitions' connections follow
-within 3.0 mV on ``VDD`` and 1.5 mV on ``VSS``.
+The worst top points on both rails are the supply connection of the
+south-row partition ``u_chain_2``, at both corners. At SS the other
+partitions' connections follow within 3.2 mV on ``VDD`` and 1.6 mV on
+``VSS``.
 
-The flow's drop report before routing now loads each partition with the
-partition's own sign-off power (43.41 mW) in place of a typed estimate. It reads 9.58 mV on ``VDD`` and
-8.38 mV on ``VSS`` (1.52% and 1.33% of 0.63 V) with vectorless activity,
-against sign-off's 8.77 and 9.04 mV with the workload's (r08, r10).
+Each partition counts at the power of its own workload run, 42.43 mW at SS
+(43.61 mW at TT) on the partition's design bench, and the block draws
+347.8 mW at SS (358.6 mW at TT) on the top's workload (r15, estimates). Of
+the block's SS figure, 8.37 mW is the top's own cells and 339.4 mW the
+partitions.
+
+Every power and drop figure here rests on sign-off's macro power of 4.593 mW
+a ``fakeram7_256x32``, 36.7 mW for a partition's eight. It has two parts:
+
+* 3.093 mW, the macro's own figure from its typical view and the workload's
+  activity, the same at both corners.
+* 1.5 mW, which sign-off adds to each instance by ``power.macro_mw`` from
+  the partition's limits.
+
+That is about three times the specification's assumption of 1.5 mW a macro,
+so the drops above carry about three times the SRAM current that the
+specification assumes. No drop was computed with 1.5 mW a macro.
+
+The flow's drop report before routing loads each partition with the
+partition's own sign-off power at SS (42.43 mW) and refuses a run of
+another corner. It reads 9.58 mV on ``VDD`` and 8.38 mV on ``VSS`` (1.52%
+and 1.33% of 0.63 V at SS) with vectorless activity, against sign-off's
+9.52 and 9.81 mV with the workload's (r15).
 
 Scan
 ----
@@ -574,9 +598,10 @@ The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
   estimates at SS and FF. The partition's worst hold at FF (+14.0 ps, r08) ends
   at a macro's write-data pin.
 * The specification assumes 1.5 mW a macro for the drop analysis, which the
-  partition's limits state. Sign-off's power run of r08 took the macro's power
-  from its typical view and the workload's activity instead, about 3.1 mW a
-  macro. The power and drop figures above rest on that view and are estimates.
+  partition's limits add to each macro. Sign-off's power runs also take the
+  macro's own power from its typical view and the workload's activity, 3.093
+  mW a macro at SS and TT, so the power and drop figures above rest on 4.593
+  mW a macro and are estimates (see `Power feed and static drop`_).
 * DRC and LVS take the macro as its LEF pins, and the GDS holds it as an empty
   cell.
 * The kit's simulation model ORs writes into the old word. The project
@@ -656,6 +681,7 @@ Open items
   counts it as a survivor.
 * The equivalence of RTL and netlist leaves the compare points above to random
   cycles.
-* The top's drop report before routing reads 1.52% at ``VDD`` with vectorless
-  activity, against sign-off's 1.25% with the workload's (r10).
+* The top's drop report before routing reads 1.52% of 0.63 V at ``VDD`` with
+  vectorless activity, against sign-off's 1.51% at SS with the workload's
+  (r15).
 * The top's die is 108,471 um2 against its goal of 108,500 um2.
