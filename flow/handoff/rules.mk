@@ -220,6 +220,15 @@ $(HANDOFF_IR) &: $(HANDOFF_STAMP) flow/handoff/ir_report.py scripts/checks/drop_
 	@tail -1 $(HANDOFF_LOGS)/ir_report.log
 	@$(call handoff_note,$(HANDOFF_IR),python3 flow/handoff/ir_report.py,drop logs and tables and report.json of $(HANDOFF_SIGNOFF)/toa_chain and $(HANDOFF_SIGNOFF)/toa_combiner)
 
+# The drop report must refuse runs of another corner than the targets'.
+.PHONY: handoff-ir-case
+handoff-ir-case:
+	@mkdir -p $(HANDOFF_CASE)
+	@python3 flow/handoff/ir_report.py --partition tests/cases/drop_sum_typical/toa_chain \
+	  --top tests/cases/drop_sum_typical/toa_combiner --partition-netlist $(HANDOFF_CHAIN)/final.v \
+	  --top-netlist $(HANDOFF_TOP)/final.v --out $(HANDOFF_CASE)/ir > $(HANDOFF_CASE)/ir.log; \
+	$(call handoff_refuses,ir_report,two levels' runs at TT,$(HANDOFF_CASE)/ir.log)
+
 # SIGN-OFF INPUTS
 # The package stands for the signed-off layouts only while the files that each sign-off run read are unchanged.
 HANDOFF_FILES += $(HANDOFF_CHECKS)/signoff_inputs.txt
