@@ -45,14 +45,18 @@ is written in a session of its own, at that one corner alone.
        The top's are the M9 straps where the chip's bumps land (93 on
        ``VDD``, 92 on ``VSS``), and M1 to M9 are blocked.
    * - Liberty
-     - Slow, typical and fast, of the ``func`` mode
-     - From the extracted parasitics and the ``func`` constraints with the
+     - Slow, typical and fast, each for both modes
+     - Each corner is written twice, in ``func`` and in ``shift``, each in a
+       session of its own from the mode's constraints with the
        ``set_driving_cell`` lines removed, so that no arc from a port, the
-       clock port's included, carries the driving cell's delay. The
-       partition's views are the ones the top was built and signed off with,
-       on the flow's extraction. The top's views are written from its final
-       database with sign-off's extraction of the same corner and the
-       partition's view of that corner.
+       clock port's included, carries the driving cell's delay. The two are
+       merged into one cell whose functional arcs carry ``when :
+       "!test_mode"`` and whose shift arcs carry ``when : "test_mode"``, so
+       the constant that each mode puts on ``test_mode`` selects the arcs.
+       The partition's views are written from sign-off's extraction of their
+       corner and are the ones the top's sign-off run read. The top's views
+       are written from its final database with sign-off's extraction of the
+       same corner and the partition's view of that corner.
    * - Verilog
      - Final netlist, and a copy with supply connections
      - Both without taps and fill. The copy is written from the finished
@@ -117,15 +121,30 @@ the first scan flop of ``u_chain_4``.
 
 The top's timing views, read back as the one cell of a harness with the top's
 ports and ``func`` constraints, agree with the top's own port timing within
-1.6 ps at SS, TT and FF (r12, ``checks/views_*.txt``). The reset pins are
+1.6 ps at SS, TT and FF (r12, r19, ``checks/views_*.txt``). The reset pins are
 listed there but not judged at setup. Their bound ignores clock latency, which
 a timing model cannot hold, and the views read ``rst_core_n`` and
 ``rst_fabric_n`` 367 and 268 ps optimistic at SS. A chip-level check of those
-two bounds must time the top's own netlist.
+two bounds must time the top's own netlist. No harness check reads the top's
+views in ``shift``.
 
-The partition's views read the partition pins up to 27.9 ps apart from flat
-timing with sign-off's extraction, and ``make handoff-flat``, which holds them
-to 5 ps, fails (see `Open items`_).
+The partition's views agree with flat timing of both netlists, on sign-off's
+extraction, within 5 ps at every partition pin in both modes and at every
+corner (``make handoff-flat``, ``checks/flat_*.txt``; largest difference
+-2.6 ps at SS, r18). The layout flow of the top read functional views of the
+partition written from the flow's own extraction, which reads about 13% more
+capacitance and put the partition's outputs up to 10.6 ps later at SS (r18).
+
+Every reading in the package counts the port budgets from the register that
+sign-off's run of the level took as the reference, the register whose clock
+arrival lies nearest the mean, as the effective constraints in
+``sdc/effective/`` name it. For the top that is a register of
+``u_detector.power_history`` for ``clk_core`` (``[5][11]`` at SS,
+``[39][28]`` at TT, ``[9][1]`` at FF) and one of ``u_register_file`` for
+``clk_fabric``. A session left to choose would take another, and a flat
+session takes one inside a partition, whose tree then earns reconvergence
+credit that the views' run cannot give (r19). Each slack table in
+``checks/`` states its reference register.
 
 Clocks
 ------
@@ -657,17 +676,6 @@ Its notes say what it left out:
 Open items
 ----------
 
-* ``make handoff-flat`` fails, and is listed in ``signoff/pending``. It holds
-  the partition's Liberty views to flat timing within 5 ps at every partition
-  pin with sign-off's extraction. At ``func`` SS the views read -10.6 to
-  +9.0 ps from flat timing between registers, mostly on ``pwr_data``,
-  ``buf_start`` and ``buf_full``, whose weak output buffers have arcs that bend
-  between the views' load points. On port paths they read up to 27.9 ps lower
-  on ``cir_ready``, because flat timing takes a partition register as the port
-  budgets' reference and gives the paths that leave that partition more
-  reconvergence credit (r08, r12). Where the views read higher than flat
-  timing, it is by at most 3.0 ps at setup, and at hold by up to 9.0 ps
-  between registers and 13.7 ps on port paths (``cir_ready``).
 * The placed design holds 192,928 cells against the first estimate of about
   217,000, with the interpolator at its largest allowed length. The
   specification now states the placed figures as the planned size (r01, r08).
