@@ -7,7 +7,7 @@ toa_chain,excepted_endpoints,0
 toa_chain,exceptions,4
 toa_chain,hold_slack_ns,0.014001
 toa_chain,period_ns,0.909
-toa_chain,power_mw,43.4113
+toa_chain,power_mw,42.4306
 toa_chain,setup_slack_ns,0.032474
 toa_chain,synth_cells,19118
 toa_chain,timed_endpoints,11044
@@ -21,7 +21,7 @@ toa_combiner,exceptions,14
 toa_combiner,hold_slack_ns,0.014691
 toa_combiner,max_delays_ns,10.909
 toa_combiner,period_ns,0.909
-toa_combiner,power_mw,356.95
+toa_combiner,power_mw,347.819
 toa_combiner,setup_slack_ns,0.070287
 toa_combiner,synth_cells,20302
 toa_combiner,timed_endpoints,23292
