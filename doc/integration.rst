@@ -93,20 +93,23 @@ is written in a session of its own, at that one corner alone.
 Note that sign-off extracts every corner with one set of RC rules. The three
 SPEF files of each level are identical (the manifest gives them one checksum).
 
-.. list-table:: Timing at hand-off (r08)
+.. list-table:: Timing at hand-off (r08, r20)
    :header-rows: 1
 
    * - Figure
      - ``toa_chain``
      - ``toa_combiner``
-     - Flat over both levels
+     - Flat, sign-off's extraction and reference
+     - Flat, flow's extraction
    * - ``func`` setup at SS
      - +32.5 ps
      - +70.3 ps
+     - +32.0 ps
      - +24.8 ps, and +90.2 ps through partition pins
    * - Hold at FF
      - +14.0 ps (estimate)
      - +14.7 ps
+     - +14.0 ps
      - +14.9 ps, and +19.6 ps through partition pins
 
 The top's own run times the partitions by their Liberty views. Its worst setup
@@ -679,14 +682,16 @@ Open items
 * The placed design holds 192,928 cells against the first estimate of about
   217,000, with the interpolator at its largest allowed length. The
   specification now states the placed figures as the planned size (r01, r08).
-* Three mutants of the top's draw survive, within the bars. Two (7 and 29) are
-  terms of a partition's datapath clock gate, which change ``pwr_data`` only
-  between passes, where no top port can show them. The partition's extra bench
-  checks that hold at the partition's ports and catches a mutant of the same
-  gate in the partition's draw (r07), but a release does not count an extra
-  bench. Mutant 97 changes no output, by a proof of the invariant that it
-  would break on the sequencer and loader (r11). The mutants check still
-  counts it as a survivor.
+* Mutants. The partition's own bench catches every mutant of four draws
+  (r16); five that hold its ingest clock gate open were set aside by
+  sign-off's own rule with no proof of ours. Of the top's four draws, mutant
+  105 of draw 23 survives: bit 15 of the sequence number first rises after
+  32,768 measurements, which no bench run reaches. Ten survivors that are
+  terms of a partition's datapath clock gate, and the inverted macro clock
+  of draw 11, are shown equal at the top's ports by ``make prove``, with our
+  own models of the clock-gate cell and the SRAM, and mutant 97 by the
+  load-state proof (r11, r17). The mutants check still counts them as
+  survivors.
 * The equivalence of RTL and netlist leaves the compare points above to random
   cycles.
 * The top's drop report before routing reads 1.52% of 0.63 V at ``VDD`` with
