@@ -4,8 +4,8 @@
 # Keep -j at 2 or less, since each draw takes four cores.
 DRC_DRAWS := build/drc_draws
 DRC_CORES := 4
-DRC_CHAIN_SEEDS ?= default 11 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115 116
-DRC_TOP_SEEDS ?= 101 102 103 104 105 106 107 108
+DRC_CHAIN_SEEDS ?= default 11 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115
+DRC_TOP_SEEDS ?= 101 102 103 104 105 106 107 108 default 11
 DRC_LAYOUTS := build/toa_chain/final.def build/toa_chain/final.gds build/toa_combiner/final.def \
                build/toa_combiner/final.gds
 

@@ -176,6 +176,23 @@ def window_name(column, row):
     return f"c{column:02d}r{row:02d}"
 
 
+def window_ranges(windows):
+    """Windows as runs of rows in each column, such as c11r01-r10."""
+    ranges = []
+    for column in sorted({column for column, row in windows}):
+        rows = sorted(row for window_column, row in windows if window_column == column)
+        first = previous = rows[0]
+        for row in rows[1:] + [None]:
+            if row is not None and row == previous + 1:
+                previous = row
+                continue
+            name = window_name(column, first)
+            ranges.append(name if first == previous else f"{name}-r{previous:02d}")
+            if row is not None:
+                first = previous = row
+    return " ".join(ranges)
+
+
 # LAYOUT AND CLIPS
 
 def via_boxes(layout, cell, region=None):
@@ -491,6 +508,12 @@ def main():
             print(f"  never drawn {window_name(*window)} {kind}{', ' + place if place else ''}; "
                   f"signal wiring {signal}; power {power}; cells {content['cells']}, "
                   f"fill and taps {content['fill']}, pins {content['pins']}{inside}")
+
+        classes = {}
+        for window in missing:
+            classes.setdefault(describe(contents[window], bool(size))[0], []).append(window)
+        for kind, windows in sorted(classes.items()):
+            print(f"  never drawn, {kind}: {len(windows)} windows, {window_ranges(windows)}")
 
         if arguments.table:
             with open(arguments.table, "w", newline="") as table_file:
