@@ -234,6 +234,7 @@ clean-chain:
 -include scripts/checks/rules.mk
 -include flow/handoff/rules.mk
 -include tests/formal/rules.mk
+-include scripts/drc_coverage.mk
 
 # RUN RECORD PICTURES
 # Reduced copies of the layout pictures for runs/ and the README.

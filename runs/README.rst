@@ -164,6 +164,83 @@ by ``make runs-pictures``.
      - 11,211 and 108,471 die
      - 20,494 a partition, 28,976 at the top, 192,928 all levels
      - f4af08d
+   * - r14
+     - both
+     - sign-off DRC over further draws of windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     -
+     - 3738ce1
+   * - r15
+     - both
+     - power and drop at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - drop 1.804% of 0.63 V summed (VSS)
+     - 392099f
+   * - r16
+     - toa_chain
+     - own bench as the design bench, four mutant draws
+     -
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 and 20 of 20 in every draw
+     - 07d6a4d
+   * - r17
+     - toa_combiner
+     - bench tests and proofs over four mutant draws
+     -
+     -
+     -
+     -
+     -
+     -
+     - 28 to 30 of 30, 15 to 20 of 20
+     - 3d9f5fa
+   * - r18
+     - both
+     - partition views against flat timing, traced to the extraction
+     - views within -2.6 to +1.6 ps of flat timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2e20109
+   * - r19
+     - both
+     - views for both modes, the port budgets' reference
+     - flat +32.0 on sign-off's extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     - 95c66db
+   * - r20
+     - both
+     - release 1.1: clean clone, make signoff, --record, --release, make handoff
+     - partition +32.5, top +70.3, flat +32.0
+     - 0
+     - partition +14.0, top +14.7, flat +14.0
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 192,928 all levels
+     - 14537b4
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -187,3 +264,10 @@ Records
    r11_mutant_invariants
    r12_handoff_views
    r13_release_1_0
+   r14_drc_draws
+   r15_power_at_ss
+   r16_partition_bench
+   r17_top_mutants
+   r18_view_accuracy
+   r19_views_both_modes
+   r20_release_1_1

@@ -12,84 +12,102 @@ release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 
 ![Routed top with its eight partitions](runs/toa_combiner_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off at both levels. Its build ran from an empty build
-folder on a clean clone of commit f4af08d: `make signoff`, then `signoff run
---release` on each level, then `make handoff` (run r13), 43 minutes in all.
-Later commits change only documents, records and pictures. The figures below come from that
-build, whose final layouts are byte for byte those of run r08 (commit
-3d2ff04). CI passed on commit f4af08d. Run
-records are in [runs/](runs/README.rst).
+Release 1.1 keeps the layouts of release 1.0 (run r08, commit 3d2ff04) and
+closes the points that a reading of its hand-off found. The partition's
+timing views now hold both modes and are written from sign-off's extraction,
+every reading counts the port budgets from sign-off's reference register,
+power and drop are signed off at SS, the partition is judged by its own
+bench, the benches meet more draws of mutants, and sign-off's DRC has run
+over many draws of windows. The release build ran from an empty build folder
+on a clean clone of commit 14537b4: `make signoff`, `signoff run
+--record` and `signoff run --release` on each level, then `make handoff`
+(run r20). The layouts came out byte for byte those of release 1.0. CI
+passed on commit 14537b4, and later commits change only documents, records
+and the DRC draws' scripts. Run records are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | partition +32.5 ps, top +70.3 ps; flat +24.8 ps, +90.2 ps through partition pins | r13, f4af08d; `make check-flat-timing` |
-| Hold at FF and SS | met in both modes | partition +14.0 ps, top +14.7 ps, flat +14.9 ps | r13, f4af08d |
-| Fabric clock | 400 MHz | met in the top's run | r13, f4af08d |
-| Throughput | at most 2,400 core cycles a measurement | 2,374 (`FIGURE measurement_cycles`) | r13, f4af08d, bench workload run |
-| Latency SRAM read to combined power | exactly 13 cycles | 13 on every chain and segment | r13, f4af08d, `make check-latency` |
-| SLVT share over all levels | at most 28% | 10.90% | r13, f4af08d, `make check-vt-mix` |
-| Placed cells, all levels | about 217,000 (planned size corrected in the specification) | 192,928 (N = 5, the largest allowed) | r01, r13, f4af08d |
-| Die area | partition at most 11,250 um2, top at most 108,500 um2 | 11,211 and 108,471 um2 | r13, f4af08d |
-| Partition utilization at floorplan | 52% | 51.9% | r13, f4af08d, `make check-utilization` |
-| Plain channels | at most 12 um | 11.88 um | r13, f4af08d, `make check-channels` |
-| Routing layers | partition M1 to M6, top M1 to M7 | met | r13, f4af08d, `make check-layers` |
-| Static drop per rail | 3% (0.8% partition, 2.2% top) | 0.22% + 1.29% = 1.52% (estimate, SRAM model) | r13, f4af08d, `make check-drop-sum` |
-| Scan chains | every flop, at most 2,000 a chain | 36 chains shift through, 645 to 1,508 flops | r13, f4af08d, `make check-scan-shift` |
-| Coverage | 90% of lines and branches | partition 100% and 94.4%, top 100% and 98.3% | r13, f4af08d |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 and 19 by its design bench alone (30 and 20 with its extra bench), top 28 and 19 | r11, r13, f4af08d |
-| Sign-off, partition | SIGNOFF PASS at the release bars | SIGNOFF PASS | r13, f4af08d |
-| Sign-off, top | SIGNOFF PASS at the release bars | SIGNOFF PASS, levels included | r13, f4af08d |
-| Hand-off views | the top's views give its own port timing | within 1.6 ps at SS, TT and FF | r12, r13, f4af08d, `make handoff` |
+| Core clock, setup | 0.909 ns at SS 0.63 V 100 C, 5% OCV | partition +32.5 ps, top +70.3 ps; flat +32.0 ps on sign-off's extraction, +24.8 ps on the flow's | r20, 14537b4; `make handoff`, `make check-flat-timing` |
+| Hold at FF and SS | met in both modes | partition +14.0 ps, top +14.7 ps; flat +14.0 ps on sign-off's extraction, +14.9 ps on the flow's | r20, 14537b4 |
+| Fabric clock | 400 MHz | met in the top's run | r20, 14537b4 |
+| Throughput | at most 2,400 core cycles a measurement | 2,374 (`FIGURE measurement_cycles`) at both levels | r20, 14537b4 |
+| Latency SRAM read to combined power | exactly 13 cycles | 13 on every chain and segment | r20, 14537b4, `make check-latency` |
+| SLVT share over all levels | at most 28% | 10.90% | r20, 14537b4, `make check-vt-mix` |
+| Placed cells, all levels | about 217,000 (planned size corrected in the specification) | 192,928 (N = 5, the largest allowed) | r01, r20 |
+| Die area | partition at most 11,250 um2, top at most 108,500 um2 | 11,211 and 108,471 um2 | r20, 14537b4 |
+| Partition utilization at floorplan | 52% | 51.9% | r20, `make check-utilization` |
+| Plain channels | at most 12 um | 11.88 um | r20, `make check-channels` |
+| Routing layers | partition M1 to M6, top M1 to M7 | met | r20, `make check-layers` |
+| Static drop per rail at SS, of 0.63 V | 3% (0.8% partition, 2.2% top) | VSS 0.246% + 1.558% = 1.804%, VDD 1.758% | r15, r20, `make check-drop-sum` |
+| Power at SS on the workload | none stated | partition 42.43 mW, top 347.82 mW (SRAMs at 4.59 mW each, against 1.5 mW assumed) | r15, r20 |
+| Scan chains | every flop, at most 2,000 a chain | 36 chains shift through, 645 to 1,508 flops | r20, `make check-scan-shift` |
+| Coverage | 90% of lines and branches | partition 100% and 94.4% on its own bench, top 100% and 99.1% | r16, r17, r20 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 30 and 20 by its own bench in four draws; top 28 and 19 (release draw), 28 to 30 and 15 to 20 in three more | r16, r17, r20 |
+| Partition views against flat timing | within 5 ps at every pin | -2.6 to +1.6 ps in both modes at SS, TT and FF | r18, r19, r20, `make handoff-flat` |
+| Top views against the top's timing | within 5 ps at every port | within 1.6 ps at SS, TT and FF | r19, r20, `make handoff` |
+| DRC | no marker | no judged marker in 17 partition and 10 top draws; 92 of 121 partition windows (117 with the top's draws), 796 of 1,127 top windows | r14, `make drc-review` |
+| Sign-off, partition | SIGNOFF PASS at the release bars | SIGNOFF PASS | r20, 14537b4 |
+| Sign-off, top | SIGNOFF PASS at the release bars | SIGNOFF PASS, levels included | r20, 14537b4 |
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in whole runs and at the release bars, and every
-project check of `make checks` passes, flat timing across the hierarchy
-included. The top's run with the partitions' views and flat timing now count
-port budgets from the same clock arrival, and each partition's scan chain ends
-in a top flop near the west pins (r08). The core reset's test-mode bypass is
-built of kept cells, and sign-off verifies the reset crossing (r09). The route
-gates read the router's own figures (r10). Mutant 94 of the top's draw is
-caught by a bench test, and mutant 97's invariant is proved (r11).
+Both levels give SIGNOFF PASS in whole runs with `--record` and at the release
+bars, and every project check of `make checks` passes, flat timing across the
+hierarchy and `make handoff-flat` included. Nothing is pending.
 
-Open, and listed in `signoff/pending`:
-
-- `make handoff-flat`, which holds the partitions' Liberty views to flat
-  timing within 5 ps at every partition pin with sign-off's extraction, fails.
-  At `func` SS the views read -10.6 to +9.0 ps from flat timing between
-  registers. The largest gap is on `buf_start`, whose `BUFx2` output buffer
-  gives an arc that is steep in load between the view's table points (11.5
-  and 46 fF); `pwr_data` and `buf_full` read up to 8.6 ps apart and were not
-  traced further. On port paths they read up to 27.9 ps lower on `cir_ready`, because
-  flat timing takes a partition register as the port budgets' reference and
-  gives the paths that leave that partition more reconvergence credit (r08,
-  r12). Where the views read higher than flat timing, it is by at most 3.0 ps
-  at setup between registers and 2.3 ps on port paths, and at hold by up to
-  9.0 and 13.7 ps. In `shift` the views, which are of `func` alone, read the
-  core reset into the partitions up to 278 ps optimistic.
+- The partition's views for sign-off and the hand-off are written in `func`
+  and in `shift` and merged into one view a corner in which `test_mode`
+  selects the arcs (r19). They are written from sign-off's extraction, which
+  traced the 10.6 ps gap to flat timing to the flow's extraction (about 13%
+  more capacitance) and not to the views' tables (r18). The top's layout
+  flow keeps functional views from the flow's extraction, so the top's layout
+  is unchanged.
+- The hand-off's readings count the port budgets from the register that
+  sign-off's run of the level took (r19).
+- Power and drop are signed off at SS, the targets' corner, and every figure
+  states its corner and supply. Each SRAM counts 3.09 mW from its typical
+  view and the workload plus the 1.5 mW that the limits add, three times the
+  specification's assumption of 1.5 mW a macro, so the drop figures carry
+  that much more current (r15).
+- The partition's own bench is its design bench, with a workload of six full
+  measurements at the requirements' rate, 0.4% above the top's workload in
+  power (r16).
 
 Other points that remain:
 
-- The placed design holds 192,928 cells against the first estimate of about
-  217,000, with the interpolator at its largest allowed length. The
-  specification now states the placed figures as the planned size (r01, r08).
-- Three mutants of the top's draw survive, within the bars. Two (7 and 29)
-  are terms of a partition's datapath clock gate, which change `pwr_data`
-  only between passes, where no top port can show them. The partition's extra
-  bench checks that hold at its own ports and catches a mutant of the same
-  gate in the partition's draw (r07), but a release does not count an extra
-  bench, and the partition's design bench alone catches 28 of 30 and 19 of
-  20. Mutant 97 changes no output: a one-off comparison of the sequencer and
-  loader with and without it proved every output equal, and `make prove`
-  holds the invariant that it would break (r11).
+- Top mutant 105 of draw 23 survives: bit 15 of the sequence number first
+  rises after 32,768 measurements (about 78 million cycles), which no bench
+  run reaches, and it is not equal at the ports (r17). Ten gate-enable
+  survivors of the top are shown equal at the ports by `make prove`, whose
+  proofs use our own models of the clock-gate cell and the SRAM; the top's
+  side of that argument rests on reading the RTL. The mutants check still
+  counts them as survivors. The partition's draws set aside five mutants
+  that hold its ingest clock gate open, by sign-off's own rule, with no
+  proof of ours (r16).
+- Sign-off's DRC has not checked every window of either die. Its draws favour
+  windows with cells, and after the eighth partition draw each new one added
+  0 to 3 windows, so 29 of the partition's 121 windows were never drawn at
+  its own level in 17 draws, and 4 at neither level (two with 13 and 9
+  cells, two under the SRAMs with M5 and M6 wires only). Of the top's 331
+  windows never drawn in 10 draws, 292 hold only a partition's inside and
+  39 hold top-level wiring in the channels, the spine and along the west and
+  south edges (r14). No draw found a marker in a judged rule.
 - The equivalence of RTL and netlist leaves 1,243 of 8,114 compare points of
   the partition, and 45 of 16,909 of the top, to 20,000 random cycles rather
   than proof, as the sign-off command notes.
-- The top's drop report before routing reads 1.52% at `VDD` with vectorless
-  activity, against sign-off's 1.25% with the workload's (r10).
+- The placed design holds 192,928 cells against the first estimate of about
+  217,000, with the interpolator at its largest allowed length. The
+  specification states the placed figures as the planned size (r01, r08).
+- The top's drop report before routing reads 1.52% of 0.63 V at `VDD` with
+  vectorless activity, against sign-off's 1.51% at SS with the workload's.
 - The top's die is 108,471 um2 against its goal of 108,500 um2.
+- `make check-flat-timing` and `make boundary-report` still read the flow's
+  extraction, so their flat setup slack (+24.8 ps) differs from the hand-off's
+  (+32.0 ps on sign-off's extraction and reference).
+- The top's merged views are checked against the top's own timing in `func`
+  only.
 
 RTL freeze is declared at commit cbac839. The one RTL change since is the
 reset synchronizer's bypass (r09), called for by the crossings report.
@@ -103,7 +121,7 @@ layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst).
 
 - `make ci` is the test command that CI runs (`.ci/run`): bench, coverage
-  and mutants of both levels, with the partition's own bench, the
+  and mutants of both levels, each with its own bench, the
   partition's flow through placement with its floorplan and scan targets,
   equivalence of that netlist with the RTL, the route gates' and the
   load-state proof's bad inputs, and the early sign-off of both levels.
@@ -112,12 +130,20 @@ layout, simulation and equivalence tools named in
 - `make handoff` writes the hand-off package to `build/handoff/` from the
   built layouts and sign-off runs, with a manifest of every file and the
   commit.
+- `make drc-review` runs sign-off's DRC over the draws of windows that run
+  r14 lists, two at a time, again wherever a layout changed in content, and
+  tabulates the windows that they covered (`make drc-coverage`).
 - `make route abstract picture` builds the partition to GDS and writes its
   LEF and timing views. `make top` builds the top to GDS.
+- `make signoff-views` writes the partition's views for sign-off, in both
+  modes from sign-off's extraction, once the partition's sign-off run exists
+  (`make signoff` does this in order).
 - `make checks` runs the project's own checks, and `make checks-cases` shows
-  each of them failing on its bad input. `make prove` runs the load-state
-  proof, `make boundary-report` compares the partitions' views with flat
-  timing pin by pin.
+  each of them failing on its bad input. `make prove` runs the formal proofs
+  (load state, datapath gate, read pattern) and `make prove-case` their bad
+  inputs. `make handoff-flat` holds the partition's views to flat timing,
+  and `make boundary-report` compares them pin by pin on the flow's
+  extraction.
 
 The documents are in [doc/](doc/): the specification, the interface, the
 memory map, the hand-off and integration notes and the design review.
