@@ -59,3 +59,28 @@ drc-coverage-case:
 	else \
 	  echo "drc_coverage refuses tests/cases/drc_coverage"; \
 	fi
+
+# WINDOWS NO DRAW REACHED
+# Sign-off's draws favour windows with cells and never reached some of the partition's. The flow's deck runs
+# on those, and only markers wholly inside a window count, outside the rules in which the draws' own
+# markers lie (run r14).
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_STOCK := $(DRC_DRAWS)/toa_chain_*/drc/violations.txt
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --top toa_chain --deck $(DRC_DECK) --stock '$(DRC_STOCK)' --jobs 8
+
+.PHONY: drc-windows drc-windows-case
+drc-windows:
+	@test -s $(DRC_DRAWS)/toa_chain_coverage.csv || { echo "drc_windows: FAIL no coverage table, run drc-coverage first"; exit 1; }
+	@$(drc_windows) --gds build/toa_chain/final.gds --coverage $(DRC_DRAWS)/toa_chain_coverage.csv --out $(DRC_DRAWS)/windows
+
+# The check must refuse a layout with a 5 nm wide M2 wire inside one of those windows.
+drc-windows-case:
+	@mkdir -p $(DRC_DRAWS)/cases
+	@$(PYTHON_EXE) tests/cases/drc_windows/plant.py build/toa_chain/final.gds $(DRC_DRAWS)/cases/planted.gds
+	@if $(drc_windows) --gds $(DRC_DRAWS)/cases/planted.gds --coverage tests/cases/drc_windows/window.csv \
+	    --out $(DRC_DRAWS)/cases/windows > $(DRC_DRAWS)/cases/windows.log 2>&1; then \
+	  cat $(DRC_DRAWS)/cases/windows.log; echo "drc_windows passed a planted M2 wire"; exit 1; \
+	fi
+	@grep -q '^drc_windows: FAIL 1 windows' $(DRC_DRAWS)/cases/windows.log && grep -q 'M2.W' $(DRC_DRAWS)/cases/windows.log \
+	  || { cat $(DRC_DRAWS)/cases/windows.log; echo "drc_windows failed without its verdict"; exit 1; }
+	@echo "drc_windows refuses a planted M2 wire (tests/cases/drc_windows): $$(grep 'M2.W' $(DRC_DRAWS)/cases/windows.log | head -1)"
