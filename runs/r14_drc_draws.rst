@@ -489,10 +489,40 @@ not judge, fall in these rules in each draw:
 time. No marker line repeats within a draw's ``violations.txt`` (checked on
 seed 101 at both levels).
 
+Windows that no draw reached
+----------------------------
+
+Since more draws would add few windows, ``make drc-windows``
+(``scripts/drc_windows.py``) runs the flow's KLayout deck of the platform on
+each partition window that no draw reached. It clips the window, grown by
+0.6 um, from the final GDS, and counts only markers that lie wholly inside
+the window, since the clip cuts shapes at its edge and the deck marks the
+cuts. A marker counts against the check unless its rule is one in which the
+sign-off draws' own markers lie. It first runs on six windows that five or
+more draws checked, where it must agree with sign-off, and then on the 29:
+
+.. code-block:: text
+
+   drc_windows: PASS 6 windows of toa_chain that sign-off passed, 0 markers in 0 rules outside the 12 stock rules of 17 sign-off runs, 128 in them, 4555 in the clips' margins not counted
+   drc_windows: PASS 29 windows of toa_chain that no draw reached, 0 markers in 0 rules outside the 12 stock rules of 17 sign-off runs, 20 in them, 2804 in the clips' margins not counted
+
+``make drc-windows-case`` shows it refusing a layout with a 5 nm wide M2
+wire planted in window c06r03 (``M2.W.1``). With it every window of the
+partition has been checked once, 92 by sign-off and 29 by the stand-in. The
+item stays in ``signoff/pending`` with a reason that starts with ``tool:``.
+
+At the top the same approach does not stand in. On the top's 331 windows
+that no draw reached it found 7,260 markers inside the windows in 38 rules
+outside the draws' rules (front-end rules such as ``WELL.GATE.EX.1`` and
+``LIG.GATE.AUX.1``, and ``V8.W.1``), and on two top windows that sign-off's
+draws had passed (c00r00 and c00r07) it found 210 such markers as well. The
+stand-in therefore disagrees with sign-off at the top, where our clips of the
+partition instances and the M8 and M9 mesh differ from sign-off's, which
+keep every shape that touches the window whole. That cause was not traced
+further, and the top's 331 windows stay unchecked.
+
 What was not run
 ----------------
 
-- 
-- Nothing here runs the deck outside sign-off, and no window was checked by
-  hand. ``scripts/drc_coverage.mk`` is not included from the Makefile, so it
-  runs with ``make -f``.
+- No window was checked by hand.
+- The top's 331 windows that no draw reached are not checked, as above.

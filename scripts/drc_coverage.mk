@@ -63,14 +63,20 @@ drc-coverage-case:
 # WINDOWS NO DRAW REACHED
 # Sign-off's draws favour windows with cells and never reached some of the partition's. The flow's deck runs
 # on those, and only markers wholly inside a window count, outside the rules in which the draws' own
-# markers lie (run r14).
+# markers lie (run r14). At the top the same deck on clips disagrees with sign-off on windows that sign-off
+# passed, so it stands in for the partition alone.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_STOCK := $(DRC_DRAWS)/toa_chain_*/drc/violations.txt
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --top toa_chain --deck $(DRC_DECK) --stock '$(DRC_STOCK)' --jobs 8
 
 .PHONY: drc-windows drc-windows-case
+# Six windows that five or more draws checked come first, and the deck must agree with sign-off there.
 drc-windows:
 	@test -s $(DRC_DRAWS)/toa_chain_coverage.csv || { echo "drc_windows: FAIL no coverage table, run drc-coverage first"; exit 1; }
+	@awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } $$6 >= 5 && count < 6 { $$6 = 0; print; count++ }' \
+	  $(DRC_DRAWS)/toa_chain_coverage.csv > $(DRC_DRAWS)/windows_drawn.csv
+	@$(drc_windows) --gds build/toa_chain/final.gds --coverage $(DRC_DRAWS)/windows_drawn.csv --out $(DRC_DRAWS)/windows_drawn \
+	  | sed 's/that no draw reached/that sign-off passed/'
 	@$(drc_windows) --gds build/toa_chain/final.gds --coverage $(DRC_DRAWS)/toa_chain_coverage.csv --out $(DRC_DRAWS)/windows
 
 # The check must refuse a layout with a 5 nm wide M2 wire inside one of those windows.

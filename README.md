@@ -24,8 +24,8 @@ over many draws of windows. The release build ran from an empty build folder
 on a clean clone of commit 14537b4: `make signoff`, `signoff run
 --record` and `signoff run --release` on each level, then `make handoff`
 (run r20). The layouts came out byte for byte those of release 1.0. CI
-passed on commit 14537b4, and later commits change only documents, records
-and the DRC draws' scripts. Run records are in [runs/](runs/README.rst).
+passed on commit 14537b4, and later commits change only documents, records,
+the DRC draws' scripts and their make include, and the pending list. Run records are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -47,7 +47,7 @@ and the DRC draws' scripts. Run records are in [runs/](runs/README.rst).
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 30 and 20 by its own bench in four draws; top 28 and 19 (release draw), 28 to 30 and 15 to 20 in three more | r16, r17, r20 |
 | Partition views against flat timing | within 5 ps at every pin | -2.6 to +1.6 ps in both modes at SS, TT and FF | r18, r19, r20, `make handoff-flat` |
 | Top views against the top's timing | within 5 ps at every port | within 1.6 ps at SS, TT and FF | r19, r20, `make handoff` |
-| DRC | no marker | no judged marker in 17 partition and 10 top draws; 92 of 121 partition windows (117 with the top's draws), 796 of 1,127 top windows | r14, `make drc-review` |
+| DRC | no marker | no judged marker in 17 partition and 10 top draws over 92 of 121 partition windows and 796 of 1,127 top windows; the partition's other 29 pass `make drc-windows` | r14, `make drc-review`, `make drc-windows` |
 | Sign-off, partition | SIGNOFF PASS at the release bars | SIGNOFF PASS | r20, 14537b4 |
 | Sign-off, top | SIGNOFF PASS at the release bars | SIGNOFF PASS, levels included | r20, 14537b4 |
 
@@ -55,7 +55,8 @@ and the DRC draws' scripts. Run records are in [runs/](runs/README.rst).
 
 Both levels give SIGNOFF PASS in whole runs with `--record` and at the release
 bars, and every project check of `make checks` passes, flat timing across the
-hierarchy and `make handoff-flat` included. Nothing is pending.
+hierarchy and `make handoff-flat` included. The one pending row is the DRC
+windows that sign-off's draws did not reach (below).
 
 - The partition's views for sign-off and the hand-off are written in `func`
   and in `shift` and merged into one view a corner in which `test_mode`
@@ -86,14 +87,17 @@ Other points that remain:
   counts them as survivors. The partition's draws set aside five mutants
   that hold its ingest clock gate open, by sign-off's own rule, with no
   proof of ours (r16).
-- Sign-off's DRC has not checked every window of either die. Its draws favour
-  windows with cells, and after the eighth partition draw each new one added
-  0 to 3 windows, so 29 of the partition's 121 windows were never drawn at
-  its own level in 17 draws, and 4 at neither level (two with 13 and 9
-  cells, two under the SRAMs with M5 and M6 wires only). Of the top's 331
-  windows never drawn in 10 draws, 292 hold only a partition's inside and
-  39 hold top-level wiring in the channels, the spine and along the west and
-  south edges (r14). No draw found a marker in a judged rule.
+- Sign-off's DRC has not checked every window of either die, and this stands
+  in `signoff/pending` with a reason that starts with `tool:`. Its draws
+  favour windows with cells, and after the eighth partition draw each new one
+  added 0 to 3 windows, so 29 of the partition's 121 windows were never drawn
+  in 17 draws. `make drc-windows`, our own stand-in, runs the flow's deck on
+  those 29 and passes, after it agrees with sign-off on six windows that the
+  draws checked. Of the top's 331 windows never drawn in 10 draws, 292 hold
+  only a partition's inside and 39 hold top-level wiring in the channels, the
+  spine and along the west and south edges. They stay unchecked, since the
+  stand-in disagrees with sign-off on top windows that sign-off passed (r14).
+  No draw found a marker in a judged rule.
 - The equivalence of RTL and netlist leaves 1,243 of 8,114 compare points of
   the partition, and 45 of 16,909 of the top, to 20,000 random cycles rather
   than proof, as the sign-off command notes.
@@ -132,7 +136,9 @@ layout, simulation and equivalence tools named in
   commit.
 - `make drc-review` runs sign-off's DRC over the draws of windows that run
   r14 lists, two at a time, again wherever a layout changed in content, and
-  tabulates the windows that they covered (`make drc-coverage`).
+  tabulates the windows that they covered (`make drc-coverage`). `make
+  drc-windows` runs the flow's deck on the partition's windows that no draw
+  reached.
 - `make route abstract picture` builds the partition to GDS and writes its
   LEF and timing views. `make top` builds the top to GDS.
 - `make signoff-views` writes the partition's views for sign-off, in both
