@@ -55,8 +55,9 @@ the DRC draws' scripts and their make include, and the pending list. Run records
 
 Both levels give SIGNOFF PASS in whole runs with `--record` and at the release
 bars, and every project check of `make checks` passes, flat timing across the
-hierarchy and `make handoff-flat` included. The one pending row is the DRC
-windows that sign-off's draws did not reach (below).
+hierarchy and `make handoff-flat` included. Two items stand in
+`signoff/pending`: the DRC windows that sign-off's draws did not reach, and
+the top's mutant 105 of the draw with seed 23 (below).
 
 - The partition's views for sign-off and the hand-off are written in `func`
   and in `shift` and merged into one view a corner in which `test_mode`
@@ -78,7 +79,7 @@ windows that sign-off's draws did not reach (below).
 
 Other points that remain:
 
-- Top mutant 105 of draw 23 survives: bit 15 of the sequence number first
+- Top mutant 105 of draw 23 survives, and stands in `signoff/pending`: bit 15 of the sequence number first
   rises after 32,768 measurements (about 78 million cycles), which no bench
   run reaches, and it is not equal at the ports (r17). Ten gate-enable
   survivors of the top are shown equal at the ports by `make prove`, whose
