@@ -6,8 +6,23 @@ include tools/tools.mk
 KIT_DIR := build/kit
 export KIT_DIR
 
+# SPEED GRADE
+# GRADE=1200 builds and signs off the 1.2 GHz grade in folders of its own. The constraints read the grade
+# from the environment, and sign-off's configurations of each grade give it to them.
+GRADE ?= 1100
+ifeq ($(GRADE),1100)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1200)
+GRADE_SUFFIX := _1200
+else
+$(error GRADE is 1100 or 1200, not '$(GRADE)')
+endif
+export GRADE
+CHAIN_LEVEL := toa_chain$(GRADE_SUFFIX)
+TOP_LEVEL := toa_combiner$(GRADE_SUFFIX)
+
 # PARTITION
-CHAIN_BUILD := build/toa_chain
+CHAIN_BUILD := build/$(CHAIN_LEVEL)
 CHAIN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_chain.json"))["files"]))')
 ifeq ($(strip $(CHAIN_RTL)),)
 $(error no RTL files for toa_chain in designs/toa_chain.json)
@@ -31,9 +46,14 @@ $(KIT_DIR)/.done: scripts/kit_setup.sh
 # SYNTHESIS
 synth: $(CHAIN_NETLIST)
 
+# Both grades synthesize the partition at the 1.1 GHz period and keep its outline at the floorplan's 52%
+# utilization. At 0.833 ns its cells came out 2.3% larger (run r21), which the released outline can't hold,
+# so the 1.2 GHz grade is closed after placement.
+CHAIN_SYNTH_GRADE := 1100
+
 $(CHAIN_NETLIST): $(CHAIN_RTL) $(CHAIN_SDC) $(SYNTH_SCRIPT) flow/common/cells.tcl $(KIT_DIR)/.done
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) top=toa_chain kit=$(KIT_DIR) "sources=$(CHAIN_RTL)" sdc=$(CHAIN_SDC) \
+	GRADE=$(CHAIN_SYNTH_GRADE) $(SYNTH) $(SYNTH_SCRIPT) top=toa_chain kit=$(KIT_DIR) "sources=$(CHAIN_RTL)" sdc=$(CHAIN_SDC) \
 	  out=$(@D) cells=flow/common/cells.tcl threads=$(THREADS) resets=rst_core_n > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep '^synthesis:' $(@D)/synth.log
@@ -240,9 +260,9 @@ clean-chain:
 # Reduced copies of the layout pictures for runs/ and the README.
 .PHONY: runs-pictures
 runs-pictures: $(CHAIN_BUILD)/routed.png
-	convert $(CHAIN_BUILD)/routed.png -resize 600x600 -colors 128 runs/toa_chain_routed.png
-	test ! -s build/toa_combiner/routed.png || convert build/toa_combiner/routed.png -resize 900x -colors 128 runs/toa_combiner_routed.png
-	test ! -s build/toa_combiner/placed.png || convert build/toa_combiner/placed.png -resize 900x -colors 128 runs/toa_combiner_placed.png
+	convert $(CHAIN_BUILD)/routed.png -resize 600x600 -colors 128 runs/$(CHAIN_LEVEL)_routed.png
+	test ! -s $(TOP_BUILD)/routed.png || convert $(TOP_BUILD)/routed.png -resize 900x -colors 128 runs/$(TOP_LEVEL)_routed.png
+	test ! -s $(TOP_BUILD)/placed.png || convert $(TOP_BUILD)/placed.png -resize 900x -colors 128 runs/$(TOP_LEVEL)_placed.png
 
 # SIGN-OFF
 # Every level from the checkout to GDS, ECO stages included, then the sign-off command on each level (the
@@ -252,9 +272,9 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 .PHONY: signoff
 signoff: route abstract picture top
 	status=0; \
-	signoff run signoff/toa_chain.toml || status=1; \
+	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-ir || status=1; \
-	signoff run signoff/toa_combiner.toml || status=1; \
+	signoff run signoff/$(TOP_LEVEL).toml || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

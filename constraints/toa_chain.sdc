@@ -10,10 +10,20 @@ if {$mode ni {func shift}} {
   error "toa_chain.sdc: unknown mode '$mode'"
 }
 
+# SPEED GRADE
+# The grade comes from the variable grade, which sign-off's configurations set, or else from GRADE in the
+# environment. Setup uncertainty is the specification's 3% of the period, as its limits round it.
+if {![info exists grade]} {
+  set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1100}]
+}
+set grade_clock {1100 {909 27.3} 1200 {833 25}}
+if {![dict exists $grade_clock $grade]} {
+  error "toa_chain.sdc: unknown grade '$grade'"
+}
+
 # CLOCK
 if {$mode eq "func"} {
-  set period 909
-  set setup_uncertainty 27.3
+  lassign [dict get $grade_clock $grade] period setup_uncertainty
 } else {
   set period 10000
   set setup_uncertainty 300

@@ -1,7 +1,19 @@
+# SPEED GRADE
+# The grade comes from the variable grade, which sign-off's configurations set, or else from GRADE in the
+# environment. Setup uncertainty is the specification's 3% of the period, as its limits round it.
+if {![info exists grade]} {
+  set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1100}]
+}
+set grade_clock {1100 {909 27.3} 1200 {833 25}}
+if {![dict exists $grade_clock $grade]} {
+  error "toa_combiner_func.sdc: unknown grade '$grade'"
+}
+lassign [dict get $grade_clock $grade] core_period core_setup_uncertainty
+
 # CLOCKS
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
-set_clock_uncertainty -setup 27.3 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -78,7 +90,7 @@ set_output_delay {*}$fabric -max 450 [get_ports {scan_out[35]}]
 # RESETS
 # The reset pins are asynchronous and reach only the first stage of their two-flop synchronizers here.
 # Bound the wire to that stage to one core period, so a reset edge is seen at most one cycle late.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 # A reset edge has no hold relation to either clock, the synchronizer resolves it.
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
@@ -86,8 +98,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # The snapshot handshake crosses both ways through two-flop synchronizers, and the committed set
 # is held stable from acknowledge to the end of the request. Bound every crossing to one core period
 # so the qualified data settles before the synchronized acknowledge is seen.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

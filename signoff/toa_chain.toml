@@ -18,10 +18,12 @@ corner = "$power_corner"
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_chain.sdc"]
+vars = { grade = "1100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/toa_chain.sdc"]
+vars = { grade = "1100" }
 
 [[macro]]
 name = "fakeram7_256x32"

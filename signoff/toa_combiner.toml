@@ -20,10 +20,12 @@ corner = "$power_corner"
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_combiner_func.sdc"]
+vars = { grade = "1100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/toa_combiner_shift.sdc"]
+vars = { grade = "1100" }
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -32,6 +32,10 @@ proc snap {value step} {
 }
 set core_width [snap [expr {4 * (2 * $macro_width + $macro_channel) + 5 * $pair_gap}] $site_width]
 set core_height [snap [expr {($cell_area + $macro_area) / ($utilization * $core_width)}] [expr {2 * $row_height}]]
+if {[info exists fixed_core_height]} {
+  require {$core_height <= $fixed_core_height + 1e-6} "cells need a core of $core_height um, over the fixed $fixed_core_height um"
+  set core_height $fixed_core_height
+}
 require {$core_height > $macro_height + $macro_south_margin + 10} "core of $core_height um is too low for the macro row"
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,3 +1,6 @@
+# SPEED GRADE
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1100}]
+
 # FLOORPLAN
 set utilization 0.52                 ;# standard-cell and macro area over the core
 set macro_channel 8.0                ;# pin channel shared by a facing pair of macros
@@ -6,6 +9,10 @@ set macro_south_margin 1.08          ;# core edge to the macro row
 set core_margin 1.08                 ;# die to core on every side
 set row_height 0.27
 set site_width 0.054
+# The 1.2 GHz grade keeps the released core of 105.408 x 102.06 um, so that the top's floorplan stays as it is.
+if {$grade eq 1200} {
+  set fixed_core_height 102.06
+}
 
 # MACROS
 set macro_master fakeram7_256x32

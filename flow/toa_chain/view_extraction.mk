@@ -2,7 +2,7 @@
 # The partition's timing views read sign-off's extraction of their corner, so the partition's sign-off
 # run comes before its views. A view session gets VIEW_SPEF=$(call chain_view_spef,CORNER) and
 # the check's stamp as a prerequisite.
-CHAIN_VIEW_SIGNOFF ?= build/signoff/toa_chain
+CHAIN_VIEW_SIGNOFF ?= build/signoff/$(CHAIN_LEVEL)
 CHAIN_VIEW_LAYOUT ?= $(CHAIN_BUILD)/final.def
 chain_view_spef = $(CHAIN_VIEW_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF)).spef
 CHAIN_VIEW_SPEFS = $(foreach corner,slow typical fast,$(call chain_view_spef,$(corner)))

@@ -1,5 +1,5 @@
 # TOP LEVEL
-TOP_BUILD := build/toa_combiner
+TOP_BUILD := build/$(TOP_LEVEL)
 TOP_FUNC_SDC := constraints/toa_combiner_func.sdc
 TOP_SHIFT_SDC := constraints/toa_combiner_shift.sdc
 TOP_RTL := rtl/toa_pkg.sv $(filter-out rtl/toa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -9,9 +9,9 @@ TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/comm
 
 # The partition enters the top by its abstract and slow-corner timing view. TOP_CHAIN_VIEWS = typical
 # derates an abstract that was written at one corner alone as a typical-only view.
-TOP_CHAIN_LEF ?= build/toa_chain/toa_chain.lef
-TOP_CHAIN_LIB ?= build/toa_chain/toa_chain_slow.lib
-TOP_CHAIN_FAST_LIB ?= build/toa_chain/toa_chain_fast.lib
+TOP_CHAIN_LEF ?= $(CHAIN_BUILD)/toa_chain.lef
+TOP_CHAIN_LIB ?= $(CHAIN_BUILD)/toa_chain_slow.lib
+TOP_CHAIN_FAST_LIB ?= $(CHAIN_BUILD)/toa_chain_fast.lib
 TOP_CHAIN_VIEWS ?= corners
 
 TOP_ENV := KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) THREADS=$(THREADS) \
@@ -69,7 +69,7 @@ $(TOP_BUILD)/place_setup.rpt: $(TOP_BUILD)/detail_place.odb flow/toa_combiner/re
 # no layout, in the partition as in the kit's flow.
 TOP_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(TOP_CHAIN_LEF)
-TOP_CHAIN_GDS ?= build/toa_chain/final.gds
+TOP_CHAIN_GDS ?= $(CHAIN_BUILD)/final.gds
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_CHAIN_GDS) flow/common/merge_gds.py
 	python3 flow/common/merge_gds.py --def $< --technology $(KIT_DIR)/KLayout/asap7.lyt \
@@ -103,7 +103,7 @@ signoff-bumps: $(TOP_BUILD)/power_sources.toml
 
 # The partitions draw the power of the partition's own sign-off run, which must stand before this report and
 # be of its corner (SS, as the slow views that the report reads).
-TOP_CHAIN_SIGNOFF_REPORT ?= build/signoff/toa_chain/report.json
+TOP_CHAIN_SIGNOFF_REPORT ?= build/signoff/$(CHAIN_LEVEL)/report.json
 
 top-ir: $(TOP_BUILD)/ir.rpt
 
