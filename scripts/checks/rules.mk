@@ -261,3 +261,25 @@ check-memory-map-case:
 	grep -E '^memory_map: FAIL [0-9]+ mismatch' $(CHECKS_BUILD)/memory_map_case.log \
 	  || { tail -5 $(CHECKS_BUILD)/memory_map_case.log; echo "memory_map failed without a mismatch"; exit 1; }; \
 	echo "memory_map refuses tests/cases/memory_map_wrong_instance.rst"
+
+# BOUNDARY TIMING
+# The worst path through each partition pin, timed once with the partitions' views and once flat, at the
+# slow and the fast corner, and the two readings compared. A report for the run records, not a gate.
+BOUNDARY_BUILD := build/checks/boundary
+BOUNDARY_ENV = KIT_DIR=$(KIT_DIR) CHAIN_NETLIST=build/toa_chain/final.v CHAIN_SPEF=build/toa_chain/final.spef \
+               CHAIN_LEF=$(TOP_CHAIN_LEF) TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+               SDC=$(TOP_FUNC_SDC)
+
+.PHONY: boundary-report
+boundary-report:
+	mkdir -p $(BOUNDARY_BUILD)
+	@for corner in slow fast; do \
+	  for views in 1 0; do \
+	    $(BOUNDARY_ENV) CORNER=$$corner VIEWS=$$views CHAIN_LIB=build/toa_chain/toa_chain_$$corner.lib \
+	      OUT=$(BOUNDARY_BUILD)/$${corner}_$$views.txt $(PNR) scripts/checks/boundary_slacks.tcl \
+	      > $(BOUNDARY_BUILD)/$${corner}_$$views.log 2>&1 || { tail -5 $(BOUNDARY_BUILD)/$${corner}_$$views.log; exit 1; }; \
+	  done; \
+	  python3 scripts/checks/boundary_compare.py --views $(BOUNDARY_BUILD)/$${corner}_1.txt \
+	    --flat $(BOUNDARY_BUILD)/$${corner}_0.txt --label $$corner || exit 1; \
+	done > $(BOUNDARY_BUILD)/report.txt; \
+	status=$$?; cat $(BOUNDARY_BUILD)/report.txt; exit $$status
