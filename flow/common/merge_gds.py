@@ -86,5 +86,8 @@ extra = [layout.cell(index).name for index in layout.each_top_cell() if index !=
 for name in extra:
     layout.delete_cell_rec(layout.cell(name).cell_index())
 
-layout.write(args.out)
+# Without the header timestamps the same layout always gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"merge_gds: {top.name} with {len(list(top.called_cells()))} cells, {vias} vias, written to {args.out}")
