@@ -27,7 +27,10 @@ proc data_ports {} {
 # again from its own view of the design: flat timing then takes a partition register. The budgets are
 # counted instead from the register that sign-off's run of the level took, as its effective constraints
 # name it, so that every reading holds the ports to the same clock arrival.
-proc read_sdc_at_reference {sdc reference_sdc copy} {
+proc reference_registers {reference_sdc} {
+  if {![file isfile $reference_sdc]} {
+    error "tables: no effective constraints $reference_sdc"
+  }
   set file [open $reference_sdc]
   set effective [read $file]
   close $file
@@ -39,6 +42,14 @@ proc read_sdc_at_reference {sdc reference_sdc copy} {
     }
     dict set ::reference_pins $clock $pin
   }
+  if {![dict size $::reference_pins]} {
+    error "tables: $reference_sdc names no reference register"
+  }
+  return $::reference_pins
+}
+
+proc read_sdc_at_reference {sdc reference_sdc copy} {
+  reference_registers $reference_sdc
   set file [open $sdc]
   set text [read $file]
   close $file

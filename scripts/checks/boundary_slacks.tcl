@@ -1,44 +1,29 @@
 # SETTINGS
-foreach name {KIT_DIR CORNER VIEWS CHAIN_NETLIST CHAIN_SPEF CHAIN_LEF CHAIN_LIB TOP_NETLIST TOP_SPEF SDC OUT} {
+foreach name {KIT_DIR THREADS CORNER VIEWS SDC REFERENCE_SDC CONSTRAINTS_COPY OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "boundary: $name is not set" }
 }
-set kit $::env(KIT_DIR)
-set corner $::env(CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
-
-# LIBRARIES
-suppress_message STA 1140
-suppress_message STA 1122
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} { read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $kit/lef/fakeram7_256x32.lef
-foreach vt {RVT LVT SLVT} {
-  foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                   OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
-                   SEQ_${vt}_${process}_nldm_220123.lib] {
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_$group
-  }
-}
-read_liberty $kit/lib/NLDM/fakeram7_256x32.lib
 
 # DESIGN
-# Flat: both netlists, one partition extraction read under each copy's path. Views: the top with the
-# partition's abstract and timing view of the same corner.
+# Flat: both netlists, one partition extraction read under each copy's path. Views: the top's final
+# database with the partition's abstract and timing view of the same corner, as the top's own timing
+# reads it. Both count the port budgets from the same reference registers.
 if {$::env(VIEWS)} {
-  read_lef $::env(CHAIN_LEF)
-  read_liberty $::env(CHAIN_LIB)
-  read_verilog $::env(TOP_NETLIST)
-  link_design toa_combiner
+  source flow/handoff/tables.tcl
+  set ::env(LEVEL) toa_combiner
+  source flow/handoff/session.tcl
+  read_spef $::env(TOP_SPEF)
+  set ::clock_tree_built 1
+  set ::mode func
+  if {$::env(REFERENCE_SDC) eq "own"} {
+    read_sdc $::env(SDC)
+  } else {
+    read_sdc_at_reference $::env(SDC) $::env(REFERENCE_SDC) $::env(CONSTRAINTS_COPY)
+  }
+  read_spef $::env(TOP_SPEF)
 } else {
-  read_verilog $::env(CHAIN_NETLIST)
-  read_verilog $::env(TOP_NETLIST)
-  link_design -hier toa_combiner
-  foreach index {0 1 2 3 4 5 6 7} { read_spef -path u_chain_$index $::env(CHAIN_SPEF) }
+  set ::env(MODE) func
+  source flow/handoff/flat_design.tcl
 }
-read_spef $::env(TOP_SPEF)
-set ::clock_tree_built 1
-set ::mode func
-read_sdc $::env(SDC)
 
 # SLACKS
 # The worst path through each partition pin, for setup and for hold.
@@ -57,4 +42,4 @@ foreach index {0 1 2 3 4 5 6 7} {
   }
 }
 close $out
-puts "boundary: $corner [expr {$::env(VIEWS) ? {views} : {flat}}] slacks written to $::env(OUT)"
+puts "boundary: $::env(CORNER) [expr {$::env(VIEWS) ? {views} : {flat}}] slacks written to $::env(OUT)"

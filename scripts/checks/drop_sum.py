@@ -2,7 +2,6 @@
 import argparse
 import glob
 import json
-import os
 import re
 import sys
 from dataclasses import dataclass
@@ -29,18 +28,22 @@ class LevelDrop:
     rails: dict
 
 
-def level_drops(pattern):
-    """Drop per rail of one level, with the corner and supply it is a share of, from the newest
-    sign-off report that the pattern finds."""
-    reports = sorted(glob.glob(pattern), key=os.path.getmtime)
+def level_drops(pattern, level=None):
+    """Drop per rail of one level, with the corner and supply it is a share of, from the one sign-off
+    report that the pattern finds. With a level, the report must be a run of that level."""
+    reports = sorted(glob.glob(pattern))
     if not reports:
         fail(f"no sign-off report matches {pattern}")
-    path = reports[-1]
+    if len(reports) > 1:
+        fail(f"{len(reports)} sign-off reports match {pattern}: {', '.join(reports)}")
+    path = reports[0]
     try:
         with open(path) as report_file:
             report = json.load(report_file)
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
+    if level is not None and report.get("name") != level:
+        fail(f"{path} is a run of {report.get('name')}, not of {level}")
     figures = report.get("figures", {})
     checks = report.get("checks", {})
     for name in ("ir_drop_pct", "ir_drop_mv"):
@@ -81,12 +84,15 @@ def level_drops(pattern):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--partition", default="build/signoff*/toa_chain/report.json")
-    parser.add_argument("--top", default="build/signoff*/toa_combiner/report.json")
+    parser.add_argument("--partition", default="build/signoff/toa_chain/report.json")
+    parser.add_argument("--top", default="build/signoff/toa_combiner/report.json")
+    parser.add_argument("--partition-level", help="sign-off level that the partition's run must be of")
+    parser.add_argument("--top-level", help="sign-off level that the top's run must be of")
     parser.add_argument("--corner", default=CORNER, help="the corner that both levels' power and drop must be of")
     args = parser.parse_args()
 
-    levels = {level: level_drops(pattern) for level, pattern in (("partition", args.partition), ("top", args.top))}
+    levels = {level: level_drops(pattern, name) for level, pattern, name in
+              (("partition", args.partition, args.partition_level), ("top", args.top, args.top_level))}
 
     # The shares add only when both levels are of one corner and one supply.
     for level, drop in levels.items():

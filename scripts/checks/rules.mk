@@ -1,15 +1,18 @@
 # PROJECT CHECKS
 # Each check prints one verdict line with its figure and fails on a miss or when it cannot run. Each
 # *-case target runs a check on its bad input in tests/cases and passes only when the check fails there.
-CHECKS_BUILD := build/checks
+# Every check reads the builds and sign-off runs of the grade that GRADE selects, and writes into a folder
+# of that grade.
+CHECKS_BUILD := build/checks$(GRADE_SUFFIX)
+CHECKS_SIGNOFF := build/signoff
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_combiner.json"))["files"]))')
 CHECKS_CELLS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 CHECKS_BENCH := tb/models/fakeram7_256x32.sv scripts/checks/toa_read_probe.sv scripts/checks/toa_check_bench.sv
 
-CHECK_CHAIN_DEF = $(firstword $(wildcard build/toa_chain/final.def) build/toa_chain/placed.def)
-CHECK_TOP_DEF = $(firstword $(wildcard build/toa_combiner/final.def) build/toa_combiner/placed.def)
-CHECK_CHAIN_ROUTED = $(wildcard build/toa_chain/final.def)
-CHECK_TOP_ROUTED = $(wildcard build/toa_combiner/final.def)
+CHECK_CHAIN_DEF = $(firstword $(wildcard $(CHAIN_BUILD)/final.def) $(CHAIN_BUILD)/placed.def)
+CHECK_TOP_DEF = $(firstword $(wildcard $(TOP_BUILD)/final.def) $(TOP_BUILD)/placed.def)
+CHECK_CHAIN_ROUTED = $(wildcard $(CHAIN_BUILD)/final.def)
+CHECK_TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.def)
 
 .PHONY: checks checks-cases check-four-state check-reset-bypass check-latency check-vt-mix check-utilization \
         check-channels check-layers check-drop-sum check-flat-timing check-four-state-case check-reset-bypass-case \
@@ -80,7 +83,7 @@ check-vt-mix-case:
 # The check reads the flow's floorplan as it stands and never rebuilds it.
 check-utilization:
 	mkdir -p $(CHECKS_BUILD)
-	FLOORPLAN=build/toa_chain/floorplan.odb KIT_DIR=$(KIT_DIR) $(PNR) scripts/checks/utilization.tcl > $(CHECKS_BUILD)/utilization.log 2>&1; \
+	FLOORPLAN=$(CHAIN_BUILD)/floorplan.odb KIT_DIR=$(KIT_DIR) $(PNR) scripts/checks/utilization.tcl > $(CHECKS_BUILD)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization:' $(CHECKS_BUILD)/utilization.log || tail -5 $(CHECKS_BUILD)/utilization.log; \
 	  test $$status -eq 0 && grep -q '^utilization: PASS' $(CHECKS_BUILD)/utilization.log
 
@@ -117,20 +120,25 @@ check-layers-case:
 	fi
 
 # IR DROP OVER BOTH LEVELS
-# The targets hold at SS. DROP_SUM_CORNER = TT sums the typical runs for comparison.
+# The targets hold at SS. DROP_SUM_CORNER = TT sums the typical runs for comparison. Each level's run must
+# be the grade's own, by its folder and by the name in its report.
 DROP_SUM_CORNER ?= SS
-DROP_SUM_RUNS ?= build/signoff*
+DROP_SUM_RUNS ?= $(CHECKS_SIGNOFF)
 
 check-drop-sum:
-	python3 scripts/checks/drop_sum.py --partition '$(DROP_SUM_RUNS)/toa_chain/report.json' \
-	  --top '$(DROP_SUM_RUNS)/toa_combiner/report.json' --corner $(DROP_SUM_CORNER)
+	python3 scripts/checks/drop_sum.py --partition '$(DROP_SUM_RUNS)/$(CHAIN_LEVEL)/report.json' --partition-level $(CHAIN_LEVEL) \
+	  --top '$(DROP_SUM_RUNS)/$(TOP_LEVEL)/report.json' --top-level $(TOP_LEVEL) --corner $(DROP_SUM_CORNER)
 
-# The bad inputs are a partition over its share at SS, and two levels within their shares at TT alone.
+# The bad inputs are a partition over its share at SS, two levels within their shares at TT alone, and the
+# 1.1 GHz runs read as those of the 1.2 GHz grade.
 check-drop-sum-case:
 	@status=0; \
-	for case in "drop_sum:FAIL 3.100% on VDD" "drop_sum_typical:FAIL the partition's power and drop are at TT"; do \
+	for case in "drop_sum:FAIL 3.100% on VDD:toa_chain" "drop_sum_typical:FAIL the partition's power and drop are at TT:toa_chain" \
+	    "drop_sum:FAIL tests/cases/drop_sum/toa_chain/report.json is a run of toa_chain, not of toa_chain_1200:toa_chain_1200"; do \
 	  folder=tests/cases/$${case%%:*}; \
-	  if output=$$(python3 scripts/checks/drop_sum.py --partition $$folder/toa_chain/report.json \
+	  level=$${case##*:}; \
+	  case=$${case%:*}; \
+	  if output=$$(python3 scripts/checks/drop_sum.py --partition $$folder/toa_chain/report.json --partition-level $$level \
 	      --top $$folder/toa_combiner/report.json); then \
 	    echo "$$output"; echo "drop_sum passed $$folder"; status=1; \
 	  elif echo "$$output" | grep -qF "drop_sum: $${case#*:}"; then \
@@ -142,32 +150,82 @@ check-drop-sum-case:
 	exit $$status
 
 # FLAT TIMING
-# Both modes, each in a session of its own, since a session keeps the constraints it has read.
-CHECK_FLAT_ENV := KIT_DIR=$(KIT_DIR) CHAIN_NETLIST=build/toa_chain/final.v CHAIN_SPEF=build/toa_chain/final.spef \
-                  TOP_NETLIST=build/toa_combiner/final.v TOP_SPEF=build/toa_combiner/final.spef
+# Both final netlists linked into one design, one session a mode and corner, as the hand-off's flat reading
+# does: each level with sign-off's extraction of that corner, and the port budgets counted from the
+# reference registers that sign-off's run of the top took (its effective constraints). A missing
+# extraction or reference fails, and so does a sign-off run of another layout.
+CHECK_FLAT_CORNERS := SS:slow TT:typical FF:fast
+CHECK_CHAIN_SIGNOFF = $(CHECKS_SIGNOFF)/$(CHAIN_LEVEL)
+CHECK_TOP_SIGNOFF = $(CHECKS_SIGNOFF)/$(TOP_LEVEL)
+CHECK_FLAT_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(CHAIN_BUILD) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) THREADS=$(THREADS) \
+                 CHAIN_NETLIST=$(CHAIN_BUILD)/final.v TOP_NETLIST=$(TOP_BUILD)/final.v
 
-check-flat-timing:
+# $(1) sign-off level, $(2) its build, $(3) design
+check_extraction = python3 scripts/checks/signoff_extraction.py --level $(1) --report $(CHECKS_SIGNOFF)/$(1)/report.json \
+  --layout $(2)/final.def --design $(3) $(foreach corner,$(CHECK_FLAT_CORNERS),--spef $(CHECKS_SIGNOFF)/$(1)/parasitics/$(firstword $(subst :, ,$(corner))).spef)
+
+.PHONY: check-signoff-extraction check-flat-timing-flow-estimate
+check-signoff-extraction:
+	@$(call check_extraction,$(CHAIN_LEVEL),$(CHAIN_BUILD),toa_chain)
+	@$(call check_extraction,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner)
+
+# $(1) log, $(2) the session's own environment. Sets status to 1 on a failure.
+check_flat_session = $(CHECK_FLAT_ENV) $(2) $(PNR) scripts/checks/flat_timing.tcl > $(1) 2>&1 || status=1; \
+  grep '^flat_timing:' $(1) || { tail -5 $(1); echo "flat_timing: FAIL no verdict in $(1)"; status=1; }; \
+  ! grep -E '\[(WARNING|ERROR) STA-' $(1) || { echo "flat_timing: FAIL timer warnings in $(1)"; status=1; }
+
+check-flat-timing: check-signoff-extraction
 	mkdir -p $(CHECKS_BUILD)
-	status=0; \
+	@status=0; \
 	for mode in func shift; do \
-	  $(CHECK_FLAT_ENV) MODE=$$mode SDC=constraints/toa_combiner_$$mode.sdc $(PNR) scripts/checks/flat_timing.tcl \
-	    > $(CHECKS_BUILD)/flat_timing_$$mode.log 2>&1 || status=1; \
-	  grep '^flat_timing:' $(CHECKS_BUILD)/flat_timing_$$mode.log \
-	    || { tail -5 $(CHECKS_BUILD)/flat_timing_$$mode.log; echo "flat_timing: FAIL $$mode gave no verdict"; status=1; }; \
+	  for corner in $(CHECK_FLAT_CORNERS); do \
+	    role=$${corner#*:}; corner=$${corner%:*}; \
+	    $(call check_flat_session,$(CHECKS_BUILD)/flat_timing_$${mode}_$$corner.log,MODE=$$mode CORNER=$$role \
+	      SDC=constraints/toa_combiner_$$mode.sdc CHAIN_SPEF=$(CHECK_CHAIN_SIGNOFF)/parasitics/$$corner.spef \
+	      TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef \
+	      REFERENCE_SDC=$(CHECK_TOP_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	      CONSTRAINTS_COPY=$(CHECKS_BUILD)/flat_timing_$${mode}_$$corner.sdc); \
+	  done; \
 	done; \
 	exit $$status
 
-# The bad input is a top that places one partition where eight belong.
+# The flow's estimate, for a layout that has no sign-off run yet: the flow's own extraction of each level
+# (final.spef, one for every corner) and the constraints' own choice of reference register, at SS and FF.
+# It is never the figure that the documents quote.
+check-flat-timing-flow-estimate:
+	mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS:slow FF:fast; do \
+	    role=$${corner#*:}; corner=$${corner%:*}; \
+	    $(call check_flat_session,$(CHECKS_BUILD)/flat_timing_flow_estimate_$${mode}_$$corner.log,MODE=$$mode CORNER=$$role \
+	      SDC=constraints/toa_combiner_$$mode.sdc CHAIN_SPEF=$(CHAIN_BUILD)/final.spef TOP_SPEF=$(TOP_BUILD)/final.spef \
+	      REFERENCE_SDC=own CONSTRAINTS_COPY=none); \
+	  done; \
+	done; \
+	exit $$status
+
+# The bad inputs are a top that places one partition where eight belong, and effective constraints that
+# name no reference register.
+# $(1) name of the case, $(2) top netlist, $(3) effective constraints, $(4) the verdict's text
+define check_flat_case
+	@KIT_DIR=$(KIT_DIR) BUILD_DIR=$(CHAIN_BUILD) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) THREADS=$(THREADS) \
+	  CHAIN_NETLIST=tests/cases/flat_timing_chain.v CHAIN_SPEF=tests/cases/flat_timing.spef \
+	  TOP_NETLIST=$(2) TOP_SPEF=tests/cases/flat_timing.spef MODE=func CORNER=slow \
+	  SDC=constraints/toa_combiner_func.sdc REFERENCE_SDC=$(3) CONSTRAINTS_COPY=$(CHECKS_BUILD)/cases/flat_timing_$(1).sdc \
+	  $(PNR) scripts/checks/flat_timing.tcl > $(CHECKS_BUILD)/cases/flat_timing_$(1).log 2>&1; \
+	status=$$?; \
+	grep '^flat_timing: FAIL' $(CHECKS_BUILD)/cases/flat_timing_$(1).log; \
+	if [ $$status -eq 0 ]; then echo "flat_timing passed $(2) with $(3)"; exit 1; fi; \
+	grep -q '^flat_timing: FAIL .*$(4)' $(CHECKS_BUILD)/cases/flat_timing_$(1).log \
+	  || { tail -5 $(CHECKS_BUILD)/cases/flat_timing_$(1).log; echo "flat_timing failed $(1) without its verdict"; exit 1; }; \
+	echo "flat_timing refuses $(2) with $(3)"
+endef
+
 check-flat-timing-case: $(KIT_DIR)/.done
-	@mkdir -p $(CHECKS_BUILD)
-	@if KIT_DIR=$(KIT_DIR) CHAIN_NETLIST=tests/cases/flat_timing_chain.v CHAIN_SPEF=tests/cases/flat_timing.spef \
-	    TOP_NETLIST=tests/cases/flat_timing_top.v TOP_SPEF=tests/cases/flat_timing.spef \
-	    MODE=func SDC=constraints/toa_combiner_func.sdc $(PNR) scripts/checks/flat_timing.tcl \
-	    > $(CHECKS_BUILD)/flat_timing_case.log 2>&1; then \
-	  echo "flat_timing passed tests/cases/flat_timing_top.v"; exit 1; \
-	fi; \
-	grep '^flat_timing: FAIL' $(CHECKS_BUILD)/flat_timing_case.log \
-	  && echo "flat_timing refuses tests/cases/flat_timing_top.v"
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(call check_flat_case,partitions,tests/cases/flat_timing_top.v,tests/cases/flat_timing_reference.sdc,1 partitions in the linked top)
+	$(call check_flat_case,reference,tests/cases/flat_timing_top.v,tests/cases/flat_timing_no_reference.sdc,names no reference register)
 
 # SCAN SHIFT
 # Every chain of both levels is shifted in the stitched netlists with the kit's cell models. The kit models
@@ -176,8 +234,8 @@ SCAN_BUILD := $(CHECKS_BUILD)/scan
 SCAN_KIT_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(KIT_DIR)/verilog/stdcell/empty.v)
 SCAN_MODELS = $(SCAN_KIT_MODELS) $(foreach vt,L SL,$(patsubst $(KIT_DIR)/verilog/stdcell/%.v,$(SCAN_BUILD)/cells/%_$(vt).v,$(SCAN_KIT_MODELS)))
 SCAN_BENCH := tb/models/fakeram7_256x32.sv scripts/checks/scan_shift_driver.sv
-SCAN_CHAIN_NETLIST := build/toa_chain/final.v
-SCAN_TOP_NETLIST = $(firstword $(wildcard build/toa_combiner/final.v) $(SCAN_BUILD)/toa_combiner.v)
+SCAN_CHAIN_NETLIST := $(CHAIN_BUILD)/final.v
+SCAN_TOP_NETLIST = $(firstword $(wildcard $(TOP_BUILD)/final.v) $(SCAN_BUILD)/toa_combiner.v)
 
 $(SCAN_BUILD)/cells/.done: $(KIT_DIR)/.done
 	test -n "$(SCAN_KIT_MODELS)"
@@ -218,7 +276,7 @@ check-scan-shift-partition: $(SCAN_BUILD)/cells/.done
 
 # Until the top is routed, its chains are read from the netlist of its placed database.
 check-scan-shift-top: $(SCAN_BUILD)/cells/.done
-	$(if $(wildcard build/toa_combiner/final.v),,DATABASE=build/toa_combiner/detail_place.odb NETLIST=$(SCAN_BUILD)/toa_combiner.v \
+	$(if $(wildcard $(TOP_BUILD)/final.v),,DATABASE=$(TOP_BUILD)/detail_place.odb NETLIST=$(SCAN_BUILD)/toa_combiner.v \
 	  $(PNR) scripts/checks/scan_shift_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1 \
 	  || { tail -5 $(SCAN_BUILD)/netlist.log; echo "scan_shift: FAIL no netlist of the top"; exit 1; })
 	@$(call scan_shift_run,top,top,toa_combiner,scan_shift_top_bench,$(SCAN_TOP_NETLIST) $(SCAN_CHAIN_NETLIST),clk_core clk_fabric); \
@@ -244,8 +302,8 @@ check-scan-shift-case: $(SCAN_BUILD)/cells/.done
 # The synthesized netlists are always read, the final ones once the levels are routed. MEMORY_MAP_NETLISTS
 # adds further copies of either level, such as the hand-off netlists.
 MEMORY_MAP_NETLISTS ?=
-CHECK_MEMORY_MAP_NETLISTS = $(wildcard build/toa_chain/final.v build/toa_combiner/final.v) \
-                            build/toa_chain/synth/toa_chain.v build/toa_combiner/synth/toa_combiner.v $(MEMORY_MAP_NETLISTS)
+CHECK_MEMORY_MAP_NETLISTS = $(wildcard $(CHAIN_BUILD)/final.v $(TOP_BUILD)/final.v) \
+                            $(CHAIN_BUILD)/synth/toa_chain.v $(TOP_BUILD)/synth/toa_combiner.v $(MEMORY_MAP_NETLISTS)
 
 check-memory-map:
 	python3 scripts/checks/memory_map.py --map doc/memory_map.rst $(CHECK_MEMORY_MAP_NETLISTS)
@@ -264,22 +322,39 @@ check-memory-map-case:
 
 # BOUNDARY TIMING
 # The worst path through each partition pin, timed once with the partitions' views and once flat, at the
-# slow and the fast corner, and the two readings compared. A report for the run records, not a gate.
-BOUNDARY_BUILD := build/checks/boundary
-BOUNDARY_ENV = KIT_DIR=$(KIT_DIR) CHAIN_NETLIST=build/toa_chain/final.v CHAIN_SPEF=build/toa_chain/final.spef \
-               CHAIN_LEF=$(TOP_CHAIN_LEF) TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
-               SDC=$(TOP_FUNC_SDC)
+# slow and the fast corner, and the two readings compared. A report for the run records, not a gate. It
+# reads what sign-off reads: sign-off's extraction of each level, the partition's views of both modes and
+# the reference registers of the top's run. The flow's estimate reads the flow's extraction, the
+# functional views that the top's layout was built on and the constraints' own reference registers.
+BOUNDARY_BUILD := $(CHECKS_BUILD)/boundary
+BOUNDARY_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(CHAIN_BUILD) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) THREADS=$(THREADS) \
+               CHAIN_NETLIST=$(CHAIN_BUILD)/final.v TOP_NETLIST=$(TOP_BUILD)/final.v CHAIN_LEF=$(TOP_CHAIN_LEF) \
+               OUT_DIR=$(TOP_BUILD) NETLIST=$(TOP_BUILD)/final.v DATABASE=$(TOP_BUILD)/finish.odb SDC=$(TOP_FUNC_SDC)
+BOUNDARY_SIGNOFF_INPUTS = CHAIN_LIB=$(CHAIN_BUILD)/views/toa_chain_$${role}_modes.lib \
+                          CHAIN_SPEF=$(CHECK_CHAIN_SIGNOFF)/parasitics/$$corner.spef TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef \
+                          REFERENCE_SDC=$(CHECK_TOP_SIGNOFF)/timing/func/$$corner/effective.sdc
+BOUNDARY_FLOW_INPUTS = CHAIN_LIB=$(CHAIN_BUILD)/toa_chain_$$role.lib CHAIN_SPEF=$(CHAIN_BUILD)/final.spef \
+                       TOP_SPEF=$(TOP_BUILD)/final.spef REFERENCE_SDC=own
 
-.PHONY: boundary-report
-boundary-report:
-	mkdir -p $(BOUNDARY_BUILD)
-	@for corner in slow fast; do \
+# $(1) folder, $(2) inputs
+define boundary_report
+	mkdir -p $(1)
+	@for corner in SS:slow FF:fast; do \
+	  role=$${corner#*:}; corner=$${corner%:*}; \
 	  for views in 1 0; do \
-	    $(BOUNDARY_ENV) CORNER=$$corner VIEWS=$$views CHAIN_LIB=build/toa_chain/toa_chain_$$corner.lib \
-	      OUT=$(BOUNDARY_BUILD)/$${corner}_$$views.txt $(PNR) scripts/checks/boundary_slacks.tcl \
-	      > $(BOUNDARY_BUILD)/$${corner}_$$views.log 2>&1 || { tail -5 $(BOUNDARY_BUILD)/$${corner}_$$views.log; exit 1; }; \
+	    $(BOUNDARY_ENV) $(2) CORNER=$$role VIEWS=$$views CONSTRAINTS_COPY=$(1)/$${role}_$$views.sdc \
+	      OUT=$(1)/$${role}_$$views.txt $(PNR) scripts/checks/boundary_slacks.tcl \
+	      > $(1)/$${role}_$$views.log 2>&1 || { tail -5 $(1)/$${role}_$$views.log; exit 1; }; \
 	  done; \
-	  python3 scripts/checks/boundary_compare.py --views $(BOUNDARY_BUILD)/$${corner}_1.txt \
-	    --flat $(BOUNDARY_BUILD)/$${corner}_0.txt --label $$corner || exit 1; \
-	done > $(BOUNDARY_BUILD)/report.txt; \
-	status=$$?; cat $(BOUNDARY_BUILD)/report.txt; exit $$status
+	  python3 scripts/checks/boundary_compare.py --views $(1)/$${role}_1.txt \
+	    --flat $(1)/$${role}_0.txt --label $$role || exit 1; \
+	done > $(1)/report.txt; \
+	status=$$?; cat $(1)/report.txt; exit $$status
+endef
+
+.PHONY: boundary-report boundary-report-flow-estimate
+boundary-report: check-signoff-extraction
+	$(call boundary_report,$(BOUNDARY_BUILD),$(BOUNDARY_SIGNOFF_INPUTS))
+
+boundary-report-flow-estimate:
+	$(call boundary_report,$(CHECKS_BUILD)/boundary_flow_estimate,$(BOUNDARY_FLOW_INPUTS))
