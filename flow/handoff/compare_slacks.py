@@ -7,11 +7,15 @@ import sys
 # registers, so its port budgets count from the clock port, while the level's own timing counts them from a
 # reference register's clock arrival with its reconvergence credit. Ports are therefore compared with their
 # external timing held equal: setup slack plus the arrival at an input, and the data arrival at an output.
+# A path from an input port straight to an output port has a row of its own, which holds its delay from
+# port to port and is compared as an output's arrival.
 PORT_TERMS = {
     ("input", "max"): lambda slack, arrival: slack + arrival,
     ("input", "min"): lambda slack, arrival: slack - arrival,
     ("output", "max"): lambda slack, arrival: -arrival,
     ("output", "min"): lambda slack, arrival: arrival,
+    ("through", "max"): lambda slack, arrival: -arrival,
+    ("through", "min"): lambda slack, arrival: arrival,
 }
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 
@@ -47,7 +51,7 @@ def read_table(check, path):
             row["arrival"] = float(row["arrival"])
         except (TypeError, ValueError):
             fail(check, f"{path}: unreadable row {number}: {row}")
-        if row["side"] not in SIDE_NAMES or row["direction"] not in ("input", "output"):
+        if row["side"] not in SIDE_NAMES or row["direction"] not in ("input", "output", "through"):
             fail(check, f"{path}: unknown side or direction in row {number}: {row}")
         rows[(row["object"], row["side"])] = row
     if not rows:

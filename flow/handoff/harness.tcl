@@ -1,6 +1,6 @@
 source flow/handoff/tables.tcl
 set level harness
-set mode func
+set mode $::env(MODE)
 set role $::env(CORNER)
 set corner [dict get {slow SS typical TT fast FF} $role]
 set kit $::env(KIT_DIR)
@@ -22,11 +22,11 @@ read_liberty $::env(LIB)
 read_verilog $::env(HARNESS)
 link_design $::env(TOP)_harness
 set ::clock_tree_built 1
-set ::mode func
+set ::mode $mode
 read_sdc $::env(SDC)
 
 # PORT TABLE
 set ::sta_crpr_enabled 0
 write_slack_table $::env(PORT_TABLE) ports [data_ports]
-puts [format "harness: %s view at %s, setup %.1f ps, hold %.1f ps" $::env(TOP) $corner [sta::worst_slack -max] \
+puts [format "harness: %s view at %s in %s, setup %.1f ps, hold %.1f ps" $::env(TOP) $corner $mode [sta::worst_slack -max] \
   [sta::worst_slack -min]]

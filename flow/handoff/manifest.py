@@ -2,8 +2,14 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
+
+GRADE_CLOCKS = re.compile(r"^set grade_clock \{(.*)\}\s*$", re.M)
+GRADE_CLOCK = re.compile(r"(\d+) \{(\S+) (\S+)\}")
+CORE_CLOCK = re.compile(r"^create_clock -name clk_core -period (\S+) ", re.M)
+CORE_SETUP = re.compile(r"^set_clock_uncertainty -setup (\S+) clk_core$", re.M)
 
 
 def fail(text):
@@ -29,6 +35,39 @@ def checksum(path):
     return digest.hexdigest()
 
 
+def grade_clock(grade, constraints, effective):
+    """The grade's core clock in ps, as the constraints set it and as each level's sign-off run read it.
+    Returns the line that the manifest states, and a fault or None."""
+    try:
+        with open(constraints) as sdc:
+            table = GRADE_CLOCKS.search(sdc.read())
+    except OSError as error:
+        return f"speed grade {grade}: clock not read", f"cannot read {constraints}: {error.strerror}"
+    clocks = {name: (float(period), float(setup)) for name, period, setup in GRADE_CLOCK.findall(table.group(1))} \
+        if table else {}
+    if grade not in clocks:
+        return f"speed grade {grade}: clock not read", f"{constraints} sets no clock for grade {grade}"
+    period, setup = clocks[grade]
+    line = (f"speed grade {grade}: clk_core {period / 1000:.3f} ns ({1e3 / period:.2f} GHz) in func, "
+            f"setup uncertainty {setup:g} ps")
+    runs = []
+    for entry in effective:
+        level, _, path = entry.partition("=")
+        try:
+            with open(path) as sdc:
+                text = sdc.read()
+        except OSError as error:
+            return line, f"cannot read sign-off's constraints of {level} ({path}): {error.strerror}"
+        read_period, read_setup = CORE_CLOCK.search(text), CORE_SETUP.search(text)
+        if not read_period or not read_setup:
+            return line, f"{path} sets no clk_core period or setup uncertainty"
+        if abs(float(read_period.group(1)) * 1000 - period) > 0.5 or abs(float(read_setup.group(1)) * 1000 - setup) > 0.05:
+            return line, (f"sign-off's run of {level} timed clk_core at {read_period.group(1)} ns with "
+                          f"{read_setup.group(1)} ns setup uncertainty, not at grade {grade}")
+        runs.append(level)
+    return f"{line}, as sign-off's runs {' and '.join(runs)} read it", None
+
+
 def note_name(package, path):
     return os.path.relpath(path, package).replace(os.sep, "__")
 
@@ -47,6 +86,10 @@ def main():
     parser.add_argument("--expected", required=True, help="file listing every file that the package needs")
     parser.add_argument("--notes", required=True, help="folder of the notes that each step leaves")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade of the package")
+    parser.add_argument("--constraints", required=True, help="constraints that set each grade's core clock")
+    parser.add_argument("--effective", action="append", required=True,
+                        help="LEVEL=PATH, functional constraints as sign-off's run of a level read them")
     args = parser.parse_args()
 
     try:
@@ -85,16 +128,21 @@ def main():
             rows.append([os.path.relpath(path, args.package), "-", "-", f"MISSING: {reason}", source, revision])
             missing += 1
 
+    clock, clock_fault = grade_clock(args.grade, args.constraints, args.effective)
     with open(args.out, "w") as out:
         out.write(f"# hand-off package of toa_chain and toa_combiner, commit {revision}\n")
+        out.write(f"# {clock}\n" if not clock_fault else f"# {clock}; NOT CONFIRMED: {clock_fault}\n")
         out.write("\t".join(["file", "bytes", "sha256", "made by", "source", "commit"]) + "\n")
         for row in rows:
             out.write("\t".join(row) + "\n")
+    if clock_fault:
+        print(f"manifest: FAIL {clock_fault}")
     if missing:
         print(f"manifest: FAIL {missing} of {len(listed)} files of the package missing, listed in {args.out}")
+    if clock_fault or missing:
         sys.exit(1)
     print(f"manifest: PASS {len(listed)} files of the package and {len(extra)} logs and reports listed in {args.out}, "
-          f"commit {revision}")
+          f"commit {revision}, {clock}")
 
 
 if __name__ == "__main__":

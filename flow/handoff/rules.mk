@@ -3,10 +3,12 @@
 # integration, from the routed layouts and sign-off runs as they stand. No rule here names a layout or a
 # partition view as a prerequisite, since the flow's own rules would rebuild them: each step checks that
 # its inputs exist and stops with their names when one is missing, and the manifest lists what was not made.
+# The package is of the grade that GRADE selects, from that grade's builds and sign-off runs, and keeps the
+# module names and file names of the 1.1 GHz package.
 ifndef HANDOFF_RULES
 HANDOFF_RULES := $(lastword $(MAKEFILE_LIST))
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_RULES)
@@ -22,26 +24,33 @@ handoff_sdc = $(if $(filter toa_chain,$(1)),constraints/toa_chain.sdc,constraint
 # The top's timing view must give the slacks of the top's own timing at its ports within 5 ps. The view
 # holds its arcs as tables over slew and load, and read back at the ports' own slews and loads it moved
 # no port by more than 2 ps at any corner (run r12), so 5 ps leaves room for interpolation while a view of
-# another corner is hundreds of ps off. The reset pins are listed but not judged at setup: they are
-# bounded by a delay that ignores clock latency, which a model cannot hold, since its arcs count the
-# clock tree to the synchronizers, so the view reads them 180 to 370 ps optimistic.
+# another corner is hundreds of ps off. The same bound holds in both modes. In func the reset pins are
+# listed but not judged at setup: they are bounded by a delay that ignores clock latency, which a model
+# cannot hold, since its arcs count the clock tree to the synchronizers, so the view reads them 180 to
+# 370 ps optimistic. In shift test_mode takes the resets past their synchronizers, they are ordinary inputs
+# of the shift budgets, and every pin is judged.
 HANDOFF_VIEWS_BOUND := 5
-HANDOFF_VIEWS_EXEMPT := rst_core_n:setup rst_fabric_n:setup
+HANDOFF_VIEWS_EXEMPT_func := rst_core_n:setup rst_fabric_n:setup
+HANDOFF_VIEWS_EXEMPT_shift :=
 HANDOFF_FLAT_BOUND := 5
 
 # INPUTS
-HANDOFF_CHAIN := build/toa_chain
-HANDOFF_TOP := build/toa_combiner
+# Each level of the package has the grade's build, sign-off level and sign-off run.
+HANDOFF_CHAIN := $(CHAIN_BUILD)
+HANDOFF_TOP := $(TOP_BUILD)
 HANDOFF_SIGNOFF := build/signoff
+handoff_build = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN),$(HANDOFF_TOP))
+handoff_level = $(if $(filter toa_chain,$(1)),$(CHAIN_LEVEL),$(TOP_LEVEL))
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(call handoff_level,$(1))
 # The partition's views for both modes, which sign-off reads too. The layout flow reads the functional ones.
 handoff_chain_lib = $(HANDOFF_CHAIN)/views/toa_chain_$(call handoff_role,$(1))_modes.lib
 HANDOFF_CHAIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_chain_lib,$(corner)))
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/finish.odb build/$(level)/final.gds build/$(level)/final.v \
-                    $(HANDOFF_SIGNOFF)/$(level)/report.json \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef \
-                      $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/, \
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_build,$(level))/,finish.odb final.gds final.v) \
+                    $(call handoff_signoff,$(level))/report.json \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(level))/parasitics/$(corner).spef \
+                      $(foreach mode,$(HANDOFF_MODES),$(addprefix $(call handoff_signoff,$(level))/timing/$(mode)/$(corner)/, \
                         effective.sdc $(addsuffix .rpt,$(HANDOFF_SIGNOFF_REPORTS))))) \
-                    $(foreach rail,VDD VSS,$(addprefix $(HANDOFF_SIGNOFF)/$(level)/ir/$(rail).,log voltage.csv current.csv))) \
+                    $(foreach rail,VDD VSS,$(addprefix $(call handoff_signoff,$(level))/ir/$(rail).,log voltage.csv current.csv))) \
                   $(HANDOFF_CHAIN)/toa_chain.lef $(HANDOFF_CHAIN_LIBS) $(HANDOFF_CHAIN)/views/toa_chain_views.sdc \
                   constraints/toa_chain.sdc constraints/toa_combiner_func.sdc constraints/toa_combiner_shift.sdc
 
@@ -91,25 +100,38 @@ $(1): $(HANDOFF_STAMP)
 	@$$(call handoff_note,$$@,$(3),$(2))
 endef
 
+# Constraints that depend on the grade take it from the variable grade, or else from GRADE in the
+# environment, and time the 1.1 GHz grade when neither is set. Their copies in a package of another grade
+# set the variable on their first line, so that they time that grade wherever they are read.
+# $(1) package file, $(2) source, $(3) what made the source
+define handoff_constraints
+HANDOFF_FILES += $(1)
+$(1): $(HANDOFF_STAMP)
+	@$$(call handoff_need,$$@,$(2))
+	mkdir -p $$(@D)
+$(if $(GRADE_SUFFIX),	if grep -q 'info exists grade' $(2); then { echo 'set grade $(GRADE)'; cat $(2); } > $$@; else cp $(2) $$@; fi,	cp $(2) $$@)
+	@$$(call handoff_note,$$@,$(3)$(if $(GRADE_SUFFIX), (set grade $(GRADE) first where they read the grade)),$(2))
+endef
+
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/gds/toa_chain.gds,$(HANDOFF_CHAIN)/final.gds,make gds (flow/common/merge_gds.py)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/gds/toa_combiner.gds,$(HANDOFF_TOP)/final.gds,make top-gds (flow/common/merge_gds.py with the partition GDS)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lef/toa_chain.lef,$(HANDOFF_CHAIN)/toa_chain.lef,make abstract (flow/toa_chain/views.tcl)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_views.sdc,$(HANDOFF_CHAIN)/views/toa_chain_views.sdc,make abstract (flow/toa_chain/views.tcl)))
+$(eval $(call handoff_constraints,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_views.sdc,$(HANDOFF_CHAIN)/views/toa_chain_views.sdc,make abstract (flow/toa_chain/views.tcl)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_$(call handoff_role,$(corner)).lib,$(call handoff_chain_lib,$(corner)),make abstract (flow/toa_chain/views.tcl and merge_views.py))))
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/netlist/$(level).v,build/$(level)/final.v,flow/$(level)/finish.tcl)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/netlist/$(level).v,$(call handoff_build,$(level))/final.v,flow/$(level)/finish.tcl)))
 
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/sdc/toa_chain.sdc,constraints/toa_chain.sdc,constraints of both modes))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/sdc/toa_combiner_$(mode).sdc,constraints/toa_combiner_$(mode).sdc,constraints of the $(mode) mode)))
+$(eval $(call handoff_constraints,$(HANDOFF_DIR)/toa_chain/sdc/toa_chain.sdc,constraints/toa_chain.sdc,constraints of both modes))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(HANDOFF_DIR)/toa_combiner/sdc/toa_combiner_$(mode).sdc,constraints/toa_combiner_$(mode).sdc,constraints of the $(mode) mode)))
 
 # Sign-off extracts each layout itself, and writes the constraints as it read them and its own reports, of
 # which a check with nothing to list leaves an empty one.
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/spef/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef,signoff run signoff/$(level).toml (its own extraction))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/spef/$(level)_$(corner).spef,$(call handoff_signoff,$(level))/parasitics/$(corner).spef,signoff run signoff/$(call handoff_level,$(level)).toml (its own extraction))) \
   $(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/sdc/effective/$(mode)_$(corner).sdc,$(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/effective.sdc,signoff run signoff/$(level).toml (constraints as read))) \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/sdc/effective/$(mode)_$(corner).sdc,$(call handoff_signoff,$(level))/timing/$(mode)/$(corner)/effective.sdc,signoff run signoff/$(call handoff_level,$(level)).toml (constraints as read))) \
     $(foreach report,$(HANDOFF_SIGNOFF_REPORTS), \
-      $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/reports/signoff/timing/$(mode)/$(corner)/$(report).rpt,$(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/$(report).rpt,signoff run signoff/$(level).toml,-e))))) \
-  $(foreach rail,VDD VSS,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/reports/signoff/ir/$(rail).log,$(HANDOFF_SIGNOFF)/$(level)/ir/$(rail).log,signoff run signoff/$(level).toml))))
+      $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/reports/signoff/timing/$(mode)/$(corner)/$(report).rpt,$(call handoff_signoff,$(level))/timing/$(mode)/$(corner)/$(report).rpt,signoff run signoff/$(call handoff_level,$(level)).toml,-e))))) \
+  $(foreach rail,VDD VSS,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/reports/signoff/ir/$(rail).log,$(call handoff_signoff,$(level))/ir/$(rail).log,signoff run signoff/$(call handoff_level,$(level)).toml))))
 
 # SESSION ENVIRONMENTS
 # The partition's session reads its cells as its stages do; the top's reads the partition by its abstract
@@ -121,7 +143,7 @@ HANDOFF_TOP_ENV = KIT_DIR=$(KIT_DIR) OUT_DIR=$(HANDOFF_TOP) NETLIST=$(HANDOFF_TO
 # $(1) level, $(2) corner (SS when not given), $(3) mode (func when not given)
 handoff_env = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN_ENV),$(HANDOFF_TOP_ENV) \
               CHAIN_LIB=$(call handoff_chain_lib,$(or $(2),SS))) SDC=$(call handoff_sdc,$(1),$(or $(3),func))
-handoff_inputs = build/$(1)/finish.odb $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHAIN)/toa_chain.lef \
+handoff_inputs = $(call handoff_build,$(1))/finish.odb $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHAIN)/toa_chain.lef \
                  $(call handoff_chain_lib,$(or $(2),SS)))
 
 # NETLISTS WITH SUPPLIES
@@ -133,7 +155,7 @@ $(HANDOFF_DIR)/$(1)/netlist/$(1).pg.v: $(HANDOFF_STAMP) flow/handoff/netlist.tcl
 	$(call handoff_env,$(1)) CORNER=slow NETLIST_OUT=$$@ $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1 \
 	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/$(1)_netlist.log)
 	@grep '^netlist:' $(HANDOFF_LOGS)/$(1)_netlist.log
-	@$$(call handoff_note,$$@,$(PNR) flow/handoff/netlist.tcl,build/$(1)/finish.odb)
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/netlist.tcl,$(call handoff_build,$(1))/finish.odb)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_pg_netlist,$(level))))
 
@@ -146,7 +168,7 @@ $(HANDOFF_DIR)/toa_combiner/lef/toa_combiner.lef: $(HANDOFF_STAMP) flow/handoff/
 	$(call handoff_env,toa_combiner) CORNER=slow STRAP_LAYER=M9 LEF=$@ $(PNR) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_LOGS)/toa_combiner_abstract.log 2>&1 $(call handoff_run,$@,$(HANDOFF_LOGS)/toa_combiner_abstract.log)
 	@grep '^abstract:' $(HANDOFF_LOGS)/toa_combiner_abstract.log
-	@$(call handoff_note,$@,$(PNR) flow/handoff/abstract.tcl,build/toa_combiner/finish.odb with build/toa_chain/toa_chain.lef)
+	@$(call handoff_note,$@,$(PNR) flow/handoff/abstract.tcl,$(HANDOFF_TOP)/finish.odb with $(HANDOFF_CHAIN)/toa_chain.lef)
 
 # TOP TIMING VIEWS
 # One session a corner and mode, each with the partition's view of that corner and sign-off's extraction.
@@ -155,9 +177,9 @@ $(HANDOFF_DIR)/toa_combiner/lef/toa_combiner.lef: $(HANDOFF_STAMP) flow/handoff/
 # $(1) corner, $(2) mode
 define handoff_top_mode_view
 $(HANDOFF_LOGS)/toa_combiner_$(call handoff_role,$(1))_$(2).lib: $(HANDOFF_STAMP) flow/handoff/liberty.tcl flow/handoff/session.tcl
-	@$$(call handoff_need,$$@,$(call handoff_inputs,toa_combiner,$(1)) $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
+	@$$(call handoff_need,$$@,$(call handoff_inputs,toa_combiner,$(1)) $(call handoff_signoff,toa_combiner)/parasitics/$(1).spef)
 	mkdir -p $(HANDOFF_LOGS)
-	$(call handoff_env,toa_combiner,$(1),$(2)) MODE=$(2) CORNER=$(call handoff_role,$(1)) SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef \
+	$(call handoff_env,toa_combiner,$(1),$(2)) MODE=$(2) CORNER=$(call handoff_role,$(1)) SPEF=$(call handoff_signoff,toa_combiner)/parasitics/$(1).spef \
 	  VIEW_SDC=$(HANDOFF_LOGS)/toa_combiner_views_$(call handoff_role,$(1))_$(2).sdc LIB=$$@ $(PNR) flow/handoff/liberty.tcl \
 	  > $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log; rm -f $$@; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) STA-' $(HANDOFF_LOGS)/toa_combiner_liberty_$(1)_$(2).log || { rm -f $$@; exit 1; }
@@ -175,34 +197,36 @@ $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib: $(HA
 	  --library toa_combiner_$(call handoff_role,$(1)) --out $$@ > $(HANDOFF_LOGS)/toa_combiner_merge_$(1).log 2>&1 \
 	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/toa_combiner_merge_$(1).log)
 	@cat $(HANDOFF_LOGS)/toa_combiner_merge_$(1).log
-	@$$(call handoff_note,$$@,$(PNR) flow/handoff/liberty.tcl in func and in shift and flow/toa_chain/merge_views.py,build/toa_combiner/finish.odb with toa_chain_$(call handoff_role,$(1))_modes.lib and $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(1).spef)
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/liberty.tcl in func and in shift and flow/toa_chain/merge_views.py,$(HANDOFF_TOP)/finish.odb with toa_chain_$(call handoff_role,$(1))_modes.lib and $(call handoff_signoff,toa_combiner)/parasitics/$(1).spef)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 
 # TIMING REPORTS
 # One session per level, mode and corner on the final database with sign-off's extraction of that corner.
-# The top's sessions also write the slack tables that the view checks compare.
+# The top's sessions also write the slack tables that the view checks compare, in each mode (the
+# functional tables keep the names that they had when only that mode was checked).
 handoff_reports = $(addprefix $(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3)/,$(addsuffix .rpt,$(HANDOFF_TIMING_REPORTS)))
-handoff_tables = $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHECKS)/view_pins_$(2)_$(3).tsv \
-                 $(if $(filter func,$(2)),$(HANDOFF_CHECKS)/final_ports_$(3).tsv))
+handoff_mode_tag = $(if $(filter func,$(1)),,$(1)_)
+handoff_port_table = $(HANDOFF_CHECKS)/final_ports_$(call handoff_mode_tag,$(1))$(2).tsv
+handoff_tables = $(if $(filter toa_combiner,$(1)),$(HANDOFF_CHECKS)/view_pins_$(2)_$(3).tsv $(call handoff_port_table,$(2),$(3)))
 
 define handoff_timing
 HANDOFF_FILES += $(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3))
 $(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)) &: $(HANDOFF_STAMP) flow/handoff/timing.tcl \
     flow/handoff/tables.tcl flow/handoff/session.tcl
-	@$$(call handoff_need,$(call handoff_reports,$(1),$(2),$(3)),$(call handoff_inputs,$(1),$(3)) $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
-	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc)
+	@$$(call handoff_need,$(call handoff_reports,$(1),$(2),$(3)),$(call handoff_inputs,$(1),$(3)) $(call handoff_signoff,$(1))/parasitics/$(3).spef \
+	  $(call handoff_signoff,$(1))/timing/$(2)/$(3)/effective.sdc)
 	mkdir -p $(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) $(HANDOFF_CHECKS) $(HANDOFF_LOGS)
 	$(call handoff_env,$(1),$(3),$(2)) MODE=$(2) CORNER=$(call handoff_role,$(3)) \
-	  SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef REPORTS=$(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) \
-	  REFERENCE_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc CONSTRAINTS_COPY=$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).sdc \
+	  SPEF=$(call handoff_signoff,$(1))/parasitics/$(3).spef REPORTS=$(HANDOFF_DIR)/$(1)/reports/timing/$(2)/$(3) \
+	  REFERENCE_SDC=$(call handoff_signoff,$(1))/timing/$(2)/$(3)/effective.sdc CONSTRAINTS_COPY=$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).sdc \
 	  $(if $(filter toa_combiner,$(1)),PIN_TABLE=$(HANDOFF_CHECKS)/view_pins_$(2)_$(3).tsv) \
-	  $(if $(filter toa_combiner,$(1)),$(if $(filter func,$(2)),PORT_TABLE=$(HANDOFF_CHECKS)/final_ports_$(3).tsv)) \
+	  $(if $(filter toa_combiner,$(1)),PORT_TABLE=$(call handoff_port_table,$(2),$(3))) \
 	  $(PNR) flow/handoff/timing.tcl > $(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log 2>&1 \
 	  $$(call handoff_run,$(call handoff_reports,$(1),$(2),$(3)),$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log)
 	@$$(call handoff_warnings,$(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)),$(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log)
 	@grep '^timing:' $(HANDOFF_LOGS)/$(1)_timing_$(2)_$(3).log
-	@$$(call handoff_note,$(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)),$(PNR) flow/handoff/timing.tcl,build/$(1)/finish.odb with $(call handoff_sdc,$(1),$(2)) and $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef)
+	@$$(call handoff_note,$(call handoff_reports,$(1),$(2),$(3)) $(call handoff_tables,$(1),$(2),$(3)),$(PNR) flow/handoff/timing.tcl,$(call handoff_build,$(1))/finish.odb with $(call handoff_sdc,$(1),$(2)) and $(call handoff_signoff,$(1))/parasitics/$(3).spef)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
@@ -214,11 +238,11 @@ HANDOFF_FILES += $(HANDOFF_IR)
 $(HANDOFF_IR) &: $(HANDOFF_STAMP) flow/handoff/ir_report.py scripts/checks/drop_sum.py
 	@$(call handoff_need,$(HANDOFF_IR),$(filter %.log %.csv %/report.json %/final.v,$(HANDOFF_INPUTS)))
 	mkdir -p $(HANDOFF_LOGS)
-	python3 flow/handoff/ir_report.py --partition $(HANDOFF_SIGNOFF)/toa_chain --top $(HANDOFF_SIGNOFF)/toa_combiner \
+	python3 flow/handoff/ir_report.py --partition $(call handoff_signoff,toa_chain) --top $(call handoff_signoff,toa_combiner) \
 	  --partition-netlist $(HANDOFF_CHAIN)/final.v --top-netlist $(HANDOFF_TOP)/final.v --out $(HANDOFF_DIR) \
 	  > $(HANDOFF_LOGS)/ir_report.log 2>&1 $(call handoff_run,$(HANDOFF_IR),$(HANDOFF_LOGS)/ir_report.log)
 	@tail -1 $(HANDOFF_LOGS)/ir_report.log
-	@$(call handoff_note,$(HANDOFF_IR),python3 flow/handoff/ir_report.py,drop logs and tables and report.json of $(HANDOFF_SIGNOFF)/toa_chain and $(HANDOFF_SIGNOFF)/toa_combiner)
+	@$(call handoff_note,$(HANDOFF_IR),python3 flow/handoff/ir_report.py,drop logs and tables and report.json of $(call handoff_signoff,toa_chain) and $(call handoff_signoff,toa_combiner))
 
 # The drop report must refuse runs of another corner than the targets'.
 .PHONY: handoff-ir-case
@@ -233,9 +257,9 @@ handoff-ir-case:
 # The package stands for the signed-off layouts only while the files that each sign-off run read are unchanged.
 HANDOFF_FILES += $(HANDOFF_CHECKS)/signoff_inputs.txt
 $(HANDOFF_CHECKS)/signoff_inputs.txt: $(HANDOFF_STAMP) flow/handoff/signoff_inputs.py
-	@$(call handoff_need,$@,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json))
+	@$(call handoff_need,$@,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_signoff,$(level))/report.json))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	python3 flow/handoff/signoff_inputs.py $(foreach level,$(HANDOFF_LEVELS),--report $(HANDOFF_SIGNOFF)/$(level)/report.json) \
+	python3 flow/handoff/signoff_inputs.py $(foreach level,$(HANDOFF_LEVELS),--report $(call handoff_signoff,$(level))/report.json) \
 	  --out $(HANDOFF_LOGS)/signoff_inputs.txt > $(HANDOFF_LOGS)/signoff_inputs.log 2>&1 \
 	  $(call handoff_run,$@,$(HANDOFF_LOGS)/signoff_inputs.log)
 	cp $(HANDOFF_LOGS)/signoff_inputs.txt $@
@@ -273,38 +297,49 @@ $(HANDOFF_HARNESS): $(HANDOFF_STAMP) flow/handoff/harness_netlist.py
 	python3 flow/handoff/harness_netlist.py --netlist $(HANDOFF_TOP)/final.v --module toa_combiner --out $@
 	@$(call handoff_note,$@,python3 flow/handoff/harness_netlist.py,ports of $(HANDOFF_TOP)/final.v)
 
-# $(1) corner of the view, $(2) corner of the harness, $(3) table, $(4) log
+# The harness reads the top's constraints of the mode, in which test_mode selects the view's arcs.
+# $(1) view, $(2) corner of the harness, $(3) mode, $(4) table, $(5) log
 define handoff_harness
-$(3): $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib $(HANDOFF_HARNESS) flow/handoff/harness.tcl \
-    flow/handoff/tables.tcl $(TOP_FUNC_SDC)
+$(4): $(1) $(HANDOFF_HARNESS) flow/handoff/harness.tcl flow/handoff/tables.tcl constraints/toa_combiner_$(3).sdc
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
-	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) CORNER=$(call handoff_role,$(2)) TOP=toa_combiner HARNESS=$(HANDOFF_HARNESS) \
-	  LIB=$$< SDC=$(TOP_FUNC_SDC) PORT_TABLE=$$@ $(PNR) flow/handoff/harness.tcl > $(4) 2>&1 $$(call handoff_run,$$@,$(4))
-	@$$(call handoff_warnings,$$@,$(4))
-	@grep '^harness:' $(4)
-	@$$(call handoff_note,$$@,$(PNR) flow/handoff/harness.tcl,toa_combiner_$(call handoff_role,$(1)).lib at $(2))
+	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) CORNER=$(call handoff_role,$(2)) MODE=$(3) TOP=toa_combiner HARNESS=$(HANDOFF_HARNESS) \
+	  LIB=$$< SDC=constraints/toa_combiner_$(3).sdc PORT_TABLE=$$@ $(PNR) flow/handoff/harness.tcl > $(5) 2>&1 $$(call handoff_run,$$@,$(5))
+	@$$(call handoff_warnings,$$@,$(5))
+	@grep '^harness:' $(5)
+	@$$(call handoff_note,$$@,$(PNR) flow/handoff/harness.tcl,$$(notdir $$<) at $(2) in $(3))
 endef
+handoff_view = $(HANDOFF_DIR)/toa_combiner/lib/toa_combiner_$(call handoff_role,$(1)).lib
 
-# $(1) corner. The full comparison stays beside the verdict.
+# $(1) corner, $(2) mode. The full comparison stays beside the verdict.
 define handoff_views
-HANDOFF_FILES += $(HANDOFF_CHECKS)/harness_ports_$(1).tsv $(HANDOFF_CHECKS)/views_$(1).txt
-$(eval $(call handoff_harness,$(1),$(1),$(HANDOFF_CHECKS)/harness_ports_$(1).tsv,$(HANDOFF_LOGS)/harness_$(1).log))
-$(HANDOFF_CHECKS)/views_$(1).txt: $(HANDOFF_CHECKS)/harness_ports_$(1).tsv $(HANDOFF_CHECKS)/final_ports_$(1).tsv flow/handoff/compare_slacks.py
-	python3 flow/handoff/compare_slacks.py --check views --label $(call handoff_role,$(1)) --kind ports \
-	  --reference $(HANDOFF_CHECKS)/final_ports_$(1).tsv --candidate $$< --bound $(HANDOFF_VIEWS_BOUND) \
-	  $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT)) --report $$@.full > $$@.verdict \
+HANDOFF_FILES += $(HANDOFF_CHECKS)/harness_ports_$(call handoff_mode_tag,$(2))$(1).tsv $(HANDOFF_CHECKS)/views_$(call handoff_mode_tag,$(2))$(1).txt
+$(eval $(call handoff_harness,$(call handoff_view,$(1)),$(1),$(2),$(HANDOFF_CHECKS)/harness_ports_$(call handoff_mode_tag,$(2))$(1).tsv,$(HANDOFF_LOGS)/harness_$(call handoff_mode_tag,$(2))$(1).log))
+$(HANDOFF_CHECKS)/views_$(call handoff_mode_tag,$(2))$(1).txt: $(HANDOFF_CHECKS)/harness_ports_$(call handoff_mode_tag,$(2))$(1).tsv \
+    $(call handoff_port_table,$(2),$(1)) flow/handoff/compare_slacks.py
+	python3 flow/handoff/compare_slacks.py --check views --label "$(call handoff_views_label,$(2),$(1))" --kind ports \
+	  --reference $(call handoff_port_table,$(2),$(1)) --candidate $$< --bound $(HANDOFF_VIEWS_BOUND) \
+	  $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT_$(2))) --report $$@.full > $$@.verdict \
 	  || { cat $$@.verdict; $$(call handoff_failed,$$@,$$$$(tail -1 $$@.verdict)); \
 	       mv -f $$@.full $(HANDOFF_LOGS)/$$(notdir $$@) 2>/dev/null; rm -f $$@.verdict; exit 1; }
 	cat $$@.full $$@.verdict > $$@
 	rm $$@.full $$@.verdict
 	@tail -1 $$@
-	@$$(call handoff_note,$$@,python3 flow/handoff/compare_slacks.py,final_ports_$(1).tsv and harness_ports_$(1).tsv)
+	@$$(call handoff_note,$$@,python3 flow/handoff/compare_slacks.py,$$(notdir $$(word 2,$$^)) and $$(notdir $$<))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner))))
+handoff_views_label = $(if $(filter func,$(1)),,$(1) )$(call handoff_role,$(2))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner),$(mode)))))
 
-# The check must refuse the slow view read at the fast corner.
+# The check must refuse the slow view read at the fast corner, and in shift a slow view whose mode select
+# is inverted, so that shift reads the functional arcs.
 HANDOFF_CASE := $(HANDOFF_LOGS)/cases
-$(eval $(call handoff_harness,SS,FF,$(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv,$(HANDOFF_CASE)/harness_slow_view_FF.log))
+HANDOFF_CASE_INVERTED := $(HANDOFF_CASE)/toa_combiner_slow_select_inverted.lib
+$(eval $(call handoff_harness,$(call handoff_view,SS),FF,func,$(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv,$(HANDOFF_CASE)/harness_slow_view_FF.log))
+$(eval $(call handoff_harness,$(HANDOFF_CASE_INVERTED),SS,shift,$(HANDOFF_CASE)/harness_ports_shift_inverted_SS.tsv,$(HANDOFF_CASE)/harness_shift_inverted_SS.log))
+
+$(HANDOFF_CASE_INVERTED): $(call handoff_view,SS) tests/cases/views_select_inverted.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/views_select_inverted.sed $< > $@
+	! cmp -s $< $@
 
 # $(1) check, $(2) what the bad input is, $(3) log of the comparison. Only a verdict of FAIL counts as a
 # refusal; a comparison that cannot run ends with 2.
@@ -317,12 +352,17 @@ echo "$(1) refuses $(2)"
 endef
 
 .PHONY: handoff-views-case
-handoff-views-case: $(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv $(HANDOFF_CHECKS)/final_ports_FF.tsv
+handoff-views-case: $(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv $(HANDOFF_CHECKS)/final_ports_FF.tsv \
+    $(HANDOFF_CASE)/harness_ports_shift_inverted_SS.tsv $(call handoff_port_table,shift,SS)
 	@mkdir -p $(HANDOFF_CASE)
 	@python3 flow/handoff/compare_slacks.py --check views --label "slow view at FF" --kind ports \
 	  --reference $(HANDOFF_CHECKS)/final_ports_FF.tsv --candidate $< --bound $(HANDOFF_VIEWS_BOUND) \
-	  $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT)) > $(HANDOFF_CASE)/views.log; \
+	  $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT_func)) > $(HANDOFF_CASE)/views.log; \
 	$(call handoff_refuses,views,the slow view at the fast corner,$(HANDOFF_CASE)/views.log)
+	@python3 flow/handoff/compare_slacks.py --check views --label "shift slow, mode select inverted" --kind ports \
+	  --reference $(call handoff_port_table,shift,SS) --candidate $(HANDOFF_CASE)/harness_ports_shift_inverted_SS.tsv \
+	  --bound $(HANDOFF_VIEWS_BOUND) $(addprefix --exempt ,$(HANDOFF_VIEWS_EXEMPT_shift)) > $(HANDOFF_CASE)/views_shift.log; \
+	$(call handoff_refuses,views,the slow view in shift with its mode select inverted (tests/cases/views_select_inverted.sed),$(HANDOFF_CASE)/views_shift.log)
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Every partition pin timed flat, both final netlists with sign-off's extraction of each level, against the
@@ -331,14 +371,14 @@ handoff-views-case: $(HANDOFF_CASE)/harness_ports_slow_view_FF.tsv $(HANDOFF_CHE
 define handoff_flat
 HANDOFF_FILES += $(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv $(HANDOFF_CHECKS)/flat_$(1)_$(2).txt
 $(HANDOFF_CHECKS)/flat_pins_$(1)_$(2).tsv: $(HANDOFF_STAMP) flow/handoff/flat.tcl flow/handoff/tables.tcl
-	@$$(call handoff_need,$$@,$(HANDOFF_CHAIN)/final.v $(HANDOFF_TOP)/final.v $(HANDOFF_SIGNOFF)/toa_chain/parasitics/$(2).spef \
-	  $(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef $(HANDOFF_SIGNOFF)/toa_combiner/timing/$(1)/$(2)/effective.sdc)
+	@$$(call handoff_need,$$@,$(HANDOFF_CHAIN)/final.v $(HANDOFF_TOP)/final.v $(call handoff_signoff,toa_chain)/parasitics/$(2).spef \
+	  $(call handoff_signoff,toa_combiner)/parasitics/$(2).spef $(call handoff_signoff,toa_combiner)/timing/$(1)/$(2)/effective.sdc)
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	KIT_DIR=$(KIT_DIR) BUILD_DIR=$(HANDOFF_CHAIN) DESIGN=toa_chain SETTINGS=$(CHAIN_SETTINGS) THREADS=$(THREADS) \
 	  SDC=constraints/toa_combiner_$(1).sdc MODE=$(1) CORNER=$(call handoff_role,$(2)) \
 	  CHAIN_NETLIST=$(HANDOFF_CHAIN)/final.v TOP_NETLIST=$(HANDOFF_TOP)/final.v \
-	  CHAIN_SPEF=$(HANDOFF_SIGNOFF)/toa_chain/parasitics/$(2).spef TOP_SPEF=$(HANDOFF_SIGNOFF)/toa_combiner/parasitics/$(2).spef \
-	  REFERENCE_SDC=$(HANDOFF_SIGNOFF)/toa_combiner/timing/$(1)/$(2)/effective.sdc CONSTRAINTS_COPY=$(HANDOFF_LOGS)/flat_$(1)_$(2).sdc \
+	  CHAIN_SPEF=$(call handoff_signoff,toa_chain)/parasitics/$(2).spef TOP_SPEF=$(call handoff_signoff,toa_combiner)/parasitics/$(2).spef \
+	  REFERENCE_SDC=$(call handoff_signoff,toa_combiner)/timing/$(1)/$(2)/effective.sdc CONSTRAINTS_COPY=$(HANDOFF_LOGS)/flat_$(1)_$(2).sdc \
 	  PIN_TABLE=$$@ $(PNR) flow/handoff/flat.tcl > $(HANDOFF_LOGS)/flat_$(1)_$(2).log 2>&1 \
 	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/flat_$(1)_$(2).log)
 	@$$(call handoff_warnings,$$@,$(HANDOFF_LOGS)/flat_$(1)_$(2).log)
@@ -368,6 +408,17 @@ handoff-flat-case: $(HANDOFF_CHECKS)/flat_pins_func_SS.tsv $(HANDOFF_CHECKS)/vie
 	  --reference $< --candidate $(word 2,$^) --bound $(HANDOFF_FLAT_BOUND) > $(HANDOFF_CASE)/flat.log; \
 	$(call handoff_refuses,flat,flat timing at SS against the views at FF,$(HANDOFF_CASE)/flat.log)
 
+# The manifest must refuse sign-off constraints of another grade than the package's.
+.PHONY: handoff-manifest-case
+handoff-manifest-case:
+	@mkdir -p $(HANDOFF_CASE)/manifest
+	@cp tests/cases/manifest_effective_1100.sdc $(HANDOFF_CASE)/manifest/func_SS.sdc
+	@echo $(HANDOFF_CASE)/manifest/func_SS.sdc > $(HANDOFF_CASE)/manifest_expected.txt
+	@python3 flow/handoff/manifest.py --package $(HANDOFF_CASE)/manifest --expected $(HANDOFF_CASE)/manifest_expected.txt \
+	  --notes $(HANDOFF_CASE)/manifest_notes --out $(HANDOFF_CASE)/manifest/MANIFEST.tsv --grade 1200 --constraints $(TOP_FUNC_SDC) \
+	  --effective toa_combiner_1200=$(HANDOFF_CASE)/manifest/func_SS.sdc > $(HANDOFF_CASE)/manifest.log; \
+	$(call handoff_refuses,manifest,1.1 GHz constraints in a package of the 1.2 GHz grade (tests/cases/manifest_effective_1100.sdc),$(HANDOFF_CASE)/manifest.log)
+
 # PACKAGE
 # Every step runs even when one before it fails, then the manifest lists each file, and each missing one
 # with its reason, and the target fails if anything is missing.
@@ -381,7 +432,9 @@ handoff:
 	mkdir -p $(HANDOFF_LOGS); \
 	printf '%s\n' $(HANDOFF_FILES) > $(HANDOFF_LOGS)/expected.txt; \
 	python3 flow/handoff/manifest.py --package $(HANDOFF_DIR) --expected $(HANDOFF_LOGS)/expected.txt \
-	  --notes $(HANDOFF_LOGS) --out $(HANDOFF_DIR)/MANIFEST.tsv || status=1; \
+	  --notes $(HANDOFF_LOGS) --out $(HANDOFF_DIR)/MANIFEST.tsv --grade $(GRADE) --constraints $(TOP_FUNC_SDC) \
+	  $(foreach level,$(HANDOFF_LEVELS),--effective $(call handoff_level,$(level))=$(HANDOFF_DIR)/$(level)/sdc/effective/func_SS.sdc) \
+	  || status=1; \
 	exit $$status
 
 endif

@@ -69,6 +69,36 @@ proc read_sdc_at_reference {sdc reference_sdc copy} {
   read_sdc $copy
 }
 
+# A port's name has no hierarchy, a pin's has.
+proc port_to_port {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  return [expr {[string first / $start] < 0 && [string first / $end] < 0}]
+}
+
+# A port's row holds its worst path to or from a register or a partition, and a path from an input port
+# straight to an output port gets a row of its own. Which of the two kinds is worst at a port depends on
+# the clock arrival that the port budgets count from, which a harness and the level's own timing differ in.
+proc worst_register_path {side option port} {
+  set path [worst_path $side $option $port]
+  if {$path eq "" || ![port_to_port $path]} {
+    return $path
+  }
+  set worst {}
+  foreach path [find_timing_paths $option $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1000 \
+                  -unique_paths_to_endpoint] {
+    if {![port_to_port $path] && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+proc write_row {file name direction side path arrival} {
+  puts $file [join [list $name $direction $side [format %.3f [get_property $path slack]] [format %.3f $arrival] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+}
+
 proc write_slack_table {file_name kind objects} {
   set file [open $file_name w]
   puts $file "# $::level $::mode $::corner $kind"
@@ -87,19 +117,47 @@ proc write_slack_table {file_name kind objects} {
     foreach side {max min} {
       if {$kind eq "ports"} {
         set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        set path [worst_register_path $side $option $object]
       } else {
-        set option -through
+        set path [worst_path $side -through $object]
       }
-      set path [worst_path $side $option $object]
       if {$path eq ""} continue
       if {$kind eq "ports" && $direction eq "input"} {
         set arrival [get_property [lindex [get_property $path points] 0] arrival]
       } else {
         set arrival [get_property $path arrival]
       }
-      puts $file [join [list $name $direction $side [format %.3f [get_property $path slack]] \
-        [format %.3f $arrival] [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]]] \t]
+      write_row $file $name $direction $side $path $arrival
+    }
+  }
+
+  # PORT TO PORT
+  # Both ends of such a path count from the same clock arrival, so its row holds its delay from the one
+  # port to the other.
+  if {$kind eq "ports"} {
+    set inputs {}
+    set outputs {}
+    foreach port $objects {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+    foreach side {max min} {
+      set worst {}
+      if {[llength $inputs] && [llength $outputs]} {
+        foreach path [find_timing_paths -from $inputs -to $outputs -path_delay $side -group_path_count 10000] {
+          set name "[get_full_name [get_property $path startpoint]]->[get_full_name [get_property $path endpoint]]"
+          if {![dict exists $worst $name] || [get_property $path slack] < [get_property [dict get $worst $name] slack]} {
+            dict set worst $name $path
+          }
+        }
+      }
+      dict for {name path} $worst {
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        write_row $file $name through $side $path [expr {[get_property $path arrival] - $start}]
+      }
     }
   }
   close $file
