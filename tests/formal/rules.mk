@@ -116,3 +116,49 @@ prove-read_pattern:
 
 prove-case-read_pattern:
 	@$(call formal_case,read_pattern,tests/cases/read_pattern_early_start.patch)
+
+# SEQUENCE NUMBER
+# Every record taken from the top's result port carries the number of the record before it plus one, modulo 2^16,
+# and the first record after a core reset carries 0 (task port). The top is proved with its partitions and the
+# fabric side of the snapshot cut out, so their outputs are free, and with only clk_core left. At every edge, from
+# any state, the sequencer's number steps by one at a start edge, holds otherwise and clears in reset (task counter).
+# The bad inputs are a sequencer whose bit 15 reads 0 and one that holds at 16'hFFFF. Each must give a counterexample
+# in the counter task's base case, and must fail the port task's induction or base case.
+.PHONY: prove-sequence prove-case-sequence
+
+prove: prove-sequence
+
+prove-case: prove-case-sequence
+
+prove-sequence:
+	@$(call formal_run,sequence,tests/formal/sequence.sby,$(FORMAL_BUILD)); \
+	  if [ $$status -ne 0 ]; then grep -E 'Assert failed|FAIL|ERROR|TIMEOUT|UNKNOWN' $(FORMAL_BUILD)/sequence.log | head -10; fi; \
+	  test $$status -eq 0
+
+SEQUENCE_CASES := tests/cases/sequence_bit15_stuck.patch tests/cases/sequence_no_wrap.patch
+
+# A failed induction step leaves the port task UNKNOWN, since its base case cannot reach the counter's top half.
+prove-case-sequence:
+	@for case_patch in $(SEQUENCE_CASES); do \
+	  name=$$(basename $$case_patch .patch); \
+	  work=$(FORMAL_BUILD)/cases/$$name; \
+	  target=$$(sed -n 's|^--- \([^[:space:]]*\).*|\1|p' $$case_patch | head -1); \
+	  test -f "$$target" || { echo "$$case_patch names no file of the checkout"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  patch -s -o - $$target $$case_patch > $$work/$$(basename $$target) || exit 1; \
+	  sed "s|^$$target\$$|$$work/$$(basename $$target)|" tests/formal/sequence.sby > $$work/sequence.sby; \
+	  grep -q "^$$work/" $$work/sequence.sby || { echo "sequence.sby does not read $$target"; exit 1; }; \
+	  $(call formal_run,sequence,$$work/sequence.sby,$$work); \
+	  if [ $$status -eq 0 ]; then echo "sequence passed $$case_patch"; exit 1; fi; \
+	  counter=$$(cut -d' ' -f1 $$work/sequence_counter/status 2>/dev/null); \
+	  test "$$counter" = FAIL || { echo "sequence counter gave no counterexample on $$case_patch"; exit 1; }; \
+	  port=$$(cut -d' ' -f1 $$work/sequence_port/status 2>/dev/null); \
+	  case $$port in \
+	    FAIL) ;; \
+	    PASS) echo "sequence port passed $$case_patch"; exit 1;; \
+	    UNKNOWN) grep -q 'returned FAIL for induction' $$work/sequence_port/logfile.txt \
+	      || { echo "sequence port did not finish on $$case_patch"; exit 1; };; \
+	    *) echo "sequence port did not finish on $$case_patch"; exit 1;; \
+	  esac; \
+	  echo "sequence refuses $$case_patch"; \
+	done
