@@ -15,6 +15,8 @@ power_corner = "SS"
 # Power and drop at the targets' corner (SS, 0.63 V, 100 C). -D power_corner=TT gives the typical figures.
 [power]
 corner = "$power_corner"
+# The workload runs the core clock at the grade's period; the bench takes it from +period_ns, whose first value counts.
+workload = "test=workload +period_ns=0.833"
 
 [[mode]]
 name = "func"

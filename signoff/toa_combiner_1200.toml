@@ -19,6 +19,8 @@ power_corner = "SS"
 # of the 1.1 GHz grade, so it reads the same list.
 [power]
 corner = "$power_corner"
+# The workload runs the core clock at the grade's period; the bench takes it from +period_ns, whose first value counts.
+workload = "test=workload +period_ns=0.833"
 
 [[mode]]
 name = "func"
