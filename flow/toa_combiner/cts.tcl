@@ -59,18 +59,27 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"
   set name [get_full_name $pin]
   set before [pin_arrival $name]
   set wanted [expr {$top_latency - $chain_latency - $before}]
-  set buffer [insert_buffer -buffer_cell [lindex $clock_balance_buffers 0] -load_pins $pin \
-    -buffer_name clock_balance_$index -net_name clock_balance_$index]
-  set inst [$block findInst [get_full_name $buffer]]
-  set best {}
-  foreach cell $clock_balance_buffers {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    set added [expr {[pin_arrival $name] - $before}]
-    if {$best eq "" || abs($added - $wanted) < abs([lindex $best 1] - $wanted)} { set best [list $cell $added] }
+  for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+    set buffer_name clock_balance_$index[expr {$stage ? "_$stage" : ""}]
+    set buffer [insert_buffer -buffer_cell [lindex $clock_balance_buffers 0] -load_pins $pin \
+      -buffer_name $buffer_name -net_name $buffer_name]
+    set inst [$block findInst [get_full_name $buffer]]
+    set best {}
+    foreach cell $clock_balance_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set added [expr {[pin_arrival $name] - $before}]
+      if {$best eq "" || abs($added - $wanted) < abs([lindex $best 1] - $wanted)} { set best [list $cell $added] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "cts: %s wants %.1f ps, %s adds %.1f ps" $name $wanted {*}$best]
+    if {$stage + 1 < $clock_balance_stages} {
+      estimate_parasitics -placement
+      set before [pin_arrival $name]
+      set wanted [expr {$wanted - [lindex $best 1]}]
+      if {$wanted < 10.0} break
+    }
   }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-  puts [format "cts: %s wants %.1f ps, %s adds %.1f ps" $name $wanted {*}$best]
   incr index
 }
 estimate_parasitics -placement

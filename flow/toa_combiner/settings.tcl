@@ -9,6 +9,7 @@ if {[info exists ::env(CHAIN_FAST_LIB)]} { dict set chain_libs fast $::env(CHAIN
 set func_sdc constraints/toa_combiner_func.sdc
 set shift_sdc constraints/toa_combiner_shift.sdc
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1100}]
 
 # LIBRARIES
 set vt_flavors {R L SL}
@@ -101,6 +102,13 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 18
 set clock_balance_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set clock_balance_stages 1
+# At 1.2 GHz the partitions' registers sit 198 ps behind their clock pins, the top's tree comes out about
+# 70 ps longer, and one buffer fell up to 30 ps short, which the scan inputs into the partitions missed by
+# (run r25). Their clock pins may take two buffers in series.
+if {$grade eq 1200} {
+  set clock_balance_stages 2
+}
 
 # HOLD
 # Sign-off reads hold inside the partitions a few ps worse when they are timed flat.
