@@ -91,3 +91,74 @@ bench runs are named by their ``+test`` plusarg.
      - moderate
      - ``cir_ready`` is cleared one edge before the ingest logic resets, and the estimator holds ``cir*_valid`` low from the assertion of ``rst_core_n`` until its release.
      - ``core_resets``
+
+The 1.2 GHz speed grade
+-----------------------
+
+The 1.2 GHz grade keeps the architecture, the RTL, the bench and the
+specification's targets, and runs ``clk_core`` at 0.833 ns with 25 ps of setup
+uncertainty in ``func``. Since the architecture does not change, the points
+that the grade raises are listed here with what answers each, rather than
+failing cases against the plan. Runs r25 and r26 are the grade's closure and
+release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 40 26
+
+   * - ID
+     - Point
+     - Answer
+     - Covered by
+   * - G1
+     - How far the released layouts are from 0.833 ns, measured before any change.
+     - Timed on sign-off's extraction with the grade's constraints: partition -41.2 ps, top -3.4 ps, flat -41.7 ps, with every partition pin passing (+10.8 ps at the worst). Every failing path is logic depth in the interpolator's multipliers and the power stage, on cells that have a faster Vt in the same footprint.
+     - r21
+   * - G2
+     - Two grades must come from one flow, with no second copy of a script or constraint.
+     - ``GRADE`` (1100 or 1200) selects the levels and build folders. The partition's and the top's functional constraints read the grade and set 0.909 ns and 27.3 ps or 0.833 ns and 25 ps. ``signoff/toa_chain_1200.toml`` and ``signoff/toa_combiner_1200.toml`` give the grade in each mode and run the power workload at 0.833 ns. The partition is synthesized at the 1.1 GHz period in both grades and keeps the released core (105.408 x 102.06 um), and the flow's own repair (Vt swap and sizing) closes the grade after placement. The top's partition clock pins may take two balance buffers.
+     - ``make signoff GRADE=1200``, r25
+   * - G3
+     - The grade must sign off on everything the 1.1 GHz grade does.
+     - Whole sign-off runs of both levels with ``--record`` and with ``--release``. The runs with ``--record`` gave SIGNOFF PASS at both levels: partition +20.2 ps setup and +14.8 ps hold, top +4.9 ps and +14.1 ps. Flat timing in both modes at SS, TT and FF on sign-off's extraction, and the partition's views against it. The drop sum over both levels, SLVT share, latency, channels, routing layers, scan shift through every chain, and the grade's hand-off package.
+     - ``signoff run`` on ``toa_chain_1200`` and ``toa_combiner_1200``; ``make check-flat-timing``, ``handoff-flat``, ``check-drop-sum``, ``check-vt-mix``, ``check-latency``, ``check-channels``, ``check-layers``, ``check-scan-shift`` and ``handoff``, each with ``GRADE=1200``; r25, r26
+   * - G4
+     - A faster clock draws more power, and the drop shares assume 1.5 mW a macro.
+     - Power and drop of both grades at SS on the workload at each grade's period, side by side below. Both grades hold the drop within 3% per rail.
+     - r20, r25, ``make check-drop-sum GRADE=1200``
+   * - G5
+     - Sign-off's DRC draws never reach every window of either die.
+     - The flow's deck runs on every window that no draw reached.
+     - ``make drc-windows``, r22
+   * - G6
+     - The project quoted two flat figures, one on the flow's extraction and one on sign-off's.
+     - ``make check-flat-timing`` reads sign-off's extraction and the top run's reference registers in the hand-off's flat session, so it gives the same figure as ``make handoff-flat``. The flow's reading is kept only as an estimate for layouts with no sign-off run.
+     - r24
+   * - G7
+     - The top's merged views were held to the top's timing in ``func`` only.
+     - ``make handoff`` reads each view into the harness in ``shift`` as well and holds it within 5 ps at SS, TT and FF. ``make handoff-views-case`` refuses a view whose mode select is inverted.
+     - r24, ``make handoff``
+   * - G8
+     - Mutant 105 of the top's draw 23 (bit 15 of the sequence number) changes a record only after 32,768 measurements, which no bench run reaches.
+     - The sequence number is proved at the top's result port by k-induction over every counter value, the wrap included. Two bad sequencers are refused. The RTL is the same in both grades.
+     - ``make prove``, ``make prove-case``, r23
+   * - G9
+     - A chip that takes either grade needs one outline and one pin placement for the block.
+     - The partition's outline, pins and LEF are the same in both builds. The top's floorplan sizes its spine from the top's own synthesized area, so the 1.2 GHz top came out 482.760 um wide against 482.868 um and 361 south pins stand 64 or 128 nm further west. This is open.
+     - None yet. Found by comparing the two builds' DEF files.
+
+.. list-table:: Power at SS on each grade's workload (estimates, SRAMs at their typical view plus 1.5 mW)
+   :header-rows: 1
+
+   * - Level
+     - 1.1 GHz (r15, r20)
+     - 1.2 GHz (r25)
+   * - ``toa_chain``
+     - 42.43 mW
+     - 45.47 mW
+   * - ``toa_combiner``, with eight partitions
+     - 347.82 mW
+     - 372.89 mW
+   * - Static drop summed over both levels, ``VDD`` / ``VSS``
+     - 1.758% / 1.804%
+     - 1.892% / 1.924%

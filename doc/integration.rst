@@ -7,24 +7,32 @@ places it in the access point's baseband. The ports and the register map are
 in the interface document, the behaviour in the specification, and the macro
 instances in the memory map.
 
-The figures below come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS
-at both levels in whole runs). The release build, run r13 on commit f4af08d,
-repeats these layouts exactly. The package and its view checks are described
-in run r12, and the mutants of the top's draw in run r11. Power and static
-drop come from run r15, at SS on the same layouts. Figures that rest on the
-SRAM model are marked as estimates (see `SRAM model`_).
+The block comes in two speed grades, with ``clk_core`` at 1.1 GHz or at 1.2
+GHz in ``func``, and each grade has its own package (see `Speed grades`_).
+Unless a table gives both, the figures in these notes are those of the 1.1 GHz
+grade. They come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS at both
+levels in whole runs). The release build, run r13 on commit f4af08d, repeats
+these layouts exactly. The package and its view checks are described in run
+r12, and the mutants of the top's draw in run r11. Power and static drop come
+from run r15, at SS on the same layouts. Figures that rest on the SRAM model
+are marked as estimates (see `SRAM model`_).
 
 Package
 -------
 
-``make handoff`` writes ``build/handoff/`` from the routed layouts and the
-sign-off runs as they stand, and builds no layout or view. It holds one set of
-views for each level, ``toa_chain`` and ``toa_combiner``, its checks and
-``MANIFEST.tsv``. The manifest lists every file with its size,
-SHA-256 checksum, the step that made it, its source and the checkout's commit
-(marked dirty when the work tree differed from it). A file that could not be
-made is listed with its reason, and the target then fails. Each Liberty view
-is written in a session of its own, at that one corner alone.
+``make handoff`` writes the 1.1 GHz package to ``build/handoff/``, and ``make
+handoff GRADE=1200`` writes the 1.2 GHz package to ``build/handoff_1200/``.
+Each is made from its own grade's routed layouts and sign-off runs as they
+stand, and builds no layout or view. Each holds one set of views for each
+level, under the module names ``toa_chain`` and ``toa_combiner`` in both
+grades, its checks and ``MANIFEST.tsv``. The manifest lists every file with
+its size, SHA-256 checksum, the step that made it, its source and the
+checkout's commit (marked dirty when the work tree differed from it). A file
+that could not be made is listed with its reason, and the target then fails.
+The manifest's second line states the grade and the ``clk_core`` period as
+both levels' sign-off runs read them, and the target fails when a run is of
+the other grade (``make handoff-manifest-case``). Each Liberty view is written
+in a session of its own, at that one corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +76,9 @@ is written in a session of its own, at that one corner alone.
      - ``func`` and ``shift``
      - The project's constraints (the partition's one file holds both
        modes), the constraints of each mode and corner as sign-off read them,
-       and those the partition's views were written from.
+       and those the partition's views were written from. In the 1.2 GHz
+       package the copies of the two files that read the grade begin with
+       ``set grade 1200``.
    * - Timing reports
      - Each mode at each corner
      - Sign-off's own reports (setup, hold, minimum period and pulse width,
@@ -93,43 +103,50 @@ is written in a session of its own, at that one corner alone.
 Note that sign-off extracts every corner with one set of RC rules. The three
 SPEF files of each level are identical (the manifest gives them one checksum).
 
-.. list-table:: Timing at hand-off (r08, r20)
+.. list-table:: Timing at hand-off, 1.1 GHz (r20, r24)
    :header-rows: 1
 
    * - Figure
      - ``toa_chain``
      - ``toa_combiner``
-     - Flat, sign-off's extraction and reference
-     - Flat, flow's extraction
+     - Flat
    * - ``func`` setup at SS
      - +32.5 ps
      - +70.3 ps
      - +32.0 ps
-     - +24.8 ps, and +90.2 ps through partition pins
    * - Hold at FF
      - +14.0 ps (estimate)
      - +14.7 ps
      - +14.0 ps
-     - +14.9 ps, and +19.6 ps through partition pins
 
 The top's own run times the partitions by their Liberty views. Its worst setup
 path runs from ``u_adder_tree.power[0]`` to ``u_detector.after_pending``, and
 its worst output is ``cir2_ready`` at +130.5 ps. Flat timing across the
-hierarchy is the project's check (``make check-flat-timing``, on the flow's
-extraction). Its worst setup path lies inside a partition, at +24.8 ps where
-sign-off's own extraction gives +32.5 ps. The closest setup path through a
-partition pin runs from ``cir2_valid`` to the ingest's ready register of
-``u_chain_2``, and the closest hold path through one from ``scan_in[16]`` into
-the first scan flop of ``u_chain_4``.
+hierarchy is the project's check, ``make check-flat-timing``. It links both
+final netlists, reads sign-off's extraction of each level and counts the port
+budgets from the top run's reference registers, in the same flat session as
+``make handoff-flat``, so the two give one figure. It runs both modes at SS,
+TT and FF, and fails when an extraction or a reference is missing or a
+sign-off run is not of the layout in the build (r24). Its worst setup path
+lies inside a partition. Through a partition pin the least ``func`` slack is
++84.5 ps setup at SS and +24.1 ps hold at FF. ``make
+check-flat-timing-flow-estimate`` reads the flow's own extraction instead,
+for a layout that has no sign-off run yet, and is never the figure to quote.
 
-The top's timing views, read back as the one cell of a harness with the top's
-ports and ``func`` constraints, agree with the top's own port timing within
-1.6 ps at SS, TT and FF (r12, r19, ``checks/views_*.txt``). The reset pins are
-listed there but not judged at setup. Their bound ignores clock latency, which
-a timing model cannot hold, and the views read ``rst_core_n`` and
+The top's timing views are read back as the one cell of a harness with the
+top's ports, in ``func`` with its constraints and in ``shift`` with the shift
+constraints, whose constants on ``test_mode`` and ``scan_en`` select the
+view's shift arcs. Each mode's port table is compared with the one that the
+top's own session of that mode writes. They agree within 1.6 ps at SS, TT and
+FF in both modes (r19, r24, ``checks/views_*.txt``). In ``func`` the reset
+pins are listed but not judged at setup. Their bound ignores clock latency,
+which a timing model cannot hold, and the views read ``rst_core_n`` and
 ``rst_fabric_n`` 367 and 268 ps optimistic at SS. A chip-level check of those
-two bounds must time the top's own netlist. No harness check reads the top's
-views in ``shift``.
+two bounds must time the top's own netlist. In ``shift`` no pin is exempt,
+since ``test_mode`` takes both resets past their synchronizers. There
+``rst_fabric_n`` reaches ``ahb_hreadyout`` with no register between, and that
+path is compared by its delay from port to port (263.05 ps in the top and
+263.09 ps in the view at SS).
 
 The partition's views agree with flat timing of both netlists, on sign-off's
 extraction, within 5 ps at every partition pin in both modes and at every
@@ -141,13 +158,90 @@ capacitance and put the partition's outputs up to 10.6 ps later at SS (r18).
 Every reading in the package counts the port budgets from the register that
 sign-off's run of the level took as the reference, the register whose clock
 arrival lies nearest the mean, as the effective constraints in
-``sdc/effective/`` name it. For the top that is a register of
+``sdc/effective/`` name it. In the 1.1 GHz package the top's is a register of
 ``u_detector.power_history`` for ``clk_core`` (``[5][11]`` at SS,
 ``[39][28]`` at TT, ``[9][1]`` at FF) and one of ``u_register_file`` for
 ``clk_fabric``. A session left to choose would take another, and a flat
 session takes one inside a partition, whose tree then earns reconvergence
 credit that the views' run cannot give (r19). Each slack table in
 ``checks/`` states its reference register.
+
+Speed grades
+------------
+
+Both grades are built from the same RTL, bench and scripts, and the
+Makefile's ``GRADE`` (1100, the default, or 1200) selects the grade. The
+partition is synthesized at the 1.1 GHz period in both and keeps the
+released core of 105.408 x 102.06 um. The 1.2 GHz grade is closed after
+placement by the flow's own timing repair (Vt swap and sizing) at 0.833 ns.
+
+The two packages have in common:
+
+* the function, the RTL and the register map, with 13 cycles of latency and
+  2,374 cycles a measurement (2.16 us at 1.1 GHz, 1.98 us at 1.2 GHz);
+* the port names, their order, edges and layers, and the port budgets in
+  absolute time;
+* the partition's outline and pins, whose LEF is the same file in both
+  grades (one SHA-256 in the two builds);
+* ``clk_fabric`` at 400 MHz, and both clocks at 100 MHz in ``shift``.
+
+They differ in the following:
+
+* ``clk_core`` in ``func`` is 0.909 ns with 27.3 ps of setup uncertainty, or
+  0.833 ns with 25 ps;
+* every file that carries timing or cells comes from the grade's own layouts
+  and sign-off runs: the Liberty views, SPEF, netlists, GDS, effective
+  constraints and timing reports. A chip that changes grade takes the whole
+  package, not its timing views alone;
+* at 1.2 GHz the partitions' registers lie further behind their clock pins,
+  and each partition's clock pin in the top takes up to two balance buffers
+  in series, where the 1.1 GHz grade has one;
+* the manifest states the grade and ``clk_core``.
+
+The top's outline is not yet the same in the two grades. The top's
+floorplan sizes the spine from the top's own synthesized cell area, which
+came out at 3,013.3 um2 in the 1.2 GHz build against 3,022.5 um2, so its spine
+is 38.340 um wide against 38.448 um. The 1.2 GHz die is therefore
+482.760 x 224.640 um (108,447 um2) against 482.868 x 224.640 um. Of the
+south pins, 361 (those of chains 2, 3, 6 and 7, most of the AHB group and
+part of the result group) stand 64 or 128 nm further west, and the supply
+pins along the east edge move with it. The pins' order, edges and layers
+are the same. Until the outlines are made equal, a chip floorplan must take
+each grade's own top LEF.
+
+.. list-table:: Timing at hand-off, both grades (r20, r25)
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - ``toa_chain``
+     - ``toa_combiner``
+   * - ``func`` setup at SS
+     - 1.1 GHz
+     - +32.5 ps
+     - +70.3 ps
+   * -
+     - 1.2 GHz
+     - +20.2 ps
+     - +4.9 ps
+   * - Hold at FF
+     - 1.1 GHz
+     - +14.0 ps (estimate)
+     - +14.7 ps
+   * -
+     - 1.2 GHz
+     - +14.8 ps
+     - +14.1 ps
+
+The 1.2 GHz figures are from the grade's whole sign-off runs with
+``--record`` (r25). The partition's worst setup path runs from the squarer
+(``u_power.gen_square[2].high_square[13]``) to ``scan_out[3]``, and its worst
+hold path at FF lies inside the interpolator, so neither touches a macro. The
+top's worst setup path is the calibration snapshot, from
+``u_register_file.committed_offset[38]`` to ``u_snapshot.shadow_offset[38]``.
+The grade's flat timing and its view checks are given by ``make
+check-flat-timing GRADE=1200`` and the 1.2 GHz package, and are not yet in
+these notes.
 
 Clocks
 ------
@@ -163,7 +257,7 @@ Both clocks enter on the west edge at the row channel. The constraints take
      - ``shift``
      - Domain
    * - ``clk_core``
-     - 1.1 GHz (0.909 ns)
+     - 1.1 GHz (0.909 ns) or 1.2 GHz (0.833 ns), by grade
      - 100 MHz
      - Partitions and all top logic but the AHB slave and register file
    * - ``clk_fabric``
@@ -177,21 +271,34 @@ registers on the extracted layout, as its clocks check gives it (the figures
 same in both modes. The port budgets count from it, so the chip's tree should
 take it as the block's latency.
 
-.. list-table:: Insertion delay (r08, sign-off's clocks check)
+.. list-table:: Insertion delay (r08 and r25, sign-off's clocks check)
    :header-rows: 1
 
    * - Pin
+     - Grade
      - SS
      - TT
      - FF
    * - ``clk_core``
+     - 1.1 GHz
      - 399.5 ps
      - 304.0 ps
      - 249.8 ps
    * - ``clk_fabric``
+     - 1.1 GHz
      - 298.2 ps
      - 231.9 ps
      - 193.3 ps
+   * - ``clk_core``
+     - 1.2 GHz
+     - 478.8 ps
+     - 365.3 ps
+     - 300.5 ps
+   * - ``clk_fabric``
+     - 1.2 GHz
+     - 233.4 ps
+     - 182.4 ps
+     - 153.4 ps
 
 The flow's clock tree stage put the means at 451.3 ps (``clk_core``) and
 323.8 ps (``clk_fabric``) at SS, with placement parasitics before repair and
@@ -264,6 +371,15 @@ puts the mean clock arrival of the partitions' registers at 428.3 ps and of the
 top's own at 424.5 ps at SS (flow's extraction, r08). The port budgets of the
 top's run with the views and of flat timing now count from arrivals 1.6 ps
 apart (395.7 and 397.3 ps), where r06 had them 29 ps apart.
+
+In the 1.2 GHz grade the partition's registers lie 198.2 ps behind its clock
+pin at SS, 145.1 ps at TT and 115.8 ps at FF (the partition's clocks check,
+r25), and the top's tree comes out longer. One buffer a pin fell up to 30 ps
+short of the top's register latency, and the scan inputs into three partitions
+then missed setup. The flow therefore tries a second buffer in series when the
+first leaves 10 ps or more of what the pin wanted. At the clock tree stage of
+the grade's build every pin took two, a ``BUFx4_ASAP7_75t_R`` of 39.4 to 43.2
+ps followed by a buffer of 25.7 to 33.2 ps (flow's log, SS).
 
 .. list-table:: Skew left by the top's tree (r08)
    :header-rows: 1
@@ -349,7 +465,7 @@ with ``BUFx2_ASAP7_75t_R`` and load outputs with 10 fF.
    * - Resets
      - ``rst_core_n``, ``rst_fabric_n``
      - none
-     - at most 909 ps to the synchronizer, no hold check
+     - at most one core period to the synchronizer (909 or 833 ps), no hold check
      -
 
 In ``shift`` every port has 3 ns in and out (30% of the 10 ns period) on the
@@ -447,8 +563,8 @@ Results
   the next measurement holds its buffers and the chains stop accepting beats, so
   a consumer that stalls for long stalls the estimator too.
 * The record's sequence number restarts at 0 after a core reset.
-* With every stream at full rate a measurement takes 2,374 core cycles
-  (bench workload run, r08).
+* With every stream at full rate a measurement takes 2,374 core cycles in
+  both grades (bench workload run, r08 and r25).
 
 Physical
 --------
@@ -531,6 +647,41 @@ Each partition counts at the power of its own workload run, 42.43 mW at SS
 347.8 mW at SS (358.6 mW at TT) on the top's workload (r15, estimates). Of
 the block's SS figure, 8.37 mW is the top's own cells and 339.4 mW the
 partitions.
+
+The 1.2 GHz grade runs both workloads with ``clk_core`` at 0.833 ns. Its
+figures at SS are from the grade's sign-off runs (r25), beside those of the
+1.1 GHz grade (r15, r20).
+
+.. list-table:: Power and static drop at SS by grade (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Partition power, own workload
+     - 42.43 mW
+     - 45.47 mW
+   * - Of which the eight SRAMs
+     - 36.74 mW
+     - 38.91 mW
+   * - Of which the clock network
+     - 0.85 mW
+     - 0.94 mW
+   * - Block power, top's workload
+     - 347.82 mW
+     - 372.89 mW
+   * - Of which the eight partitions
+     - 339.44 mW
+     - 363.74 mW
+   * - Partition drop, ``VDD`` / ``VSS``
+     - 0.247% / 0.246%
+     - 0.261% / 0.261%
+   * - Top drop, ``VDD`` / ``VSS``
+     - 1.512% / 1.558%
+     - 1.631% / 1.664%
+
+The grade's drops add to 1.892% on ``VDD`` and 1.924% on ``VSS``, within the
+3% per rail. ``make check-drop-sum GRADE=1200`` is the check of that sum.
 
 Every power and drop figure here rests on sign-off's macro power of 4.593 mW
 a ``fakeram7_256x32``, 36.7 mW for a partition's eight. It has two parts:
@@ -698,3 +849,7 @@ Open items
   vectorless activity, against sign-off's 1.51% at SS with the workload's
   (r15).
 * The top's die is 108,471 um2 against its goal of 108,500 um2.
+* The 1.2 GHz top is 0.108 um narrower than the 1.1 GHz top, and 361 of its
+  south pins stand 64 or 128 nm further west (see `Speed grades`_).
+* The 1.2 GHz grade's flat timing, view checks and package are not yet in
+  these notes.

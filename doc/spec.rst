@@ -6,7 +6,8 @@ point with eight receive chains. For each ranging NDP it takes the channel
 estimator's impulse response of both 80 MHz segments from every chain,
 calibrates and interpolates each chain's taps, sums the power of all chains,
 finds the first path ahead of the strongest peak and reports its arrival time
-to a fraction of a tap. It is built on the ASAP7 kit and runs at 1.1 GHz.
+to a fraction of a tap. It is built on the ASAP7 kit and comes in two speed
+grades, with the core clock at 1.1 GHz or at 1.2 GHz.
 
 The design has two levels. ``toa_chain`` is the chain partition, hardened once
 and placed eight times. ``toa_combiner`` is the top, which holds the shared
@@ -375,7 +376,7 @@ Clocks
      - ``shift``
      - Domain
    * - ``clk_core``
-     - 1.1 GHz (0.909 ns)
+     - 1.1 GHz (0.909 ns) or 1.2 GHz (0.833 ns), by speed grade
      - 100 MHz
      - partitions and all top logic but the AHB slave and register file
    * - ``clk_fabric``
@@ -386,6 +387,34 @@ Clocks
 Setup uncertainty is 3% of each period, and hold uncertainty 8 ps, in both
 modes. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as
 well. The SRAM views are typical only and are derated by 10%.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades that differ only in the functional
+period of ``clk_core``. Each grade has its own sign-off levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Levels
+     - ``clk_core`` in ``func``
+     - Setup uncertainty
+   * - 1.1 GHz
+     - ``toa_chain``, ``toa_combiner``
+     - 0.909 ns
+     - 27.3 ps
+   * - 1.2 GHz
+     - ``toa_chain_1200``, ``toa_combiner_1200``
+     - 0.833 ns
+     - 25 ps
+
+Everything else in this document holds for both grades: the RTL and its
+function, the parameters, latency and throughput in cycles, the outlines and
+pins, the port budgets in absolute time, the fabric clock, both clocks in
+``shift``, SLVT at no more than 28% of cells, and the drop shares. The module
+names are ``toa_chain`` and ``toa_combiner`` in both.
 
 Resets
 ------
@@ -589,22 +618,24 @@ rail in all, with 1.5 mW for each SRAM macro.
 Sizes and margins
 -----------------
 
-Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) and 300 ps in
-``shift``. The partition's port budgets follow from the top's floorplan. The
-impulse-response pins see the top's 360 ps plus up to 100 ps of M7 wiring from
-the south edge to the row channel, so they have 460 ps. Every other partition
-pin meets a top register at the spine, whose clock-to-output and wiring take up
-to 250 ps. The scan outputs get 650 ps. Each partition chain ends in a top
-scan flop in the row channel near the west pins, so the wire of up to 430 um
-from an east partition to that flop has a whole cycle.
+Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) at 1.1 GHz, 25 ps
+(3% of 0.833 ns) at 1.2 GHz and 300 ps in ``shift``. The partition's port
+budgets follow from the top's floorplan. The impulse-response pins see the
+top's 360 ps plus up to 100 ps of M7 wiring from the south edge to the row
+channel, so they have 460 ps. Every other partition pin meets a top register
+at the spine, whose clock-to-output and wiring take up to 250 ps. The scan
+outputs get 650 ps. Each partition chain ends in a top scan flop in the row
+channel near the west pins, so the wire of up to 430 um from an east partition
+to that flop has a whole cycle.
 
 Port budgets count from the mean clock arrival at the registers, and the
 partitions hold most of them. The top's tree therefore brings the mean
 latency of the top's own registers and of the partitions' registers together.
 Each partition view states the mean latency of its registers, and each
 partition's clock pin gets one buffer that matches the two after the tree is
-built. The top's run with the partition views and flat timing then count the
-budgets from the same arrival.
+built. At 1.2 GHz the top's tree comes out longer and one buffer can fall
+short, so each pin may take two in series. The top's run with the partition
+views and flat timing then count the budgets from the same arrival.
 
 Planned size
 ~~~~~~~~~~~~
