@@ -2,16 +2,29 @@
 # Sign-off's drc check on further random draws of windows, and the windows that the draws cover together.
 # `make -f scripts/drc_coverage.mk -j 2 drc-review` repeats every draw whose layouts changed in content.
 # Keep -j at 2 or less, since each draw takes four cores.
-DRC_DRAWS := build/drc_draws
+
+# Speed grade, where the Makefile has not set it
+GRADE ?= 1100
+GRADE_SUFFIX ?= $(if $(filter 1200,$(GRADE)),_1200,)
+CHAIN_LEVEL ?= toa_chain$(GRADE_SUFFIX)
+TOP_LEVEL ?= toa_combiner$(GRADE_SUFFIX)
+CHAIN_BUILD ?= build/$(CHAIN_LEVEL)
+TOP_BUILD ?= build/$(TOP_LEVEL)
+
+DRC_DRAWS := build/drc_draws$(GRADE_SUFFIX)
 DRC_CORES := 4
 DRC_CHAIN_SEEDS ?= default 11 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115
 DRC_TOP_SEEDS ?= 101 102 103 104 105 106 107 108 default 11
-DRC_LAYOUTS := build/toa_chain/final.def build/toa_chain/final.gds build/toa_combiner/final.def \
-               build/toa_combiner/final.gds
+DRC_LAYOUTS := $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 
 drc_draw = $(DRC_DRAWS)/$(1)_$(if $(filter default,$(2)),default,s$(2))/report.json
-DRC_CHAIN_DRAWS := $(foreach seed,$(DRC_CHAIN_SEEDS),$(call drc_draw,toa_chain,$(seed)))
-DRC_TOP_DRAWS := $(foreach seed,$(DRC_TOP_SEEDS),$(call drc_draw,toa_combiner,$(seed)))
+DRC_CHAIN_DRAWS := $(foreach seed,$(DRC_CHAIN_SEEDS),$(call drc_draw,$(CHAIN_LEVEL),$(seed)))
+DRC_TOP_DRAWS := $(foreach seed,$(DRC_TOP_SEEDS),$(call drc_draw,$(TOP_LEVEL),$(seed)))
+
+# Finished draws of a level. Sign-off's own run of the level is its default draw, unless that draw ran apart.
+drc_runs = $(patsubst %/report.json,%,$(wildcard $(2)) \
+  $(if $(wildcard $(DRC_DRAWS)/$(1)_default/report.json),,$(wildcard build/signoff/$(1)/report.json)))
+drc_default = $(if $(wildcard $(DRC_DRAWS)/$(1)_default/report.json),$(1)_default,$(1))
 
 # Top draws go first, so that with two at a time the long ones run beside the partition's.
 .PHONY: drc-draws drc-review drc-coverage drc-coverage-case drc-layouts
@@ -39,16 +52,17 @@ drc-review: drc-draws
 
 # Only finished draws are read, so the coverage can be taken while others run.
 drc-coverage:
-	python3 scripts/drc_coverage.py --gds build/toa_chain/final.gds --def build/toa_chain/final.def \
-	  --cache $(DRC_DRAWS)/windows --table $(DRC_DRAWS)/toa_chain_coverage.csv \
-	  --parent build/toa_combiner/final.gds build/toa_combiner/final.def \
-	  $(patsubst %/report.json,%,$(wildcard $(DRC_CHAIN_DRAWS))) \
-	  --parent-runs $(patsubst %/report.json,%,$(wildcard $(DRC_TOP_DRAWS))) \
-	  > $(DRC_DRAWS)/toa_chain_coverage.txt; status=$$?; cat $(DRC_DRAWS)/toa_chain_coverage.txt; exit $$status
-	python3 scripts/drc_coverage.py --gds build/toa_combiner/final.gds --def build/toa_combiner/final.def \
-	  --instance toa_chain=build/toa_chain/final.def --cache $(DRC_DRAWS)/windows --table $(DRC_DRAWS)/toa_combiner_coverage.csv \
-	  $(patsubst %/report.json,%,$(wildcard $(DRC_TOP_DRAWS))) \
-	  > $(DRC_DRAWS)/toa_combiner_coverage.txt; status=$$?; cat $(DRC_DRAWS)/toa_combiner_coverage.txt; exit $$status
+	mkdir -p $(DRC_DRAWS)
+	python3 scripts/drc_coverage.py --gds $(CHAIN_BUILD)/final.gds --def $(CHAIN_BUILD)/final.def \
+	  --cache $(DRC_DRAWS)/windows --table $(DRC_DRAWS)/$(CHAIN_LEVEL)_coverage.csv \
+	  --parent $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def \
+	  $(call drc_runs,$(CHAIN_LEVEL),$(DRC_CHAIN_DRAWS)) \
+	  --parent-runs $(call drc_runs,$(TOP_LEVEL),$(DRC_TOP_DRAWS)) \
+	  > $(DRC_DRAWS)/$(CHAIN_LEVEL)_coverage.txt; status=$$?; cat $(DRC_DRAWS)/$(CHAIN_LEVEL)_coverage.txt; exit $$status
+	python3 scripts/drc_coverage.py --gds $(TOP_BUILD)/final.gds --def $(TOP_BUILD)/final.def \
+	  --instance toa_chain=$(CHAIN_BUILD)/final.def --cache $(DRC_DRAWS)/windows \
+	  --table $(DRC_DRAWS)/$(TOP_LEVEL)_coverage.csv $(call drc_runs,$(TOP_LEVEL),$(DRC_TOP_DRAWS)) \
+	  > $(DRC_DRAWS)/$(TOP_LEVEL)_coverage.txt; status=$$?; cat $(DRC_DRAWS)/$(TOP_LEVEL)_coverage.txt; exit $$status
 
 # The case's clip is the layout's window c01r01 moved by half a window, so no window of the grid holds it.
 # tests/cases/drc_coverage/make_case.py writes the case's files.
@@ -61,32 +75,44 @@ drc-coverage-case:
 	fi
 
 # WINDOWS NO DRAW REACHED
-# Sign-off's draws favour windows with cells and never reached some of the partition's. The flow's deck runs
-# on those, and only markers wholly inside a window count, outside the rules in which the draws' own
-# markers lie (run r14). At the top the same deck on clips disagrees with sign-off on windows that sign-off
-# passed, so it stands in for the partition alone.
+# Sign-off's draws favour windows with cells and never reach some windows of either level. The flow's deck
+# runs on clips of those windows, built as sign-off builds its own, and a marker that touches a window
+# counts unless its rule is one in which the draws' own markers lie unjudged (run r22). The windows of the
+# level's default draw come first, and the deck must pass there as sign-off did: every window in the
+# partition and every third at the top, where a window takes about 20 s.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_STOCK := $(DRC_DRAWS)/toa_chain_*/drc/violations.txt
-drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --top toa_chain --deck $(DRC_DECK) --stock '$(DRC_STOCK)' --jobs 8
+DRC_STAND_IN := $(DRC_DRAWS)/stand_in
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --deck $(DRC_DECK) --jobs 2 --threads 1 \
+  --stock $(call drc_runs,$(CHAIN_LEVEL),$(DRC_CHAIN_DRAWS)) $(call drc_runs,$(TOP_LEVEL),$(DRC_TOP_DRAWS))
+
+drc_stand_in = $(drc_windows) --gds $(2)/final.gds --top $(3) --coverage $(DRC_DRAWS)/$(1)_coverage.csv \
+  $(if $(4),--sample $(4) --out $(DRC_STAND_IN)/$(1)_sample,--out $(DRC_STAND_IN)/$(1)_never_drawn)
 
 .PHONY: drc-windows drc-windows-case
-# Six windows that five or more draws checked come first, and the deck must agree with sign-off there.
-drc-windows:
-	@test -s $(DRC_DRAWS)/toa_chain_coverage.csv || { echo "drc_windows: FAIL no coverage table, run drc-coverage first"; exit 1; }
-	@awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } $$6 >= 5 && count < 6 { $$6 = 0; print; count++ }' \
-	  $(DRC_DRAWS)/toa_chain_coverage.csv > $(DRC_DRAWS)/windows_drawn.csv
-	@$(drc_windows) --gds build/toa_chain/final.gds --coverage $(DRC_DRAWS)/windows_drawn.csv --out $(DRC_DRAWS)/windows_drawn \
-	  | sed 's/that no draw reached/that sign-off passed/'
-	@$(drc_windows) --gds build/toa_chain/final.gds --coverage $(DRC_DRAWS)/toa_chain_coverage.csv --out $(DRC_DRAWS)/windows
+drc-windows: drc-coverage
+	@status=0; \
+	$(call drc_stand_in,$(CHAIN_LEVEL),$(CHAIN_BUILD),toa_chain,$(call drc_default,$(CHAIN_LEVEL))) || status=1; \
+	$(call drc_stand_in,$(CHAIN_LEVEL),$(CHAIN_BUILD),toa_chain) || status=1; \
+	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner,$(call drc_default,$(TOP_LEVEL))) --every 3 || status=1; \
+	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner) || status=1; \
+	exit $$status
 
-# The check must refuse a layout with a 5 nm wide M2 wire inside one of those windows.
+# The check must refuse a layout with a 5 nm wide M2 wire in the partition, once in the partition's own
+# window c06r03 and once in the top's window c31r03, over the instance u_chain_2.
+drc_case = $(PYTHON_EXE) tests/cases/drc_windows/plant.py $(1)/final.gds $(DRC_STAND_IN)/cases/$(2).gds && \
+  if $(drc_windows) --gds $(DRC_STAND_IN)/cases/$(2).gds --top $(2) --coverage tests/cases/drc_windows/$(3) \
+      --out $(DRC_STAND_IN)/cases/$(2) > $(DRC_STAND_IN)/cases/$(2).log 2>&1; then \
+    cat $(DRC_STAND_IN)/cases/$(2).log; echo "drc_windows passed a planted M2 wire in $(2)"; false; \
+  elif grep -q '^drc_windows: FAIL 1 windows' $(DRC_STAND_IN)/cases/$(2).log \
+      && grep -q '^  M2.W.1: $(4):' $(DRC_STAND_IN)/cases/$(2).log; then \
+    echo "drc_windows refuses a planted M2 wire in $(2): $$(grep '^  M2.W.1' $(DRC_STAND_IN)/cases/$(2).log)"; \
+  else \
+    cat $(DRC_STAND_IN)/cases/$(2).log; echo "drc_windows failed on $(2) without its verdict"; false; \
+  fi
+
 drc-windows-case:
-	@mkdir -p $(DRC_DRAWS)/cases
-	@$(PYTHON_EXE) tests/cases/drc_windows/plant.py build/toa_chain/final.gds $(DRC_DRAWS)/cases/planted.gds
-	@if $(drc_windows) --gds $(DRC_DRAWS)/cases/planted.gds --coverage tests/cases/drc_windows/window.csv \
-	    --out $(DRC_DRAWS)/cases/windows > $(DRC_DRAWS)/cases/windows.log 2>&1; then \
-	  cat $(DRC_DRAWS)/cases/windows.log; echo "drc_windows passed a planted M2 wire"; exit 1; \
-	fi
-	@grep -q '^drc_windows: FAIL 1 windows' $(DRC_DRAWS)/cases/windows.log && grep -q 'M2.W' $(DRC_DRAWS)/cases/windows.log \
-	  || { cat $(DRC_DRAWS)/cases/windows.log; echo "drc_windows failed without its verdict"; exit 1; }
-	@echo "drc_windows refuses a planted M2 wire (tests/cases/drc_windows): $$(grep 'M2.W' $(DRC_DRAWS)/cases/windows.log | head -1)"
+	@mkdir -p $(DRC_STAND_IN)/cases
+	@status=0; \
+	{ $(call drc_case,$(CHAIN_BUILD),toa_chain,window.csv,c06r03); } || status=1; \
+	{ $(call drc_case,$(TOP_BUILD),toa_combiner,window_top.csv,c31r03); } || status=1; \
+	exit $$status

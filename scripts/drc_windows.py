@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""The flow's DRC deck on the windows of a layout that no sign-off draw reached."""
 import argparse
 import concurrent.futures
 import csv
 import glob
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -13,6 +14,15 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 GROWTH_UM = 0.6
+GATE = (7, 0)
+
+# The deck's latch-up rule looks 30 um around each transistor for a tap, which a clip grown by 0.6 um does not
+# hold, so it flags every window that has no tap column of its own. Where it does, the rule is decided on a
+# second clip that holds the well, active and select shapes 30.6 um around the window and the gates of the
+# window alone, so that only the window's transistors are judged against every tap in reach.
+LATCH_UP = "ACTIVE.LUP.1"
+LATCH_UP_GROWTH_UM = 30.6
+LATCH_UP_LAYERS = ((1, 0), (11, 0), (12, 0), (13, 0))
 
 
 def fail(text):
@@ -20,81 +30,198 @@ def fail(text):
     sys.exit(1)
 
 
-def stock_rules(patterns):
-    """Rules in which sign-off's own draws found markers that it does not judge."""
+def digest(*parts):
+    return hashlib.sha256("\n".join(parts).encode()).hexdigest()
+
+
+def file_digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+# STOCK RULES
+
+def stock_rules(runs):
+    """Rules in which sign-off's draws found markers that it did not judge."""
     rules = set()
-    files = sorted({path for pattern in patterns for path in glob.glob(pattern)})
-    if not files:
-        fail(f"no sign-off violations list matches {' '.join(patterns)}")
-    for path in files:
-        with open(path) as listing:
-            for line in listing:
-                if line.strip():
-                    rules.add(line.split()[0])
-    return rules, len(files)
+    for folder in runs:
+        report_path = os.path.join(folder, "report.json")
+        listing_path = os.path.join(folder, "drc", "violations.txt")
+        if not (os.path.isfile(report_path) and os.path.isfile(listing_path)):
+            fail(f"{folder} holds no drc report and violations list")
+        with open(report_path) as report_file:
+            drc = json.load(report_file).get("checks", {}).get("drc")
+        if not isinstance(drc, dict) or "items" not in drc:
+            fail(f"{report_path} has no drc check")
+        judged = {item["name"][5:] for item in drc["items"] if item["name"].startswith("rule/")}
+        with open(listing_path) as listing:
+            for number, line in enumerate(listing, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 5:
+                    fail(f"{listing_path}:{number}: unparsed marker line")
+                if words[0] not in judged:
+                    rules.add(words[0])
+    return rules
 
 
-def never_drawn(path):
+def passed(folder):
+    with open(os.path.join(folder, "report.json")) as report_file:
+        return json.load(report_file)["checks"]["drc"]["status"] == "pass"
+
+
+# WINDOWS
+
+def windows(path, sample):
+    """Windows that no draw reached, or with a sample run's name, the windows that run drew."""
     with open(path, newline="") as table:
-        rows = [row for row in csv.DictReader(table) if row["draws"] == "0"]
-    return [(row["window"], *(float(row[key]) for key in ("x0", "y0", "x1", "y1"))) for row in rows]
+        rows = list(csv.DictReader(table))
+    if sample:
+        rows = [row for row in rows if sample in row["runs"].split()]
+    else:
+        rows = [row for row in rows if row["draws"] == "0"]
+    return [(row["window"], tuple(float(row[key]) for key in ("x0", "y0", "x1", "y1"))) for row in rows]
 
 
-def clip(gds, top, windows, folder):
-    layout = db.Layout()
-    layout.read(gds)
-    cell = layout.cell(top)
-    if cell is None:
-        fail(f"{gds} has no cell {top}")
-    clips = []
-    for name, x0, y0, x1, y1 in windows:
-        box = db.DBox(x0 - GROWTH_UM, y0 - GROWTH_UM, x1 + GROWTH_UM, y1 + GROWTH_UM).to_itype(layout.dbu)
-        clipped = layout.cell(layout.clip(cell.cell_index(), box))
-        clipped.name = top
-        cell.name = top + "_full"
-        path = os.path.join(folder, f"{name}.gds")
-        options = db.SaveLayoutOptions()
-        options.select_cell(clipped.cell_index())
-        layout.write(path, options)
-        clipped.name = name
-        cell.name = top
-        clips.append((name, path))
-    return clips
+# A clip holds every shape that touches the window grown by 0.6 um, whole and flattened to the top, as in
+# sign-off's own clips. Cutting shapes at the clip edge instead gave markers of the cuts, and the deck's
+# hierarchical mode reported them in the coordinates of the cut cells, so they could not be told from
+# markers inside the window. Texts are left out, also as in sign-off's clips.
+def write_clip(layout, cell, box, path, growth):
+    """growth maps (layer, datatype) to its margin in um; layers that it does not name are left out."""
+    flat = db.Layout()
+    flat.dbu = layout.dbu
+    target = flat.create_cell(cell.name)
+    x0, y0, x1, y1 = box
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        margin = growth.get((info.layer, info.datatype))
+        if margin is None:
+            continue
+        region = db.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin).to_itype(layout.dbu)
+        shapes = target.shapes(flat.layer(info.layer, info.datatype))
+        found = cell.begin_shapes_rec_touching(index, region)
+        while not found.at_end():
+            shape = found.shape()
+            if shape.is_box():
+                shapes.insert(shape.box.transformed(found.trans()))
+            elif shape.is_polygon() or shape.is_path():
+                shapes.insert(shape.polygon.transformed(found.trans()))
+            found.next()
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    flat.write(path, options)
 
 
-def run_deck(deck, name, path, folder):
+def every_layer(layout, margin):
+    return {(info.layer, info.datatype): margin for info in (layout.get_info(index) for index in layout.layer_indexes())}
+
+
+# DECK
+
+# The clip is flat, so the deck runs flat as sign-off runs it, with no tiles and a set thread count. On these
+# clips its hierarchical mode gave the same markers and ran slower.
+def deck_copy(deck, threads, folder):
+    """The flow's deck, set for flat clips, written beside them."""
+    with open(deck) as source:
+        text = source.read()
+    if deck.endswith(".lydrc"):
+        text = ElementTree.fromstring(text).findtext("text") or ""
+    for setting, replacement in ((r"threads\(\d+\)", f"threads({threads})"), (r"deep", "flat"),
+                                 (r"tiles\([^)]*\)", ""), (r"tile_borders\([^)]*\)", "")):
+        text, count = re.subn(rf"^{setting}$", replacement, text, flags=re.MULTILINE)
+        if count != 1:
+            fail(f"{deck} has {count} lines that match {setting}, not one")
+    path = os.path.join(folder, "deck.drc")
+    with open(path, "w") as copy:
+        copy.write(text)
+    return path, text
+
+
+def run_deck(deck, name, path, folder, key):
     report = os.path.abspath(os.path.join(folder, f"{name}.lyrdb"))
     log = os.path.join(folder, f"{name}.log")
     with open(log, "w") as output:
-        status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(path)}", "-rd", f"report_file={report}"],
-                                 stdout=output, stderr=subprocess.STDOUT)
-    return name, status, report, log
+        status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(path)}",
+                                  "-rd", f"report_file={report}"], stdout=output, stderr=subprocess.STDOUT)
+    return name, status, report, log, key
 
 
-# A clip cuts the shapes at its edge, and the deck marks those cuts, so only markers that lie wholly
-# inside the window proper count. The window grown by 0.6 um keeps every real neighbour of them.
+# A window's report is kept with a key of the layout, the window and the deck, and is used again while the
+# key holds, so that a repeated run only checks what changed.
+def cached(folder, name, key):
+    key_path = os.path.join(folder, f"{name}.key")
+    if not os.path.isfile(key_path) or not os.path.isfile(os.path.join(folder, f"{name}.lyrdb")):
+        return False
+    with open(key_path) as key_file:
+        return key_file.read().strip() == key
+
+
+def keep(folder, name, key):
+    with open(os.path.join(folder, f"{name}.key"), "w") as key_file:
+        key_file.write(key + "\n")
+
+
+# MARKERS
+
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
 
 
-def markers(report, window):
+def rule_names(root, report):
+    """The rule of each category. The deck leaves one category unnamed, and in others it joins the rule, the rule
+    again and the description into the name."""
+    names = {}
+    categories = root.find("categories")
+    if categories is None:
+        fail(f"{report} lists no categories")
+    for category in categories.iter("category"):
+        name = category.findtext("name", "")
+        rule = name.strip()
+        if not rule:
+            rule = category.findtext("description", "").split(" : ")[0].strip()
+        elif " : " in rule:
+            rule = rule.split(" : ")[0]
+            half = len(rule) // 2
+            if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+                rule = rule[:half]
+        if not rule or " " in rule:
+            fail(f"{report}: no rule name in category '{name}'")
+        names[name] = rule
+    return names
+
+
+def markers(report, top, window):
+    """Markers by rule that touch the window proper, and the number that lie in the margin alone."""
     try:
         root = ElementTree.parse(report).getroot()
     except (OSError, ElementTree.ParseError) as error:
         fail(f"cannot read {report}: {error}")
+    names = rule_names(root, report)
     x0, y0, x1, y1 = window
     counts = {}
-    edge = 0
-    for item in root.iter("item"):
-        category = item.findtext("category", "").strip("'")
+    margin = 0
+    for item in root.find("items").iter("item"):
+        category = item.findtext("category", "")
+        if len(category) >= 2 and category[0] == category[-1] == "'":
+            category = category[1:-1]
+        if category not in names:
+            fail(f"{report}: a marker of the unlisted category '{category}'")
+        rule = names[category]
+        if item.findtext("cell", "") != top:
+            fail(f"{report}: a marker of {rule} lies in cell {item.findtext('cell')}, not in the flat clip")
         numbers = [float(value) for text in item.iter("value") for value in NUMBER.findall(text.text or "")]
-        if len(numbers) < 2:
-            fail(f"{report}: a marker of {category} has no place")
+        if len(numbers) < 2 or len(numbers) % 2:
+            fail(f"{report}: a marker of {rule} has no place")
         xs, ys = numbers[0::2], numbers[1::2]
-        if min(xs) < x0 or max(xs) > x1 or min(ys) < y0 or max(ys) > y1:
-            edge += 1
+        if max(xs) < x0 or min(xs) > x1 or max(ys) < y0 or min(ys) > y1:
+            margin += 1
             continue
-        counts[category] = counts.get(category, 0) + 1
-    return counts, edge
+        counts[rule] = counts.get(rule, 0) + 1
+    return counts, margin
 
 
 def main():
@@ -102,45 +229,115 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--coverage", required=True, help="window table of the draws, as drc_coverage.py writes it")
-    parser.add_argument("--stock", action="append", required=True, help="sign-off violations lists (glob)")
+    parser.add_argument("--stock", nargs="+", required=True, help="sign-off run folders whose unjudged rules are stock")
+    parser.add_argument("--sample", help="name of a run that passed: check the windows that it drew")
+    parser.add_argument("--every", type=int, default=1, help="with --sample, check every so many of its windows")
     parser.add_argument("--deck", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
 
     for path in (args.gds, args.coverage, args.deck):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
-    os.makedirs(args.out, exist_ok=True)
-    stock, lists = stock_rules(args.stock)
-    windows = never_drawn(args.coverage)
-    if not windows:
+    folders = sorted({folder for pattern in args.stock for folder in glob.glob(pattern)})
+    if not folders:
+        fail(f"no sign-off run matches {' '.join(args.stock)}")
+    stock = stock_rules(folders)
+    if args.sample:
+        named = [folder for folder in folders if os.path.basename(folder.rstrip("/")) == args.sample]
+        if len(named) != 1 or not passed(named[0]):
+            fail(f"{args.sample} is not one run among the stock runs whose drc passed")
+    selected = windows(args.coverage, args.sample)
+    if args.sample:
+        selected = selected[::args.every]
+    scope = f"that {args.sample} drew and passed" if args.sample else "that no draw reached"
+    if not selected and args.sample:
+        fail(f"{args.coverage} lists no window that {args.sample} drew")
+    if not selected:
         print(f"drc_windows: PASS every window of {args.top} was drawn by sign-off; nothing to run")
         return
-    clips = clip(args.gds, args.top, windows, args.out)
+    os.makedirs(args.out, exist_ok=True)
+    deck, deck_text = deck_copy(args.deck, args.threads, args.out)
+    layout_key = file_digest(args.gds)
+    layout = db.Layout()
+    layout.read(args.gds)
+    cell = layout.cell(args.top)
+    if cell is None:
+        fail(f"{args.gds} has no cell {args.top}")
+    growth = every_layer(layout, GROWTH_UM)
+    latch_up_growth = {GATE: GROWTH_UM, **{layer: LATCH_UP_GROWTH_UM for layer in LATCH_UP_LAYERS}}
+    places = dict(selected)
+
+    def submit(pool, name, suffix, margins):
+        box = places[name]
+        key = digest(layout_key, name + suffix, " ".join(f"{value:.4f}" for value in box), deck_text,
+                     repr(sorted(margins.items())))
+        if cached(args.out, name + suffix, key):
+            future = concurrent.futures.Future()
+            future.set_result((name + suffix, 0, os.path.join(args.out, f"{name + suffix}.lyrdb"), None, None))
+            return future
+        path = os.path.join(args.out, f"{name + suffix}.gds")
+        write_clip(layout, cell, box, path, margins)
+        return pool.submit(run_deck, deck, name + suffix, path, args.out, key)
+
+    def result(future, window):
+        name, status, report, log, key = future.result()
+        if status != 0:
+            fail(f"the deck ended with {status} on {name}, see {log}")
+        counts, margin = markers(report, args.top, window)
+        if key:
+            keep(args.out, name, key)
+        return counts, margin
+
+    # Each clip goes to the deck as soon as it is written, and a window that the latch-up rule flags gets its
+    # second clip.
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
+    try:
+        runs = [(name, submit(pool, name, "", growth)) for name, box in selected]
+        checked = {}
+        second = []
+        for name, future in runs:
+            checked[name] = result(future, places[name])
+            if LATCH_UP in checked[name][0] and LATCH_UP not in stock:
+                second.append((name, submit(pool, name, "_latch_up", latch_up_growth)))
+        for name, future in second:
+            counts, margin = result(future, places[name])
+            checked[name][0].pop(LATCH_UP)
+            if LATCH_UP in counts:
+                checked[name][0][LATCH_UP] = counts[LATCH_UP]
+    finally:
+        pool.shutdown(wait=True, cancel_futures=True)
 
     judged = {}
     stock_count = 0
-    edge_count = 0
-    places = {name: (x0, y0, x1, y1) for name, x0, y0, x1, y1 in windows}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, status, report, log in pool.map(lambda job: run_deck(args.deck, *job, args.out), clips):
-            if status != 0:
-                fail(f"the deck ended with {status} on {name}, see {log}")
-            counts, edge = markers(report, places[name])
-            edge_count += edge
-            for rule, count in counts.items():
-                if rule in stock:
-                    stock_count += count
-                else:
-                    judged.setdefault(rule, []).append(f"{name}:{count}")
-    for rule, places in sorted(judged.items()):
-        print(f"  {rule}: {' '.join(places)}")
+    margin_count = 0
+    table_rows = []
+    for name, box in selected:
+        counts, margin = checked[name]
+        margin_count += margin
+        window_judged = 0
+        for rule, count in counts.items():
+            if rule in stock:
+                stock_count += count
+            else:
+                window_judged += count
+                judged.setdefault(rule, []).append(f"{name}:{count}")
+        table_rows.append((name, window_judged, sum(counts.values()) - window_judged, margin))
+    with open(os.path.join(args.out, "windows.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["window", "judged", "stock", "margin"])
+        writer.writerows(table_rows)
+
+    for rule, where in sorted(judged.items()):
+        print(f"  {rule}: {' '.join(where)}")
     verdict = "FAIL" if judged else "PASS"
-    print(f"drc_windows: {verdict} {len(clips)} windows of {args.top} that no draw reached, "
-          f"{sum(int(place.split(':')[1]) for places in judged.values() for place in places)} markers in "
-          f"{len(judged)} rules outside the {len(stock)} stock rules of {lists} sign-off runs, {stock_count} in them, "
-          f"{edge_count} in the clips' margins not counted")
+    total = sum(int(place.split(":")[1]) for where in judged.values() for place in where)
+    print(f"drc_windows: {verdict} {len(selected)} windows of {args.top} {scope}, {total} markers in "
+          f"{len(judged)} rules outside the {len(stock)} stock rules of {len(folders)} sign-off runs, "
+          f"{stock_count} in them, {margin_count} in the clips' margins alone; "
+          f"{len(second)} windows with the latch-up rule decided on their second clip")
     sys.exit(1 if judged else 0)
 
 

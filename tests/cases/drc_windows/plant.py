@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Writes a copy of the partition's layout with a 5 nm wide M2 wire inside window c06r03."""
 import sys
 
 import klayout.db as db
 
+# A 5 nm wide M2 wire in the partition's cell, which the top's GDS holds too. It lies in the partition's
+# window c06r03, and at the top in window c31r03 over the instance u_chain_2.
 source, target = sys.argv[1:3]
 layout = db.Layout()
 layout.read(source)
-top = layout.cell("toa_chain")
-top.shapes(layout.layer(20, 0)).insert(db.DBox(63.000, 33.000, 63.005, 33.500))
+partition = layout.cell("toa_chain")
+if partition is None:
+    sys.exit(f"{source} has no cell toa_chain")
+partition.shapes(layout.layer(20, 0)).insert(db.DBox(63.000, 33.000, 63.005, 33.500))
 layout.write(target)
