@@ -79,3 +79,9 @@ if {$mode eq "func"} {
 }
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]
+# At 1.2 GHz the scan inputs count on 60 ps of the top's wire from its west edge, in both modes. From 0 ps the
+# partition padded them with up to 116 ps of hold buffers, on which the top's functional paths into the far
+# column missed setup by up to 26 ps (run r25). The top repairs hold where its wire is shorter.
+if {$grade eq 1200} {
+  set_input_delay {*}$outside -min 60 [get_ports {scan_in[*]}]
+}

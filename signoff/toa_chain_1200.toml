@@ -48,6 +48,17 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.65]
 
+# At 1.2 GHz the scan inputs count on at least 60 ps of the top's wire from its west edge.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.06, 0.25]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.06, 3.0]
+
 [[timing.port]]
 name = ["clk_core"]
 driver = "BUFx4_ASAP7_75t_R"

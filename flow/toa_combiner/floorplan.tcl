@@ -50,6 +50,10 @@ set north [on_grid $north_margin $row_height]
 set core_height [expr {2 * $chain_height + $row_gap + $south + $north}]
 set spine [expr {max($spine_min_width, $own_area / ($spine_density * $core_height))}]
 set spine [expr {[on_grid $spine $site_width] + $site_width}]
+if {[info exists fixed_spine]} {
+  if {$spine > $fixed_spine + 1e-6} { error "the top's cells need a spine of $spine um, over the fixed $fixed_spine um" }
+  set spine $fixed_spine
+}
 set column_x [list $west]
 lappend column_x [expr {[lindex $column_x 0] + $chain_width + $column_gap}]
 lappend column_x [expr {[lindex $column_x 1] + $chain_width + $spine}]
