@@ -95,12 +95,13 @@ bench runs are named by their ``+test`` plusarg.
 The 1.2 GHz speed grade
 -----------------------
 
-The 1.2 GHz grade keeps the architecture, the RTL, the bench and the
-specification's targets, and runs ``clk_core`` at 0.833 ns with 25 ps of setup
-uncertainty in ``func``. Since the architecture does not change, the points
-that the grade raises are listed here with what answers each, rather than
-failing cases against the plan. Runs r25 and r26 are the grade's closure and
-release runs.
+The 1.2 GHz grade keeps the architecture, the RTL, the bench, the outlines and
+pins, and the specification's targets, and runs ``clk_core`` at 0.833 ns with
+25 ps of setup uncertainty in ``func``. Since the architecture does not
+change, the points that the grade raises are listed here with what answers
+each, rather than failing cases against the plan. Runs r25 to r27 close the
+grade on the layouts of commit b428560, r28 gives the power of both grades,
+and r29 is the grade's release build, with the runs with ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -116,49 +117,53 @@ release runs.
      - r21
    * - G2
      - Two grades must come from one flow, with no second copy of a script or constraint.
-     - ``GRADE`` (1100 or 1200) selects the levels and build folders. The partition's and the top's functional constraints read the grade and set 0.909 ns and 27.3 ps or 0.833 ns and 25 ps. ``signoff/toa_chain_1200.toml`` and ``signoff/toa_combiner_1200.toml`` give the grade in each mode and run the power workload at 0.833 ns. The partition is synthesized at the 1.1 GHz period in both grades and keeps the released core (105.408 x 102.06 um), and the flow's own repair (Vt swap and sizing) closes the grade after placement. The top's partition clock pins may take two balance buffers.
-     - ``make signoff GRADE=1200``, r25
+     - ``GRADE`` (1100 or 1200) selects the levels and build folders. The partition's and the top's functional constraints read the grade and set 0.909 ns and 27.3 ps or 0.833 ns and 25 ps. ``signoff/toa_chain_1200.toml`` and ``signoff/toa_combiner_1200.toml`` give the grade in each mode and run the power workload at 0.833 ns. The partition is synthesized at the 1.1 GHz period in both grades and keeps the released core (105.408 x 102.06 um), and the flow's own repair (Vt swap and sizing) closes the grade after placement. In the grade the top's partition clock pins may take two balance buffers, the top keeps the released spine of 38.448 um (``fixed_spine``), and the partition's scan inputs count on 60 ps of the top's wire. A clean clone of commit b428560 rebuilt the 1.1 GHz grade with ``make signoff`` in 32.5 minutes, with SIGNOFF PASS at both levels and layouts byte for byte those of release 1.1 by DEF.
+     - ``make signoff`` and ``make signoff GRADE=1200``, r25, r26, r27, r28
    * - G3
      - The grade must sign off on everything the 1.1 GHz grade does.
-     - Whole sign-off runs of both levels with ``--record`` and with ``--release``. The runs with ``--record`` gave SIGNOFF PASS at both levels: partition +20.2 ps setup and +14.8 ps hold, top +4.9 ps and +14.1 ps. Flat timing in both modes at SS, TT and FF on sign-off's extraction, and the partition's views against it. The drop sum over both levels, SLVT share, latency, channels, routing layers, scan shift through every chain, and the grade's hand-off package.
-     - ``signoff run`` on ``toa_chain_1200`` and ``toa_combiner_1200``; ``make check-flat-timing``, ``handoff-flat``, ``check-drop-sum``, ``check-vt-mix``, ``check-latency``, ``check-channels``, ``check-layers``, ``check-scan-shift`` and ``handoff``, each with ``GRADE=1200``; r25, r26
+     - Whole sign-off runs of both levels with ``--record`` gave SIGNOFF PASS: partition +21.1 ps setup at SS and +15.1 ps hold at FF (28 checks), top +19.9 ps and +14.8 ps (29 checks, levels included). Flat ``func`` timing on sign-off's extraction reads +19.3 ps setup at SS and +14.8 ps hold at FF, and ``make handoff-flat`` holds the partition's views within 4.1 ps of it in both modes at every corner. The drop sum, SLVT share (18.65% of 197,413 cells), latency, channels, routing layers, scan shift through all 36 chains and the memory map pass at 1.2 GHz, and the grade's package passes its manifest. The runs with ``--release`` are those of the release build.
+     - ``signoff run`` on ``toa_chain_1200`` and ``toa_combiner_1200``; ``make check-flat-timing``, ``handoff-flat``, ``check-drop-sum``, ``check-vt-mix``, ``check-latency``, ``check-channels``, ``check-layers``, ``check-scan-shift`` and ``handoff``, each with ``GRADE=1200``; r27, r29
    * - G4
      - A faster clock draws more power, and the drop shares assume 1.5 mW a macro.
-     - Power and drop of both grades at SS on the workload at each grade's period, side by side below. Both grades hold the drop within 3% per rail.
-     - r20, r25, ``make check-drop-sum GRADE=1200``
+     - Power and drop of both grades at SS on the workload at each grade's period, side by side below. The grade draws 7.3% more at the top, and both grades hold the drop within 3% per rail and each level within its share.
+     - r28, ``make check-drop-sum GRADE=1200``
    * - G5
      - Sign-off's DRC draws never reach every window of either die.
-     - The flow's deck runs on every window that no draw reached.
-     - ``make drc-windows``, r22
+     - The flow's deck runs on every window that no draw reached, once it agrees with sign-off on windows of the default draw. On the 1.1 GHz layouts it agrees with sign-off on the default draws of both levels and passes the partition's 29 windows that no draw reached. The target follows ``GRADE``, but it has not been run on the 1.2 GHz layouts, whose windows are checked by the draws of the sign-off runs alone.
+     - ``make drc-windows``, ``make drc-windows-case``, r22
    * - G6
      - The project quoted two flat figures, one on the flow's extraction and one on sign-off's.
      - ``make check-flat-timing`` reads sign-off's extraction and the top run's reference registers in the hand-off's flat session, so it gives the same figure as ``make handoff-flat``. The flow's reading is kept only as an estimate for layouts with no sign-off run.
-     - r24
+     - r24, and at 1.2 GHz r29
    * - G7
      - The top's merged views were held to the top's timing in ``func`` only.
-     - ``make handoff`` reads each view into the harness in ``shift`` as well and holds it within 5 ps at SS, TT and FF. ``make handoff-views-case`` refuses a view whose mode select is inverted.
-     - r24, ``make handoff``
+     - ``make handoff`` reads each view into the harness in ``shift`` as well and holds it within 5 ps at SS, TT and FF. ``make handoff-views-case`` refuses a view whose mode select is inverted. The 1.2 GHz package (241 files) passes.
+     - r24, r29, ``make handoff``
    * - G8
      - Mutant 105 of the top's draw 23 (bit 15 of the sequence number) changes a record only after 32,768 measurements, which no bench run reaches.
      - The sequence number is proved at the top's result port by k-induction over every counter value, the wrap included. Two bad sequencers are refused. The RTL is the same in both grades.
      - ``make prove``, ``make prove-case``, r23
    * - G9
      - A chip that takes either grade needs one outline and one pin placement for the block.
-     - The partition's outline, pins and LEF are the same in both builds. The top's floorplan sizes its spine from the top's own synthesized area, so the 1.2 GHz top came out 482.760 um wide against 482.868 um and 361 south pins stand 64 or 128 nm further west. This is open.
-     - None yet. Found by comparing the two builds' DEF files.
+     - Closed. The top's floorplan sized its spine from the top's own cell area, which gave a 1.2 GHz die 0.108 um narrower, with 361 south pins 64 or 128 nm further west. The grade now takes the released spine of 38.448 um, and its die (482.868 x 224.640 um) and every pin are those of the 1.1 GHz grade. The floorplan stops if the top's cells ever need a wider spine. The partition's LEF is one file in both grades.
+     - r27, by comparing the two builds' DEF files
+   * - G10
+     - The grade's partition relies on the top for the hold of its scan inputs.
+     - ``scan_in[*]`` of ``toa_chain`` counts on at least 60 ps of the top's wire in both modes at 1.2 GHz, which removed up to 116 ps of hold buffers that made the top's scan-input paths into the far column miss setup. The top repairs hold where its own wire is shorter. Flat hold across the hierarchy checks the assumption, and the hand-off note states it for integrators.
+     - ``make check-flat-timing GRADE=1200`` (hold in both modes), r27, r29
 
 .. list-table:: Power at SS on each grade's workload (estimates, SRAMs at their typical view plus 1.5 mW)
    :header-rows: 1
 
    * - Level
-     - 1.1 GHz (r15, r20)
-     - 1.2 GHz (r25)
+     - 1.1 GHz (r15, r28)
+     - 1.2 GHz (r28)
    * - ``toa_chain``
      - 42.43 mW
-     - 45.47 mW
+     - 45.45 mW
    * - ``toa_combiner``, with eight partitions
      - 347.82 mW
-     - 372.89 mW
+     - 373.09 mW
    * - Static drop summed over both levels, ``VDD`` / ``VSS``
      - 1.758% / 1.804%
-     - 1.892% / 1.924%
+     - 1.881% / 1.930%

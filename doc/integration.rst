@@ -14,8 +14,10 @@ grade. They come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS at both
 levels in whole runs). The release build, run r13 on commit f4af08d, repeats
 these layouts exactly. The package and its view checks are described in run
 r12, and the mutants of the top's draw in run r11. Power and static drop come
-from run r15, at SS on the same layouts. Figures that rest on the SRAM model
-are marked as estimates (see `SRAM model`_).
+from run r15, at SS on the same layouts. A clean clone of commit b428560
+rebuilt the 1.1 GHz layouts with ``make signoff``, and they came out byte for
+byte those of release 1.1 by DEF, with the same figures (r28). Figures that
+rest on the SRAM model are marked as estimates (see `SRAM model`_).
 
 Package
 -------
@@ -173,7 +175,8 @@ Both grades are built from the same RTL, bench and scripts, and the
 Makefile's ``GRADE`` (1100, the default, or 1200) selects the grade. The
 partition is synthesized at the 1.1 GHz period in both and keeps the
 released core of 105.408 x 102.06 um. The 1.2 GHz grade is closed after
-placement by the flow's own timing repair (Vt swap and sizing) at 0.833 ns.
+placement by the flow's own timing repair (Vt swap and sizing) at 0.833 ns,
+on the layouts of commit b428560 (runs r25 to r27).
 
 The two packages have in common:
 
@@ -183,6 +186,10 @@ The two packages have in common:
   absolute time;
 * the partition's outline and pins, whose LEF is the same file in both
   grades (one SHA-256 in the two builds);
+* the top's die of 482.868 x 224.640 um and every pin's place, layer and
+  size, since the 1.2 GHz grade keeps the released spine of 38.448 um where
+  its own cell area would give 38.340 um (``fixed_spine``, r27). The two
+  builds' DEF files differ in the pins' net names alone;
 * ``clk_fabric`` at 400 MHz, and both clocks at 100 MHz in ``shift``.
 
 They differ in the following:
@@ -196,20 +203,28 @@ They differ in the following:
 * at 1.2 GHz the partitions' registers lie further behind their clock pins,
   and each partition's clock pin in the top takes up to two balance buffers
   in series, where the 1.1 GHz grade has one;
+* at 1.2 GHz the partition's scan inputs count on at least 60 ps of the
+  top's wire (below);
 * the manifest states the grade and ``clk_core``.
 
-The top's outline is not yet the same in the two grades. The top's
-floorplan sizes the spine from the top's own synthesized cell area, which
-came out at 3,013.3 um2 in the 1.2 GHz build against 3,022.5 um2, so its spine
-is 38.340 um wide against 38.448 um. The 1.2 GHz die is therefore
-482.760 x 224.640 um (108,447 um2) against 482.868 x 224.640 um. Of the
-south pins, 361 (those of chains 2, 3, 6 and 7, most of the AHB group and
-part of the result group) stand 64 or 128 nm further west, and the supply
-pins along the east edge move with it. The pins' order, edges and layers
-are the same. Until the outlines are made equal, a chip floorplan must take
-each grade's own top LEF.
+Note that the 1.2 GHz partition relies on the top for the hold time of its
+scan inputs. Its constraints give ``scan_in[*]`` a minimum input delay of
+60 ps in both modes (``set_input_delay -min 60`` in
+``constraints/toa_chain.sdc`` under the grade, and ``input_ns = [0.06,
+...]`` in ``signoff/toa_chain_1200.toml``), where the 1.1 GHz partition takes
+0 ps. With 0 ps the partition padded those inputs with up to 116 ps of hold
+buffers, and the top's functional paths from its west edge into the far
+column then missed setup (r27). The partition's views and sign-off run of the
+1.2 GHz package assume that delay. Inside the block the top's own wire from
+the west edge provides it, and the top repairs hold where its wire is
+shorter. Flat hold across the hierarchy checks it in both modes: the worst
+hold through a partition pin at FF is +30.7 ps, from ``scan_in[21]`` into
+``u_chain_5`` (``make check-flat-timing GRADE=1200``, r29). A chip that uses
+the 1.2 GHz ``toa_chain`` views outside this top must hold its scan inputs
+stable until at least 60 ps after the mean clock arrival at the partition's
+registers, from which its budgets count, at every corner and in both modes.
 
-.. list-table:: Timing at hand-off, both grades (r20, r25)
+.. list-table:: Timing at hand-off, both grades (r20, r27, r28)
    :header-rows: 1
 
    * - Figure
@@ -222,26 +237,66 @@ each grade's own top LEF.
      - +70.3 ps
    * -
      - 1.2 GHz
-     - +20.2 ps
-     - +4.9 ps
+     - +21.1 ps
+     - +19.9 ps
    * - Hold at FF
      - 1.1 GHz
      - +14.0 ps (estimate)
      - +14.7 ps
    * -
      - 1.2 GHz
+     - +15.1 ps
      - +14.8 ps
-     - +14.1 ps
 
-The 1.2 GHz figures are from the grade's whole sign-off runs with
-``--record`` (r25). The partition's worst setup path runs from the squarer
-(``u_power.gen_square[2].high_square[13]``) to ``scan_out[3]``, and its worst
-hold path at FF lies inside the interpolator, so neither touches a macro. The
-top's worst setup path is the calibration snapshot, from
-``u_register_file.committed_offset[38]`` to ``u_snapshot.shadow_offset[38]``.
-The grade's flat timing and its view checks are given by ``make
-check-flat-timing GRADE=1200`` and the 1.2 GHz package, and are not yet in
-these notes.
+The 1.1 GHz figures were repeated by the clean-clone build of commit b428560,
+in which both levels gave SIGNOFF PASS (29 and 30 checks) and every project
+check passed (r28). The 1.2 GHz figures are from the grade's whole sign-off runs
+with ``--record`` on the layouts of commit b428560, which gave SIGNOFF PASS
+with 28 checks at the partition and 29 at the top, levels included (r27). The
+partition's worst setup path lies in the interpolator's multiplier step, from
+``u_segment1_interpolator.window[1][10]`` to a partial product, and its worst
+hold path at FF lies inside the interpolator too, so neither touches a macro.
+The top's worst setup path is the impulse-response input ``cir3_valid`` into
+``u_chain_3``, held to the absolute 360 ps budget.
+
+Flat timing of the 1.2 GHz grade comes from ``make check-flat-timing
+GRADE=1200`` on sign-off's extraction of both levels (r29). The worst setup
+path in ``func`` runs from ``cir3_valid`` to ``u_chain_3/u_ingest.cir_ready``
+at every corner.
+
+.. list-table:: Flat timing at 1.2 GHz, worst slack in ps (r29)
+   :header-rows: 1
+
+   * - Mode
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - Setup
+     - +19.3
+     - +123.6
+     - +175.7
+   * - ``func``
+     - Hold
+     - +40.2
+     - +23.7
+     - +14.8
+   * - ``shift``
+     - Setup
+     - +3,318.0
+     - +3,411.5
+     - +3,462.2
+   * - ``shift``
+     - Hold
+     - +40.2
+     - +23.7
+     - +14.8
+
+``make handoff-flat GRADE=1200`` holds the partition's 1.2 GHz views to that
+flat timing and passes in both modes at every corner, with the largest
+difference -4.1 ps (hold at ``u_chain_1/scan_out[3]``) against the 5 ps bound.
+``make handoff GRADE=1200`` writes 241 files, and its manifest passes (r29).
 
 Clocks
 ------
@@ -271,7 +326,7 @@ registers on the extracted layout, as its clocks check gives it (the figures
 same in both modes. The port budgets count from it, so the chip's tree should
 take it as the block's latency.
 
-.. list-table:: Insertion delay (r08 and r25, sign-off's clocks check)
+.. list-table:: Insertion delay (r08 and r27, sign-off's clocks check)
    :header-rows: 1
 
    * - Pin
@@ -291,14 +346,14 @@ take it as the block's latency.
      - 193.3 ps
    * - ``clk_core``
      - 1.2 GHz
-     - 478.8 ps
-     - 365.3 ps
-     - 300.5 ps
+     - 472.0 ps
+     - 361.0 ps
+     - 297.8 ps
    * - ``clk_fabric``
      - 1.2 GHz
-     - 233.4 ps
-     - 182.4 ps
-     - 153.4 ps
+     - 299.1 ps
+     - 224.8 ps
+     - 182.5 ps
 
 The flow's clock tree stage put the means at 451.3 ps (``clk_core``) and
 323.8 ps (``clk_fabric``) at SS, with placement parasitics before repair and
@@ -374,12 +429,14 @@ apart (395.7 and 397.3 ps), where r06 had them 29 ps apart.
 
 In the 1.2 GHz grade the partition's registers lie 198.2 ps behind its clock
 pin at SS, 145.1 ps at TT and 115.8 ps at FF (the partition's clocks check,
-r25), and the top's tree comes out longer. One buffer a pin fell up to 30 ps
+r27), and the top's tree comes out longer. One buffer a pin fell up to 30 ps
 short of the top's register latency, and the scan inputs into three partitions
-then missed setup. The flow therefore tries a second buffer in series when the
-first leaves 10 ps or more of what the pin wanted. At the clock tree stage of
-the grade's build every pin took two, a ``BUFx4_ASAP7_75t_R`` of 39.4 to 43.2
-ps followed by a buffer of 25.7 to 33.2 ps (flow's log, SS).
+then missed setup (r25). The flow therefore tries a second buffer in series
+when the first leaves 10 ps or more of what the pin wanted (r26). At the clock
+tree stage of the grade's final build every pin took two, a
+``BUFx4_ASAP7_75t_R`` of 37.5 to 42.4 ps followed by a buffer of 18.0 to
+33.0 ps, for 61.0 to 68.1 ps wanted (flow's log of commit b428560's build,
+SS).
 
 .. list-table:: Skew left by the top's tree (r08)
    :header-rows: 1
@@ -416,6 +473,9 @@ clock tree stage's spread is taken with early and late derates and without
 CRPR, before routing, and its earliest core sink is the partition pin
 ``u_chain_2/clk_core``. Sign-off's skew figure over the top's own registers is
 25.0 ps, and the worst clock-pin slew is 28.1 ps at TT against 60 ps (r08).
+In the 1.2 GHz grade the same figures are 23.0 ps and 28.3 ps, and the port
+registers' skew is at most 4.7 ps on ``clk_core`` and 9.4 ps on
+``clk_fabric`` in ``func``, and 6.9 and 18.0 ps in ``shift`` (r27).
 
 Port budgets
 ------------
@@ -564,13 +624,14 @@ Results
   a consumer that stalls for long stalls the estimator too.
 * The record's sequence number restarts at 0 after a core reset.
 * With every stream at full rate a measurement takes 2,374 core cycles in
-  both grades (bench workload run, r08 and r25).
+  both grades (bench workload run, r08 and r27).
 
 Physical
 --------
 
-* The die is 482.9 x 224.6 um (108,471 um2 against the goal of 108,500 um2),
-  and the partition's is 107.6 x 104.2 um (11,211 um2 against 11,250 um2, r08).
+* The die is 482.868 x 224.640 um (108,471 um2 against the goal of 108,500
+  um2), and the partition's is 107.6 x 104.2 um (11,211 um2 against 11,250
+  um2, r08). Both outlines and every pin are the same in the two grades (r27).
   All wide interfaces are on the south edge, in the estimator's chain order 0,
   4, 1, 5, 2, 6, 3, 7 from the west, with the result and AHB groups in the
   middle. Clocks, resets and scan are on the west edge.
@@ -649,8 +710,9 @@ the block's SS figure, 8.37 mW is the top's own cells and 339.4 mW the
 partitions.
 
 The 1.2 GHz grade runs both workloads with ``clk_core`` at 0.833 ns. Its
-figures at SS are from the grade's sign-off runs (r25), beside those of the
-1.1 GHz grade (r15, r20).
+figures at SS are from the grade's sign-off runs with ``--record`` on the
+layouts of commit b428560, and the 1.1 GHz figures from the clean-clone build
+of the same commit, which repeats r15 (r28).
 
 .. list-table:: Power and static drop at SS by grade (estimates)
    :header-rows: 1
@@ -660,7 +722,7 @@ figures at SS are from the grade's sign-off runs (r25), beside those of the
      - 1.2 GHz
    * - Partition power, own workload
      - 42.43 mW
-     - 45.47 mW
+     - 45.45 mW
    * - Of which the eight SRAMs
      - 36.74 mW
      - 38.91 mW
@@ -669,22 +731,31 @@ figures at SS are from the grade's sign-off runs (r25), beside those of the
      - 0.94 mW
    * - Block power, top's workload
      - 347.82 mW
-     - 372.89 mW
+     - 373.09 mW
    * - Of which the eight partitions
      - 339.44 mW
-     - 363.74 mW
+     - 363.61 mW
+   * - Of which the top's own clock network
+     - 2.07 mW
+     - 2.09 mW
    * - Partition drop, ``VDD`` / ``VSS``
      - 0.247% / 0.246%
      - 0.261% / 0.261%
    * - Top drop, ``VDD`` / ``VSS``
      - 1.512% / 1.558%
-     - 1.631% / 1.664%
+     - 1.620% / 1.669%
+   * - Sum over both levels, ``VDD`` / ``VSS``
+     - 1.758% / 1.804%
+     - 1.881% / 1.930%
 
-The grade's drops add to 1.892% on ``VDD`` and 1.924% on ``VSS``, within the
-3% per rail. ``make check-drop-sum GRADE=1200`` is the check of that sum.
+Both grades stay within 3% per rail and each level within its share. ``make
+check-drop-sum GRADE=1200`` is the check of the grade's sum, and it passes.
+The grade draws about 7% more at both levels, mostly in the SRAMs, whose power
+follows the clock, and in the LVT and SLVT logic that closed it.
 
-Every power and drop figure here rests on sign-off's macro power of 4.593 mW
-a ``fakeram7_256x32``, 36.7 mW for a partition's eight. It has two parts:
+Every 1.1 GHz power and drop figure here rests on sign-off's macro power of
+4.593 mW a ``fakeram7_256x32``, 36.7 mW for a partition's eight. It has two
+parts:
 
 * 3.093 mW, the macro's own figure from its typical view and the workload's
   activity, the same at both corners.
@@ -693,7 +764,8 @@ a ``fakeram7_256x32``, 36.7 mW for a partition's eight. It has two parts:
 
 That is about three times the specification's assumption of 1.5 mW a macro,
 so the drops above carry about three times the SRAM current that the
-specification assumes. No drop was computed with 1.5 mW a macro.
+specification assumes. No drop was computed with 1.5 mW a macro. At
+1.2 GHz the macro's own figure is 3.36 mW, 4.86 mW a macro in all (r28).
 
 The flow's drop report before routing loads each partition with the
 partition's own sign-off power at SS (42.43 mW) and refuses a run of
@@ -759,7 +831,8 @@ runs the two clocks unrelated.
 ``make check-scan-shift`` shifts a flush and a pattern through every chain of
 the final netlists without delays. On the r08 layouts it passed both levels,
 4 chains of 644 to 645 flops in the partition and 36 chains of 645 to 1,508 at
-the top.
+the top. With ``GRADE=1200`` it passes the same chains on the grade's final
+netlists (r29).
 
 SRAM model
 ----------
@@ -849,7 +922,11 @@ Open items
   vectorless activity, against sign-off's 1.51% at SS with the workload's
   (r15).
 * The top's die is 108,471 um2 against its goal of 108,500 um2.
-* The 1.2 GHz top is 0.108 um narrower than the 1.1 GHz top, and 361 of its
-  south pins stand 64 or 128 nm further west (see `Speed grades`_).
-* The 1.2 GHz grade's flat timing, view checks and package are not yet in
-  these notes.
+* The 1.2 GHz top's setup margin (+19.9 ps) rests on a clock tree whose
+  latency moved by 40 ps between two layouts one site of spine width apart,
+  so a rebuild after any change may land elsewhere (r27).
+* ``make drc-windows`` has not been run on the 1.2 GHz layouts. Their windows
+  are checked by the draws of the grade's sign-off runs alone (r22).
+* The 1.2 GHz partition counts on 60 ps of the top's wire at its scan inputs
+  (see `Speed grades`_). Flat hold across the hierarchy checks it inside this
+  top, and a chip that places the partition by itself must meet it.

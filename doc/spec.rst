@@ -391,8 +391,9 @@ well. The SRAM views are typical only and are derated by 10%.
 Speed grades
 ~~~~~~~~~~~~
 
-The block is built in two speed grades that differ only in the functional
-period of ``clk_core``. Each grade has its own sign-off levels.
+The block is built in two speed grades that differ in the functional period
+of ``clk_core`` and in one partition budget, the minimum delay of the scan
+inputs (see `Sizes and margins`_). Each grade has its own sign-off levels.
 
 .. list-table::
    :header-rows: 1
@@ -594,8 +595,8 @@ edge faces the row channel and the output and command pins face the spine.
      - 6.0 um
      - Repeaters only
    * - Spine between columns 1 and 2
-     - 37.9 um
-     - The top's own cells at 35% density over the die height
+     - 38.448 um
+     - The top's own cells at 35% density over the die height in the 1.1 GHz grade. The 1.2 GHz grade keeps this width, so both dies and all pins are the same
    * - South margin
      - 4.32 um
      - Rows for the input buffers of the south pins
@@ -627,6 +628,15 @@ at the spine, whose clock-to-output and wiring take up to 250 ps. The scan
 outputs get 650 ps. Each partition chain ends in a top scan flop in the row
 channel near the west pins, so the wire of up to 430 um from an east partition
 to that flop has a whole cycle.
+
+Every minimum delay at the partition's pins is 0 ps, except at the scan
+inputs in the 1.2 GHz grade, which count on at least 60 ps in both modes. Each
+``scan_in`` reaches its partition from the top's west edge over the row
+channel, most of them through 200 ps or more of repeated wire. With 0 ps the
+partition adds hold buffers on those inputs that the top's functional paths
+into the far column cannot afford at 0.833 ns. The top adds hold repair where
+its own wire is shorter than 60 ps, and flat hold timing across the hierarchy
+checks the budget in both modes.
 
 Port budgets count from the mean clock arrival at the registers, and the
 partitions hold most of them. The top's tree therefore brings the mean
