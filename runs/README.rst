@@ -241,6 +241,105 @@ by ``make runs-pictures``.
      - 11,211 and 108,471 die
      - 192,928 all levels
      - 14537b4
+   * - r21
+     - both
+     - release 1.1 layouts timed at 0.833 ns
+     - partition -41.2, top -3.4, flat -41.7
+     - -4,562 (partition)
+     - partition +14.0, top +14.7
+     -
+     -
+     -
+     -
+     - 7319b41
+   * - r22
+     - both
+     - DRC stand-in traced and run on windows no draw reached
+     -
+     -
+     -
+     -
+     - see r22
+     -
+     -
+     - f053408
+   * - r23
+     - toa_combiner
+     - sequence-number proof at the result port
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 69ade61
+   * - r24
+     - both
+     - one flat figure on sign-off's extraction, the top's views in shift
+     - flat +32.0 (1.1 GHz)
+     -
+     - flat +14.0
+     -
+     -
+     -
+     -
+     - d71a8bf
+   * - r25
+     - both
+     - 1.2 GHz grade's flow at its own clock
+     - partition +20.2, top -15.1
+     -
+     - partition +14.8, top +14.1
+     - 0
+     - 0
+     - 11,211 and 108,447 die
+     - 20,993 partition
+     - 7319b41
+   * - r26
+     - toa_combiner
+     - two balance buffers at each partition clock pin (1.2 GHz)
+     - top +4.9
+     - 0
+     - top +14.1
+     - 0
+     - 0
+     -
+     - 29,971 top
+     - 826a16f
+   * - r27
+     - both
+     - released top outline, scan inputs at 60 ps minimum (1.2 GHz)
+     - partition +21.1, top +19.9, flat +19.3
+     - 0
+     - partition +15.1, top +14.8, flat +14.8
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 197,413 all levels
+     - b428560
+   * - r28
+     - both
+     - power and drop of both grades at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7a70b51
+   * - r29
+     - both
+     - release 1.2: clean clones of both grades, --release and --record, hand-off
+     - as r20 and r27
+     - 0
+     - as r20 and r27
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 192,928 and 197,413
+     - b428560, ca4c4c6
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -271,3 +370,12 @@ Records
    r18_view_accuracy
    r19_views_both_modes
    r20_release_1_1
+   r21_gap_1200
+   r22_drc_windows
+   r23_sequence_proof
+   r24_flat_figure_and_shift_views
+   r25_flow_at_1200
+   r26_balance_buffers_1200
+   r27_outline_and_scan_inputs_1200
+   r28_power_both_grades
+   r29_release_1_2
