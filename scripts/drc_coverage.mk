@@ -79,7 +79,7 @@ drc-coverage-case:
 # runs on clips of those windows, built as sign-off builds its own, and a marker that touches a window
 # counts unless its rule is one in which the draws' own markers lie unjudged (run r22). The windows of the
 # level's default draw come first, and the deck must pass there as sign-off did: every window in the
-# partition and every third at the top, where a window takes about 20 s.
+# partition and every third at the top, where a window takes about 25 s.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_STAND_IN := $(DRC_DRAWS)/stand_in
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --deck $(DRC_DECK) --jobs 2 --threads 1 \
