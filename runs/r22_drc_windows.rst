@@ -188,8 +188,7 @@ the four checks above. The targets follow the speed grade: the layouts are
 ``build/drc_draws$(GRADE_SUFFIX)``, and where no default draw was run apart,
 the grade's own sign-off run of the level (``build/signoff/$(CHAIN_LEVEL)``
 and ``build/signoff/$(TOP_LEVEL)``) stands as its default draw, so
-``make drc-windows GRADE=1200`` uses that grade's layouts and draws. Not yet
-run on the 1.2 GHz layouts. ``make drc-windows-case`` plants a 5 nm wide M2
+``make drc-windows GRADE=1200`` uses that grade's layouts and draws. ``make drc-windows-case`` plants a 5 nm wide M2
 wire in the partition's cell and shows the stand-in refusing it at both
 levels, once in the partition's window c06r03 and once in the top's window
 c31r03, over ``u_chain_2``:
@@ -211,4 +210,49 @@ What was not checked
   markers that they gave in the sample lie at the clip's outer edge.
 - At the top, two thirds of the default draw's windows were not rerun, to
   keep the check's time down (a top window takes about 25 s).
-- No window was checked by hand, and the 1.2 GHz layouts were not checked.
+- No window was checked by hand.
+
+The 1.2 GHz layouts
+-------------------
+
+The grade's only draws are its sign-off runs' default draws (36 of the
+partition's 121 windows, 226 of the top's 1,127), which passed. The stand-in
+ran, with the commands that ``make drc-windows GRADE=1200`` gives, on the
+partition's drawn windows and on all 85 that no draw reached, and at the top
+on windows that no draw reached, selected by their class in the coverage
+table:
+
+.. code-block:: text
+
+   drc_windows: PASS 36 windows of toa_chain that toa_chain_1200 drew and passed, 0 markers in 0 rules outside the 14 stock rules of 2 sign-off runs, 19840 in them, 6015 in the clips' margins alone; 19 windows with the latch-up rule decided on their second clip
+   drc_windows: PASS 85 windows of toa_chain that no draw reached, 0 markers in 0 rules outside the 14 stock rules of 2 sign-off runs, 32945 in them, 7639 in the clips' margins alone; 18 windows with the latch-up rule decided on their second clip
+   drc_windows: PASS 175 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 14 stock rules of 2 sign-off runs, 114349 in them, 26239 in the clips' margins alone; 21 windows with the latch-up rule decided on their second clip
+   drc_windows: PASS 373 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 14 stock rules of 2 sign-off runs, 318594 in them, 83937 in the clips' margins alone; 117 windows with the latch-up rule decided on their second clip
+
+The 175 are every never-drawn top window of the class ``top level`` (the
+channels, the spine and the die's edges), and the 373 every one of the class
+``partition under top wires``. The 353 never-drawn top windows
+that hold only a partition's inside repeat the partition's layout, whose own
+121 windows all passed, by draw or by stand-in.
+They were not run at the top. The classes were selected from the coverage
+table by hand, since ``make drc-windows GRADE=1200`` runs all 901 never-drawn
+top windows, about three hours at this machine's load.
+
+The partition's draws at 1.1 GHz
+--------------------------------
+
+The partition's GDS was streamed again without header timestamps, so
+``make drc-coverage`` refused r14's partition draws by their SHA-256.
+All 17 partition draws ran again on the current GDS
+(``signoff run signoff/toa_chain.toml --only drc`` with the same seeds), none
+failed, and ``make drc-windows`` then passed in full on the 1.1 GHz layouts:
+
+.. code-block:: text
+
+   drc_coverage: toa_chain 92 of 121 windows (76.0%) in 17 draws, 29 never drawn; drc failed in no draw
+   drc_coverage: toa_combiner 796 of 1127 windows (70.6%) in 10 draws, 331 never drawn; drc failed in no draw
+   drc_windows: PASS 36 windows of toa_chain that toa_chain_default drew and passed, 0 markers in 0 rules outside the 14 stock rules of 27 sign-off runs
+   drc_windows: PASS 29 windows of toa_chain that no draw reached, 0 markers in 0 rules outside the 14 stock rules of 27 sign-off runs
+   drc_windows: PASS 76 windows of toa_combiner that toa_combiner_default drew and passed, 0 markers in 0 rules outside the 14 stock rules of 27 sign-off runs
+   drc_windows: PASS 331 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 14 stock rules of 27 sign-off runs
+

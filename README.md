@@ -54,6 +54,7 @@ header timestamps, so a rebuilt GDS equals its predecessor file for file.
 | Power at SS on the workload | none stated | partition 45.45 mW, top 373.09 mW (SRAMs 311.3 mW) | r28 |
 | Scan chains | every flop | 36 chains shift through, 645 to 1,508 flops | `make check-scan-shift GRADE=1200` |
 | Partition views against flat timing | within 5 ps | largest -4.1 ps in both modes at SS, TT and FF | `make handoff-flat GRADE=1200` |
+| DRC | no marker | default draws pass; stand-in passes the partition's 85 and the top's 548 never-drawn windows with top wiring, 353 partition-only top windows not run at the top | r22, `make drc-windows GRADE=1200` |
 | Sign-off | SIGNOFF PASS at the release bars | partition and top PASS, `--record` and `--release` | r27, r29 |
 
 ### 1.1 GHz grade
@@ -73,6 +74,7 @@ header timestamps, so a rebuilt GDS equals its predecessor file for file.
 | Scan chains | every flop | 36 chains, 645 to 1,508 flops | r29 |
 | Partition views against flat timing | within 5 ps | -2.6 to +1.6 ps | r19, r29 |
 | Top views against the top's timing | within 5 ps, both modes | within 1.6 ps in `func` and in `shift` | r24 |
+| DRC | no marker | no judged marker in 17 and 10 draws; the stand-in passes every window no draw reached (29 and 331) | r14, r22, `make drc-windows` |
 | Sign-off | SIGNOFF PASS at the release bars | partition and top PASS, `--record` and `--release` | r29 |
 
 Common to both grades: coverage 100% of lines and 94.4% of branches on the
@@ -96,7 +98,15 @@ reference (r24). The top's merged views are held to the top's own timing in
   the top's result port that each record carries the last one's sequence
   number plus one modulo 2^16, and 0 after a core reset, and refuses the
   mutant's change (r23).
-- DRC over every window: see the pending row `drc-windows` and run r22.
+- DRC over every window stays in `signoff/pending` with a reason that starts
+  with `tool:`, since sign-off's draws favour windows with cells. Our
+  stand-in, `make drc-windows`, now agrees with sign-off on drawn windows
+  (the old disagreement was clip-edge cuts read in their cells' coordinates)
+  and passes every window that no draw reached at 1.1 GHz (29 partition and
+  331 top windows). At 1.2 GHz it passed the partition's 85 and the top's
+  548 never-drawn windows with top wiring; the top's 353 that hold only a
+  partition's inside were not run at the top (r22). It leaves out the SRAM
+  LEF pins that sign-off adds to partition clips.
 - The 1.2 GHz top's clock tree moved by 40 ps between layouts that differed
   by one site of spine width (r27), so its margin of about 20 ps rests on a
   tree that the flow does not hold steady. The partition's scan inputs in the
