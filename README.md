@@ -35,6 +35,8 @@ on commit ca4c4c6, which adds only the grade's sign-off record. Each ran
 `make handoff` and `make handoff-flat`. The 1.1 GHz layouts came out byte for
 byte those of release 1.1 (final DEFs, MD5). The GDS merge now writes no
 header timestamps, so a rebuilt GDS equals its predecessor file for file.
+CI (`.ci/run` on a clean clone with an empty home folder) passed on commit
+306cc64, and the commit after it changes only this paragraph.
 
 ### 1.2 GHz grade
 
