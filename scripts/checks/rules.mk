@@ -18,14 +18,14 @@ CHECK_TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.def)
         check-channels check-layers check-drop-sum check-flat-timing check-four-state-case check-reset-bypass-case \
         check-latency-case check-vt-mix-case check-utilization-case check-channels-case check-layers-case \
         check-drop-sum-case check-flat-timing-case check-scan-shift check-scan-shift-partition check-scan-shift-top \
-        check-scan-shift-case check-memory-map check-memory-map-case
+        check-scan-shift-case check-memory-map check-memory-map-case check-spares check-spares-case
 
 checks: check-four-state check-reset-bypass check-latency check-vt-mix check-utilization check-channels check-layers \
-        check-drop-sum check-flat-timing check-scan-shift check-withdrawn check-memory-map
+        check-drop-sum check-flat-timing check-scan-shift check-withdrawn check-memory-map check-spares
 
 checks-cases: check-four-state-case check-reset-bypass-case check-latency-case check-vt-mix-case check-utilization-case \
               check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case \
-              check-memory-map-case
+              check-memory-map-case check-spares-case
 
 # SIMULATION
 # $(1) check, $(2) run name, $(3) design files. The cell models come last, since their timescale would
@@ -118,6 +118,39 @@ check-layers-case:
 	else \
 	  echo "layers refuses tests/cases/floorplan_chain.def"; \
 	fi
+
+# SPARE CELLS
+# Each level's final DEF against the group count and distance in its own settings and the mix in the cell
+# choice.
+# $(1) levels, each as its name, DEF and settings
+check_spares = python3 scripts/checks/spares.py --grade $(GRADE) --cells flow/common/cells.tcl \
+  $(addprefix --lef ,$(CHAIN_LEFS)) $(foreach level,$(1),--level $(subst :, ,$(level)))
+
+check-spares:
+	$(call check_spares,$(CHAIN_LEVEL):$(CHAIN_BUILD)/final.def:$(CHAIN_SETTINGS) \
+	  $(TOP_LEVEL):$(TOP_BUILD)/final.def:flow/toa_combiner/settings.tcl)
+
+# The bad inputs are made from the partition's final DEF: one without its XOR2x1 spares, and one with
+# every spare moved to the west end of the lowest row.
+SPARES_CASES = $(CHECKS_BUILD)/cases/spares
+
+check-spares-case:
+	@mkdir -p $(SPARES_CASES)
+	@status=0; \
+	for case in "drop_kind:--drop-kind XOR2x1:$(CHAIN_LEVEL) XOR2x1 found 0 of" \
+	    "corner:--corner:$(CHAIN_LEVEL) [A-Za-z0-9]+ largest distance [0-9.]+ um over"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; options=$${rest%%:*}; reason=$${rest#*:}; \
+	  python3 tests/cases/spares/bad_layout.py --def $(CHAIN_BUILD)/final.def $$options --out $(SPARES_CASES)/$$name.def \
+	    || { echo "check-spares has no bad input $$name"; status=1; continue; }; \
+	  if $(call check_spares,$(CHAIN_LEVEL):$(SPARES_CASES)/$$name.def:$(CHAIN_SETTINGS)) > $(SPARES_CASES)/$$name.log; then \
+	    echo "check-spares passed the bad input $$name"; status=1; \
+	  elif grep -E "^check-spares: FAIL .*$$reason" $(SPARES_CASES)/$$name.log; then \
+	    echo "check-spares refuses the bad input $$name (tests/cases/spares/bad_layout.py $$options)"; \
+	  else \
+	    tail -3 $(SPARES_CASES)/$$name.log; echo "check-spares refused $$name for another reason"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # IR DROP OVER BOTH LEVELS
 # The targets hold at SS. DROP_SUM_CORNER = TT sums the typical runs for comparison. Each level's run must
