@@ -67,7 +67,8 @@ $(CHAIN_BUILD)/taps.odb: $(CHAIN_BUILD)/macros.odb
 $(CHAIN_BUILD)/power.odb: $(CHAIN_BUILD)/taps.odb
 $(CHAIN_BUILD)/pins.odb: $(CHAIN_BUILD)/power.odb
 $(CHAIN_BUILD)/scan_swap.odb: $(CHAIN_BUILD)/pins.odb
-$(CHAIN_BUILD)/global_place.odb: $(CHAIN_BUILD)/scan_swap.odb
+$(CHAIN_BUILD)/spares.odb: $(CHAIN_BUILD)/scan_swap.odb
+$(CHAIN_BUILD)/global_place.odb: $(CHAIN_BUILD)/spares.odb
 $(CHAIN_BUILD)/scan_stitch.odb: $(CHAIN_BUILD)/global_place.odb
 $(CHAIN_BUILD)/detail_place.odb: $(CHAIN_BUILD)/scan_stitch.odb
 $(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/detail_place.odb
@@ -81,7 +82,7 @@ $(CHAIN_BUILD)/%.odb: flow/toa_chain/%.tcl $(CHAIN_SETTINGS) $(FLOW_COMMON) $(CH
 	$(CHAIN_ENV) $(PNR) flow/toa_chain/$*.tcl > $(CHAIN_BUILD)/logs/$*.log 2>&1 \
 	  || { tail -30 $(CHAIN_BUILD)/logs/$*.log; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) STA-' $(CHAIN_BUILD)/logs/$*.log || { echo "$*: constraint warnings above"; exit 1; }
-	@grep -E '^(floorplan|macros|taps|pins|scan|check|placed|cts|hold|routed|eco|final):' $(CHAIN_BUILD)/logs/$*.log || true
+	@grep -E '^(floorplan|macros|taps|pins|scan|spares|check|placed|cts|hold|routed|eco|final):' $(CHAIN_BUILD)/logs/$*.log || true
 
 # The stage writes these beside its database; the recipe has make read their new times.
 $(CHAIN_BUILD)/placed.def: $(CHAIN_BUILD)/detail_place.odb

@@ -21,3 +21,9 @@ set scan_twins {
 
 # PHYSICAL CELLS
 set tap_cell TAPCELL_ASAP7_75t_R
+
+# SPARE CELLS
+# One group: the design's scan flop, the common small gates, two buffer strengths and both tie cells.
+set spare_group {SDFHx1 NAND2x1 NOR2x1 INVx1 INVx1 BUFx2 BUFx4 AO22x1 XOR2x1 AOI21x1 OAI21x1 TIEHIx1 TIELOx1}
+set spare_vt R
+set spare_tie_high {AO22x1 XOR2x1 AOI21x1 OAI21x1}

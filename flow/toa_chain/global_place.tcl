@@ -1,5 +1,5 @@
 source flow/common/stage.tcl
-open_stage scan_swap
+open_stage spares
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density

@@ -46,6 +46,12 @@ set scan_enable_port scan_en
 set synchronizer_first_stage {*first_stage*}   ;# a chain never ends on such a flop
 set scan_band 5.4                    ;# height of the bands that a chain snakes through
 
+# SPARE CELLS
+set spare_radius 12.0                ;# from a group's site to the farthest point that it serves
+set spare_row_width 3.24             ;# a group's cells fill rows this wide
+set spare_groups 32
+set spare_distance 15.0              ;# from any point of the rows to a spare of every kind
+
 # PLACEMENT
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R

@@ -1,7 +1,7 @@
 source flow/toa_combiner/settings.tcl
 source flow/toa_combiner/views.tcl
 set_thread_count $threads
-read_db $out_dir/power.odb
+read_db $out_dir/spares.odb
 read_sdc $func_sdc
 source $rc_script
 set_dont_use $dont_use

@@ -37,7 +37,8 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) flow/common/cells.tcl
 # Each stage reads the database of the one before it and writes its own.
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_CHAIN_LEF) $(TOP_CHAIN_LIB)
 $(TOP_BUILD)/power.odb: $(TOP_BUILD)/floorplan.odb
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/power.odb
+$(TOP_BUILD)/spares.odb: $(TOP_BUILD)/power.odb flow/common/spares.tcl
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/spares.odb
 $(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/global_place.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(ROUTE_SETTINGS) $(TOP_CHAIN_LIB)
 $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/cts.odb $(TOP_SHIFT_SDC)
@@ -50,7 +51,7 @@ $(TOP_BUILD)/%.odb: flow/toa_combiner/%.tcl $(TOP_FLOW) $(TOP_FUNC_SDC)
 	$(TOP_ENV) $(PNR) flow/toa_combiner/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) (STA|ODB|PDN|PPL)-' $(TOP_BUILD)/logs/$*.log || { echo "$*: warnings above"; exit 1; }
-	@grep -E '^(die|tns|wns|worst slack|(scan|cts|hold|routed|eco|final):)' $(TOP_BUILD)/logs/$*.log || true
+	@grep -E '^(die|tns|wns|worst slack|(scan|spares|cts|hold|routed|eco|final):)' $(TOP_BUILD)/logs/$*.log || true
 
 # The stages write these beside their databases; the recipes have make read their new times.
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/detail_place.odb

@@ -87,6 +87,12 @@ set scan_band 5.4
 set scan_end_flop SDFHx1_ASAP7_75t_R  ;# ends each partition chain beside its scan_out pin
 set synchronizer_first_stage {*first_stage*}
 
+# SPARE CELLS
+set spare_radius 20.0                ;# from a group's site to the farthest point that it serves
+set spare_row_width 3.24             ;# a group's cells fill rows this wide
+set spare_groups 50
+set spare_distance 22.0              ;# from any point of the rows to a spare of every kind
+
 # PLACEMENT
 set place_density 0.65
 set min_layer M2

@@ -83,18 +83,26 @@ check-vt-mix-case:
 # The check reads the flow's floorplan as it stands and never rebuilds it.
 check-utilization:
 	mkdir -p $(CHECKS_BUILD)
-	FLOORPLAN=$(CHAIN_BUILD)/floorplan.odb KIT_DIR=$(KIT_DIR) $(PNR) scripts/checks/utilization.tcl > $(CHECKS_BUILD)/utilization.log 2>&1; \
+	FLOORPLAN=$(CHAIN_BUILD)/floorplan.odb SPARES=$(CHAIN_BUILD)/spares.def KIT_DIR=$(KIT_DIR) $(PNR) scripts/checks/utilization.tcl \
+	  > $(CHECKS_BUILD)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization:' $(CHECKS_BUILD)/utilization.log || tail -5 $(CHECKS_BUILD)/utilization.log; \
 	  test $$status -eq 0 && grep -q '^utilization: PASS' $(CHECKS_BUILD)/utilization.log
 
-check-utilization-case: $(KIT_DIR)/.done
+# Two bad inputs: a floorplan far from the planned utilization, and spares over their budget.
+check-utilization-case: $(KIT_DIR)/.done $(CHAIN_BUILD)/floorplan.odb
 	@mkdir -p $(CHECKS_BUILD)
-	@if FLOORPLAN=tests/cases/utilization_floorplan.def KIT_DIR=$(KIT_DIR) $(PNR) scripts/checks/utilization.tcl \
-	    > $(CHECKS_BUILD)/utilization_case.log 2>&1; then \
+	@if FLOORPLAN=tests/cases/utilization_floorplan.def SPARES=tests/cases/utilization_spares.def KIT_DIR=$(KIT_DIR) \
+	    $(PNR) scripts/checks/utilization.tcl > $(CHECKS_BUILD)/utilization_case.log 2>&1; then \
 	  echo "utilization passed tests/cases/utilization_floorplan.def"; exit 1; \
 	fi; \
 	grep '^utilization: FAIL' $(CHECKS_BUILD)/utilization_case.log \
 	  && echo "utilization refuses tests/cases/utilization_floorplan.def"
+	@if FLOORPLAN=$(CHAIN_BUILD)/floorplan.odb SPARES=tests/cases/utilization_spares.def KIT_DIR=$(KIT_DIR) \
+	    $(PNR) scripts/checks/utilization.tcl > $(CHECKS_BUILD)/utilization_spares_case.log 2>&1; then \
+	  echo "utilization passed tests/cases/utilization_spares.def"; exit 1; \
+	fi; \
+	grep '^utilization: FAIL' $(CHECKS_BUILD)/utilization_spares_case.log \
+	  && echo "utilization refuses tests/cases/utilization_spares.def"
 
 check-channels:
 	python3 scripts/checks/floorplan.py --check channels --top $(CHECK_TOP_DEF) --partition $(CHECK_CHAIN_DEF)

@@ -1,5 +1,6 @@
 set planned 0.52
 set tolerance 0.01
+set spare_budget 0.53                ;# with the spare cells counted
 
 proc verdict {status text} {
   puts "utilization: $status $text"
@@ -50,9 +51,35 @@ if {$core_area <= 0 || $cell_area <= 0} {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set dbu2 [expr {double([$block getDefUnits]) ** 2}]
-set text [format "partition %.3f at floorplan (planned %.2f, within %.2f): cells %.1f um2, macros %.1f um2, core %.1f um2, %d tap, fill or decap not counted" \
-  $utilization $planned $tolerance [expr {$cell_area / $dbu2}] [expr {$macro_area / $dbu2}] [expr {$core_area / $dbu2}] $skipped]
-if {abs($utilization - $planned) <= $tolerance} {
+
+# SPARE CELLS
+# The spare stage's DEF lists them; their masters come from the floorplan's libraries.
+set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : ""}]
+if {$spares eq "" || ![file exists $spares]} {
+  verdict FAIL "no spare stage DEF '$spares' (SPARES)"
+}
+set file [open $spares]
+set text [read $file]
+close $file
+set spare_area 0.0
+set spare_count 0
+foreach {line name master_name} [regexp -all -inline -line {^\s*- (spare_\S+) (\S+) \+ (?:FIXED|PLACED)} $text] {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    verdict FAIL "spare $name has an unknown master $master_name"
+  }
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+  incr spare_count
+}
+if {$spare_count == 0} {
+  verdict FAIL "no placed spare cell in $spares"
+}
+set with_spares [expr {$utilization + $spare_area / $core_area}]
+
+set text [format "partition %.3f at floorplan (planned %.2f, within %.2f), %.3f with %d spare cells (at most %.2f): cells %.1f um2, spares %.1f um2, macros %.1f um2, core %.1f um2, %d tap, fill or decap not counted" \
+  $utilization $planned $tolerance $with_spares $spare_count $spare_budget [expr {$cell_area / $dbu2}] [expr {$spare_area / $dbu2}] \
+  [expr {$macro_area / $dbu2}] [expr {$core_area / $dbu2}] $skipped]
+if {abs($utilization - $planned) <= $tolerance && $with_spares <= $spare_budget} {
   verdict PASS $text
 }
 verdict FAIL $text
