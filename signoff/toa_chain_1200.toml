@@ -83,4 +83,4 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement; the spare cells (spare_*), placed by the flow after the floorplan, add flops on the chains with D tied low and gates with tied inputs and open outputs, which no output reads in functional mode"

@@ -47,7 +47,7 @@ lib = { slow = "build/$partition/views/toa_chain_slow_modes.lib", typical = "bui
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own scan chains are stitched after global placement, and each partition chain ends in a top scan flop beside its scan_out pin"
+reason = "the top's own scan chains are stitched after global placement, and each partition chain ends in a top scan flop beside its scan_out pin; the spare cells (spare_*), placed by the flow after the floorplan, add flops on the chains with D tied low and gates with tied inputs and open outputs, which no output reads in functional mode"
 
 # CROSSINGS
 [[crossing]]
