@@ -616,6 +616,99 @@ row over each band of edge macros.
 Static drop is shared as 0.8% inside a partition and 2.2% at the top, 3% per
 rail in all, with 1.5 mW for each SRAM macro.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells on the base layers, so that a later change of
+function or timing can be made in metal alone. They come in groups of 13
+cells, all RVT, chosen for the small changes that metal fixes usually need
+rather than for any one change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use in a metal fix
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - A register, the design's own scan flop, already clocked and on a chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - Any two-input function with the inverters
+   * - ``INVx1``
+     - 2
+     - Polarity, the most common fix
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - Delay for hold, and drive for a long or heavily loaded net
+   * - ``AO22x1``
+     - 1
+     - A 2:1 select with one inverter, since the kit has no two-input mux
+   * - ``XOR2x1``
+     - 1
+     - Compare, parity, and an inverter under control
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - An existing signal gated by an enable, in one stage
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - The group's constants, and a fix's own
+
+The flop's clock pin is on ``clk_core`` and its scan enable on ``scan_en``. It
+is stitched into the chains like every other flop, and only its D input is
+tied, so a fix that uses it finds it clocked and testable. Spare flops are
+sinks of the clock tree and count in every latency figure. The inputs of the NAND2, NOR2, inverters and buffers are tied to the
+group's TIELO, and those of the AO22, XOR2, AOI21 and OAI21 to its TIEHI, so
+no tie drives more than 12 inputs. Every output is left open. The gates and
+the tie nets are marked dont-touch so that no repair sizes, moves or removes
+them.
+
+A flow stage places the groups after the floorplan, before global placement,
+and fixes them, so no later stage moves them. The stage reads the rows of the
+floorplan, which already exclude the macro and partition keep-outs, and
+merges rows of one extent into rectangles. Each rectangle is cut into the
+fewest equal tiles whose centre lies within a radius R of every point of the
+tile, and a group goes to the free place nearest each tile's centre, with two
+sites between its cells for pin access and the top's placement padding. A
+tile whose points all lie within R of a group already placed gets none. The
+level's size sets R, so that the spares come to about 2% of its cells, and R
+plus the group's own extent sets the stated distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (r08)
+     - R
+     - Groups
+     - Spare cells
+     - Where
+     - Distance to a spare of every kind
+   * - ``toa_chain``
+     - 20,494
+     - 12 um
+     - 32
+     - 416 (2.0%)
+     - 24 over the macro row, 2 in each macro pin channel
+     - 15 um
+   * - ``toa_combiner``
+     - 28,976
+     - 20 um
+     - 50
+     - 650 (2.2%)
+     - 12 in the spine, 13 in the row channel, 12 in the column channels, 13 in the south margin
+     - 22 um
+
+A group is 5.3 um of cells by one row, 1.43 um2. The partition's 32 groups
+add 45.7 um2, and take its utilization from 0.519 at the floorplan to 0.523,
+within the budget of 0.53. The spares are placed after the outline is derived,
+so neither the partition's core height nor the top's spine, which is sized
+from the top's own cells, counts them, and both outlines and all pins stay as
+in release 1.2. Two strips of rows are narrower than the spare flop and hold
+no group: the partition's 0.32 um strip east of its last macro and the top's
+1.13 um west margin. They are left out of the distance figure.
+
 Sizes and margins
 -----------------
 

@@ -45,7 +45,7 @@ handoff_signoff = $(HANDOFF_SIGNOFF)/$(call handoff_level,$(1))
 # The partition's views for both modes, which sign-off reads too. The layout flow reads the functional ones.
 handoff_chain_lib = $(HANDOFF_CHAIN)/views/toa_chain_$(call handoff_role,$(1))_modes.lib
 HANDOFF_CHAIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_chain_lib,$(corner)))
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_build,$(level))/,finish.odb final.gds final.v) \
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_build,$(level))/,finish.odb final.def final.gds final.v) \
                     $(call handoff_signoff,$(level))/report.json \
                     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(level))/parasitics/$(corner).spef \
                       $(foreach mode,$(HANDOFF_MODES),$(addprefix $(call handoff_signoff,$(level))/timing/$(mode)/$(corner)/, \
@@ -265,6 +265,20 @@ $(HANDOFF_CHECKS)/signoff_inputs.txt: $(HANDOFF_STAMP) flow/handoff/signoff_inpu
 	cp $(HANDOFF_LOGS)/signoff_inputs.txt $@
 	@tail -1 $@
 	@$(call handoff_note,$@,python3 flow/handoff/signoff_inputs.py,report.json of both sign-off runs)
+
+# SPARE CELLS
+# Every spare cell of each level with its place and connections, for a metal-only change.
+define handoff_spares
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/spares/$(1)_spares.tsv
+$(HANDOFF_DIR)/$(1)/spares/$(1)_spares.tsv: $(HANDOFF_STAMP) flow/handoff/spares.py
+	@$$(call handoff_need,$$@,$(call handoff_build,$(1))/final.def)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	python3 flow/handoff/spares.py --def $(call handoff_build,$(1))/final.def --out $$@ > $(HANDOFF_LOGS)/$(1)_spares.log 2>&1 \
+	  $$(call handoff_run,$$@,$(HANDOFF_LOGS)/$(1)_spares.log)
+	@cat $(HANDOFF_LOGS)/$(1)_spares.log
+	@$$(call handoff_note,$$@,python3 flow/handoff/spares.py,$(call handoff_build,$(1))/final.def)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 
 # WITHDRAWN MACRO
 HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/netlist/$(level).v $(HANDOFF_DIR)/$(level)/netlist/$(level).pg.v)
