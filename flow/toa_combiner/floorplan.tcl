@@ -51,7 +51,10 @@ set core_height [expr {2 * $chain_height + $row_gap + $south + $north}]
 set spine [expr {max($spine_min_width, $own_area / ($spine_density * $core_height))}]
 set spine [expr {[on_grid $spine $site_width] + $site_width}]
 if {[info exists fixed_spine]} {
-  if {$spine > $fixed_spine + 1e-6} { error "the top's cells need a spine of $spine um, over the fixed $fixed_spine um" }
+  set fixed_density [expr {$own_area / ($fixed_spine * $core_height)}]
+  if {$fixed_density > $fixed_spine_density} {
+    error "the top's cells fill [format %.3f $fixed_density] of the fixed spine of $fixed_spine um, over $fixed_spine_density"
+  }
   set spine $fixed_spine
 }
 set column_x [list $west]

@@ -27,10 +27,10 @@ set row_channel 12.0                 ;# between the south and north rows, at mos
 set column_channel 6.0               ;# between columns 0 and 1, and 2 and 3
 set spine_min_width 20.0
 set spine_density 0.35               ;# share of the spine that the top's own cells would fill
-# The 1.2 GHz grade keeps the released die of 482.868 x 224.640 um and its pins, so the spine keeps its width.
-if {$grade eq 1200} {
-  set fixed_spine 38.448
-}
+# Both grades keep the released die of 482.868 x 224.640 um and its pins, so the spine keeps its width. Sized
+# from the cell area, it moved by a site when a new partition view changed the top's synthesis.
+set fixed_spine 38.448
+set fixed_spine_density 0.36         ;# the most that the top's own cells may fill of the fixed spine
 set partition_halo 1.0
 set south_orient {R0 R0 MY MY}
 set north_orient {MX MX R180 R180}
