@@ -11,10 +11,100 @@ source $::env(ROUTE_SETTINGS)
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# CLOCK TRUNKS
+# Each clock's trunk is built here, so that it does not move with the placement. It runs from the clock's
+# pin east along the row channel to the middle of the spine, a buffer at most every clock_trunk_step um.
+# Left to the tree builder, the core clock reached the spine's registers by a detour whose buffers, and
+# the registers' latency with them, changed when the spine grew by two sites (run r30).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $chain_master} { lappend column_x [[$inst getBBox] xMin] }
+}
+set column_x [lsort -integer -unique $column_x]
+if {[llength $column_x] != 4} { error "cts: the partitions stand in [llength $column_x] columns, not 4" }
+set chain_width [[[ord::get_db] findMaster $chain_master] getWidth]
+set hub_x [expr {([lindex $column_x 1] + $chain_width + [lindex $column_x 2]) / 2.0 / $dbu}]
+
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  $cell setLocation [expr {round($x * $dbu) - [[$cell getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  return $output
+}
+
+# Disconnects the clock pin's loads and buffers its net out to the hub; returns the loads, the net that
+# reaches the hub and the trunk's height.
+proc clock_trunk {port hub_x} {
+  global clock_trunk_buffer clock_trunk_step
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x0 [expr {[$box xMax] / double($dbu)}]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  foreach iterm $loads { $iterm disconnect }
+  set stations [expr {max(1, int(ceil(($hub_x - $x0) / $clock_trunk_step)))}]
+  for {set station 0} {$station < $stations} {incr station} {
+    set x [expr {$x0 + $station * ($hub_x - $x0) / $stations}]
+    set net [clock_buffer ${port}_trunk_$station $clock_trunk_buffer $net $x $y]
+  }
+  puts [format "cts: %s trunk of %d buffers to %.3f um" $port $stations $hub_x]
+  return [list $loads $net $y]
+}
+
+# The core clock's trunk splits at the hub. The partitions' clock pins hang on a tap of their own, and
+# the top's registers on a tap behind a run of delay buffers, since the partitions' registers sit about
+# 200 ps behind their pins. Clock gates take the hub's net and are balanced once the tree stands.
+lassign [clock_trunk clk_core $hub_x] loads hub_net trunk_y
+set partition_tap [clock_buffer clk_core_tap_partitions $clock_tap_buffer $hub_net $hub_x $trunk_y]
+set net $hub_net
+set delay_nets [list $hub_net]
+set stage 0
+foreach cell $clock_register_delay {
+  set net [clock_buffer clk_core_delay_$stage $cell $net $hub_x $trunk_y]
+  lappend delay_nets $net
+  incr stage
+}
+set register_tap [clock_buffer clk_core_tap_registers $clock_tap_buffer $net $hub_x $trunk_y]
+set gates {}
+foreach iterm $loads {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq $chain_master} {
+    $iterm connect $partition_tap
+  } elseif {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    $iterm connect $hub_net
+    lappend gates [$iterm getInst]
+  } else {
+    $iterm connect $register_tap
+  }
+}
+# The fabric clock's registers hang on a tap behind a delay run of their own.
+lassign [clock_trunk clk_fabric $hub_x] loads net trunk_y
+set stage 0
+foreach cell $clock_fabric_delay {
+  set net [clock_buffer clk_fabric_delay_$stage $cell $net $hub_x $trunk_y]
+  incr stage
+}
+set fabric_tap [clock_buffer clk_fabric_tap_registers $clock_tap_buffer $net $hub_x $trunk_y]
+foreach iterm $loads { $iterm connect $fabric_tap }
+global_connect
+
 # TREE
-# The partitions' views give the delay from their clock pin to their earliest and latest registers, and the
-# tree builder balances the top's registers against them.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# The builder works below the taps and the clock gates, and balances each partition's clock pin by the
+# delay that the partition's view gives to its earliest and latest registers.
+set tree_nets [lmap net [list $partition_tap $register_tap $fabric_tap] {$net getName}]
+foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 detailed_placement
@@ -23,67 +113,82 @@ report_cts -out_file $out_dir/cts.rpt
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# PARTITION CLOCK BALANCE
-# Port budgets count from the mean clock arrival at all registers, and the partitions hold most of them.
-# The top's own registers sit behind their clock gates and come later than the partitions' registers, so
-# the top's run, which sees only its own, and flat timing counted the budgets from arrivals some 30 ps
-# apart. Each partition's clock pin gets the buffer that brings the mean latency of its registers, given
-# beside its timing view, closest to that of the top's registers.
-set file [open [file rootname $::env(CHAIN_LIB)].latency]
-lassign [split [string trim [read $file]]] latency_clock chain_latency latency_count
-close $file
-if {$latency_clock ne "clk_core" || ![string is double -strict $chain_latency]} {
-  error "cts: no mean register latency of clk_core beside $::env(CHAIN_LIB)"
-}
-proc top_register_latency {} {
-  global chain_master
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_register_clock"] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {$master eq $chain_master || [get_property $cell is_macro] || [string match ICG* $master]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
+# CLOCK LATENCY
+# A clock gate takes its feed from the delay run as far down as its registers can wait. The builder's
+# trees below the taps came out up to 20 ps apart between placements that differed by one site of spine,
+# so the timer then chooses the cells of each delay run ahead of the gates, stage by stage from
+# clock_delay_buffers, to bring the mean latency of the registers behind it to the clock's target.
+source flow/toa_combiner/clock.tcl
+# Arrival at the input of the delay run's next cell, which stands at the hub.
+proc hub_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clk_core_* [[$iterm getInst] getName]]} {
+      return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    }
   }
-  return [expr {$sum / $count}]
 }
-proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
+proc tune_delay_run {run sinks target} {
+  global clock_delay_buffers
+  foreach inst $run {
+    set best {}
+    foreach cell $clock_delay_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {[mean_arrival $sinks] - $target}]
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $cell $error] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: delay run of %s, %d registers at %.1f ps for %.1f ps" \
+    [join [lmap inst $run {[$inst getMaster] getName}]] [llength $sinks] [mean_arrival $sinks] $target]
 }
 estimate_parasitics -placement
+set others [clock_sinks $register_tap]
+set tuned [llength $clock_register_delay]
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set wanted [expr {[mean_arrival $others] - [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]}]
+  set feed 0
+  for {set stage 1} {$stage < [llength $delay_nets]} {incr stage} {
+    if {[hub_arrival [lindex $delay_nets $stage]] - [hub_arrival $hub_net] < $wanted} { set feed $stage }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $delay_nets $feed]
+  set tuned [expr {min($tuned, $feed)}]
+}
+set run {}
+for {set stage 0} {$stage < $tuned} {incr stage} { lappend run [$block findInst clk_core_delay_$stage] }
+tune_delay_run $run $others $clock_core_latency
+set run {}
+for {set stage 0} {$stage < [llength $clock_fabric_delay]} {incr stage} { lappend run [$block findInst clk_fabric_delay_$stage] }
+tune_delay_run $run [clock_sinks $fabric_tap] $clock_fabric_latency
+
+# CLOCK BALANCE
+# Buffers ahead of each clock gate bring its registers to the mean of the others, and buffers ahead of
+# each partition's clock pin bring the partition's registers to the mean of the top's.
+set chain_latency [chain_register_latency]
+set index 0
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
+  set wanted [expr {[mean_arrival $others] - [mean_arrival $gated]}]
+  balance_clock_pin [get_full_name [sta::db_to_sta_pin $clock_pin]] $wanted 0 $clock_gate_balance_stages clock_gate_balance_$index
+  puts [format "cts: %s, %d registers at %.1f ps, the others at %.1f ps" [$gate getName] [llength $gated] \
+    [mean_arrival $gated] [mean_arrival $others]]
+  incr index
+}
 set top_latency [top_register_latency]
-set block [ord::get_db_block]
 set index 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"] {
   set name [get_full_name $pin]
-  set before [pin_arrival $name]
-  set wanted [expr {$top_latency - $chain_latency - $before}]
-  for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
-    set buffer_name clock_balance_$index[expr {$stage ? "_$stage" : ""}]
-    set buffer [insert_buffer -buffer_cell [lindex $clock_balance_buffers 0] -load_pins $pin \
-      -buffer_name $buffer_name -net_name $buffer_name]
-    set inst [$block findInst [get_full_name $buffer]]
-    set best {}
-    foreach cell $clock_balance_buffers {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set added [expr {[pin_arrival $name] - $before}]
-      if {$best eq "" || abs($added - $wanted) < abs([lindex $best 1] - $wanted)} { set best [list $cell $added] }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    puts [format "cts: %s wants %.1f ps, %s adds %.1f ps" $name $wanted {*}$best]
-    if {$stage + 1 < $clock_balance_stages} {
-      estimate_parasitics -placement
-      set before [pin_arrival $name]
-      set wanted [expr {$wanted - [lindex $best 1]}]
-      if {$wanted < 10.0} break
-    }
-  }
+  balance_clock_pin $name [expr {$top_latency - $chain_latency - [pin_arrival $name]}] $clock_balance_stages \
+    $clock_balance_stages clock_balance_$index
   incr index
 }
 estimate_parasitics -placement
 detailed_placement
+set_dont_touch [get_cells {clk_core_trunk_* clk_core_tap_* clk_core_delay_* clk_fabric_trunk_* clk_fabric_tap_* clk_fabric_delay_*}]
 puts [format "cts: register latency, top %.1f ps, partitions %.1f ps from their pins" [top_register_latency] $chain_latency]
 
 # PORT BUDGETS

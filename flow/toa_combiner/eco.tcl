@@ -32,6 +32,25 @@ proc cell_places {} {
 }
 set before [cell_places]
 
+# CLOCK BALANCE ON ROUTED WIRES
+# The placement estimates price the partitions' long clock wires higher than extraction does, so the
+# balance buffers that the clock tree stage chose left the partitions' registers some 20 ps ahead of
+# the top's. Their cells are chosen again on the extracted wires, the clock gates' first.
+source flow/toa_combiner/clock.tcl
+set chain_latency [chain_register_latency]
+set others [clock_sinks [$block findNet clk_core_tap_registers_out]]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  set gated [clock_sinks [[$inst findITerm GCLK] getNet]]
+  rebalance_clock_pin [get_full_name [sta::db_to_sta_pin [$inst findITerm CLK]]] {expr {[mean_arrival $others] - [mean_arrival $gated]}}
+}
+set top_latency [top_register_latency]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"] {
+  set name [get_full_name $pin]
+  rebalance_clock_pin $name {expr {$top_latency - $chain_latency - [pin_arrival $name]}}
+}
+puts [format "eco: register latency, top %.1f ps, partitions %.1f ps from their pins" [top_register_latency] $chain_latency]
+
 # REPAIR
 # Slew and load limits first: a net whose wires grew in detailed routing can break them.
 global_route -start_incremental

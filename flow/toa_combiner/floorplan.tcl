@@ -57,6 +57,7 @@ if {[info exists fixed_spine]} {
   }
   set spine $fixed_spine
 }
+set spine [expr {$spine + $spine_extra_sites * $site_width}]
 set column_x [list $west]
 lappend column_x [expr {[lindex $column_x 0] + $chain_width + $column_gap}]
 lappend column_x [expr {[lindex $column_x 1] + $chain_width + $spine}]

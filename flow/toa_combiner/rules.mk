@@ -4,8 +4,8 @@ TOP_FUNC_SDC := constraints/toa_combiner_func.sdc
 TOP_SHIFT_SDC := constraints/toa_combiner_shift.sdc
 TOP_RTL := rtl/toa_pkg.sv $(filter-out rtl/toa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP_BUILD)/synth/toa_combiner.v
-TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/common/cells.tcl flow/common/scan.tcl \
-            flow/common/checks.tcl
+TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/toa_combiner/clock.tcl flow/common/cells.tcl \
+            flow/common/scan.tcl flow/common/checks.tcl
 
 # The partition enters the top by its abstract and slow-corner timing view. TOP_CHAIN_VIEWS = typical
 # derates an abstract that was written at one corner alone as a typical-only view.

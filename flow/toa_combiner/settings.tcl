@@ -31,6 +31,8 @@ set spine_density 0.35               ;# share of the spine that the top's own ce
 # from the cell area, it moved by a site when a new partition view changed the top's synthesis.
 set fixed_spine 38.448
 set fixed_spine_density 0.36         ;# the most that the top's own cells may fill of the fixed spine
+# SPINE_EXTRA_SITES widens the spine by that many sites (negative narrows it), to perturb the floorplan.
+set spine_extra_sites [expr {[info exists ::env(SPINE_EXTRA_SITES)] ? $::env(SPINE_EXTRA_SITES) : 0}]
 set partition_halo 1.0
 set south_orient {R0 R0 MY MY}
 set north_orient {MX MX R180 R180}
@@ -111,12 +113,28 @@ set clock_max_slew 60
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 18
-set clock_balance_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# Trunks, taps and delay runs
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_step 125.0            ;# longest trunk wire between two of its buffers, in um
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_register_delay [lrepeat 5 BUFx8_ASAP7_75t_L]
+set clock_fabric_delay [list BUFx8_ASAP7_75t_L]
+set clock_delay_buffers {BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Mean clock latency of the top's registers on this stage's placement estimates. Sign-off reads the routed
+# layout about 30 ps lower, at the insertion delay that the hand-off notes give under Clocks.
+set clock_core_latency 433.0
+set clock_fabric_latency 318.0
+
+# Balance buffers
+set clock_gate_balance_stages 3
+set clock_balance_buffers {BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set clock_balance_stages 1
-# At 1.2 GHz the partitions' registers sit 198 ps behind their clock pins, the top's tree comes out about
-# 70 ps longer, and one buffer fell up to 30 ps short, which the scan inputs into the partitions missed by
-# (run r25). Their clock pins may take two buffers in series.
+# At 1.2 GHz the partitions' registers sit 198 ps behind their clock pins, where one balance buffer fell up
+# to 30 ps short (run r25). Their clock pins take two buffers in series.
 if {$grade eq 1200} {
+  set clock_register_delay [lrepeat 7 BUFx8_ASAP7_75t_L]
+  set clock_core_latency 500.0
   set clock_balance_stages 2
 }
 

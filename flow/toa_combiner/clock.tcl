@@ -1,0 +1,116 @@
+# CLOCK BALANCE
+# Port budgets count from the mean clock arrival at all registers. A clock gate's registers and each
+# partition's registers are brought to the mean of the top's other registers by buffers ahead of the
+# gate's or the partition's clock pin, each cell chosen by the timer from clock_balance_buffers. The
+# clock tree stage puts them in on placement estimates, and the ECO stage chooses their cells again on
+# the routed wires. The partitions give the mean latency of their registers beside their timing views.
+proc chain_register_latency {} {
+  set file [open [file rootname $::env(CHAIN_LIB)].latency]
+  lassign [split [string trim [read $file]]] clock latency count
+  close $file
+  if {$clock ne "clk_core" || ![string is double -strict $latency]} {
+    error "no mean register latency of clk_core beside $::env(CHAIN_LIB)"
+  }
+  return $latency
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc top_register_latency {} {
+  global chain_master
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_register_clock"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $chain_master || [get_property $cell is_macro] || [string match ICG* $master]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Puts $least to $most buffers ahead of the clock pin $name, so that it comes $wanted ps later.
+proc balance_clock_pin {name wanted least most prefix} {
+  global clock_balance_buffers
+  set block [ord::get_db_block]
+  set before [pin_arrival $name]
+  for {set stage 0} {$stage < $most} {incr stage} {
+    if {$stage >= $least && $wanted < 10.0} break
+    set buffer_name $prefix[expr {$stage ? "_$stage" : ""}]
+    set buffer [insert_buffer -buffer_cell [lindex $clock_balance_buffers 0] -load_pins [get_pins $name] \
+      -buffer_name $buffer_name -net_name $buffer_name]
+    set inst [$block findInst [get_full_name $buffer]]
+    # A stage that others must follow aims at its share of the delay.
+    set aim [expr {$stage < $least ? $wanted / ($least - $stage) : $wanted}]
+    set best {}
+    foreach cell $clock_balance_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set added [expr {[pin_arrival $name] - $before}]
+      if {$best eq "" || abs($added - $aim) < abs([lindex $best 1] - $aim)} { set best [list $cell $added] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "cts: %s wants %.1f ps, %s adds %.1f ps" $name $wanted {*}$best]
+    estimate_parasitics -placement
+    set before [pin_arrival $name]
+    set wanted [expr {$wanted - [lindex $best 1]}]
+  }
+}
+
+# Chooses the cells of the balance buffers ahead of the clock pin $name again, so that the delay still
+# wanted, which the script $wanted gives, comes closest to 0.
+proc rebalance_clock_pin {name wanted} {
+  global clock_balance_buffers
+  set buffers {}
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match clock*balance_* [$driver getName]]} break
+    lappend buffers $driver
+    set iterm [$driver findITerm A]
+  }
+  if {![llength $buffers]} return
+  set choices {{}}
+  foreach buffer $buffers {
+    set choices [concat {*}[lmap choice $choices {lmap cell $clock_balance_buffers {list {*}$choice $cell}}]]
+  }
+  set cells [lmap buffer $buffers {[$buffer getMaster] getName}]
+  set first [uplevel #0 $wanted]
+  set best {}
+  foreach choice $choices {
+    foreach buffer $buffers cell $choice { $buffer swapMaster [[ord::get_db] findMaster $cell] }
+    set left [uplevel #0 $wanted]
+    if {$best eq "" || abs($left) < abs([lindex $best 1])} { set best [list $choice $left] }
+  }
+  foreach buffer $buffers cell [lindex $best 0] { $buffer swapMaster [[ord::get_db] findMaster $cell] }
+  puts [format "eco: %s wants %.1f ps with %s, %.1f ps with %s" $name $first [join $cells] [lindex $best 1] [join [lindex $best 0]]]
+}
