@@ -76,11 +76,16 @@ foreach cell $clock_register_delay {
   incr stage
 }
 set register_tap [clock_buffer clk_core_tap_registers $clock_tap_buffer $net $hub_x $trunk_y]
+# The spare flops stand in every part of the rows, far from the registers, and get a tap of their own, so
+# that they do not deepen the registers' tree.
+set spare_tap [clock_buffer clk_core_tap_spares $clock_tap_buffer $net $hub_x $trunk_y]
 set gates {}
 foreach iterm $loads {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq $chain_master} {
     $iterm connect $partition_tap
+  } elseif {[string match spare_* [[$iterm getInst] getName]]} {
+    $iterm connect $spare_tap
   } elseif {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
     $iterm connect $hub_net
     lappend gates [$iterm getInst]
@@ -102,7 +107,7 @@ global_connect
 # TREE
 # The builder works below the taps and the clock gates, and balances each partition's clock pin by the
 # delay that the partition's view gives to its earliest and latest registers.
-set tree_nets [lmap net [list $partition_tap $register_tap $fabric_tap] {$net getName}]
+set tree_nets [lmap net [list $partition_tap $register_tap $spare_tap $fabric_tap] {$net getName}]
 foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
