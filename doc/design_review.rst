@@ -167,3 +167,80 @@ and r29 is the grade's release build, with the runs with ``--release``.
    * - Static drop summed over both levels, ``VDD`` / ``VSS``
      - 1.758% / 1.804%
      - 1.881% / 1.930%
+
+Spare cells and a steady top clock tree in release 1.3
+------------------------------------------------------
+
+Release 1.3 keeps the architecture, the RTL, both grades' outlines and pins,
+and the specification's targets. It adds spare cells at both levels in both
+grades, a top clock tree that the flow holds steady, and DRC over every window
+of the new layouts. The plan for the spares and the tree was reviewed against
+the requirements, the released project and the limits, and cases S5 to S9
+were fixed in it before the work began. The points that the release raises
+are listed after them as H1 to H5, with what answers each. Run r30 traces and
+fixes the top's clock tree, r31 covers the spare cells, r32 the DRC windows of
+the new layouts, and r33 is the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 33 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5
+     - Spares in the partition's netlist at about 2% (410 cells, about 43 um2) against the 11.8 um2 that the floorplan's 52% derivation leaves at the fixed core height. The next row pair gives 11,269 um2, over the limit of 11,250.
+     - serious
+     - The spares enter by a flow stage after the floorplan, so the core height is derived without them and the outline stays as in release 1.2. The partition's 32 groups add 45.7 um2. The utilization check counts them against their budget of 0.53 and refuses a spares DEF over it.
+     - ``make check-utilization`` with the spares counted, ``make check-utilization-case`` (spares over the budget), floorplan of both grades at the released outline, r31
+   * - S6
+     - Spares in the top's netlist widen the spine, which is sized from the top's own cell area. At 1.1 GHz the die reaches 108,532 um2, over 108,500, and the south pins move. At 1.2 GHz the fixed spine is exceeded.
+     - serious
+     - The spares enter the top after its floorplan and take free rows of the spine, the row and column channels and the south margin, so the spine's sizing never counts them. Both grades take the released spine of 38.448 um (``fixed_spine``), and the floorplan stops if the top's own cells would fill more than 36% of it.
+     - The top's die and pins against release 1.2's DEF in both grades, r31, r33
+   * - S7
+     - Spare flops with tied clocks or off the chains fail the project's scan check (every SDF flop on a chain, one clock a chain) and the specification's rule that every flop is on a chain.
+     - serious
+     - Each spare flop takes ``clk_core`` and ``scan_en`` when it is placed and is stitched into the chains by location with the other flops. Only its D input is tied, to the group's TIELO. The spare flops are sinks of the clock tree, and at the top they hang on a tap of their own. The scan insertion entry of every level's sign-off configuration names the spares and why no output reads them.
+     - ``make check-scan-shift`` through every chain, ``make check-spares`` (count of each kind), r31
+   * - S8
+     - A per-grade fallback that keeps release 1.2's layouts cannot be rebuilt from the new checkout with one RTL and one flow.
+     - serious
+     - No RTL change and no per-grade copy of a script. A grade that cannot close ends SIGNOFF OPEN with its miss listed, and its released layouts remain those of release 1.2, built from that release's commit.
+     - Release record, r33
+   * - S9
+     - Script-built branches to the partitions' clock pins fix their delay before the leaves exist, and leave only balance buffers, which only add delay, to absorb a 40 ps spread. A moved mean latency shifts every port budget against the latency that the hand-off and integration notes publish (399.5 and 472.0 ps).
+     - serious
+     - The script builds only each clock's trunk, its taps and its delay run. The partitions' clock pins stay sinks of the tree builder below their own tap, balanced by the latency that the partition's view gives. The timer tunes each delay run to its clock's target latency, which is set so that sign-off's mean stays at the published figure, and the notes take the release run's figure.
+     - Perturbation run with one more site of spine (``SPINE_EXTRA_SITES=1``), sign-off's clocks check, the hand-off and integration notes, r30, r33
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 40 26
+
+   * - ID
+     - Point
+     - Answer
+     - Covered by
+   * - H1
+     - Which spare cells a metal-only change can count on, and how many, at each level.
+     - Groups of 13 RVT cells: the design's scan flop ``SDFHx1``, NAND2, NOR2, two inverters, ``BUFx2``, ``BUFx4``, AO22 (the kit has no two-input mux), XOR2, AOI21, OAI21, tie-high and tie-low. The partition holds 32 groups (416 cells) with every point of its rows within 15 um of a spare of every kind, and the top 50 groups (650 cells) within 22 um. The partition's spares count against a utilization budget of 0.53.
+     - The specification's Spare cells section, ``make check-spares``, ``make check-spares-case``, ``make check-utilization`` with its spare budget and ``make check-utilization-case``, r31
+   * - H2
+     - At which stage the spares are placed, and what keeps them in place.
+     - A flow stage after the floorplan and power grid and before global placement places the groups from the floorplan's rows, on a cover of radius 12 um in the partition and 20 um at the top, and fixes them, so no later stage moves them. Their gates and tie nets are dont-touch for every repair. The stage stops when its group count differs from the level's settings.
+     - The spares stage of both levels' flow, ``make check-spares`` (every spare FIXED in the final DEF), r31
+   * - H3
+     - Spare flops must be on the clock tree and on the scan chains.
+     - Every spare flop is clocked by ``clk_core``, takes ``scan_en`` and is stitched into a chain, a partition's into its four chains and the top's into the core chains 32 to 34. At the top the spare flops hang on a tap of their own behind the core clock's delay run, so that they do not deepen the registers' tree, and they arrive later than the registers' mean (r30, r31).
+     - ``make check-scan-shift`` through every chain, sign-off's clocks check, r31
+   * - H4
+     - The top's clock latency moved by 40 ps between two layouts one site of spine apart (r27), so a rebuild after any change could land elsewhere.
+     - The flow builds each clock's trunk and taps by script from the floorplan, from the west pin along the row channel to the middle of the spine, where ``clk_core`` splits into the partitions' tap and a delay run to the taps of the top's registers and spare flops. The tree builder works below the taps only. The partitions' clock pins stay its sinks, balanced by the latency of their views. The timer tunes each delay run to its clock's target latency at the clock tree stage, and the ECO stage chooses the balance buffers at the partitions' clock pins and the clock gates again on the extracted wires.
+     - Perturbation run with one more site of spine (``SPINE_EXTRA_SITES=1``), sign-off's clocks check, r30, r33
+   * - H5
+     - DRC over every window of the new layouts, with the SRAM pins in the stand-in's clips.
+     - The partition's clips carry the SRAM LEF pins as sign-off's do (signal pins and supply straps, flat on M4, with no obstructions), and the top's clips carry none. A marker that a clip of the pins alone gives too is left out. On both grades' default partition draws the clips' M4 and the counted markers then equal sign-off's rule for rule, where M4.S.2 and M4.S.3 markers had differed, and spacing from the routing to the pins is checked in every partition window. The case also plants an M4 stub by an SRAM strap, which only the pins reveal.
+     - ``make drc-windows`` and ``make drc-windows-case`` in both grades, commit b06a19a, r32
