@@ -355,9 +355,15 @@ take it as the block's latency.
      - 224.8 ps
      - 182.5 ps
 
-The flow's clock tree stage put the means at 451.3 ps (``clk_core``) and
-323.8 ps (``clk_fabric``) at SS, with placement parasitics before repair and
-routing. Those figures steer the build and are not the block's latency.
+The flow builds each clock's trunk by script from the floorplan, from its west
+pin along the row channel to the middle of the spine, so that it does not move
+with the placement. There ``clk_core`` splits into a tap for the partitions'
+clock pins and a delay run that feeds the taps of the top's registers and of
+the spare flops, and ``clk_fabric`` passes a delay run of its own to its
+registers' tap. The tree builder works below the taps only, and the timer
+chooses the cells of each delay run to bring the mean latency of the registers
+behind it to the clock's target latency. The table's figures will be those of
+the release run (r33), on the layouts with spare cells.
 
 The partitions' registers hang below their own ``clk_core`` pins, which add
 170.9 ps at SS, 124.0 ps at TT and 98.6 ps at FF (the partition's own clocks
@@ -776,10 +782,15 @@ and 1.33% of 0.63 V at SS) with vectorless activity, against sign-off's
 Scan
 ----
 
-Every flop is on one of 36 chains, 25,982 flops in all. Chains never mix clock
+Every flop is on one of 36 chains, 26,288 flops in all, of which 306 are spare
+flops (32 in each partition and 50 at the top). Chains never mix clock
 domains, hold at most 2,000 flops and never end on a synchronizer's first
 stage. Each partition's four chains and the top's own are stitched by location
-after a first global placement, snaking through one column of flops each.
+after a first global placement, snaking through one column of flops each. The
+spare flops are stitched with the others, a partition's into its four chains
+and the top's into the core chains 32 to 34. The chain lengths below are those
+of release 1.2 (r08), without the spares, and the release's are given by the
+release run (r33).
 
 .. list-table:: Chains (r08)
    :header-rows: 1
@@ -805,7 +816,7 @@ after a first global placement, snaking through one column of flops each.
      - 1,508
      - no
 
-Inside the partition the chains hold 644, 645, 644 and 645 flops, and the
+In r08 the partition's chains held 644, 645, 644 and 645 flops, and the
 second and fourth invert. Each partition chain ends at the top in one more scan
 flop, ``scan_end_u_chain_k_b`` for chain b of ``u_chain_k``, which stands in
 the row channel beside the westmost partition clock pin, near the west pins.
@@ -833,6 +844,73 @@ the final netlists without delays. On the r08 layouts it passed both levels,
 4 chains of 644 to 645 flops in the partition and 36 chains of 645 to 1,508 at
 the top. With ``GRADE=1200`` it passes the same chains on the grade's final
 netlists (r29).
+
+Spare cells
+-----------
+
+Both levels carry spare cells on the base layers, so that a later change can
+be made in metal alone. They come in groups of 13 RVT cells, whose mix and
+ties the specification gives under Spare cells. The flow places every group
+before global placement and fixes it there. The block holds 3,978 spare cells
+in all, 306 of them flops.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Where
+     - Distance to a spare of every kind
+   * - ``toa_chain``, each of eight
+     - 32
+     - 416
+     - 24 over the macro row, 2 in each macro pin channel
+     - 15 um
+   * - ``toa_combiner``, its own rows
+     - 50
+     - 650
+     - 12 in the spine, 13 in the row channel, 12 in the column channels, 13 in the south margin
+     - 22 um
+
+The distance holds from every point of the level's rows, except two strips
+narrower than the spare flop that hold no group: the partition's 0.32 um strip
+east of its last macro and the top's 1.13 um west margin.
+
+The package lists every spare of each level in
+``<level>/spares/<level>_spares.tsv``, read from the routed DEF. Each row
+gives the instance, its cell, its group, its place (x and y of its lower-left
+corner in um, and its orientation) and its connections as pin=net. An instance
+is named ``spare_<group>_<index>_<cell>`` (for example
+``spare_000_09_INVx1``), and the group's tie nets are ``spare_<group>_low``
+and ``spare_<group>_high``.
+
+A metal-only change uses a spare as follows:
+
+* Pick a group near the change from the table, and the cells in it that the
+  change needs.
+* Disconnect the inputs that the change uses from the group's tie net, and
+  connect them to the new signals.
+* Take the output to its loads. The gates' outputs are open.
+* Route in metal only. No cell is added, moved, resized or removed. A change
+  that removes a spare's tie connection leaves the tie cell in place, even
+  when no input is left on it.
+* A spare flop keeps its clock, its scan enable and its place in the scan
+  chain. Its D input is the one to take off the tie. Its ``QN`` feeds the next
+  flop's scan input, so a change that uses its output adds loads to that net
+  and keeps the connection.
+
+The change is proved by sign-off's frozen check (``signoff help logic``,
+section frozen). The level's sign-off configuration takes a ``[frozen]``
+table whose ``start`` is the database that the change started from, and whose
+``keep`` holds ``base_layers``, so that every cell, fill included, must stand
+where it stood.
+
+At the top the spare flops hang on a clock tap of their own, behind the core
+clock's delay run, so that they do not deepen the registers' tree. They arrive
+later than the registers' mean (the figure is in r30 and r31), so a change
+that uses one must time its paths with that arrival. In a partition the spare
+flops are sinks of the partition's tree with its other registers.
 
 SRAM model
 ----------
