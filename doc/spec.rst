@@ -658,11 +658,11 @@ rather than for any one change.
 The flop's clock pin is on ``clk_core`` and its scan enable on ``scan_en``. It
 is stitched into the chains like every other flop, and only its D input is
 tied, so a fix that uses it finds it clocked and testable. Spare flops are
-sinks of the clock tree and count in every latency figure. The inputs of the NAND2, NOR2, inverters and buffers are tied to the
-group's TIELO, and those of the AO22, XOR2, AOI21 and OAI21 to its TIEHI, so
-no tie drives more than 12 inputs. Every output is left open. The gates and
-the tie nets are marked dont-touch so that no repair sizes, moves or removes
-them.
+sinks of the clock tree and count in every latency figure. The inputs of the
+NAND2, NOR2, inverters and buffers are tied to the group's TIELO, and those of
+the AO22, XOR2, AOI21 and OAI21 to its TIEHI, so no tie drives more than 12
+inputs. Every output is left open. The gates and the tie nets are marked
+dont-touch so that no repair sizes, moves or removes them.
 
 A flow stage places the groups after the floorplan, before global placement,
 and fixes them, so no later stage moves them. The stage reads the rows of the
@@ -731,14 +731,30 @@ into the far column cannot afford at 0.833 ns. The top adds hold repair where
 its own wire is shorter than 60 ps, and flat hold timing across the hierarchy
 checks the budget in both modes.
 
-Port budgets count from the mean clock arrival at the registers, and the
-partitions hold most of them. The top's tree therefore brings the mean
-latency of the top's own registers and of the partitions' registers together.
-Each partition view states the mean latency of its registers, and each
-partition's clock pin gets one buffer that matches the two after the tree is
-built. At 1.2 GHz the top's tree comes out longer and one buffer can fall
-short, so each pin may take two in series. The top's run with the partition
-views and flat timing then count the budgets from the same arrival.
+Port budgets count from the mean clock latency of the registers, and the
+partitions hold most of them. The top's tree is therefore built so that its
+latency follows from the floorplan rather than from the placement. Each
+clock's trunk runs from its west pin along the row channel to the middle of
+the spine, with at most 125 um of wire between two of its buffers. There
+``clk_core`` splits into a tap for the partitions' clock pins and a delay run
+that feeds the taps of the top's registers and of the spare flops, and
+``clk_fabric`` passes a delay run of its own. The tree builder works below the
+taps only. The timer chooses the cells of each delay run so that the mean
+latency of the registers behind it meets the clock's target latency,
+``clock_core_latency`` and ``clock_fabric_latency`` in
+``flow/toa_combiner/settings.tcl``. The targets are set on the clock tree
+stage's placement estimates, so that sign-off's mean on the routed layout
+comes out at the insertion delay that the hand-off and integration notes
+publish.
+
+The partitions' registers and those behind a clock gate are then brought to
+the mean of the top's own. Each partition view states the mean latency of its
+registers, and balance buffers ahead of each partition's clock pin and each
+clock gate add the delay that is missing. At 1.2 GHz the partitions' registers
+lie further behind their pins, so each partition pin may take two buffers in
+series. The ECO stage chooses the balance buffers' cells again on the
+extracted wires. The top's run with the partition views and flat timing then
+count the budgets from the same arrival.
 
 Planned size
 ~~~~~~~~~~~~
