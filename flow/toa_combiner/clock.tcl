@@ -1,9 +1,10 @@
-# CLOCK BALANCE
-# Port budgets count from the mean clock arrival at all registers. A clock gate's registers and each
-# partition's registers are brought to the mean of the top's other registers by buffers ahead of the
-# gate's or the partition's clock pin, each cell chosen by the timer from clock_balance_buffers. The
-# clock tree stage puts them in on placement estimates, and the ECO stage chooses their cells again on
-# the routed wires. The partitions give the mean latency of their registers beside their timing views.
+# CLOCK LATENCY AND BALANCE
+# The timer chooses the cells of each clock's delay run to bring its registers' mean latency to the
+# clock's target. Port budgets count from the mean clock arrival at all registers, so a clock gate's
+# registers and each partition's registers are brought to the mean of the top's other registers by
+# buffers ahead of the gate's or the partition's clock pin, each cell chosen from clock_balance_buffers.
+# The clock tree stage puts them in on placement estimates, and the ECO stage chooses their cells again
+# on the routed wires. The partitions give the mean latency of their registers beside their views.
 proc chain_register_latency {} {
   set file [open [file rootname $::env(CHAIN_LIB)].latency]
   lassign [split [string trim [read $file]]] clock latency count
@@ -53,6 +54,36 @@ proc top_register_latency {} {
 
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# The first $count cells of the delay run whose names start with $prefix, or all of them
+proc delay_run {prefix {count -1}} {
+  set run {}
+  while {[llength $run] != $count} {
+    set inst [[ord::get_db_block] findInst $prefix[llength $run]]
+    if {$inst eq "NULL"} break
+    lappend run $inst
+  }
+  return $run
+}
+
+# Chooses each cell of the delay run in turn from clock_delay_buffers, so that the mean arrival at
+# $sinks comes closest to $target. The script $estimate brings the parasitics up to date.
+proc tune_delay_run {stage run sinks target estimate} {
+  global clock_delay_buffers
+  foreach inst $run {
+    set best {}
+    foreach cell $clock_delay_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      uplevel #0 $estimate
+      set error [expr {[mean_arrival $sinks] - $target}]
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $cell $error] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
+  uplevel #0 $estimate
+  puts [format "%s: delay run of %s, %d registers at %.1f ps for %.1f ps" $stage \
+    [join [lmap inst $run {[$inst getMaster] getName}]] [llength $sinks] [mean_arrival $sinks] $target]
 }
 
 # Puts $least to $most buffers ahead of the clock pin $name, so that it comes $wanted ps later.

@@ -120,7 +120,7 @@ read_sdc $func_sdc
 
 # CLOCK LATENCY
 # A clock gate takes its feed from the delay run as far down as its registers can wait. The builder's
-# trees below the taps came out up to 20 ps apart between placements that differed by one site of spine,
+# trees below the taps came out up to 22 ps apart between placements that differed by one site of spine,
 # so the timer then chooses the cells of each delay run ahead of the gates, stage by stage from
 # clock_delay_buffers, to bring the mean latency of the registers behind it to the clock's target.
 source flow/toa_combiner/clock.tcl
@@ -131,22 +131,6 @@ proc hub_arrival {net} {
       return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
     }
   }
-}
-proc tune_delay_run {run sinks target} {
-  global clock_delay_buffers
-  foreach inst $run {
-    set best {}
-    foreach cell $clock_delay_buffers {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set error [expr {[mean_arrival $sinks] - $target}]
-      if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $cell $error] }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-  }
-  estimate_parasitics -placement
-  puts [format "cts: delay run of %s, %d registers at %.1f ps for %.1f ps" \
-    [join [lmap inst $run {[$inst getMaster] getName}]] [llength $sinks] [mean_arrival $sinks] $target]
 }
 estimate_parasitics -placement
 set others [clock_sinks $register_tap]
@@ -162,12 +146,8 @@ foreach gate $gates {
   $clock_pin connect [lindex $delay_nets $feed]
   set tuned [expr {min($tuned, $feed)}]
 }
-set run {}
-for {set stage 0} {$stage < $tuned} {incr stage} { lappend run [$block findInst clk_core_delay_$stage] }
-tune_delay_run $run $others $clock_core_latency
-set run {}
-for {set stage 0} {$stage < [llength $clock_fabric_delay]} {incr stage} { lappend run [$block findInst clk_fabric_delay_$stage] }
-tune_delay_run $run [clock_sinks $fabric_tap] $clock_fabric_latency
+tune_delay_run cts [delay_run clk_core_delay_ $tuned] $others $clock_core_latency {estimate_parasitics -placement}
+tune_delay_run cts [delay_run clk_fabric_delay_] [clock_sinks $fabric_tap] $clock_fabric_latency {estimate_parasitics -placement}
 
 # CLOCK BALANCE
 # Buffers ahead of each clock gate bring its registers to the mean of the others, and buffers ahead of

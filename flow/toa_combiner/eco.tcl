@@ -32,17 +32,40 @@ proc cell_places {} {
 }
 set before [cell_places]
 
-# CLOCK BALANCE ON ROUTED WIRES
-# The placement estimates price the partitions' long clock wires higher than extraction does, so the
-# balance buffers that the clock tree stage chose left the partitions' registers some 20 ps ahead of
-# the top's. Their cells are chosen again on the extracted wires, the clock gates' first.
+# CLOCK LATENCY AND BALANCE ON ROUTED WIRES
+# The builder's trees below the taps read up to 9 ps less or 7 ps more on the extracted wires than on the
+# placement estimates, and the partitions' long clock wires some 20 ps less. The delay runs' cells ahead of
+# the clock gates, then the gates' and the partitions' balance buffers are chosen again here.
 source flow/toa_combiner/clock.tcl
 set chain_latency [chain_register_latency]
 set others [clock_sinks [$block findNet clk_core_tap_registers_out]]
+set gates {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm GCLK] eq "NULL"} continue
-  set gated [clock_sinks [[$inst findITerm GCLK] getNet]]
-  rebalance_clock_pin [get_full_name [sta::db_to_sta_pin [$inst findITerm CLK]]] {expr {[mean_arrival $others] - [mean_arrival $gated]}}
+  if {[$inst findITerm GCLK] ne "NULL"} { lappend gates $inst }
+}
+# Stages of the core clock's delay run ahead of every gate's feed
+set tuned [llength [delay_run clk_core_delay_]]
+foreach gate $gates {
+  set iterm [$gate findITerm CLK]
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {![string match clock_gate_balance_* [$driver getName]]} break
+    set iterm [$driver findITerm A]
+  }
+  set feed [expr {[regexp {^clk_core_delay_(\d+)$} [$driver getName] -> stage] ? $stage + 1 : 0}]
+  set tuned [expr {min($tuned, $feed)}]
+}
+unset_dont_touch [get_cells {clk_core_delay_* clk_fabric_delay_*}]
+tune_delay_run eco [delay_run clk_core_delay_ $tuned] $others $clock_core_latency {}
+tune_delay_run eco [delay_run clk_fabric_delay_] [clock_sinks [$block findNet clk_fabric_tap_registers_out]] \
+  $clock_fabric_latency {}
+set_dont_touch [get_cells {clk_core_delay_* clk_fabric_delay_*}]
+foreach gate $gates {
+  set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
+  rebalance_clock_pin [get_full_name [sta::db_to_sta_pin [$gate findITerm CLK]]] {expr {[mean_arrival $others] - [mean_arrival $gated]}}
 }
 set top_latency [top_register_latency]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"] {

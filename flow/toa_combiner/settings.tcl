@@ -117,24 +117,27 @@ set clock_cluster_diameter 18
 # Trunks, taps and delay runs
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_step 125.0            ;# longest trunk wire between two of its buffers, in um
-set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
 set clock_register_delay [lrepeat 5 BUFx8_ASAP7_75t_L]
-set clock_fabric_delay [list BUFx8_ASAP7_75t_L]
+set clock_fabric_delay [lrepeat 2 BUFx8_ASAP7_75t_L]
 set clock_delay_buffers {BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-# Mean clock latency of the top's registers on this stage's placement estimates. Sign-off reads the routed
-# layout about 30 ps lower, at the insertion delay that the hand-off notes give under Clocks.
-set clock_core_latency 433.0
-set clock_fabric_latency 318.0
+# Mean clock latency of the top's registers, which the clock tree stage aims at on placement estimates and
+# the ECO stage on extracted wires. Sign-off's extraction reads some 30 ps less on clk_core and 15 ps less
+# on clk_fabric, close to the insertion delay that the hand-off notes give (Clocks).
+set clock_core_latency 428.0
+set clock_fabric_latency 315.5
 
 # Balance buffers
 set clock_gate_balance_stages 3
 set clock_balance_buffers {BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set clock_balance_stages 1
 # At 1.2 GHz the partitions' registers sit 198 ps behind their clock pins, where one balance buffer fell up
-# to 30 ps short (run r25). Their clock pins take two buffers in series.
+# to 30 ps short (run r25), so their clock pins take two buffers in series. The grade's placement gives the
+# fabric registers a tree some 20 ps longer, so their delay run is one stage shorter.
 if {$grade eq 1200} {
   set clock_register_delay [lrepeat 7 BUFx8_ASAP7_75t_L]
-  set clock_core_latency 500.0
+  set clock_fabric_delay [list BUFx8_ASAP7_75t_L]
+  set clock_core_latency 498.5
   set clock_balance_stages 2
 }
 
