@@ -280,6 +280,12 @@ $(HANDOFF_DIR)/$(1)/spares/$(1)_spares.tsv: $(HANDOFF_STAMP) flow/handoff/spares
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 
+# The spare cells' share of each level's cells, area and leakage at SS, a figure for the run records.
+.PHONY: spare-share
+spare-share:
+	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_env,$(level)) CORNER=slow $(PNR) flow/handoff/spare_share.tcl 2>&1 \
+	  | grep '^spare_share:' || exit 1;)
+
 # WITHDRAWN MACRO
 HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/netlist/$(level).v $(HANDOFF_DIR)/$(level)/netlist/$(level).pg.v)
 HANDOFF_FILES += $(HANDOFF_CHECKS)/withdrawn_macro.txt
