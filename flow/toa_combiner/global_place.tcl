@@ -112,7 +112,28 @@ foreach inst [$block getInsts] {
   }
 }
 if {$ends != 32} { error "scan: $ends partition chains found, not 32" }
+
+# TOP CHAIN ENDS
+# The top's own core chains end the same way. With the spare flops among them, the east column's chain
+# ended on a flop some 400 um from its scan_out pin, and that path missed the port's budget in func.
+foreach chain $core_scan_chains {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set feed [$port getNet]
+  set name scan_end_top_$chain
+  set flop [odb::dbInst_create $block $end_master $name]
+  set output [odb::dbNet_create $block ${name}_q]
+  $port disconnect
+  $port connect $output
+  [$flop findITerm D] connect $feed
+  [$flop findITerm SI] connect $feed
+  [$flop findITerm QN] connect $output
+  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm CLK] connect $clock_net
+  $flop setLocation $west_clock [[$port getBBox] yMin]
+  $flop setPlacementStatus PLACED
+  incr ends
+}
 global_connect
-puts "scan: $ends partition chains end in a flop beside their pins"
+puts "scan: $ends partition and top chains end in a flop beside their pins"
 
 write_db $out_dir/global_place.odb
