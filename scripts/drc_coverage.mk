@@ -82,7 +82,8 @@ drc-coverage-case:
 # partition and every third at the top, where a window takes about 25 s.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_STAND_IN := $(DRC_DRAWS)/stand_in
-drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --deck $(DRC_DECK) --jobs 2 --threads 1 \
+DRC_JOBS ?= 2
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --deck $(DRC_DECK) --jobs $(DRC_JOBS) --threads 1 \
   --stock $(call drc_runs,$(CHAIN_LEVEL),$(DRC_CHAIN_DRAWS)) $(call drc_runs,$(TOP_LEVEL),$(DRC_TOP_DRAWS))
 
 drc_stand_in = $(drc_windows) --gds $(2)/final.gds --top $(3) --coverage $(DRC_DRAWS)/$(1)_coverage.csv \
@@ -98,14 +99,17 @@ drc-windows: drc-coverage
 	exit $$status
 
 # The check must refuse a layout with a 5 nm wide M2 wire in the partition, once in the partition's own
-# window c06r03 and once in the top's window c31r03, over the instance u_chain_2.
+# window c06r03 and once in the top's window c31r03, over the instance u_chain_2. In the partition the plant
+# also puts an M4 stub beside an SRAM supply strap, which only the LEF pins in the clip reveal.
 drc_case = $(PYTHON_EXE) tests/cases/drc_windows/plant.py $(1)/final.gds $(DRC_STAND_IN)/cases/$(2).gds && \
   if $(drc_windows) --gds $(DRC_STAND_IN)/cases/$(2).gds --top $(2) --coverage tests/cases/drc_windows/$(3) \
       --out $(DRC_STAND_IN)/cases/$(2) > $(DRC_STAND_IN)/cases/$(2).log 2>&1; then \
     cat $(DRC_STAND_IN)/cases/$(2).log; echo "drc_windows passed a planted M2 wire in $(2)"; false; \
   elif grep -q '^drc_windows: FAIL 1 windows' $(DRC_STAND_IN)/cases/$(2).log \
-      && grep -q '^  M2.W.1: $(4):' $(DRC_STAND_IN)/cases/$(2).log; then \
+      && grep -q '^  M2.W.1: $(4):' $(DRC_STAND_IN)/cases/$(2).log \
+      && { test -z '$(5)' || grep -q '^  $(5): $(4):' $(DRC_STAND_IN)/cases/$(2).log; }; then \
     echo "drc_windows refuses a planted M2 wire in $(2): $$(grep '^  M2.W.1' $(DRC_STAND_IN)/cases/$(2).log)"; \
+    test -z '$(5)' || echo "drc_windows refuses a planted M4 stub at an SRAM pin in $(2): $$(grep '^  $(5)' $(DRC_STAND_IN)/cases/$(2).log)"; \
   else \
     cat $(DRC_STAND_IN)/cases/$(2).log; echo "drc_windows failed on $(2) without its verdict"; false; \
   fi
@@ -113,6 +117,6 @@ drc_case = $(PYTHON_EXE) tests/cases/drc_windows/plant.py $(1)/final.gds $(DRC_S
 drc-windows-case:
 	@mkdir -p $(DRC_STAND_IN)/cases
 	@status=0; \
-	{ $(call drc_case,$(CHAIN_BUILD),toa_chain,window.csv,c06r03); } || status=1; \
+	{ $(call drc_case,$(CHAIN_BUILD),toa_chain,window.csv,c06r03,M4.S.2); } || status=1; \
 	{ $(call drc_case,$(TOP_BUILD),toa_combiner,window_top.csv,c31r03); } || status=1; \
 	exit $$status
