@@ -50,6 +50,12 @@ foreach domain {core fabric} chains [list $core_scan_chains $fabric_scan_chains]
       set index [expr {[llength $order] - 1 - $index}]
       set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
+    # Nor does it start on a spare flop. The first flop takes scan_in and counts as a port register, and the
+    # spares' own tap clocks them some 60 ps after the registers' mean, beyond the port skew allowed.
+    if {[string match spare_* [lindex $order 0]]} {
+      set index [lsearch -not -glob $order spare_*]
+      set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
+    }
     connect_scan_chain $block $chain $order
     puts "scan: chain $chain of $domain, [llength $order] flops"
   }
