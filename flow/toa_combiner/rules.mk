@@ -115,6 +115,17 @@ $(TOP_BUILD)/ir.rpt: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/power_sources.to
 	  || { tail -20 $(TOP_BUILD)/logs/ir.log; exit 1; }
 	@cat $@
 
+# CLOCK REPORT
+# Latency at every partition clock pin and the registers' mean on the flow's extraction of the finished top.
+.PHONY: top-clock-report
+top-clock-report: $(TOP_BUILD)/clock_report.txt
+
+$(TOP_BUILD)/clock_report.txt: $(TOP_BUILD)/finish.odb flow/toa_combiner/clock_report.tcl
+	$(TOP_ENV) $(PNR) flow/toa_combiner/clock_report.tcl > $(TOP_BUILD)/logs/clock_report.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/clock_report.log; exit 1; }
+	grep '^clock_report:' $(TOP_BUILD)/logs/clock_report.log > $@
+	cat $@
+
 # PICTURE
 top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
 
