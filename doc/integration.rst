@@ -326,7 +326,7 @@ registers on the extracted layout, as its clocks check gives it (the figures
 same in both modes. The port budgets count from it, so the chip's tree should
 take it as the block's latency.
 
-.. list-table:: Insertion delay (r08 and r27, sign-off's clocks check)
+.. list-table:: Insertion delay (release 1.3, r33, sign-off's clocks check)
    :header-rows: 1
 
    * - Pin
@@ -336,24 +336,31 @@ take it as the block's latency.
      - FF
    * - ``clk_core``
      - 1.1 GHz
-     - 399.5 ps
-     - 304.0 ps
-     - 249.8 ps
+     - 399.0 ps
+     - 302.4 ps
+     - 247.5 ps
    * - ``clk_fabric``
      - 1.1 GHz
-     - 298.2 ps
-     - 231.9 ps
-     - 193.3 ps
+     - 298.9 ps
+     - 229.5 ps
+     - 189.0 ps
    * - ``clk_core``
      - 1.2 GHz
-     - 472.0 ps
-     - 361.0 ps
-     - 297.8 ps
+     - 469.9 ps
+     - 354.1 ps
+     - 288.3 ps
    * - ``clk_fabric``
      - 1.2 GHz
-     - 299.1 ps
-     - 224.8 ps
-     - 182.5 ps
+     - 275.8 ps
+     - 211.7 ps
+     - 174.8 ps
+
+Release 1.2 gave 399.5 and 472.0 ps for ``clk_core`` at SS (r08, r27), so the
+core clock's latency moved by 0.5 and 2.1 ps. In the 1.2 GHz grade
+``clk_fabric`` comes 23.3 ps earlier than release 1.2's 299.1 ps at SS, and
+13.1 and 7.7 ps earlier at TT and FF, and ``clk_core`` 6.9 and 9.5 ps earlier
+at TT and FF. These are changes that the chip's tree must take for that
+grade.
 
 The flow builds each clock's trunk by script from the floorplan, from its west
 pin along the row channel to the middle of the spine, so that it does not move
@@ -362,8 +369,10 @@ clock pins and a delay run that feeds the taps of the top's registers and of
 the spare flops, and ``clk_fabric`` passes a delay run of its own to its
 registers' tap. The tree builder works below the taps only, and the timer
 chooses the cells of each delay run to bring the mean latency of the registers
-behind it to the clock's target latency. The table's figures will be those of
-the release run (r33), on the layouts with spare cells.
+behind it to the clock's target latency. At 1.2 GHz the fabric clock's run is
+a single stage, whose slowest cell still leaves its registers 28 ps ahead of
+the target, which is why that figure moved. The table's figures are those of the
+release run (r33), on the layouts with spare cells.
 
 The partitions' registers hang below their own ``clk_core`` pins, which add
 170.9 ps at SS, 124.0 ps at TT and 98.6 ps at FF (the partition's own clocks
@@ -782,17 +791,17 @@ and 1.33% of 0.63 V at SS) with vectorless activity, against sign-off's
 Scan
 ----
 
-Every flop is on one of 36 chains, 26,288 flops in all, of which 306 are spare
+Every flop is on one of 36 chains, 26,291 flops in all, of which 306 are spare
 flops (32 in each partition and 50 at the top). Chains never mix clock
 domains, hold at most 2,000 flops and never end on a synchronizer's first
 stage. Each partition's four chains and the top's own are stitched by location
 after a first global placement, snaking through one column of flops each. The
 spare flops are stitched with the others, a partition's into its four chains
-and the top's into the core chains 32 to 34. The chain lengths below are those
-of release 1.2 (r08), without the spares, and the release's are given by the
-release run (r33).
+and the top's into the core chains 32 to 34, where no chain starts on one. The
+lengths below are the release's, the same in both grades (r33,
+``make check-scan-shift``).
 
-.. list-table:: Chains (r08)
+.. list-table:: Chains (r33)
    :header-rows: 1
 
    * - Chains
@@ -803,21 +812,25 @@ release run (r33).
    * - 4k to 4k + 3, in partition ``u_chain_k`` and its end flops
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
      - ``clk_core``
-     - 645, 646, 645, 646
+     - 653, 654, 653, 654
      - first and third
-   * - 32 to 34, top
+   * - 32 to 34, top, and their end flops
      - ``scan_in[34:32]``, ``scan_out[34:32]``
      - ``clk_core``
-     - 1,272, 1,273, 1,273
-     - 33 and 34
+     - 1,290, 1,290, 1,291
+     - 34
    * - 35, top
      - ``scan_in[35]``, ``scan_out[35]``
      - ``clk_fabric``
      - 1,508
      - no
 
-In r08 the partition's chains held 644, 645, 644 and 645 flops, and the
-second and fourth invert. Each partition chain ends at the top in one more scan
+Since release 1.3 the top's own core chains end the same way as the
+partitions' chains below, in a flop ``scan_end_top_c`` for chain c beside the
+west pins, which inverts them once more.
+
+The partition's own chains hold 652, 653, 652 and 653 flops, and the second
+and fourth invert. Each partition chain ends at the top in one more scan
 flop, ``scan_end_u_chain_k_b`` for chain b of ``u_chain_k``, which stands in
 the row channel beside the westmost partition clock pin, near the west pins.
 The flop is an ``SDFHx1_ASAP7_75t_R`` whose D and SI both take the partition's
