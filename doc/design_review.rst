@@ -238,7 +238,7 @@ the new layouts, and r33 is the release build.
      - ``make check-scan-shift`` through every chain, sign-off's clocks check, r31
    * - H4
      - The top's clock latency moved by 40 ps between two layouts one site of spine apart (r27), so a rebuild after any change could land elsewhere.
-     - The flow builds each clock's trunk and taps by script from the floorplan, from the west pin along the row channel to the middle of the spine, where ``clk_core`` splits into the partitions' tap and a delay run to the taps of the top's registers and spare flops. The tree builder works below the taps only. The partitions' clock pins stay its sinks, balanced by the latency of their views. The timer tunes each delay run to its clock's target latency at the clock tree stage, and the ECO stage chooses the balance buffers at the partitions' clock pins and the clock gates again on the extracted wires.
+     - The flow builds each clock's trunk and taps by script from the floorplan, from the west pin along the row channel to the middle of the spine, where ``clk_core`` splits into the partitions' tap and a delay run to the taps of the top's registers and spare flops. The tree builder works below the taps only. The partitions' clock pins stay its sinks, balanced by the latency of their views. The timer tunes each delay run to its clock's target latency at the clock tree stage and again at the ECO stage on the extracted wires, where the balance buffers at the partitions' clock pins and the clock gates are chosen again too. One more site of spine moved every partition clock pin by at most 3.8 ps and sign-off's mean by 3.9 ps, against 40 ps before (r33).
      - Perturbation run with one more site of spine (``SPINE_EXTRA_SITES=1``), sign-off's clocks check, r30, r33
    * - H5
      - DRC over every window of the new layouts, with the SRAM pins in the stand-in's clips.

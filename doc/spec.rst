@@ -752,8 +752,8 @@ the mean of the top's own. Each partition view states the mean latency of its
 registers, and balance buffers ahead of each partition's clock pin and each
 clock gate add the delay that is missing. At 1.2 GHz the partitions' registers
 lie further behind their pins, so each partition pin may take two buffers in
-series. The ECO stage chooses the balance buffers' cells again on the
-extracted wires. The top's run with the partition views and flat timing then
+series. The ECO stage tunes the delay runs and chooses the balance buffers'
+cells again on the extracted wires. The top's run with the partition views and flat timing then
 count the budgets from the same arrival.
 
 Planned size
