@@ -994,9 +994,9 @@ Its notes say what it left out:
 Open items
 ----------
 
-* The placed design holds 192,928 cells against the first estimate of about
-  217,000, with the interpolator at its largest allowed length. The
-  specification now states the placed figures as the planned size (r01, r08).
+* The placed design holds 198,552 (1.1 GHz) or 199,855 (1.2 GHz) cells with
+  3,978 spares against the first estimate of about 217,000, with the
+  interpolator at its largest allowed length (r01, r08, r33).
 * Mutants. The partition's own bench catches every mutant of four draws
   (r16); five that hold its ingest clock gate open were set aside by
   sign-off's own rule with no proof of ours. Of the top's four draws, mutant
@@ -1013,11 +1013,12 @@ Open items
   vectorless activity, against sign-off's 1.51% at SS with the workload's
   (r15).
 * The top's die is 108,471 um2 against its goal of 108,500 um2.
-* The 1.2 GHz top's setup margin (+19.9 ps) rests on a clock tree whose
-  latency moved by 40 ps between two layouts one site of spine width apart,
-  so a rebuild after any change may land elsewhere (r27).
-* ``make drc-windows`` has not been run on the 1.2 GHz layouts. Their windows
-  are checked by the draws of the grade's sign-off runs alone (r22).
+* The top's tree now moves by at most 4 ps with one more site of spine, but
+  that layout missed ``res_data[23]`` by 8.4 ps and the hold of
+  ``scan_in[3]`` into ``u_chain_0`` by 5.0 ps at 1.2 GHz (r33). A change of
+  the top's placement at 1.2 GHz needs its own sign-off.
+* DRC over every window: see r32 for the windows that sign-off's draws and
+  the stand-in checked on the release 1.3 layouts, and those not run.
 * The 1.2 GHz partition counts on 60 ps of the top's wire at its scan inputs
   (see `Speed grades`_). Flat hold across the hierarchy checks it inside this
   top, and a chip that places the partition by itself must meet it.
