@@ -243,4 +243,4 @@ the new layouts, and r33 is the release build.
    * - H5
      - DRC over every window of the new layouts, with the SRAM pins in the stand-in's clips.
      - The partition's clips carry the SRAM LEF pins as sign-off's do (signal pins and supply straps, flat on M4, with no obstructions), and the top's clips carry none. A marker that a clip of the pins alone gives too is left out. On both grades' default partition draws the clips' M4 and the counted markers then equal sign-off's rule for rule, where M4.S.2 and M4.S.3 markers had differed, and spacing from the routing to the pins is checked in every partition window. The case also plants an M4 stub by an SRAM strap, which only the pins reveal.
-     - ``make drc-windows`` and ``make drc-windows-case`` in both grades, commit b06a19a, r32
+     - ``make drc-windows`` on every partition window and the tops' never-drawn top-level windows in both grades (the tops' windows over partitions not run), ``make drc-windows-case``, commit b06a19a, r32

@@ -340,6 +340,50 @@ by ``make runs-pictures``.
      - 11,211 and 108,471 die
      - 192,928 and 197,413
      - b428560, ca4c4c6
+   * - r30
+     - toa_combiner_1200
+     - clock tree traced and rebuilt from the floorplan; timing sign-off on three spine widths
+     - +31.8 (released spine)
+     - 0
+     - +13.9
+     - 0
+     -
+     - 108,471 die
+     -
+     - c50ccf4
+   * - r31
+     - both
+     - spare cells: placement stage, check, and the tree and chain changes that they needed
+     - as r33
+     - 0
+     - as r33
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 198,552 and 199,855 with 3,978 spares
+     - 5272c52 to 7895780
+   * - r32
+     - both
+     - DRC windows of the release 1.3 layouts, sign-off's draws and the stand-in with SRAM pins
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     -
+     - 949a0c2
+   * - r33
+     - both
+     - release 1.3: whole runs with --record, clean clones with --release, hand-off, perturbed spine
+     - 1.1 GHz +24.8 / +63.7, 1.2 GHz +16.1 / +37.6 (partition / top)
+     - 0
+     - +16.5 / +11.9, +13.8 / +13.3
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 198,552 and 199,855
+     - 949a0c2
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -379,3 +423,7 @@ Records
    r27_outline_and_scan_inputs_1200
    r28_power_both_grades
    r29_release_1_2
+   r30_top_clock_tree
+   r31_spare_cells
+   r32_drc_windows_1_3
+   r33_release_1_3
