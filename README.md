@@ -15,10 +15,12 @@ release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 
 ## Release 1.3: spare cells and a steady top clock tree
 
-Release 1.3 replaces release 1.2 with no change around the block: the same
-RTL, bench, function, latency, outlines and pins in both speed grades. It
-adds spare cells for metal-only changes and a top clock tree that the flow
-holds steady.
+Release 1.3 replaces release 1.2 with the same RTL, bench, function, cycle
+latency, outlines and pins in both speed grades. It adds spare cells for
+metal-only changes and a top clock tree that the flow holds steady. The core
+clock's insertion delay stays within 2.1 ps of release 1.2's, and the one
+figure that chip integration must take anew is the 1.2 GHz grade's fabric
+clock insertion delay, 23.3 ps earlier at SS (integration note, Clocks).
 
 - Both levels carry groups of 13 spare cells (the design's scan flop, NAND2,
   NOR2, two inverters, two buffers, AO22, XOR2, AOI21, OAI21 and both tie
@@ -48,8 +50,8 @@ levels, and the layouts equal the working build's. The 1.1 GHz clone's first
 `make signoff` lost its top run to the machine's memory limit while three
 sign-off runs went at once, and passed when run again in the same clone. The
 1.2 GHz hand-off package misses one view check (below). CI (`.ci/run` on a
-clean clone with an empty home folder) passed on commit c188a0a, and the
-commits after it change only documents and run records. Run records are in
+clean clone with an empty home folder) passed on commit 75a2122 in 421 s,
+and the commit after it changes only this README. Run records are in
 [runs/](runs/README.rst).
 
 ### 1.2 GHz grade
