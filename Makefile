@@ -256,6 +256,7 @@ clean-chain:
 -include flow/handoff/rules.mk
 -include tests/formal/rules.mk
 -include scripts/drc_coverage.mk
+-include eco/rules.mk
 
 # RUN RECORD PICTURES
 # Reduced copies of the layout pictures for runs/ and the README.
