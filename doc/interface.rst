@@ -6,6 +6,11 @@ instantiates. ``toa_chain`` is the chain partition, hardened once and placed
 eight times inside the top. Every port below is active high unless its name
 ends in ``_n``. Widths are in bits.
 
+Release 1.4 is metal revision 1 of the top in both speed grades. Its ports are
+those of release 1.3. It differs only in how the AHB-Lite slave answers byte
+and halfword reads and in one new field of ``CONFIG``, and both are given below
+beside release 1.3. The partition is the same in both releases.
+
 Top ports
 ---------
 
@@ -112,7 +117,7 @@ Top ports
      - in
      - 3
      - fabric
-     - Transfer size, only word (3'b010) is accepted
+     - Transfer size. Release 1.3 accepts word transfers only, and revision 1 also byte and halfword reads
    * - ``ahb_hwdata[31:0]``
      - in
      - 32
@@ -252,35 +257,127 @@ detection pass does not start, so its buffers stay full and the chains'
 AHB-Lite slave
 --------------
 
-The slave decodes ``ahb_haddr[11:0]`` and accepts only word transfers. The
-address phase is registered at a fabric edge that samples ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY
-transfers get a zero-wait OKAY response.
+The slave decodes the word address ``ahb_haddr[11:2]`` and checks
+``ahb_haddr[1:0]`` against the transfer size. The address phase is registered
+at a fabric edge that samples ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a
+zero-wait OKAY response. A mapped word is a word that the register map lists.
+``CTRL`` is one, and a read of it returns 0.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
    * - Transfer
-     - Response
-   * - Read of a mapped register
+     - Release 1.3
+     - Revision 1
+   * - Word read of a mapped word
      - OKAY, zero wait states
-   * - Write of a read-write register
-     - OKAY, zero wait states, written at the end of the data phase
-   * - Write of ``CTRL`` while no snapshot is in progress
-     - OKAY, zero wait states
-   * - Write of ``CTRL`` while a snapshot is in progress
-     - ``ahb_hreadyout`` low until the snapshot ends, then OKAY
-   * - Unmapped address, ``ahb_hsize`` other than word, address not word aligned,
-       or write of a read-only register
+     - As release 1.3
+   * - Byte read at any address, or halfword read at an even address, of a
+       mapped word
      - ERROR (two cycles), no effect
+     - OKAY, zero wait states, the whole word on ``ahb_hrdata``
+   * - Word write of a read-write register
+     - OKAY, zero wait states, written at the end of the data phase
+     - As release 1.3
+   * - Word write of ``CTRL`` while no snapshot is in progress
+     - OKAY, zero wait states
+     - As release 1.3
+   * - Word write of ``CTRL`` while a snapshot is in progress
+     - ``ahb_hreadyout`` low until the snapshot ends, then OKAY
+     - As release 1.3
+   * - Write of a size other than word, transfer wider than a word, address
+       not aligned to its size, unmapped address, or write of a read-only
+       register
+     - ERROR (two cycles), no effect
+     - As release 1.3
    * - First transfer cycle after a fabric reset releases
      - ERROR (two cycles), see the specification's Resets section
+     - As release 1.3
+
+A read has no effect on any register in either release. A sub-word read
+returns the same 32 bits as a word read of its word would in the same cycle,
+and the master takes the byte lanes of its transfer from them. A byte read of
+0x009 on a little-endian bus therefore finds ``CONFIG.REVISION`` in bits 3:0 of
+its lane (``ahb_hrdata[11:8]``).
+
+Size and alignment
+~~~~~~~~~~~~~~~~~~
+
+The table gives the response to every size, alignment and direction of a
+transfer to a mapped word that the direction may access. An unmapped word,
+and a write of ``STATUS`` or ``CONFIG``, get ERROR (two cycles) with no effect
+at every size and alignment in both releases. ERROR is always the two-cycle
+response with no effect, and OKAY has zero wait states, except for the commit
+wait of a ``CTRL`` write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Direction
+     - ``ahb_hsize``
+     - ``ahb_haddr[1:0]``
+     - Release 1.3
+     - Revision 1
+   * - Read
+     - 3'b000 (byte)
+     - any
+     - ERROR
+     - OKAY
+   * - Read
+     - 3'b001 (halfword)
+     - 2'b00 or 2'b10
+     - ERROR
+     - OKAY
+   * - Read
+     - 3'b001 (halfword)
+     - 2'b01 or 2'b11
+     - ERROR
+     - ERROR
+   * - Read
+     - 3'b010 (word)
+     - 2'b00
+     - OKAY
+     - OKAY
+   * - Read
+     - 3'b010 (word)
+     - 2'b01, 2'b10 or 2'b11
+     - ERROR
+     - ERROR
+   * - Read
+     - 3'b011, or 3'b1xx
+     - any
+     - ERROR
+     - ERROR
+   * - Write
+     - 3'b000 or 3'b001
+     - any
+     - ERROR
+     - ERROR
+   * - Write
+     - 3'b010 (word)
+     - 2'b00
+     - OKAY
+     - OKAY
+   * - Write
+     - 3'b010 (word)
+     - 2'b01, 2'b10 or 2'b11
+     - ERROR
+     - ERROR
+   * - Write
+     - 3'b011, or 3'b1xx
+     - any
+     - ERROR
+     - ERROR
 
 Register map
 ~~~~~~~~~~~~
 
 Offsets are byte addresses. Bits not listed read 0 and ignore writes. Reads of
-calibration registers return the staging set.
+calibration registers return the staging set. The map is the same in both
+releases except for ``CONFIG.REVISION``.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +401,8 @@ calibration registers return the staging set.
    * - 0x008
      - ``CONFIG``
      - RO
-     - N
-     - bits 2:0 ``INTERP_TAPS``
+     - N in release 1.3, 0x100 + N in revision 1
+     - bits 2:0 ``INTERP_TAPS``. Bits 11:8 ``REVISION``: 0 in release 1.3, 1 in revision 1.
    * - 0x00C
      - ``SCALE``
      - RW
@@ -322,8 +419,15 @@ calibration registers return the staging set.
      - 0x4000 for i = K0, else 0
      - bits 15:0 coefficient i of chain k, signed Q2.14
 
+``CONFIG`` holds constants, and its reset value is the value that it always
+reads. A driver that runs on both releases reads ``REVISION`` with a word read,
+because release 1.3 refuses a byte or halfword read.
+
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 1 a byte or halfword read takes part in every case below exactly
+as a word read of the same word does.
 
 .. list-table::
    :header-rows: 1
