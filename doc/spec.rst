@@ -12,7 +12,9 @@ grades, with the core clock at 1.1 GHz or at 1.2 GHz.
 The design has two levels. ``toa_chain`` is the chain partition, hardened once
 and placed eight times. ``toa_combiner`` is the top, which holds the shared
 logic and the eight partitions. Ports and registers are listed in the
-interface document, and the macro instances in the memory map.
+interface document, and the macro instances in the memory map. Release 1.4 is
+revision 1 of the top, a change of its register interface made in metal alone
+(see `Revision 1`_).
 
 Throughout this document an edge is a rising edge of ``clk_core`` unless a
 fabric edge is named. A register "loaded at edge E" shows its new value in the
@@ -550,6 +552,56 @@ own. The top has three core chains and one fabric chain of its own.
 In ``shift`` both clocks run at 100 MHz, ``test_mode`` and ``scan_en`` are high,
 and no macro is enabled.
 
+Revision 1
+----------
+
+Release 1.4 is revision 1 of the top in both speed grades, the first change of
+the register interface since the RTL freeze. It is made in metal alone on
+release 1.3's finished top layouts (see `Metal revision 1`_). The partitions
+are those of release 1.3, unchanged. The change touches the AHB-Lite slave and
+the register file only.
+
+* Sub-word reads. A byte read at any address, or a halfword read at an even
+  address, of a word that a word read may read is answered OKAY with zero wait
+  states, with the whole 32-bit word on ``ahb_hrdata``. Like every read, it has
+  no effect.
+* The revision field. ``CONFIG`` gains bits 11:8 ``REVISION``, which reads 1.
+  It read 0 in release 1.3. Each of its four bits must be built so that a later
+  metal revision can set or clear it by re-tying one input, with no further
+  spare cell.
+
+Every other transfer that release 1.3 refuses is still refused with the
+two-cycle ERROR response and no effect: writes of any size but a word,
+transfers wider than a word, addresses not aligned to their size, unmapped
+addresses and writes of read-only registers. The interface document gives the
+outcome of every size, alignment and direction in both releases (AHB-Lite
+slave). Everything else in this document holds for revision 1 as written: the
+core's function, the result record, latency, throughput, the snapshot and
+commit rules, the resets and every other response of the slave.
+
+Revision 1 has sign-off levels of its own in each grade. The module is still
+``toa_combiner``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Partition
+     - Top, release 1.3
+     - Top, revision 1
+   * - 1.1 GHz
+     - ``toa_chain``
+     - ``toa_combiner``
+     - ``toa_combiner_eco1``
+   * - 1.2 GHz
+     - ``toa_chain_1200``
+     - ``toa_combiner_1200``
+     - ``toa_combiner_1200_eco1``
+
+The RTL, the reference model and the testbench of release 1.3 are not edited.
+Revision 1's versions of them are made by applying patches to copies
+(``make eco-sources``), so a later fix of a base file reaches both releases.
+
 Floorplan
 ---------
 
@@ -708,6 +760,41 @@ from the top's own cells, counts them, and both outlines and all pins stay as
 in release 1.2. Two strips of rows are narrower than the spare flop and hold
 no group: the partition's 0.32 um strip east of its last macro and the top's
 1.13 um west margin. They are left out of the distance figure.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Revision 1 starts from release 1.3's routed top in each grade. The change is
+built from spare gates of the top's spare groups nearest the AHB slave's
+cells, and from those groups' tie cells. Its changed nets are routed on M1 to
+M3 with vias V1 and V2. V3 and every layer above it, the supply nets included,
+stay as in release 1.3. No cell is added, removed, moved or resized, so the
+base layers, the outline, the pins and the clock tree's cells are those of
+release 1.3, and the partitions are not touched.
+
+Each revision 1 level's sign-off holds the layout to this with its frozen
+check against release 1.3's routed top. Ports, placement, base layers, pins,
+their order, the outline and the clock tree must match the start, as must
+every layer from V3 up. The counts of cells added, removed, moved and resized
+must each be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz and 1.2 GHz
+   * - Spare groups and cells used, and what each does
+     - see run record r34
+   * - Cells and tie connections behind each ``REVISION`` bit
+     - see run record r34
+   * - Nets changed, with their wire on M1, M2 and M3
+     - see run record r34
+   * - Layers that differ from release 1.3 (the ECO's mask list)
+     - see run record r34
+   * - Setup at SS and hold at FF and SS, both modes
+     - see run record r34
+   * - DRC of the windows that the change reaches
+     - see run record r35
 
 Sizes and margins
 -----------------
