@@ -9,6 +9,8 @@ instances in the memory map.
 
 The block comes in two speed grades, with ``clk_core`` at 1.1 GHz or at 1.2
 GHz in ``func``, and each grade has its own package (see `Speed grades`_).
+Release 1.4 is metal revision 1 of the top in both grades (see `Metal
+revision 1`_).
 Unless a table gives both, the figures in these notes are those of the 1.1 GHz
 grade. They come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS at both
 levels in whole runs). The release build, run r13 on commit f4af08d, repeats
@@ -630,6 +632,39 @@ Software
   ``STATUS.COMMIT_PENDING`` is high until a snapshot has taken it.
 * A write to ``CTRL`` may be held for a few fabric cycles while a snapshot is in
   progress.
+
+Metal revision 1
+----------------
+
+Release 1.4 is revision 1 of the top in both grades. A driver sees two changes,
+both in the AHB-Lite slave:
+
+* ``CONFIG`` (0x008) gains bits 11:8 ``REVISION``, which reads 1 in revision 1
+  and 0 in release 1.3 and every earlier release. A driver tells the two apart
+  by a word read of ``CONFIG``, because release 1.3 answers a byte or halfword
+  read with ERROR.
+* Byte reads at any address and halfword reads at an even address of every
+  word that a word read may read now give OKAY with zero wait states and the
+  whole word on ``ahb_hrdata``, from which the master takes its byte lanes. A
+  driver that must also run on release 1.3 uses them only after it has read
+  ``REVISION`` as 1.
+
+Nothing else changes. Writes are still word writes at word-aligned addresses,
+and every other transfer that release 1.3 refuses is still refused with the
+two-cycle ERROR response and no effect. The ports, the register map's other
+fields, the calibration and commit sequence above, the results and the resets
+are those of release 1.3. The interface document gives every size, alignment
+and direction in both releases.
+
+Release 1.4's tops are new sign-off levels, ``toa_combiner_eco1`` (1.1 GHz)
+and ``toa_combiner_1200_eco1`` (1.2 GHz), whose module is still
+``toa_combiner``. Their partitions are release 1.3's ``toa_chain`` and
+``toa_chain_1200``, unchanged. Each revised top is release 1.3's routed top
+of its grade changed in metal alone, with no cell added, removed, moved or
+resized, so its masks differ from release 1.3's only in the layers that the
+ECO's mask list names (run r34). The hand-off package carries that list. The
+revised tops' timing, clock insertion delays included, is in run r34, and
+their DRC in run r35.
 
 Results
 -------
