@@ -241,6 +241,9 @@ ci: ci-function ci-flow targets targets-case route-gates-case prove prove-case e
 ci-function:
 	signoff run signoff/toa_combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_function
 	signoff run signoff/toa_chain.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_chain_function
+	$(MAKE) eco-sources
+	signoff run signoff/toa_combiner_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_eco1_function
+	$(MAKE) eco-cross-runs eco-cross-runs-case
 
 ci-early: $(CHAIN_BUILD)/placed.def
 	signoff run signoff/toa_chain.toml --early $(CHAIN_BUILD)/placed.def --out $(CI_OUT)/toa_chain_early
