@@ -68,8 +68,8 @@ eco-cross-runs-case: eco-sources $(KIT_DIR)/.done
 	mkdir -p $(ECO_UNCAPPED)/case
 	cp -r $(ECO_SOURCE)/rtl $(ECO_UNCAPPED)/case/rtl
 	patch -p1 -s -F0 -d $(ECO_UNCAPPED)/case --no-backup-if-mismatch < $(ECO_CROSS_CASE_PATCH)
-	$(call eco_uncapped_bench,tb,$(ECO_UNCAPPED)/locked)
-	$(call eco_cross_run,$(ECO_UNCAPPED)/case/run,$(ECO_UNCAPPED)/locked/tb,$(patsubst $(ECO_SOURCE)/rtl/%,$(ECO_UNCAPPED)/case/rtl/%,$(call ECO_DESIGN_FILES,designs/toa_combiner_eco1.json)))
+	$(call eco_uncapped_bench,tb,$(ECO_UNCAPPED)/case/locked)
+	$(call eco_cross_run,$(ECO_UNCAPPED)/case/run,$(ECO_UNCAPPED)/case/locked/tb,$(patsubst $(ECO_SOURCE)/rtl/%,$(ECO_UNCAPPED)/case/rtl/%,$(call ECO_DESIGN_FILES,designs/toa_combiner_eco1.json)))
 	@if python3 eco/cross_runs.py --expect locked-on-revision1 --package rtl/toa_pkg.sv \
 	    $(ECO_UNCAPPED)/case/run/logs/*.log > $(ECO_UNCAPPED)/case/verdict.txt; then \
 	  cat $(ECO_UNCAPPED)/case/verdict.txt; echo "cross-runs passed $(ECO_CROSS_CASE_PATCH)"; exit 1; \
