@@ -349,6 +349,19 @@ endef
 handoff_views_label = $(if $(filter func,$(1)),,$(1) )$(call handoff_role,$(2))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(corner),$(mode)))))
 
+# The view checks alone, in both modes at every corner.
+HANDOFF_VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_CHECKS)/views_$(call handoff_mode_tag,$(mode))$(corner).txt))
+
+.PHONY: handoff-views
+handoff-views:
+	@mkdir -p $(HANDOFF_LOGS)
+	@status=0; \
+	$(HANDOFF_MAKE) -k $(HANDOFF_VIEW_CHECKS) > $(HANDOFF_LOGS)/views.log 2>&1 || status=1; \
+	grep -E '^(liberty|harness|views):' $(HANDOFF_LOGS)/views.log; \
+	for report in $(HANDOFF_VIEW_CHECKS); do test -f $$report || { echo "handoff-views: no $$report"; status=1; }; done; \
+	exit $$status
+
 # The check must refuse the slow view read at the fast corner, and in shift a slow view whose mode select
 # is inverted, so that shift reads the functional arcs.
 HANDOFF_CASE := $(HANDOFF_LOGS)/cases
