@@ -5,7 +5,9 @@
 # of that grade.
 CHECKS_BUILD := build/checks$(GRADE_SUFFIX)
 CHECKS_SIGNOFF := build/signoff
-CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_combiner.json"))["files"]))')
+# The ECO'd top's checks read revision 1's design file, whose RTL is patched copies.
+CHECKS_DESIGN ?= designs/toa_combiner.json
+CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
 CHECKS_CELLS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 CHECKS_BENCH := tb/models/fakeram7_256x32.sv scripts/checks/toa_read_probe.sv scripts/checks/toa_check_bench.sv
 
