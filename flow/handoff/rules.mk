@@ -4,11 +4,13 @@
 # partition view as a prerequisite, since the flow's own rules would rebuild them: each step checks that
 # its inputs exist and stops with their names when one is missing, and the manifest lists what was not made.
 # The package is of the grade that GRADE selects, from that grade's builds and sign-off runs, and keeps the
-# module names and file names of the 1.1 GHz package.
+# module names and file names of the 1.1 GHz package. TOP_LEVEL=toa_combiner_eco1 (or toa_combiner_1200_eco1)
+# packages metal revision 1's top with the grade's partition into a folder of its own.
 ifndef HANDOFF_RULES
 HANDOFF_RULES := $(lastword $(MAKEFILE_LIST))
 
-HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
+HANDOFF_ECO := $(filter %_eco1,$(TOP_LEVEL))
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)$(if $(HANDOFF_ECO),_eco1)
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_RULES)
@@ -38,13 +40,20 @@ HANDOFF_FLAT_BOUND := 5
 # Each level of the package has the grade's build, sign-off level and sign-off run.
 HANDOFF_CHAIN := $(CHAIN_BUILD)
 HANDOFF_TOP := $(TOP_BUILD)
+# A revision keeps the released partition, whose sign-off run stays where it is when HANDOFF_SIGNOFF points
+# to the revised top's.
 HANDOFF_SIGNOFF := build/signoff
+HANDOFF_CHAIN_SIGNOFF := $(if $(HANDOFF_ECO),build/signoff,$(HANDOFF_SIGNOFF))
 handoff_build = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN),$(HANDOFF_TOP))
 handoff_level = $(if $(filter toa_chain,$(1)),$(CHAIN_LEVEL),$(TOP_LEVEL))
-handoff_signoff = $(HANDOFF_SIGNOFF)/$(call handoff_level,$(1))
+handoff_signoff = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN_SIGNOFF),$(HANDOFF_SIGNOFF))/$(call handoff_level,$(1))
 # The partition's views for both modes, which sign-off reads too. The layout flow reads the functional ones.
 handoff_chain_lib = $(HANDOFF_CHAIN)/views/toa_chain_$(call handoff_role,$(1))_modes.lib
 HANDOFF_CHAIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_chain_lib,$(corner)))
+# A revised top also needs its ECO stage's log, the released top's DEF and its own sign-off configuration.
+HANDOFF_BASE_TOP := build/$(patsubst %_eco1,%,$(TOP_LEVEL))
+HANDOFF_ECO_LOG := $(HANDOFF_TOP)/logs/revision1.log
+HANDOFF_ECO_INPUTS := $(if $(HANDOFF_ECO),$(HANDOFF_ECO_LOG) $(HANDOFF_BASE_TOP)/final.def signoff/$(TOP_LEVEL).toml)
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_build,$(level))/,finish.odb final.def final.gds final.v) \
                     $(call handoff_signoff,$(level))/report.json \
                     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(level))/parasitics/$(corner).spef \
@@ -52,7 +61,16 @@ HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_b
                         effective.sdc $(addsuffix .rpt,$(HANDOFF_SIGNOFF_REPORTS))))) \
                     $(foreach rail,VDD VSS,$(addprefix $(call handoff_signoff,$(level))/ir/$(rail).,log voltage.csv current.csv))) \
                   $(HANDOFF_CHAIN)/toa_chain.lef $(HANDOFF_CHAIN_LIBS) $(HANDOFF_CHAIN)/views/toa_chain_views.sdc \
-                  constraints/toa_chain.sdc constraints/toa_combiner_func.sdc constraints/toa_combiner_shift.sdc
+                  constraints/toa_chain.sdc constraints/toa_combiner_func.sdc constraints/toa_combiner_shift.sdc \
+                  $(HANDOFF_ECO_INPUTS)
+
+# The package takes the grade's top or its revision, whose partition is the grade's own.
+HANDOFF_TOP_LEVELS := toa_combiner$(GRADE_SUFFIX) toa_combiner$(GRADE_SUFFIX)_eco1
+ifneq ($(filter handoff handoff-files handoff-flat handoff-views,$(MAKECMDGOALS)),)
+ifeq ($(filter $(TOP_LEVEL),$(HANDOFF_TOP_LEVELS)),)
+$(error TOP_LEVEL=$(TOP_LEVEL) is not a top of grade $(GRADE): the package takes $(HANDOFF_TOP_LEVELS))
+endif
+endif
 
 # Sizes and times of every input. The file changes only when an input does, so the package is made again
 # after a new layout or sign-off run, and not otherwise.
@@ -280,6 +298,59 @@ $(HANDOFF_DIR)/$(1)/spares/$(1)_spares.tsv: $(HANDOFF_STAMP) flow/handoff/spares
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 
+# METAL REVISION 1
+# The change list gives the spare gates used, every pin cut or made and the layers of each changed net's wire,
+# from the ECO stage's log and the final DEF. The mask list gives every layer as changed or as released, from
+# sign-off's frozen check for the layers that it compares and from a diff of the revised and the released DEF
+# for the others. Both are made only in a revision's package.
+HANDOFF_RELEASE := release 1.3
+HANDOFF_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_CHANGE_LIST := $(HANDOFF_DIR)/toa_combiner/eco/change_list.txt
+HANDOFF_MASK_LIST := $(HANDOFF_DIR)/toa_combiner/eco/mask_list.txt
+change_list_command = python3 eco/change_list.py --level $(TOP_LEVEL) --def $(HANDOFF_TOP)/final.def $(addprefix --lef ,$(HANDOFF_LEFS))
+mask_list_command = python3 flow/handoff/mask_list.py --def $(HANDOFF_TOP)/final.def --base $(HANDOFF_BASE_TOP)/final.def \
+  $(addprefix --lef ,$(HANDOFF_LEFS)) --release "$(HANDOFF_RELEASE)"
+
+ifneq ($(HANDOFF_ECO),)
+HANDOFF_FILES += $(HANDOFF_CHANGE_LIST) $(HANDOFF_MASK_LIST)
+endif
+
+$(HANDOFF_CHANGE_LIST): $(HANDOFF_STAMP) eco/change_list.py flow/handoff/def_routing.py
+	@$(call handoff_need,$@,$(HANDOFF_ECO_LOG) $(HANDOFF_TOP)/final.def)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(change_list_command) --log $(HANDOFF_ECO_LOG) --out $@ > $(HANDOFF_LOGS)/change_list.log 2>&1 \
+	  $(call handoff_run,$@,$(HANDOFF_LOGS)/change_list.log)
+	@cat $(HANDOFF_LOGS)/change_list.log
+	@$(call handoff_note,$@,python3 eco/change_list.py,$(HANDOFF_ECO_LOG) and $(HANDOFF_TOP)/final.def)
+
+$(HANDOFF_MASK_LIST): $(HANDOFF_STAMP) flow/handoff/mask_list.py flow/handoff/def_routing.py
+	@$(call handoff_need,$@,$(call handoff_signoff,toa_combiner)/report.json signoff/$(TOP_LEVEL).toml \
+	  $(HANDOFF_TOP)/final.def $(HANDOFF_BASE_TOP)/final.def)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(mask_list_command) --level $(TOP_LEVEL) --report $(call handoff_signoff,toa_combiner)/report.json \
+	  --config signoff/$(TOP_LEVEL).toml --out $@ > $(HANDOFF_LOGS)/mask_list.log 2>&1 \
+	  $(call handoff_run,$@,$(HANDOFF_LOGS)/mask_list.log)
+	@cat $(HANDOFF_LOGS)/mask_list.log
+	@$(call handoff_note,$@,python3 flow/handoff/mask_list.py,frozen check of $(call handoff_signoff,toa_combiner)/report.json and $(HANDOFF_TOP)/final.def against $(HANDOFF_BASE_TOP)/final.def)
+
+# The change list must refuse the log with a gate line taken out, and the mask list a sign-off run of
+# toa_combiner_eco1 whose frozen check failed.
+.PHONY: handoff-eco-case
+handoff-eco-case:
+	$(if $(HANDOFF_ECO),,$(error handoff-eco-case reads a revised top's layout: set TOP_LEVEL=toa_combiner$(GRADE_SUFFIX)_eco1))
+	@mkdir -p $(HANDOFF_CASE)
+	@sed -f tests/cases/change_list_gate_dropped.sed $(HANDOFF_ECO_LOG) > $(HANDOFF_CASE)/revision1.log
+	@! cmp -s $(HANDOFF_ECO_LOG) $(HANDOFF_CASE)/revision1.log
+	@$(change_list_command) --log $(HANDOFF_CASE)/revision1.log --out $(HANDOFF_CASE)/change_list.txt > $(HANDOFF_CASE)/change_list.log; \
+	$(call handoff_refuses,change_list,the ECO log with one gate line taken out (tests/cases/change_list_gate_dropped.sed),$(HANDOFF_CASE)/change_list.log); \
+	grep -q 'gate lines in groups' $(HANDOFF_CASE)/change_list.log || { echo "change_list failed for another reason"; exit 1; }
+	@python3 flow/handoff/mask_list.py --def build/toa_combiner_eco1/final.def --base build/toa_combiner/final.def \
+	  $(addprefix --lef ,$(HANDOFF_LEFS)) --release "$(HANDOFF_RELEASE)" --level toa_combiner_eco1 \
+	  --report tests/cases/mask_list_frozen_failed.json --config signoff/toa_combiner_eco1.toml \
+	  --out $(HANDOFF_CASE)/mask_list.txt > $(HANDOFF_CASE)/mask_list.log; \
+	$(call handoff_refuses,mask_list,a run whose frozen check failed (tests/cases/mask_list_frozen_failed.json),$(HANDOFF_CASE)/mask_list.log); \
+	grep -q 'frozen check .* did not pass' $(HANDOFF_CASE)/mask_list.log || { echo "mask_list failed for another reason"; exit 1; }
+
 # The spare cells' share of each level's cells, area and leakage at SS, a figure for the run records.
 .PHONY: spare-share
 spare-share:
@@ -301,11 +372,11 @@ $(HANDOFF_CHECKS)/withdrawn_macro.txt: $(HANDOFF_NETLISTS) scripts/check_withdra
 HANDOFF_FILES += $(HANDOFF_CHECKS)/memory_map.txt
 $(HANDOFF_CHECKS)/memory_map.txt: $(HANDOFF_NETLISTS) scripts/checks/memory_map.py doc/memory_map.rst
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory check-memory-map MEMORY_MAP_NETLISTS="$(HANDOFF_NETLISTS)" > $@.log 2>&1 \
+	python3 scripts/checks/memory_map.py --map doc/memory_map.rst $(CHECK_MEMORY_MAP_NETLISTS) $(HANDOFF_NETLISTS) > $@.log 2>&1 \
 	  || { cat $@.log; $(call handoff_failed,$@,$$(grep '^memory_map:' $@.log | tail -1)); rm -f $@.log; exit 1; }
 	mv $@.log $@
 	@tail -1 $@
-	@$(call handoff_note,$@,make check-memory-map (scripts/checks/memory_map.py),the netlists of the package and doc/memory_map.rst)
+	@$(call handoff_note,$@,scripts/checks/memory_map.py as make check-memory-map runs it,the netlists of the package and doc/memory_map.rst)
 
 # VIEW CHECKS
 # The top's timing view read back as one cell of a harness with the top's own ports and constraints.

@@ -1,0 +1,1 @@
+0,/^eco: gate /{/^eco: gate /d}
