@@ -14,6 +14,7 @@ SET = re.compile(r"^\s*set\s+(\w+)\s+(.*)$")
 GRADE_BLOCK = re.compile(r"^\s*if\s*\{\s*\$grade\s+(?:eq|==)\s+\"?(\w+)\"?\s*\}\s*\{\s*$")
 NUMBER = re.compile(r"^[0-9]+(\.[0-9]*)?$")
 ROTATED = {"E", "W", "FE", "FW"}
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
 
 
 class CheckError(Exception):
@@ -76,29 +77,53 @@ def setting_number(values, name, path):
 
 
 # KIT ABSTRACTS
+# Sizes of the macros and sites, and each macro's signal pins as name, direction and use.
 def read_lefs(paths):
     sizes = {}
     sites = {}
+    pins = {}
     for path in paths:
         try:
             with open(path) as lef_file:
-                kind = name = None
+                kind = name = pin = None
                 for line in lef_file:
                     words = line.split()
-                    if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    # a macro's own SITE statement names its row site and opens no definition
+                    if len(words) >= 2 and (words[0] == "MACRO" or (words[0] == "SITE" and kind != "MACRO")):
                         kind, name = words[0], words[1]
-                    elif words and words[0] == "SIZE" and name and len(words) >= 4:
+                        if kind == "MACRO":
+                            pins[name] = {}
+                    elif words and words[0] == "SIZE" and name and len(words) >= 4 and pin is None:
                         size = (float(words[1]), float(words[3]))
                         (sizes if kind == "MACRO" else sites)[name] = size
+                    elif len(words) >= 2 and words[0] == "PIN" and kind == "MACRO":
+                        pin = words[1]
+                        pins[name][pin] = {"DIRECTION": None, "USE": "SIGNAL"}
+                    elif len(words) >= 2 and words[0] in ("DIRECTION", "USE") and pin is not None:
+                        pins[name][pin][words[0]] = words[1]
+                    elif words and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                        pin = None
                     elif words and words[0] == "END" and len(words) > 1 and words[1] == name:
-                        kind = name = None
+                        kind = name = pin = None
         except (OSError, ValueError) as error:
             raise CheckError(f"cannot read {path}: {error}")
-    return sizes, sites
+    return sizes, sites, pins
+
+
+# A spare gate has signal inputs, no clock and one signal output. Tie cells have no input and the spare
+# flop a clock, so their outputs drive nets in every layout and never mark them used.
+def gate_output(master, pins):
+    signals = {pin: info for pin, info in pins.get(master, {}).items() if info["USE"] in ("SIGNAL", "CLOCK")}
+    outputs = [pin for pin, info in signals.items() if info["DIRECTION"] == "OUTPUT"]
+    inputs = [pin for pin, info in signals.items() if info["DIRECTION"] == "INPUT"]
+    clocked = any(info["USE"] == "CLOCK" for info in signals.values())
+    if inputs and not clocked and len(outputs) == 1:
+        return outputs[0]
+    return None
 
 
 # LAYOUT
-# Rows and the spare instances of a DEF. Reading stops at the end of the components.
+# Rows and the spare instances of a DEF, and the nets that each spare's pins are on.
 def read_layout(path):
     units = None
     rows = []
@@ -109,7 +134,8 @@ def read_layout(path):
     inside = False
     try:
         with open(path) as def_file:
-            for number, line in enumerate(def_file, 1):
+            lines = enumerate(def_file, 1)
+            for number, line in lines:
                 if not inside:
                     if line.startswith("UNITS DISTANCE MICRONS"):
                         units = int(line.split()[3])
@@ -136,6 +162,7 @@ def read_layout(path):
                     spares.append(read_spare(words, path, number))
             else:
                 raise CheckError(f"{path} has no complete COMPONENTS section")
+            connections = read_nets(lines, path)
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error.strerror}")
     except ValueError as error:
@@ -144,7 +171,59 @@ def read_layout(path):
         raise CheckError(f"{path} has no UNITS")
     if declared is None or seen != declared:
         raise CheckError(f"{path}: read {seen} components of {declared}")
-    return units, rows, spares
+    return units, rows, spares, connections
+
+
+# Each net's connections come before its first + or the closing semicolon. Wires and properties after
+# them are skipped.
+def read_nets(lines, path):
+    declared = None
+    for number, line in lines:
+        if line.startswith("NETS "):
+            declared = int(line.split()[1])
+            break
+    if declared is None:
+        raise CheckError(f"{path} has no NETS section")
+    connections = {}
+    seen = 0
+    name = None
+    listed = []
+    reading = False
+    for number, line in lines:
+        if line.startswith("END NETS"):
+            break
+        words = line.split()
+        if words[:1] == ["-"]:
+            if reading:
+                raise CheckError(f"{path}:{number}: the net before line {number} has no end")
+            seen += 1
+            name, words, listed, reading, depth = words[1] if len(words) > 1 else None, words[2:], [], True, 0
+            if name is None:
+                raise CheckError(f"{path}:{number}: a net without a name")
+        if reading:
+            for word in words:
+                depth += (word == "(") - (word == ")")
+                if word in ("+", ";") and depth == 0:
+                    add_connections(connections, name, " ".join(listed), path, number)
+                    reading = False
+                    break
+                listed.append(word)
+    else:
+        raise CheckError(f"{path} has no complete NETS section")
+    if reading:
+        raise CheckError(f"{path}: the last net has no end")
+    if seen != declared:
+        raise CheckError(f"{path}: read {seen} nets of {declared}")
+    return connections
+
+
+def add_connections(connections, net, text, path, number):
+    left = CONNECTION.sub("", text).strip()
+    if left:
+        raise CheckError(f"{path}:{number}: cannot read '{left[:60]}' in the connections of net {net}")
+    for instance, pin in CONNECTION.findall(text):
+        if instance.startswith(SPARE_PREFIX):
+            connections.setdefault(instance, []).append((pin, net))
 
 
 def read_spare(words, path, number):
@@ -246,7 +325,9 @@ def largest_distance(rectangles, centres, step):
 
 
 # ONE LEVEL
-def check_level(level, def_path, settings_path, kinds, per_group, masters, sizes, sites, grade):
+# A spare gate whose output is on a net was used by a metal change. The kinds with a used spare are measured
+# from their free spares against the remaining bound, which a level with used spares must be given.
+def check_level(level, def_path, settings_path, remaining_path, kinds, per_group, masters, sizes, sites, pins, grade):
     failures = []
     settings = read_settings(settings_path, {"spare_groups", "spare_distance"}, grade)
     groups = setting_number(settings, "spare_groups", settings_path)
@@ -254,14 +335,32 @@ def check_level(level, def_path, settings_path, kinds, per_group, masters, sizes
     if groups != int(groups) or groups < 1:
         raise CheckError(f"{settings_path}: spare_groups is {groups:g}, where a whole count of one or more groups belongs")
     groups = int(groups)
-    units, rows, spares = read_layout(def_path)
+    units, rows, spares, connections = read_layout(def_path)
     if not rows:
         raise CheckError(f"{def_path} has no rows")
     if not spares:
         raise CheckError(f"no spare instances ({SPARE_PREFIX}*) in {def_path}")
 
+    # USED SPARES
+    used = {}
+    for name, master, *_ in spares:
+        output = gate_output(master, pins)
+        nets = [net for pin, net in connections.get(name, []) if pin == output]
+        if output and nets:
+            used[name] = nets
+    if used and remaining_path is None:
+        raise CheckError(f"{len(used)} spares are used and no remaining bound is given")
+    if remaining_path is not None and not used:
+        raise CheckError(f"a remaining bound is given in {remaining_path}, but no spare is used")
+    remaining = None
+    if remaining_path is not None:
+        remaining_settings = read_settings(remaining_path, {"spare_distance_remaining"}, grade)
+        remaining = setting_number(remaining_settings, "spare_distance_remaining", remaining_path)
+
     # COUNTS AND PLACEMENT
     by_master = {master: [] for master in masters.values()}
+    free_by_master = {master: [] for master in masters.values()}
+    used_by_master = {master: 0 for master in masters.values()}
     loose = [spare[0] for spare in spares if spare[2] != "FIXED"]
     strangers = sorted({spare[1] for spare in spares if spare[1] not in by_master})
     for name, master, status, x, y, orient in spares:
@@ -269,7 +368,12 @@ def check_level(level, def_path, settings_path, kinds, per_group, masters, sizes
             width, height = sizes[master]
             if orient in ROTATED:
                 width, height = height, width
-            by_master[master].append((x + width * units / 2, y + height * units / 2))
+            centre = (x + width * units / 2, y + height * units / 2)
+            by_master[master].append(centre)
+            if name in used:
+                used_by_master[master] += 1
+            else:
+                free_by_master[master].append(centre)
     if loose:
         failures.append(f"{level} {len(loose)} spares not FIXED ({', '.join(loose[:3])}{' ...' if len(loose) > 3 else ''})")
     if strangers:
@@ -293,6 +397,9 @@ def check_level(level, def_path, settings_path, kinds, per_group, masters, sizes
 
     print(f"spares: {level} {len(spares)} spares in {def_path}, {area(judged):.1f} um2 of rows in {len(judged)} "
           f"rectangles judged, settings {settings_path}")
+    if used:
+        shown = ", ".join(f"{name} ({' '.join(nets)})" for name, nets in sorted(used.items()))
+        print(f"spares: {level} used {len(used)}, remaining bound {remaining:g} um from {remaining_path}: {shown}")
     if narrow:
         shown = ", ".join(f"{point(box[:2])} to {point(box[2:])}" for box in narrow[:4])
         print(f"spares: {level} unjudged {len(narrow)} rectangles of {area(narrow):.1f} um2 narrower than {widest} "
@@ -300,37 +407,54 @@ def check_level(level, def_path, settings_path, kinds, per_group, masters, sizes
 
     # DISTANCES
     worst_error = 0.0
-    worst = None
+    worst = {}
     for kind in kinds:
-        centres = by_master[masters[kind]]
+        master = masters[kind]
+        taken = used_by_master[master]
+        centres = free_by_master[master]
+        kind_bound = remaining if taken else bound
+        label = "remaining bound" if taken else "bound"
         expected = groups * per_group[kind]
-        line = f"spares: {level} {kind} count {expected}/{len(centres)}"
-        if len(centres) != expected:
-            failures.append(f"{level} {kind} found {len(centres)} of {expected}")
+        line = f"spares: {level} {kind} count {expected}/{len(by_master[master])}"
+        if used:
+            line += f", used {taken}, free {len(centres)}"
+        if len(by_master[master]) != expected:
+            failures.append(f"{level} {kind} found {len(by_master[master])} of {expected}")
         if not centres:
-            print(f"{line}, no spare to measure from, bound {bound:g} um")
-            failures.append(f"{level} {kind} has no spare to measure from")
+            print(f"{line}, no {'free ' if taken else ''}spare to measure from, {label} {kind_bound:g} um")
+            failures.append(f"{level} {kind} has no {'free ' if taken else ''}spare to measure from")
             continue
         step = GRID_UM * units
         distance, location, error = largest_distance(judged, centres, step)
-        if distance <= bound * units < distance + error:
+        if distance <= kind_bound * units < distance + error:
             step = FINE_GRID_UM * units
             distance, location, error = largest_distance(judged, centres, step)
         worst_error = max(worst_error, error)
         line += (f", largest distance {distance / units:.3f} um at {point(location)} "
-                 f"(sampled every {step / units:g} um or less, at most {error / units:.3f} um short), bound {bound:g} um")
+                 f"(sampled every {step / units:g} um or less, at most {error / units:.3f} um short), "
+                 f"{label} {kind_bound:g} um")
         if narrow:
             unjudged, unjudged_at, _ = largest_distance(narrow, centres, GRID_UM * units)
             line += f", unjudged narrow rows {unjudged / units:.3f} um at {point(unjudged_at)}"
         print(line)
-        if distance > bound * units:
-            failures.append(f"{level} {kind} largest distance {distance / units:.3f} um over {bound:g} um")
-        elif distance + error > bound * units:
+        if distance > kind_bound * units:
+            failures.append(f"{level} {kind} largest distance {distance / units:.3f} um over {kind_bound:g} um")
+        elif distance + error > kind_bound * units:
             failures.append(f"{level} {kind} largest distance {distance / units:.3f} um is within the sampling "
-                            f"error of {error / units:.3f} um under {bound:g} um")
-        if worst is None or distance / units > worst[0]:
-            worst = (distance / units, kind)
-    return failures, worst, bound, worst_error / units
+                            f"error of {error / units:.3f} um under {kind_bound:g} um")
+        if label not in worst or distance / units > worst[label][0]:
+            worst[label] = (distance / units, kind)
+
+    summary = []
+    sampling = f"sampling error at most {worst_error / units:.3f} um"
+    if "bound" in worst:
+        distance, kind = worst["bound"]
+        summary.append(f"largest distance {distance:.3f} um of {bound:g} um ({kind}, {sampling})")
+    if "remaining bound" in worst:
+        distance, kind = worst["remaining bound"]
+        summary.append(f"{len(used)} spares used, largest distance to a free spare of a used kind {distance:.3f} um "
+                       f"of {remaining:g} um ({kind}, {sampling})")
+    return failures, summary
 
 
 def main():
@@ -338,6 +462,8 @@ def main():
     parser.add_argument("--cells", required=True, help="cell choice settings with spare_group and spare_vt")
     parser.add_argument("--lef", action="append", default=[], help="kit LEF with the sites and spare masters")
     parser.add_argument("--level", nargs=3, action="append", default=[], metavar=("NAME", "DEF", "SETTINGS"))
+    parser.add_argument("--remaining", nargs=2, action="append", default=[], metavar=("NAME", "SETTINGS"),
+                        help="settings with spare_distance_remaining for a level whose spares a change has used")
     parser.add_argument("--grade", default="1100")
     args = parser.parse_args()
 
@@ -346,13 +472,19 @@ def main():
     try:
         if not args.level:
             raise CheckError("no level given")
+        remaining = dict(args.remaining)
+        if len(remaining) != len(args.remaining):
+            raise CheckError("a level is given two remaining bounds")
+        strays = sorted(set(remaining) - {level for level, _, _ in args.level})
+        if strays:
+            raise CheckError(f"a remaining bound is given for {', '.join(strays)}, which is no level of the check")
         cells = read_settings(args.cells, {"spare_group", "spare_vt"}, args.grade)
         for name in ("spare_group", "spare_vt"):
             if not cells.get(name):
                 raise CheckError(f"{args.cells} sets no {name}")
         if len(cells["spare_vt"]) != 1:
             raise CheckError(f"{args.cells}: spare_vt is '{' '.join(cells['spare_vt'])}', not one threshold voltage")
-        sizes, sites = read_lefs(args.lef)
+        sizes, sites, pins = read_lefs(args.lef)
         per_group = {}
         for base in cells["spare_group"]:
             per_group[base] = per_group.get(base, 0) + 1
@@ -367,16 +499,15 @@ def main():
 
     for level, def_path, settings_path in args.level:
         try:
-            level_failures, worst, bound, error = check_level(level, def_path, settings_path, kinds, per_group, masters,
-                                                       sizes, sites, args.grade)
+            level_failures, summary = check_level(level, def_path, settings_path, remaining.get(level), kinds,
+                                                         per_group, masters, sizes, sites, pins, args.grade)
         except CheckError as problem:
             print(f"spares: {level} cannot be judged: {problem}")
             failures.append(f"{level} {problem}")
             continue
         failures += level_failures
-        if worst:
-            summaries.append(f"{level} largest distance {worst[0]:.3f} um of {bound:g} um ({worst[1]}, sampling "
-                             f"error at most {error:.3f} um)")
+        if summary:
+            summaries.append(f"{level} {', '.join(summary)}")
 
     if failures:
         print(f"check-spares: FAIL {'; '.join(failures)}")
