@@ -136,13 +136,20 @@ check-layers-case:
 check_spares = python3 scripts/checks/spares.py --grade $(GRADE) --cells flow/common/cells.tcl \
   $(addprefix --lef ,$(CHAIN_LEFS)) $(foreach level,$(1),--level $(subst :, ,$(level)))
 
+# An ECO'd top (TOP_LEVEL ending in _eco1) has used spares, and the kinds it used are judged against the
+# bound that remains for them.
+SPARES_REMAINING = $(if $(filter %_eco1,$(TOP_LEVEL)),--remaining $(TOP_LEVEL) eco/spares.tcl)
+
 check-spares:
 	$(call check_spares,$(CHAIN_LEVEL):$(CHAIN_BUILD)/final.def:$(CHAIN_SETTINGS) \
-	  $(TOP_LEVEL):$(TOP_BUILD)/final.def:flow/toa_combiner/settings.tcl)
+	  $(TOP_LEVEL):$(TOP_BUILD)/final.def:flow/toa_combiner/settings.tcl) $(SPARES_REMAINING)
 
 # The bad inputs are made from the partition's final DEF: one without its XOR2x1 spares, and one with
-# every spare moved to the west end of the lowest row.
+# every spare moved to the west end of the lowest row. Two more come from the grade's ECO'd top: one with a
+# further NAND2x1 spare of the south margin used, judged with the remaining bound, and the top as built,
+# judged without it.
 SPARES_CASES = $(CHECKS_BUILD)/cases/spares
+SPARES_ECO_LEVEL = $(patsubst %_eco1_eco1,%_eco1,$(TOP_LEVEL)_eco1)
 
 check-spares-case:
 	@mkdir -p $(SPARES_CASES)
@@ -156,6 +163,24 @@ check-spares-case:
 	    echo "check-spares passed the bad input $$name"; status=1; \
 	  elif grep -E "^check-spares: FAIL .*$$reason" $(SPARES_CASES)/$$name.log; then \
 	    echo "check-spares refuses the bad input $$name (tests/cases/spares/bad_layout.py $$options)"; \
+	  else \
+	    tail -3 $(SPARES_CASES)/$$name.log; echo "check-spares refused $$name for another reason"; status=1; \
+	  fi; \
+	done; \
+	for case in "eco_used:--use spare_029_06_NAND2x1:--remaining $(SPARES_ECO_LEVEL) eco/spares.tcl:$(SPARES_ECO_LEVEL) NAND2x1 largest distance [0-9.]+ um over" \
+	    "eco_unbounded:::$(SPARES_ECO_LEVEL) [0-9]+ spares are used and no remaining bound is given"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; options=$${rest%%:*}; rest=$${rest#*:}; remaining=$${rest%%:*}; \
+	  reason=$${rest#*:}; layout=build/$(SPARES_ECO_LEVEL)/final.def; \
+	  if [ -n "$$options" ]; then \
+	    layout=$(SPARES_CASES)/$$name.def; \
+	    python3 tests/cases/spares/bad_layout.py --def build/$(SPARES_ECO_LEVEL)/final.def $$options --out $$layout \
+	      || { echo "check-spares has no bad input $$name"; status=1; continue; }; \
+	  fi; \
+	  if $(call check_spares,$(SPARES_ECO_LEVEL):$$layout:flow/toa_combiner/settings.tcl) $$remaining \
+	      > $(SPARES_CASES)/$$name.log; then \
+	    echo "check-spares passed the bad input $$name"; status=1; \
+	  elif grep -E "^check-spares: FAIL .*$$reason" $(SPARES_CASES)/$$name.log; then \
+	    echo "check-spares refuses the bad input $$name ($(SPARES_ECO_LEVEL)$${options:+, tests/cases/spares/bad_layout.py $$options}$${remaining:+, $$remaining})"; \
 	  else \
 	    tail -3 $(SPARES_CASES)/$$name.log; echo "check-spares refused $$name for another reason"; status=1; \
 	  fi; \

@@ -5,6 +5,7 @@ import sys
 
 SPARE = re.compile(r"^-\s+(spare_\S+)\s+(\S+)")
 LOCATION = re.compile(r"\(\s*-?\d+\s+-?\d+\s*\)")
+OUTPUT = re.compile(r"\(\s*(spare_\S+)\s+Y\s*\)")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s")
 
 
@@ -15,6 +16,7 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--drop-kind", help="master base name whose spares all go")
     action.add_argument("--corner", action="store_true", help="every spare to the lowest row's west end")
+    action.add_argument("--use", help="free spare gate whose output goes onto a net")
     args = parser.parse_args()
 
     with open(args.layout) as layout:
@@ -50,6 +52,8 @@ def main():
         lines = [pin.sub("", line) if "spare_" in line else line
                  for number, line in enumerate(lines) if number not in removed]
         print(f"bad_layout: {len(dropped)} spares of {args.drop_kind} removed from {args.layout}")
+    elif args.use:
+        use_one(lines, statements, args)
     else:
         origins = [(int(match.group(2)), int(match.group(1))) for match in map(ROW.match, lines[:start]) if match]
         if not origins:
@@ -68,6 +72,25 @@ def main():
 
     with open(args.out, "w") as out:
         out.writelines(lines)
+
+
+# ONE MORE USED SPARE
+# The named spare gate's output goes onto a net of its own, as a further change would connect it.
+def use_one(lines, statements, args):
+    if args.use not in {statement[2] for statement in statements}:
+        sys.exit(f"{args.layout} has no spare {args.use}")
+    nets = next((index for index, line in enumerate(lines) if line.startswith("NETS ")), None)
+    if nets is None:
+        sys.exit(f"{args.layout} has no NETS section")
+    for line in lines[nets + 1:]:
+        if line.startswith("END NETS"):
+            break
+        if args.use in OUTPUT.findall(line):
+            sys.exit(f"{args.layout}: {args.use} is used already")
+    count = int(lines[nets].split()[1])
+    lines[nets] = f"NETS {count + 1} ;\n"
+    lines.insert(nets + 1, f"    - bad_layout_used ( {args.use} Y ) + USE SIGNAL ;\n")
+    print(f"bad_layout: {args.use} used in {args.layout}")
 
 
 if __name__ == "__main__":
