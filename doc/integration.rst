@@ -666,6 +666,69 @@ ECO's mask list names (run r34). The hand-off package carries that list. The
 revised tops' timing, clock insertion delays included, is in run r34, and
 their DRC in run r35.
 
+Package of revision 1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff TOP_LEVEL=toa_combiner_eco1`` writes the 1.1 GHz package of
+revision 1 to ``build/handoff_eco1/``, and ``make handoff GRADE=1200
+TOP_LEVEL=toa_combiner_1200_eco1`` writes the 1.2 GHz one to
+``build/handoff_1200_eco1/``. ``make handoff-flat`` takes the same settings.
+Each package holds the files of the release 1.3 package under the same file
+and module names, made from the revised top, its sign-off run and the grade's
+released partition. Two files are added in ``toa_combiner/eco/``.
+
+``change_list.txt`` is read from the ECO stage's log and checked against the
+revised top's final DEF. It has three tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Table
+     - Rows
+     - Columns
+   * - ``SPARE GATES``
+     - Every spare gate that the change uses
+     - The change's name for the gate, its function, the instance, its cell
+       and group, its centre and origin in um, orientation and placement
+       status
+   * - ``CONNECTIONS``
+     - Every pin connection cut or made, in the order made
+     - ``cut`` or ``made``, the instance and pin, and the net
+   * - ``NETS``
+     - Every net that the change touched
+     - Whether its wire is new, rerouted or kept with branches added, the
+       pins cut from it and made to it, its pin count, and the layers that
+       its wire uses in the final DEF
+
+A gate's function is the logic that the change needed, and it may stand on a
+spare of another kind with its spare inputs tied. For example, an
+``AOI21x1`` with ``B`` tied low serves as a NAND. Each gate drives a new net
+named ``eco_<gate>``, and the groups' tie nets are rerouted where pins were
+taken off them. The list is not made when the log lacks the gate, cut or made
+lines, when its counts of gates, touched nets or rerouted nets do not match
+those lines, when a gate's cell is not where the log places it, or when a
+connection of the log is not in the DEF.
+
+``mask_list.txt`` gives every layer from ``V0`` to ``Pad`` in one row. The
+mask column reads ``changed`` or ``as release 1.3``, and the source column
+gives what the statement rests on:
+
+* Layers that the level's ``[frozen]`` table names (``V3`` and above) are
+  taken from sign-off's frozen check, item ``layer/<layer>`` of the run's
+  ``report.json``. The list is not made unless the check ran and passed every
+  item.
+* The other layers are read from a diff of the revised top's DEF against the
+  released top's, which must be the frozen check's start. It compares cells,
+  pins, supplies and the wires and vias of every net. ``V0`` and the cells'
+  own layers count as changed only if a cell was added, removed, moved or
+  resized.
+
+Note that a via is drawn on both of its metal layers. A layer whose only
+change is the landing of new ``V1`` vias (``M1``) therefore reads as changed,
+with no wire of its own in the diff. A layer marked ``changed`` needs a new
+mask, and every other mask is release 1.3's.
+
 Results
 -------
 
