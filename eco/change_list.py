@@ -28,6 +28,13 @@ def fail(text):
     sys.exit(1)
 
 
+def group_of(instance):
+    match = re.match(r"(spare_\d+)_\d+_\w+$", instance)
+    if not match:
+        fail(f"{instance} is not named as a spare cell")
+    return match.group(1)
+
+
 def table(rows, header):
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     lines = ["  ".join(f"{str(value):<{width}}" for value, width in zip(row, widths)).rstrip() for row in [header] + rows]
@@ -75,8 +82,7 @@ def main():
     gates, connections, used, touched_line = read_log(args.log)
 
     # COUNTS OF THE LOG
-    groups = sorted({re.match(r"(spare_\d+)_", instance).group(1) if re.match(r"spare_\d+_", instance) else instance
-                     for _, _, instance, _, _ in gates})
+    groups = sorted({group_of(instance) for _, _, instance, _, _ in gates})
     if int(used[0]) != len(gates) or used[1].split() != groups:
         fail(f"{len(gates)} gate lines in groups {' '.join(groups)}, the log counts {used[0]} in {used[1]}")
     instances = [instance for _, _, instance, _, _ in gates]
@@ -116,8 +122,7 @@ def main():
             centre = (origin_x / scale + width / 2, origin_y / scale + height / 2)
             if abs(centre[0] - float(x)) > PLACE_TOLERANCE or abs(centre[1] - float(y)) > PLACE_TOLERANCE:
                 fail(f"{instance} stands at ({centre[0]:.3f}, {centre[1]:.3f}) in {args.def_file}, the log has ({x}, {y})")
-            group = instance.split("_")[0] + "_" + instance.split("_")[1]
-            spare_rows.append([name, function, instance, master, group, f"{centre[0]:.3f}", f"{centre[1]:.3f}",
+            spare_rows.append([name, function, instance, master, group_of(instance), f"{centre[0]:.3f}", f"{centre[1]:.3f}",
                                f"{origin_x / scale:.3f} {origin_y / scale:.3f}", orient, status])
 
         # Each pin's last connection in the log must stand in the DEF, and a pin cut from a net must be off it.

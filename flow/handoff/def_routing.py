@@ -1,4 +1,3 @@
-"""Reads the cells, pins and wiring of a routed DEF, with the layers that each wire and via is drawn on."""
 import collections
 import re
 
