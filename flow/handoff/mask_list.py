@@ -126,9 +126,9 @@ def main():
     with open(args.out, "w") as out:
         out.write(f"# masks of {args.level} against {args.release}\n")
         out.write(f"# DEF diff of {args.def_file} against {args.base}\n")
-        out.write(f"{'layer':<6} {'mask':<{width}} source\n")
+        out.write(f"{'layer':<6} {'mask':<{width}}  source\n")
         for layer, state, source in rows:
-            out.write(f"{layer:<6} {state:<{width}} {source}\n")
+            out.write(f"{layer:<6} {state:<{width}}  {source}\n")
     print(f"mask_list: {len(changed_layers)} of {len(rows)} masks changed ({' '.join(changed_layers) or 'none'}), "
           f"{len(frozen)} held by sign-off's frozen check, in {args.out}")
 
