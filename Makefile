@@ -275,11 +275,13 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 # report read its run) and the project's own checks. Every step runs even when one before it fails, and the target
 # fails if any did.
 .PHONY: signoff
-signoff: route abstract picture top
+signoff: route abstract picture top eco
 	status=0; \
 	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-ir || status=1; \
 	signoff run signoff/$(TOP_LEVEL).toml || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) check-eco-base check-eco-base-case || status=1; \
+	signoff run signoff/$(ECO_LEVEL).toml || status=1; \
+	$(MAKE) -k checks TOP_LEVEL=$(ECO_LEVEL) CHECKS_DESIGN=designs/toa_combiner_eco1.json || status=1; \
 	exit $$status

@@ -296,6 +296,29 @@ foreach {name gate} $config_gates { dict set anchors $name $places }
 # MAPPING
 # Gates are taken in order, each by the free spare of a fitting kind nearest to the base cells of its part
 # of the change, so that the read data gates sit by their output buffers and the nearest groups fill first.
+# Only the groups nearest the slave's cells are offered: a group further off, in a channel between
+# partitions, drew its wires through the channel's upper layers, whose neighbours the router then moved.
+set eco_groups 5
+set places {}
+dict for {name points} $anchors { lappend places {*}$points }
+set centre_x [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]
+set group_distance [dict create]
+foreach inst [dict get $spares INVx1] {
+  lassign [iterm_place [signal_pin $inst]] sx sy
+  set distance [expr {abs($sx - $centre_x) + abs($sy - $centre_y)}]
+  set group [group_of $inst]
+  if {![dict exists $group_distance $group] || $distance < [dict get $group_distance $group]} {
+    dict set group_distance $group $distance
+  }
+}
+set offered [lrange [lmap pair [lsort -real -index 1 [lmap {g d} $group_distance {list $g $d}]] {lindex $pair 0}] \
+  0 [expr {$eco_groups - 1}]]
+puts [format "eco: groups offered, nearest the slave's cells at (%.2f, %.2f): %s" [microns $centre_x] \
+  [microns $centre_y] $offered]
+dict for {kind insts} $spares {
+  dict set spares $kind [lmap inst $insts {expr {[group_of $inst] in $offered ? $inst : [continue]}}]
+}
 set used [dict create]
 set nets [dict create]
 foreach {name gate} $gates {

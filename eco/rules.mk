@@ -42,8 +42,8 @@ $(ECO_NETLIST): $(ECO_SOURCE)/rtl/.patched $(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_SC
 # netlist and SPEF under the ECO level's folder, and the GDS is streamed as the base top's.
 ECO_FLOW := eco/revision1.tcl $(TOP_FLOW) $(TOP_FUNC_SDC) $(ROUTE_SETTINGS)
 
-.PHONY: eco eco-gds
-eco: eco-gds
+.PHONY: eco eco-gds eco-picture
+eco: eco-sources eco-synth eco-gds eco-picture
 
 $(ECO_BUILD)/finish.odb: $(TOP_BUILD)/finish.odb $(ECO_FLOW)
 	mkdir -p $(ECO_BUILD)/logs
@@ -62,3 +62,42 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(TOP_CHAIN_GDS) flow/common/merg
 	tail -1 $(ECO_BUILD)/logs/gds.log
 
 eco-gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+
+eco-picture: $(ECO_BUILD)/routed.png
+
+$(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def flow/toa_combiner/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ $(PICTURE) flow/toa_combiner/picture.tcl \
+	  > $(ECO_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/picture_routed.log; exit 1; }
+	test -s $@
+
+# BASE LAYOUTS
+# The ECO starts from release 1.3's layouts, so the grade's partition and base top must come out of the flow
+# as released, byte for byte.
+ECO_RELEASE_MD5 := eco/release_1_3.md5
+
+.PHONY: check-eco-base check-eco-base-case
+check-eco-base:
+	@status=0; \
+	for layout in $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def; do \
+	  released=$$(awk -v path=$$layout '$$2 == path {print $$1}' $(ECO_RELEASE_MD5)); \
+	  if [ -z "$$released" ]; then echo "check-eco-base: FAIL $(ECO_RELEASE_MD5) lists no $$layout"; status=1; continue; fi; \
+	  if [ ! -s $$layout ]; then echo "check-eco-base: FAIL $$layout is missing"; status=1; continue; fi; \
+	  built=$$(md5sum < $$layout | cut -d' ' -f1); \
+	  if [ "$$built" = "$$released" ]; then echo "check-eco-base: PASS $$layout is release 1.3's ($$built)"; \
+	  else echo "check-eco-base: FAIL $$layout is $$built, release 1.3's is $$released"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The bad input is the base top's DEF with one more space in its first line.
+check-eco-base-case:
+	@mkdir -p build/eco1/cases/$(TOP_LEVEL)
+	@sed '1s/$$/ /' $(TOP_BUILD)/final.def > build/eco1/cases/$(TOP_LEVEL)/final.def
+	@sed 's|  $(TOP_BUILD)/final.def$$|  build/eco1/cases/$(TOP_LEVEL)/final.def|' $(ECO_RELEASE_MD5) > build/eco1/cases/release.md5
+	@if $(MAKE) --no-print-directory check-eco-base TOP_BUILD=build/eco1/cases/$(TOP_LEVEL) \
+	    ECO_RELEASE_MD5=build/eco1/cases/release.md5 > build/eco1/cases/$(TOP_LEVEL).log 2>&1; then \
+	  echo "check-eco-base passed a changed DEF"; exit 1; \
+	elif grep -q "^check-eco-base: FAIL build/eco1/cases/$(TOP_LEVEL)/final.def is " build/eco1/cases/$(TOP_LEVEL).log; then \
+	  echo "check-eco-base refuses a DEF that differs from release 1.3's by one byte"; \
+	else \
+	  cat build/eco1/cases/$(TOP_LEVEL).log; echo "check-eco-base failed without its verdict"; exit 1; \
+	fi
