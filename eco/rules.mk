@@ -101,3 +101,36 @@ check-eco-base-case:
 	else \
 	  cat build/eco1/cases/$(TOP_LEVEL).log; echo "check-eco-base failed without its verdict"; exit 1; \
 	fi
+
+# DRC OF THE ECO'D TOP
+# The stand-in runs on the ECO'd top's clips in every window that holds a changed wire or via, and in the
+# windows over a partition that no draw of the base top reached. Both lists are cut from the base top's window
+# table, whose grid the ECO'd top shares.
+ECO_DRC := build/eco_drc
+ECO_DRC_TABLE := $(DRC_DRAWS)/$(TOP_LEVEL)_coverage.csv
+
+.PHONY: eco-drc-windows eco-drc-windows-case
+eco-drc-windows:
+	@mkdir -p $(ECO_DRC)
+	@test -s $(ECO_DRC_TABLE) || { echo "eco-drc-windows: no window table $(ECO_DRC_TABLE); run drc-coverage first"; exit 1; }
+	python3 eco/changed_windows.py --base $(TOP_BUILD)/final.def --changed $(ECO_BUILD)/final.def --lef $(TOP_LEFS) \
+	  --windows $(ECO_DRC_TABLE) --out $(ECO_DRC)/$(ECO_LEVEL)_changed.csv
+	python3 eco/partition_windows.py --windows $(ECO_DRC_TABLE) --out $(ECO_DRC)/$(ECO_LEVEL)_partition_never.csv
+	@status=0; \
+	$(drc_windows) --gds $(ECO_BUILD)/final.gds --top toa_combiner --coverage $(ECO_DRC)/$(ECO_LEVEL)_changed.csv \
+	  --out $(ECO_DRC)/stand_in/$(ECO_LEVEL)_changed || status=1; \
+	$(drc_windows) --gds $(ECO_BUILD)/final.gds --top toa_combiner --coverage $(ECO_DRC)/$(ECO_LEVEL)_partition_never.csv \
+	  --out $(ECO_DRC)/stand_in/$(ECO_LEVEL)_partition_never || status=1; \
+	exit $$status
+
+# The bad input is the base top itself, which holds no changed wire.
+eco-drc-windows-case:
+	@mkdir -p $(ECO_DRC)/cases
+	@if python3 eco/changed_windows.py --base $(TOP_BUILD)/final.def --changed $(TOP_BUILD)/final.def --lef $(TOP_LEFS) \
+	    --windows $(ECO_DRC_TABLE) --out $(ECO_DRC)/cases/unchanged.csv > $(ECO_DRC)/cases/unchanged.log 2>&1; then \
+	  echo "changed_windows found changed windows in an unchanged layout"; exit 1; \
+	elif grep -q '^changed_windows: FAIL .* has no wire that .* lacks' $(ECO_DRC)/cases/unchanged.log; then \
+	  echo "changed_windows refuses a layout without a changed wire"; \
+	else \
+	  cat $(ECO_DRC)/cases/unchanged.log; echo "changed_windows failed without its verdict"; exit 1; \
+	fi
