@@ -244,3 +244,92 @@ the new layouts, and r33 is the release build.
      - DRC over every window of the new layouts, with the SRAM pins in the stand-in's clips.
      - The partition's clips carry the SRAM LEF pins as sign-off's do (signal pins and supply straps, flat on M4, with no obstructions), and the top's clips carry none. A marker that a clip of the pins alone gives too is left out. On both grades' default partition draws the clips' M4 and the counted markers then equal sign-off's rule for rule, where M4.S.2 and M4.S.3 markers had differed, and spacing from the routing to the pins is checked in every partition window. The case also plants an M4 stub by an SRAM strap, which only the pins reveal.
      - ``make drc-windows`` on every partition window and the tops' never-drawn top-level windows in both grades (the tops' windows over partitions not run), ``make drc-windows-case``, commit b06a19a, r32
+
+Metal revision 1 in release 1.4
+-------------------------------
+
+Release 1.4 changes the top's function in metal alone on release 1.3's base
+layers: sub-word reads and a ``REVISION`` field in ``CONFIG``. The plan for it
+was read against the requirements, the released project and the sign-off
+command's help before the work began. Its findings, each fixed in the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bench compares the slave's outputs with the reference model every fabric cycle, and the locked model refuses every access that is not a word at a word address, decodes the whole byte address and reads ``CONFIG`` without the field. On the changed RTL the register-map checks at the start of every run mismatch (a halfword read of ``SCALE`` gets OKAY against ERROR, ``CONFIG`` reads 0x105 against 0x005), so every run fails, and with it gatesim, coverage, mutants and power.
+     - serious
+     - A model of revision 1 (word-indexed decode, the sub-word rule, the field) is a patch of the locked model, written before the RTL patch and named as the revision 1 levels' model and in their bench files. The per-cycle comparison counts among the bench's changed checks.
+     - The revision 1 bench on revision 1's RTL in sign-off's bench, coverage and mutants checks and gatesim on the ECO'd netlists; the cross-run of revision 1's bench on the base RTL, r34
+   * - E2
+     - A bench run stops at its tenth mismatch, and the changed checks give about six at the start of every run, so revision 1's bench on the base RTL stops before any unchanged check runs.
+     - moderate
+     - Both cross-runs use copies with the cap lifted (``eco/uncapped.patch``), stated in the change's notes. The bench that sign-off runs keeps the cap.
+     - ``make eco-cross-runs`` and ``make eco-cross-runs-case`` in CI, r34
+   * - E3
+     - ``[[inserted]]`` has no key for cell names, and the structure check judges constant outputs and unread inputs at ports only, so an ``[[allow]]`` of spare instances matches nothing and fails.
+     - moderate
+     - The base configuration's ``[[inserted]]`` and ``[[allow]]`` entries carry over unchanged in name, and only the ``[[inserted]]`` reason names the spares that the change uses.
+     - Sign-off's structure and equivalence checks on both ECO'd tops, r34
+   * - E4
+     - The grid has followpins on M1 and M2, straps on M5 to M9 and vias between them, and spare pins are on M1 with signals from M2. A frozen layer list taken from the grid's layers fails at M2.
+     - moderate
+     - No supply shape changes. The specification names the change's layers (M1 to M3 with V1 and V2), and the frozen list holds every layer above them: from V3 at 1.1 GHz and, since the router moved four neighbours' V3 vias there, from V4 at 1.2 GHz.
+     - Sign-off's frozen and grid checks on both ECO'd tops, the mask list of the hand-off package, r34
+   * - E5
+     - Changed copies of RTL or bench files would miss a later fix in ``rtl/`` or ``tb/``.
+     - moderate
+     - The RTL, model and bench changes are patches under ``eco/``, applied by make to copies, without fuzz for the bench.
+     - ``make eco-sources`` in CI and in every ``make signoff``
+   * - E6
+     - About 12 core-hours of window DRC beside the clean-checkout sign-off runs. Release 1.3's first clean run lost its top sign-off to the machine's memory with three runs at once, and each grade now signs off two tops.
+     - moderate
+     - The window DRC runs apart from the clean-checkout runs.
+     - The DRC record r35 and the release record r36, with their times
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 40 26
+
+   * - ID
+     - Point
+     - Answer
+     - Covered by
+   * - R1
+     - The change is written down first, then the model, then the RTL, as patches.
+     - The specification's Revision 1 section and the interface's size and alignment table state both releases. ``eco/model.patch`` gives revision 1's model. ``eco/rtl.patch`` changes two lines of the slave's refusal and adds one line to the register file's read of ``CONFIG``. The RTL patch lints with the same warnings as the base files.
+     - Sign-off's design and rtl checks on the revision 1 levels, ``make eco-sources``
+   * - R2
+     - Revision 1's bench keeps every locked check but those that the change makes wrong, adds the new checks to existing runs and fails where expected on the other RTL.
+     - The change's notes name the four changed checks with their replacements and the new checks with their runs. The cross-runs fail in all twelve runs where expected and nowhere else, judged by ``eco/cross_runs.py``.
+     - ``make eco-cross-runs`` and its case, sign-off's bench, coverage and mutants checks, r34
+   * - R3
+     - One ECO script for both grades, on the finished base top, with spares nearest the slave, no cell changed, the changed nets alone routed on the lowest layers, and timing met in both modes at every corner.
+     - ``eco/revision1.tcl`` finds every base net by port, name or driver in the grade's own database, maps 24 gates onto the five groups nearest the slave, prints every connection cut or made, and routes only the touched nets on M2 and M3. It writes the DEF, netlist and SPEF, and make streams the GDS.
+     - Sign-off's frozen, equiv, rtl, gatesim, slack and electrical checks on both ECO'd tops, the change list of the hand-off package, r34
+   * - R4
+     - Configurations of the ECO'd tops with the base's locked limits, a frozen table, zero-cell goals, and ``equiv`` against the resynthesised RTL with no undecided point.
+     - ``signoff/toa_combiner_eco1.toml`` and ``signoff/toa_combiner_1200_eco1.toml`` include the base limits and hold the frozen table and four goals of 0. ``make eco-synth`` resynthesises revision 1's RTL with the base's script and settings. Every compare point outside the slave came out proved, the threshold product included, with nothing listed away.
+     - Sign-off's lock, frozen, goals and equiv checks, r34
+   * - R5
+     - Both grades signed off from clean checkouts, with the base DEFs equal to release 1.3's.
+     - ``make signoff`` builds and signs off the partition, the base top and the ECO'd top, and ``make check-eco-base`` compares the grade's partition and base top DEFs with release 1.3's checksums (``eco/release_1_3.md5``).
+     - ``make check-eco-base`` and its case, the release record r36
+   * - R6
+     - DRC of every window with a changed wire, and of the tops' never-drawn windows over partitions.
+     - ``make eco-drc-windows`` cuts both lists from the base top's window table and runs the stand-in on the ECO'd top's clips.
+     - ``make eco-drc-windows`` and its case, r35
+   * - R7
+     - Hand-off of revision 1 with the change list, the mask list and the driver's register-map change.
+     - ``make handoff TOP_LEVEL=toa_combiner_eco1`` (and the 1.2 GHz level) makes the package with ``change_list.txt`` and ``mask_list.txt``. The integration note gives the driver's change.
+     - ``make handoff``, ``make handoff-flat``, ``make handoff-eco-case``, r36
+   * - R8
+     - The 1.2 GHz top view's hold miss of ``ahb_hready`` in shift.
+     - The view writer, with ``scan_en`` held at 1 by case analysis, saw through three slave flops that share one scan chain at 1.2 GHz and read that hold 4.5 to 8.6 ps tighter than the top's own timing. The shift view is now written with a false path from ``scan_en``.
+     - ``make handoff-views`` in both grades, r37

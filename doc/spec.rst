@@ -764,37 +764,70 @@ no group: the partition's 0.32 um strip east of its last macro and the top's
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-Revision 1 starts from release 1.3's routed top in each grade. The change is
-built from spare gates of the top's spare groups nearest the AHB slave's
-cells, and from those groups' tie cells. Its changed nets are routed on M1 to
-M3 with vias V1 and V2. V3 and every layer above it, the supply nets included,
-stay as in release 1.3. No cell is added, removed, moved or resized, so the
-base layers, the outline, the pins and the clock tree's cells are those of
-release 1.3, and the partitions are not touched.
+Revision 1 starts from release 1.3's routed top in each grade. One script,
+``eco/revision1.tcl``, runs on each grade's finished base top (``make eco``).
+It finds the nets it needs in that grade's own database: the AHB inputs by
+their ports, followed through the input and hold buffers to the nets that feed
+logic, the slave's ``register_index`` and ``response`` flops by name, and each
+read data bit by the output buffer of its port. It adds, removes, moves and
+resizes no cell, so the base layers, the outline, the pins and the clock
+tree's cells are those of release 1.3, and the partitions are not touched.
 
-Each revision 1 level's sign-off holds the layout to this with its frozen
-check against release 1.3's routed top. Ports, placement, base layers, pins,
-their order, the outline and the clock tree must match the start, as must
-every layer from V3 up. The counts of cells added, removed, moved and resized
-must each be 0.
+The change is built from 24 spare gates of the five spare groups nearest the
+slave's cells, and from those groups' tie cells.
+
+* Sub-word reads take seven gates. The base logic refuses a transfer by a
+  function of ``ahb_hsize`` and ``ahb_haddr[1:0]`` alone, so the change ties
+  the base inputs of ``ahb_hsize`` to a word (3'b010) and of ``ahb_haddr[1]``
+  to 0, through the nearest group's tie cells, and drives the base inputs of
+  ``ahb_haddr[0]`` with the new refusal. That refusal is asserted for
+  ``ahb_hsize[2]``, for 3'b011, for a misaligned halfword or word, and for a
+  write of less than a word.
+* ``CONFIG`` in the data phase takes thirteen gates, an AND of the ten
+  ``register_index`` flops at 2 and the three ``response`` flops at a read. A
+  flop output whose wire reaches V3 or above is taken behind its inverter
+  instead, since a new branch of that wire could leave M3.
+* Each ``REVISION`` bit is one AO22 beside the bit's output buffer. A1 takes
+  the ``CONFIG`` decode, A2 is tied high for a one (bit 8) and low for a zero
+  (bits 9 to 11), B1 takes the base read data and B2 is tied high. A later
+  revision sets or clears a bit by re-tying its A2 alone.
+
+Every spare input that the change frees stays tied through its group's tie
+cell, and every spare output that it leaves unused stays open.
+
+The change's own nets, and the nets that it touches, are routed on M2 and M3
+with V1 into the spares' M1 pins and V2 between them. Only nets that lost a
+connection lose their wires, and a net that only gained a sink keeps its
+wire and gets a branch. Nets near the change whose wire lies below V3 are held
+to M2 and M3 as well, so that a neighbour that the router moves to make way
+stays below V3. No supply shape changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - 1.1 GHz and 1.2 GHz
-   * - Spare groups and cells used, and what each does
-     - see run record r34
-   * - Cells and tie connections behind each ``REVISION`` bit
-     - see run record r34
-   * - Nets changed, with their wire on M1, M2 and M3
-     - see run record r34
-   * - Layers that differ from release 1.3 (the ECO's mask list)
-     - see run record r34
-   * - Setup at SS and hold at FF and SS, both modes
-     - see run record r34
-   * - DRC of the windows that the change reaches
-     - see run record r35
+   * - Layers
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Wire and vias of the change's nets
+     - M1 to M3, V1, V2
+     - M1 to M3, V1, V2
+   * - Layers whose masks differ from release 1.3
+     - M1, V1, M2, V2, M3
+     - M1, V1, M2, V2, M3, V3, M4
+   * - Layers held to release 1.3 by the frozen check
+     - V3 and every layer above
+     - V4 and every layer above
+
+At 1.2 GHz the router moved the V3 vias and M4 ends of four neighbouring nets
+that had wire above M3, so that grade's masks differ on V3 and M4 as well
+(run record r34).
+
+Each revision 1 level's sign-off holds the layout to this with its frozen
+check against release 1.3's routed top. Ports, placement, base layers, pins,
+their order, the outline and the clock tree must match the start, as must
+every layer in the last row above. The counts of cells added, removed, moved
+and resized must each be 0. Spares used, connections cut and made, timing and
+DRC are in run records r34 and r35.
 
 Sizes and margins
 -----------------
