@@ -53,3 +53,31 @@ toa_combiner_1200,setup_slack_ns,0.037579
 toa_combiner_1200,synth_cells,20122
 toa_combiner_1200,timed_endpoints,23404
 toa_combiner_1200,wire_length_um,480732
+toa_combiner_1200_eco1,bench_measurement_cycles,2374
+toa_combiner_1200_eco1,cell_area_um2,4362.23
+toa_combiner_1200_eco1,core_area_um2,108341
+toa_combiner_1200_eco1,die_area_um2,108471
+toa_combiner_1200_eco1,excepted_endpoints,3024
+toa_combiner_1200_eco1,exceptions,14
+toa_combiner_1200_eco1,hold_slack_ns,0.013327
+toa_combiner_1200_eco1,max_delays_ns,10.833
+toa_combiner_1200_eco1,period_ns,0.833
+toa_combiner_1200_eco1,power_mw,373.548
+toa_combiner_1200_eco1,setup_slack_ns,0.037579
+toa_combiner_1200_eco1,synth_cells,19931
+toa_combiner_1200_eco1,timed_endpoints,23404
+toa_combiner_1200_eco1,wire_length_um,481993
+toa_combiner_eco1,bench_measurement_cycles,2374
+toa_combiner_eco1,cell_area_um2,4402.23
+toa_combiner_eco1,core_area_um2,108341
+toa_combiner_eco1,die_area_um2,108471
+toa_combiner_eco1,excepted_endpoints,3024
+toa_combiner_eco1,exceptions,14
+toa_combiner_eco1,hold_slack_ns,0.012098
+toa_combiner_eco1,max_delays_ns,10.909
+toa_combiner_eco1,period_ns,0.909
+toa_combiner_eco1,power_mw,349.986
+toa_combiner_eco1,setup_slack_ns,0.063656
+toa_combiner_eco1,synth_cells,20332
+toa_combiner_eco1,timed_endpoints,23404
+toa_combiner_eco1,wire_length_um,482851
