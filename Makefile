@@ -268,6 +268,7 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 	convert $(CHAIN_BUILD)/routed.png -resize 600x600 -colors 128 runs/$(CHAIN_LEVEL)_routed.png
 	test ! -s $(TOP_BUILD)/routed.png || convert $(TOP_BUILD)/routed.png -resize 900x -colors 128 runs/$(TOP_LEVEL)_routed.png
 	test ! -s $(TOP_BUILD)/placed.png || convert $(TOP_BUILD)/placed.png -resize 900x -colors 128 runs/$(TOP_LEVEL)_placed.png
+	test ! -s $(ECO_BUILD)/routed.png || convert $(ECO_BUILD)/routed.png -resize 900x -colors 128 runs/$(ECO_LEVEL)_routed.png
 
 # SIGN-OFF
 # Every level from the checkout to GDS, ECO stages included, then the sign-off command on each level (the
