@@ -17,6 +17,7 @@ KNOWN = [re.compile(pattern) for pattern in (
     r"^eco: (before|after), \w+ at \w+, setup -?[\d.]+ ps hold -?[\d.]+ ps$",
     r"^eco: \S+ has wire above M3",
     r"^eco: region ",
+    r"^eco: groups offered, nearest the slave's cells at \(-?[\d.]+, -?[\d.]+\): spare_\d+( spare_\d+)*$",
     r"^eco: global route, \d+ gcell overflow$",
     r"^eco: \d+ router violations, \d+ wiring faults$",
 )]
