@@ -666,6 +666,19 @@ ECO's mask list names (run r34). The hand-off package carries that list. The
 revised tops' timing, clock insertion delays included, is in run r34, and
 their DRC in run r35.
 
+The ECO was made by one script on each grade's finished release 1.3 top. It
+rewires 24 spare gates of the five spare groups nearest the AHB slave (seven
+for the new refusal, thirteen for the decode of a ``CONFIG`` read and one AO22
+beside the output buffer of each ``REVISION`` bit), ties every input that it
+frees through its group's tie cell, and routes only the nets that it touched,
+on M2 and M3. The 1.1 GHz masks differ from release 1.3's on M1, V1, M2, V2 and
+M3, and the 1.2 GHz masks on V3 and M4 as well, where the router moved four
+neighbouring nets' vias (specification, Metal revision 1). The insertion
+delays of both clocks are within 0.1 ps of release 1.3's at SS: ``clk_core``
+399.1 ps and 469.9 ps, ``clk_fabric`` 298.9 ps and 275.8 ps (run r34). A later
+revision that sets or clears a ``REVISION`` bit re-ties that bit's AO22 pin A2
+to its group's other tie net, and needs no further spare.
+
 Package of revision 1
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,93 +11,79 @@ ahead of the strongest peak and reports it to 1/256 of a tap, with an
 AHB-Lite register file on a second clock. The buffers use the memory
 release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 
-![Routed top with its eight partitions](runs/toa_combiner_routed.png)
+![Routed top of revision 1 with its eight partitions](runs/toa_combiner_eco1_routed.png)
 
-## Release 1.3: spare cells and a steady top clock tree
+## Release 1.4: metal revision 1
 
-Release 1.3 replaces release 1.2 with the same RTL, bench, function, cycle
-latency, outlines and pins in both speed grades. It adds spare cells for
-metal-only changes and a top clock tree that the flow holds steady. The core
-clock's insertion delay stays within 2.1 ps of release 1.2's, and the one
-figure that chip integration must take anew is the 1.2 GHz grade's fabric
-clock insertion delay, 23.3 ps earlier at SS (integration note, Clocks).
+Release 1.4 is revision 1 of the top in both speed grades: sub-word reads
+and a `REVISION` field (bits 11:8 of `CONFIG`, reading 1) in the AHB-Lite
+slave, made in metal alone on release 1.3's routed tops. No cell was added,
+removed, moved or resized. The partitions, the base RTL, the locked bench,
+the limits, the outlines and the pins are those of release 1.3, and the base
+tops are still built at this commit, byte for byte as released
+(`make check-eco-base`).
 
-- Both levels carry groups of 13 spare cells (the design's scan flop, NAND2,
-  NOR2, two inverters, two buffers, AO22, XOR2, AOI21, OAI21 and both tie
-  cells), 32 groups in each partition and 50 at the top, placed and fixed by
-  a flow stage after the floorplan so that every point of the rows is within
-  15 um (partition) or 22 um (top) of a spare of every kind (run r31). The
-  spare flops are on the scan chains and the core clock's tree. The hand-off
-  package lists every spare with its place and connections, and the
-  integration note says how a metal change uses them.
-- The top's clock trunk is now built by script from the floorplan, from the
-  west pin along the row channel to the spine, and delay runs set to each
-  clock's target latency feed the taps that the tree builder works below. The
-  1.2 GHz top's mean latency had moved by 40 ps between near-identical
-  floorplans (r27); one more site of spine now moves it by 3.9 ps at sign-off
-  and every partition clock pin by at most 3.8 ps on the flow's extraction
-  (r30, r33).
-- Both grades keep the released spine, the top's own core scan chains end in
-  a flop beside their pins, and no chain starts on a spare flop (r31).
-- The DRC stand-in's clips carry the SRAM LEF pins as sign-off's do (r32).
+- The change is written in the specification (Revision 1) and the interface
+  (AHB-Lite slave), and made as patches under `eco/`: RTL, reference model and
+  bench, applied by make to copies. Revision 1's bench fails where expected
+  on the base RTL, and the locked bench on revision 1's RTL, in all twelve
+  runs (r34).
+- One ECO script (`eco/revision1.tcl`) maps the change onto 24 spare gates
+  of the five spare groups nearest the slave in each grade, ties every freed
+  input through its group's tie cell and routes only the touched nets, on M2
+  and M3. At 1.1 GHz every layer from V3 up is unchanged. At 1.2 GHz the
+  router moved four neighbours' V3 vias, so that grade's masks differ on V3
+  and M4 too (r34).
+- The ECO'd tops are sign-off levels of their own, `toa_combiner_eco1` and
+  `toa_combiner_1200_eco1`, with the base's locked limits, a frozen table
+  against release 1.3's routed top and goals of zero cells added, removed,
+  moved and resized.
+- The 1.2 GHz top view's hold miss in `shift` is traced and fixed in how the
+  view is written (r37).
 
-Each grade was signed off on the new layouts in whole runs with `--record`
-(SIGNOFF PASS at all four levels, every project check passing), and then
-built from a clean clone of commit 949a0c2 with an empty build folder at
-eight threads (run r33): `make signoff` gave SIGNOFF PASS at both levels
-with every project check passing, `signoff run --release` passed at all four
-levels, and the layouts equal the working build's. The 1.1 GHz clone's first
-`make signoff` lost its top run to the machine's memory limit while three
-sign-off runs went at once, and passed when run again in the same clone. The
-1.2 GHz hand-off package misses one view check (below). CI (`.ci/run` on a
-clean clone with an empty home folder) passed on commit 75a2122 in 421 s,
-and the commit after it changes only this README. Run records are in
-[runs/](runs/README.rst).
+Figures of revision 1 below come from whole working-build runs with
+`--record` (r34) and the project checks on the ECO'd tops. The
+clean-checkout release run is r36.
 
 ### 1.2 GHz grade
 
-| Target | Required | Release 1.2 (r29) | Release 1.3 (r33, 949a0c2) |
+| Target | Required | Release 1.3 (r33, 949a0c2) | Revision 1 (r34) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0.833 ns | partition +21.1 ps, top +19.9 ps, flat +19.3 ps | partition +16.1 ps, top +37.6 ps, flat +24.1 ps |
-| Hold at FF and SS, both modes | met | partition +15.1 ps, top +14.8 ps, flat +14.8 ps | partition +13.8 ps, top +13.3 ps, flat +13.3 ps |
-| `clk_core` insertion delay at SS (mean of the top's registers) | as published, 472.0 ps | 472.0 ps | 469.9 ps; 473.8 ps with the spine one site wider |
-| Throughput | at most 2,400 core cycles a measurement | 2,374 | 2,374 |
-| Latency SRAM read to combined power | exactly 13 cycles | 13 | 13 on every chain and segment |
-| SLVT share over all levels | at most 28% | 18.65% of 197,413 cells | 17.94% of 199,855 cells |
-| Outline and pins | those of release 1.2 | partition 11,211 um2, top 108,471 um2 | the same die, LEF and pins |
-| Plain channels, routing layers | at most 12 um; M1 to M6 and M1 to M7 | 11.88 um; met | 11.88 um; met |
-| Static drop per rail at SS, of 0.63 V | 3% (0.8% partition, 2.2% top) | VSS 1.930%, VDD 1.881% | VSS 0.261% + 1.671% = 1.932%, VDD 1.883% |
-| Power at SS on the workload | none stated | partition 45.45 mW, top 373.09 mW | partition 45.51 mW, top 373.56 mW |
-| Scan chains | every flop | 36 chains, 25,982 flops | 36 chains, 26,291 flops, 653 to 1,508 a chain |
-| Spare cells | about 2% of each level, every kind within the stated distance | none | partition 416 (1.95% of cells, 1.45% of area, 0.28% of leakage), top 650 (2.21%, 1.64%, 0.17%); 13.2 of 15 um and 20.7 of 22 um |
-| Partition utilization | 52% at the floorplan, at most 53% with spares | 51.9% | 51.9%, 52.3% with spares |
-| Partition views against flat timing, top views against the top's timing | within 5 ps | -4.1 ps; within 5 ps | flat -2.4 ps in both modes; the top's view misses in `shift` at SS (-8.7 ps, hold of `ahb_hready`) and TT (-6.0 ps), listed in `signoff/pending` |
-| DRC | no judged marker | default draws; stand-in on 85 partition and 548 top windows | default draws (36 partition, 226 top windows) pass; stand-in agrees on the partition's 36 and passes its other 85; its 177 never-drawn top-level windows pass; 724 top windows over partitions not run |
-| Sign-off | SIGNOFF PASS at the release bars | PASS, `--record` and `--release` | PASS in whole runs with `--record`, `make signoff` from a clean clone and `--release` at both levels (r33) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0.833 ns | partition +16.1 ps, top +37.6 ps, flat +24.1 ps | partition +16.1 ps, top +37.6 ps, flat +24.1 ps |
+| Hold at FF and SS, both modes | met | partition +13.8 ps, top +13.3 ps, flat +13.3 ps | partition +13.8 ps, top +13.3 ps, flat +13.3 ps |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 24 spare gates in 5 groups; 63 nets rerouted; masks M1 to M4 (V1 to V3) |
+| `clk_core` insertion delay at SS | as published, 469.9 ps | 469.9 ps | 469.9 ps |
+| Throughput, latency | 2,400 cycles; 13 cycles | 2,374; 13 | 2,374; 13 |
+| SLVT share over all levels | at most 28% | 17.94% of 199,855 cells | 17.94% of 199,855 cells |
+| Static drop per rail at SS, of 0.63 V | 3% | VSS 1.932% | VSS 1.932% |
+| Power at SS on the workload | none stated | top 373.56 mW | top 373.55 mW |
+| Spare cells | every kind within the stated distance | 20.7 of 22 um at the top | unused kinds 20.7 of 22 um; used kinds 60.3 of 65 um from a free spare |
+| Top views against the top's timing | within 5 ps | misses in `shift` (-8.7 ps) | VIEWS1200 |
+| DRC | no judged marker | the top's 724 windows over partitions not run | DRC1200 |
+| Sign-off | SIGNOFF PASS at the release bars | PASS (r33) | SIGNOFF PASS with `--record` (r34); release run r36 |
 
 ### 1.1 GHz grade
 
-| Target | Required | Release 1.2 (r29) | Release 1.3 (r33, 949a0c2) |
+| Target | Required | Release 1.3 (r33, 949a0c2) | Revision 1 (r34) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27.3 ps | 0.909 ns | partition +32.5 ps, top +70.3 ps, flat +32.0 ps | partition +24.8 ps, top +63.7 ps, flat +24.3 ps |
-| Hold at FF and SS, both modes | met | partition +14.0 ps, top +14.7 ps, flat +14.0 ps | partition +16.5 ps, top +11.9 ps, flat +12.0 ps |
-| `clk_core` insertion delay at SS | as published, 399.5 ps | 399.5 ps | 399.0 ps |
-| Throughput, latency | 2,400 cycles; 13 cycles | 2,374; 13 | 2,374; 13 |
-| SLVT share over all levels | at most 28% | 10.90% of 192,928 cells | 11.08% of 198,552 cells |
-| Die area | partition at most 11,250 um2, top at most 108,500 um2 | 11,211 and 108,471 um2 | 11,211 and 108,471 um2, same pins |
-| Static drop per rail at SS, of 0.63 V | 3% (0.8% partition, 2.2% top) | VSS 1.804%, VDD 1.758% | VSS 0.246% + 1.566% = 1.812%, VDD 1.766% |
-| Power at SS on the workload | none stated | partition 42.43 mW, top 347.82 mW | partition 42.64 mW, top 349.99 mW |
-| Scan chains | every flop | 36 chains, 25,982 flops | 36 chains, 26,291 flops |
-| Spare cells | as above | none | partition 416 (1.96%, 1.45%, 0.42% of leakage), top 650 (2.23%, 1.62%, 0.19%); 13.2 of 15 um and 20.7 of 22 um |
-| Views against flat timing and against the top's timing | within 5 ps | -2.6 to +1.6 ps; within 1.6 ps | flat -3.2 ps; the top's views within 1.1 ps in both modes |
-| DRC | no judged marker | every window by 17 and 10 draws and the stand-in | default draws (36 partition, 226 top windows) pass; stand-in agrees on the partition's 36 and passes its other 85; the top's 180 never-drawn top-level windows pass; 721 top windows over partitions not run |
-| Sign-off | SIGNOFF PASS at the release bars | PASS, `--record` and `--release` | PASS in whole runs with `--record`, `make signoff` from a clean clone and `--release` at both levels (r33) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27.3 ps | 0.909 ns | partition +24.8 ps, top +63.7 ps, flat +24.3 ps | partition +24.8 ps, top +63.7 ps, flat +24.3 ps |
+| Hold at FF and SS, both modes | met | partition +16.5 ps, top +11.9 ps, flat +12.0 ps | partition +16.5 ps, top +12.1 ps, flat +12.1 ps |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 24 spare gates in 5 groups; 84 nets rerouted; masks M1 to M3 (V1, V2) |
+| `clk_core` insertion delay at SS | as published, 399.0 ps | 399.0 ps | 399.1 ps |
+| Throughput, latency | 2,400 cycles; 13 cycles | 2,374; 13 | 2,374; 13 on all 16 chain segments |
+| SLVT share over all levels | at most 28% | 11.08% of 198,552 cells | 11.08% of 198,552 cells |
+| Static drop per rail at SS, of 0.63 V | 3% | VSS 1.812% | VSS 1.812% |
+| Power at SS on the workload | none stated | top 349.99 mW | top 349.99 mW |
+| Spare cells | every kind within the stated distance | 20.7 of 22 um at the top | unused kinds 20.7 of 22 um; used kinds 57.0 of 65 um from a free spare |
+| Top views against the top's timing | within 5 ps | within 1.1 ps | VIEWS1100 |
+| DRC | no judged marker | the top's 721 windows over partitions not run | the ECO'd top's 721 never-drawn windows over partitions and its 16 windows with a changed wire pass the stand-in (r35) |
+| Sign-off | SIGNOFF PASS at the release bars | PASS (r33) | SIGNOFF PASS with `--record` (r34); release run r36 |
 
-Common to both grades: coverage 100% of lines and 94.4% of branches on the
-partition's own bench, 100% and 99.1% at the top (r16, r17); mutants at the
-release draw pass at both levels (r16, r17); placed cells 198,552 (1.1 GHz)
-and 199,855 (1.2 GHz) with the spares, against the first estimate of about
-217,000 (r01).
+Common to both grades: channels 11.88 um, layers M1 to M6 and M1 to M7,
+partition utilization 0.519 (0.523 with spares), 36 scan chains of 653 to
+1,508 flops (26,291 flops) shifted through in simulation, revision 1's bench
+with 100% of lines and 99.1% of branches covered and its mutants passing at
+the release draw (survivors 7, 29 and 97 as in release 1.3).
 
 ## What is closed and what is open
 
