@@ -1,6 +1,33 @@
 Metal revision 1
 ================
 
+These are the notes of revision 1's change: sub-word reads and the
+``REVISION`` field (specification, Revision 1), made in metal on release 1.3's
+routed tops. The RTL change is ``eco/rtl.patch``, applied by ``make
+eco-sources`` to a copy of ``rtl/``, and the model and bench changes are the
+patches below.
+
+ECO on the routed tops
+----------------------
+
+``make eco`` runs ``eco/revision1.tcl`` on the grade's finished base top and
+writes the ECO'd top's database, DEF, netlist, SPEF, GDS and picture to
+``build/toa_combiner_eco1/`` (``build/toa_combiner_1200_eco1/``). ``make
+eco-synth`` resynthesises revision 1's RTL with the base's script and
+settings for sign-off's equivalence check. The specification's Metal
+revision 1 section gives the gates, the ties and the layers, and run record
+r34 the spares used, the routing, the timing and the sign-off figures. The
+script prints every gate with its spare and place, and every pin connection
+that it cuts or makes, and the hand-off package's change list is read from
+those lines.
+
+``make signoff`` builds and signs off the partition, the base top and the
+ECO'd top of the grade, checks the partition and base top DEFs against
+release 1.3's checksums (``make check-eco-base``) and runs the project checks
+on the ECO'd top. ``make eco-drc-windows`` runs the DRC stand-in on the ECO'd
+top's windows that hold a changed wire and on its never-drawn windows over the
+partitions (run record r35).
+
 Model and testbench
 -------------------
 
