@@ -384,6 +384,50 @@ by ``make runs-pictures``.
      - 11,211 and 108,471 die
      - 198,552 and 199,855
      - 949a0c2
+   * - r34
+     - both
+     - metal revision 1: patches, resynthesis, ECO on the routed tops, frozen check, whole runs of the ECO'd tops with --record
+     - 1.1 GHz +63.7, 1.2 GHz +37.6 (ECO'd top)
+     - 0
+     - +12.1, +13.3
+     - 0
+     - 0
+     - 108,471 die, 0 cells added, removed, moved or resized
+     - 24 spare gates used
+     - a81cf23 to 768acc3
+   * - r35
+     - both
+     - DRC of the ECO'd tops: windows with a changed wire, never-drawn windows over partitions
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     -
+     - 768acc3
+   * - r36
+     - both
+     - release 1.4: clean clones, make signoff of three levels, --release of the partition and the ECO'd top, hand-off of revision 1
+     - see r36
+     - 0
+     - see r36
+     - 0
+     - 0
+     - 11,211 and 108,471 die
+     - 198,552 and 199,855
+     - 768acc3
+   * - r37
+     - 1.2 GHz top
+     - the top view's hold of ahb_hready in shift traced to the view writer's case analysis on scan_en
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1771bff
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -427,3 +471,7 @@ Records
    r31_spare_cells
    r32_drc_windows_1_3
    r33_release_1_3
+   r34_metal_revision_1
+   r35_drc_revision_1
+   r36_release_1_4
+   r37_top_view_shift_hold
