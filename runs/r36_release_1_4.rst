@@ -1,0 +1,58 @@
+r36 Release 1.4
+===============
+
+Each grade was built from a clean clone of commit 768acc3 with an empty
+build folder and ``THREADS=8``, the two clones side by side, with no DRC run
+beside them. Commits after 768acc3 change only the README, ``doc/``,
+``runs/`` and ``signoff/pending``.
+
+make signoff
+------------
+
+``make signoff`` built the partition, the base top and the ECO'd top of each
+grade and ran the sign-off command on each, ``make check-eco-base`` and the
+project checks on the ECO'd top:
+
+.. code-block:: text
+
+   make signoff GRADE=1100 3161.01 s, rc=2
+   SIGNOFF PASS toa_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check-eco-base: PASS build/toa_chain/final.def is release 1.3's (f433425befdbfd204622d541ed5b4683)
+   check-eco-base: PASS build/toa_combiner/final.def is release 1.3's (2eec84baccf8cf3d19db017a659be8e1)
+   SIGNOFF PASS toa_combiner_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   make signoff GRADE=1200 3212.20 s, rc=2
+   SIGNOFF PASS toa_chain_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check-eco-base: PASS build/toa_chain_1200/final.def is release 1.3's (44275eff5e74b30bcf7a643a2310d6f0)
+   check-eco-base: PASS build/toa_combiner_1200/final.def is release 1.3's (a64e74c965af4f133f6f63e391888bd0)
+   SIGNOFF PASS toa_combiner_1200_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every project check passed on both ECO'd tops (four-state, reset bypass,
+latency, SLVT share, utilization, channels, layers, summed drop, sign-off's
+extraction, flat timing in both modes at SS, TT and FF, scan shift through
+every chain, memory map, spares). In both clones the base top's sign-off run
+was killed by the kernel for memory a few minutes in (the two clones' base top
+runs went at once, each on every core), so ``make signoff`` ended with
+status 2. The base top was then signed off again in the same clone, with
+nothing rebuilt, each clone's runs held to eight cores:
+
+.. code-block:: text
+
+   BASEAGAIN
+
+Layouts
+-------
+
+The final DEFs and GDS of both clones equal the working build's (MD5):
+``toa_combiner_eco1`` ``e51e0076...`` and ``4acbf54e...``,
+``toa_combiner_1200_eco1`` ``dcfdf467...`` and ``7c972ac3...``; the
+partitions and base tops equal release 1.3's, as ``make check-eco-base``
+shows.
+
+Release bars, hand-off
+----------------------
+
+.. code-block:: text
+
+   RELEASELINES
+
+``signoff lock`` gave LOCK PASS in both clones.
