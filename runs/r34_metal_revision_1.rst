@@ -57,7 +57,7 @@ nearest those cells:
 
 The hand-off package's change list gives every gate with its place and every
 pin cut or made: at 1.1 GHz 65 cut and 89 made on 57 nets, 19 of which lost
-their wires, and at 1.2 GHz 63 cut and 87 made on 56 nets, 18 of which lost
+their wires, and at 1.2 GHz 64 cut and 88 made on 56 nets, 18 of which lost
 their wires.
 
 Routing
@@ -157,7 +157,7 @@ before its ``--record`` run:
      - +13.3
      - +13.3
    * - Hold, shift SS / FF (ps)
-     - 
+     - +32.7 / +11.9
      - +32.6 / +12.1
      - +38.1 / +13.3
      - +38.1 / +13.3

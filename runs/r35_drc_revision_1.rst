@@ -15,10 +15,15 @@ r32), on clips of the ECO'd top's GDS built as sign-off builds its own:
 
 ``make eco-drc-windows`` makes both lists and runs the stand-in on them, and
 ``make eco-drc-windows-case`` shows the list of changed windows refusing a
-layout without a changed wire. The runs below used ``DRC_JOBS=8`` with one
-thread each, in the working build of commit 768acc3, whose ECO'd layouts are
-those of the release clones (r36). They ran beside working-build sign-off
-runs and never beside the clean-checkout runs.
+layout without a changed wire. The runs below used one thread a window, in
+the working build of commit 768acc3, whose ECO'd layouts are those of the
+release clones (r36): the 1.1 GHz windows over partitions and the 1.2 GHz
+changed windows at ``DRC_JOBS=8`` beside working-build sign-off runs, the
+rest at ``DRC_JOBS`` 10 and 14 after the clean-checkout runs had ended. None
+ran beside the clean-checkout runs. The 1.1 GHz base top's stock rules for
+the last run came from the release clone's sign-off run of that top, copied
+into the working build, since the working build's own run had lost a DRC
+window (r36).
 
 .. list-table:: Windows of the ECO'd tops
    :header-rows: 1
@@ -27,16 +32,18 @@ runs and never beside the clean-checkout runs.
      - Windows with a changed wire
      - Never-drawn windows over partitions
    * - ``toa_combiner_eco1``
-     - CHANGED1100
+     - 16 of 1,127, all top-level windows that base draws had reached: PASS
      - 721 (371 under top wires, 350 with a partition's inside alone): PASS
    * - ``toa_combiner_1200_eco1``
      - 18 of 1,127, all top-level windows that base draws had reached: PASS
-     - PART1200
+     - 724 (372 under top wires, 352 with a partition's inside alone): PASS
 
 .. code-block:: text
 
    drc_windows: PASS 721 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 15 stock rules of 2 sign-off runs, 613483 in them
    drc_windows: PASS 18 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 15 stock rules of 2 sign-off runs, 14786 in them
+   drc_windows: PASS 724 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 15 stock rules of 2 sign-off runs, 603137 in them, 160249 in the clips' margins alone
+   drc_windows: PASS 16 windows of toa_combiner that no draw reached, 0 markers in 0 rules outside the 15 stock rules of 2 sign-off runs, 12850 in them, 2920 in the clips' margins alone
 
 The changed windows lie in the south margin and the foot of the column
 channel between x 197 and 287 um and y 0 and 30 um (16 windows at 1.1 GHz,
@@ -48,4 +55,10 @@ given.
 Not run
 -------
 
-NOTRUN
+The 1.2 GHz run over the windows over partitions was stopped once at 00:11,
+before the clean-checkout runs began, and taken up again from its cache after
+they had ended (``DRC_JOBS=10``, beside CI). The top-level never-drawn
+windows that hold no changed wire were not run again on the ECO'd tops: their
+clips hold release 1.3's shapes, which the stand-in passed in r32. The
+stand-in's agreement with sign-off on the top's drawn windows was shown on
+release 1.2's layouts (r32) and not repeated.

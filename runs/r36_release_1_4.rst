@@ -37,7 +37,8 @@ nothing rebuilt, each clone's runs held to eight cores:
 
 .. code-block:: text
 
-   BASEAGAIN
+   SIGNOFF PASS toa_combiner: 30 passed; not applicable: frozen, antenna, rebuilt, faults        (28 min)
+   SIGNOFF PASS toa_combiner_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (29 min)
 
 Layouts
 -------
@@ -53,6 +54,32 @@ Release bars, hand-off
 
 .. code-block:: text
 
-   RELEASELINES
+   SIGNOFF PASS toa_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults               (--release)
+   SIGNOFF PASS toa_combiner_eco1: 31 passed; not applicable: antenna, rebuilt, faults                      (--release)
+   SIGNOFF PASS toa_chain_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release)
+   SIGNOFF PASS toa_combiner_1200_eco1: 31 passed; not applicable: antenna, rebuilt, faults                 (--release)
+   manifest: PASS 245 files of the package and 75 logs and reports listed in build/handoff_eco1/MANIFEST.tsv, commit 768acc3
+   manifest: PASS 245 files of the package and 75 logs and reports listed in build/handoff_1200_eco1/MANIFEST.tsv, commit 768acc3
+   change_list: 24 spare gates in 5 groups, 65 pins cut and 89 made, 57 nets of which 19 rerouted, wires on M1 V1 M2 V2 M3
+   change_list: 24 spare gates in 5 groups, 64 pins cut and 88 made, 56 nets of which 18 rerouted, wires on M1 V1 M2 V2 M3
+   mask_list: 5 of 20 masks changed (M1 V1 M2 V2 M3), 14 held by sign-off's frozen check
+   mask_list: 7 of 20 masks changed (M1 V1 M2 V2 M3 V3 M4), 12 held by sign-off's frozen check
+
+The top views read within 1.4 ps (1.1 GHz) and 3.8 ps (1.2 GHz, setup of
+``scan_in[3]`` at SS) of the ECO'd tops' own timing in both modes at SS, TT
+and FF, and the partition views within 3.2 ps and 2.0 ps of flat timing
+(``make handoff`` and ``make handoff-flat``). The 1.2 GHz hold of
+``ahb_hready`` in ``shift``, 8.7 ps off in release 1.3's package, now agrees
+(r37).
 
 ``signoff lock`` gave LOCK PASS in both clones.
+
+Not done
+--------
+
+- ``--record`` ran on the two ECO'd tops in the working build (r34). The
+  partitions and base tops keep release 1.3's recorded rows, which every run
+  here compared equal. The 1.1 GHz base top's working-build ``--record`` run
+  lost one DRC window's KLayout run to a stray kill of ours and ended FAIL on
+  ``drc`` alone; it was not repeated.
+- CI ran on commit 4280f1a (see the README for its result).

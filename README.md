@@ -41,9 +41,18 @@ tops are still built at this commit, byte for byte as released
 - The 1.2 GHz top view's hold miss in `shift` is traced and fixed in how the
   view is written (r37).
 
-Figures of revision 1 below come from whole working-build runs with
-`--record` (r34) and the project checks on the ECO'd tops. The
-clean-checkout release run is r36.
+Each grade was built from a clean clone of commit 768acc3 with an empty
+build folder at eight threads (r36). `make signoff` gave SIGNOFF PASS at the
+partition and the ECO'd top, `make check-eco-base` found the partition and
+base top DEFs equal to release 1.3's, and every project check passed on the
+ECO'd top. The base top's run in each clone was killed for memory while both
+clones' base tops were signed off at once; run again in the same clone with
+nothing rebuilt, each gave SIGNOFF PASS. `signoff run --release` passed at
+the partitions and the ECO'd tops, `signoff lock` passed, and `make handoff`
+and `make handoff-flat` of revision 1 passed in both grades. The ECO'd
+layouts equal the working build's (MD5). The ECO'd tops were also signed off
+in the working build with `--record` (r34). The figures below are those of
+the release runs, which equal the working build's.
 
 ### 1.2 GHz grade
 
@@ -58,9 +67,9 @@ clean-checkout release run is r36.
 | Static drop per rail at SS, of 0.63 V | 3% | VSS 1.932% | VSS 1.932% |
 | Power at SS on the workload | none stated | top 373.56 mW | top 373.55 mW |
 | Spare cells | every kind within the stated distance | 20.7 of 22 um at the top | unused kinds 20.7 of 22 um; used kinds 60.3 of 65 um from a free spare |
-| Top views against the top's timing | within 5 ps | misses in `shift` (-8.7 ps) | VIEWS1200 |
-| DRC | no judged marker | the top's 724 windows over partitions not run | DRC1200 |
-| Sign-off | SIGNOFF PASS at the release bars | PASS (r33) | SIGNOFF PASS with `--record` (r34); release run r36 |
+| Top views against the top's timing | within 5 ps | misses in `shift` (-8.7 ps) | within 3.8 ps in both modes (r36, r37) |
+| DRC | no judged marker | the top's 724 windows over partitions not run | sign-off's default draw passes; the stand-in passes the 724 never-drawn windows over partitions and the 18 windows with a changed wire (r35) |
+| Sign-off | SIGNOFF PASS at the release bars | PASS (r33) | PASS from a clean clone, `--release` at the partition and the ECO'd top (r36, 768acc3) |
 
 ### 1.1 GHz grade
 
@@ -75,9 +84,9 @@ clean-checkout release run is r36.
 | Static drop per rail at SS, of 0.63 V | 3% | VSS 1.812% | VSS 1.812% |
 | Power at SS on the workload | none stated | top 349.99 mW | top 349.99 mW |
 | Spare cells | every kind within the stated distance | 20.7 of 22 um at the top | unused kinds 20.7 of 22 um; used kinds 57.0 of 65 um from a free spare |
-| Top views against the top's timing | within 5 ps | within 1.1 ps | VIEWS1100 |
-| DRC | no judged marker | the top's 721 windows over partitions not run | the ECO'd top's 721 never-drawn windows over partitions and its 16 windows with a changed wire pass the stand-in (r35) |
-| Sign-off | SIGNOFF PASS at the release bars | PASS (r33) | SIGNOFF PASS with `--record` (r34); release run r36 |
+| Top views against the top's timing | within 5 ps | within 1.1 ps | within 1.4 ps in both modes (r36) |
+| DRC | no judged marker | the top's 721 windows over partitions not run | sign-off's default draw passes; the stand-in passes the 721 never-drawn windows over partitions and the 16 windows with a changed wire (r35) |
+| Sign-off | SIGNOFF PASS at the release bars | PASS (r33) | PASS from a clean clone, `--release` at the partition and the ECO'd top (r36, 768acc3) |
 
 Common to both grades: channels 11.88 um, layers M1 to M6 and M1 to M7,
 partition utilization 0.519 (0.523 with spares), 36 scan chains of 653 to
@@ -87,24 +96,32 @@ the release draw (survivors 7, 29 and 97 as in release 1.3).
 
 ## What is closed and what is open
 
-Both grades give SIGNOFF PASS at both levels in whole runs with `--record`,
-and every project check passes, flat timing across the hierarchy in both
-modes at SS, TT and FF included. Items that stay open:
+Revision 1 is signed off in both grades: SIGNOFF PASS at the partition, the
+base top and the ECO'd top from clean clones (the base tops on a second run
+in the same clone), `--release` at the partitions and the ECO'd tops, every
+project check passing on the ECO'd tops, and the hand-off packages of
+revision 1 passing their view, flat and manifest checks (r36). Items that
+stay open:
 
 - DRC over every window stays in `signoff/pending` with a reason that starts
-  with `tool:`, since sign-off's draws favour windows with cells. On release
-  1.3's layouts every partition window is checked in both grades, by
-  sign-off's default draw (36) or the stand-in (85), and the stand-in, whose
-  clips now carry the SRAM LEF pins, passed the tops' never-drawn top-level
-  windows (180 and 177). The tops' 1,445 never-drawn windows over the
-  partitions were not run for time (r32).
-- The 1.2 GHz hand-off package's check of the top's timing view against
-  the top's own timing misses its 5 ps bound in `shift`: the hold of
-  `ahb_hready` reads 8.7 ps off at SS and 6.0 ps at TT (4.6 ps at FF, and
-  within 3.8 ps everywhere in `func`). It lies on the fabric clock, whose
-  1.2 GHz tree now arrives 23 ps earlier, and was not traced. The row
-  `handoff-views-1200-shift` stands in `signoff/pending` (r33). The 1.1 GHz
-  package passes every check.
+  with `tool:`, since sign-off's draws favour windows with cells. On revision 1's tops every window that
+  holds a changed wire and every never-drawn window over a partition passed
+  the stand-in in both grades, which closes the 1,445 windows that release
+  1.3 left out (r35). The stand-in stays in place of sign-off for windows
+  that its draws do not reach.
+- `--record` was run on the two ECO'd tops (PASS, r34). The partitions' and
+  base tops' recorded figures are release 1.3's, and every clean-clone run
+  compared equal with them. A working-build `--record` run of the 1.1 GHz
+  base top passed every check but DRC, whose window 15 lost its KLayout run
+  to a stray kill of ours, so it was not a whole pass (r36).
+- The 1.2 GHz grade's masks differ from release 1.3's on V3 and M4 as well
+  as M1 to M3, since the router moved four neighbouring nets' vias to make
+  way for the change. Other orders or seeds of the router were not tried
+  (r34).
+- A used spare flop cannot be told from a free one by the spares check, since
+  its output always drives the scan chain. Revision 1 uses none. The kinds
+  that it used are judged against a restated bound of 65 um from a free
+  spare (r34).
 - Top mutant 105 of the draw with seed 23 (bit 15 of the sequence number
   stuck) still counts as a survivor. No bench run reaches it, since it first
   differs after 32,768 measurements. `make prove` proves the sequence number
@@ -144,7 +161,8 @@ modes at SS, TT and FF included. Items that stay open:
 
 RTL freeze is declared at commit cbac839. The one RTL change since is the
 reset synchronizer's bypass (r09). No step of the 1.2 GHz grade or of release 1.3
-changed the RTL.
+changed the RTL, and revision 1 leaves `rtl/` and `tb/` as they are: its RTL,
+model and bench are the patches under `eco/`.
 
 ## Building and testing
 
@@ -159,12 +177,23 @@ layout, simulation and equivalence tools named in
   partition's flow through placement with its floorplan and scan targets,
   equivalence of that netlist with the RTL, the route gates' and the
   load-state proof's bad inputs, and the early sign-off of both levels.
-- `make signoff` rebuilds both levels of the 1.1 GHz grade to GDS, runs the
-  sign-off command on each, the top's drop report and the project's own
-  checks. Every target below takes `GRADE=1200` for the 1.2 GHz grade, whose
+- `make signoff` rebuilds the partition, the base top and the ECO'd top of
+  revision 1 of the 1.1 GHz grade to GDS, runs the sign-off command on each,
+  compares the partition and base top DEFs with release 1.3's
+  (`make check-eco-base`), and runs the top's drop report and the project's
+  own checks on the ECO'd top. Every target below takes `GRADE=1200` for the 1.2 GHz grade, whose
   builds, sign-off runs and checks go to folders of their own
   (`build/toa_chain_1200`, `build/signoff/toa_combiner_1200`,
   `build/checks_1200`).
+- `make eco-sources` applies revision 1's patches to copies under
+  `build/eco1/`, `make eco-synth` resynthesises revision 1's RTL for the
+  equivalence check, and `make eco` runs the ECO stage on the finished base
+  top. `make eco-cross-runs` runs each revision's bench on the other's RTL.
+  `make handoff TOP_LEVEL=toa_combiner_eco1` (or `GRADE=1200
+  TOP_LEVEL=toa_combiner_1200_eco1`) writes revision 1's package with its
+  change list and mask list, and `make eco-drc-windows` runs the DRC
+  stand-in on the ECO'd top's changed windows and its never-drawn windows
+  over partitions.
 - `make handoff` writes the hand-off package to `build/handoff/` (or
   `build/handoff_1200/`) from the built layouts and sign-off runs, with a
   manifest of every file, the commit, the grade and its clock.
