@@ -72,7 +72,9 @@ and FF, and the partition views within 3.2 ps and 2.0 ps of flat timing
 ``ahb_hready`` in ``shift``, 8.7 ps off in release 1.3's package, now agrees
 (r37).
 
-``signoff lock`` gave LOCK PASS in both clones.
+``signoff lock`` gave LOCK PASS in both clones. CI (``.ci/run`` on a clean
+clone, empty home folder) passed on commit 4280f1a in 889 s, with the bench,
+coverage and mutants of both levels and of revision 1 and both cross-runs.
 
 Not done
 --------
@@ -82,4 +84,3 @@ Not done
   here compared equal. The 1.1 GHz base top's working-build ``--record`` run
   lost one DRC window's KLayout run to a stray kill of ours and ended FAIL on
   ``drc`` alone; it was not repeated.
-- CI ran on commit 4280f1a (see the README for its result).

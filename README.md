@@ -52,7 +52,9 @@ the partitions and the ECO'd tops, `signoff lock` passed, and `make handoff`
 and `make handoff-flat` of revision 1 passed in both grades. The ECO'd
 layouts equal the working build's (MD5). The ECO'd tops were also signed off
 in the working build with `--record` (r34). The figures below are those of
-the release runs, which equal the working build's.
+the release runs, which equal the working build's. CI (`.ci/run` on a clean
+clone with an empty home folder) passed on commit 4280f1a in 889 s, and the
+commits after it change only this README, `runs/` and `signoff/pending`.
 
 ### 1.2 GHz grade
 
