@@ -260,6 +260,7 @@ clean-chain:
 -include tests/formal/rules.mk
 -include scripts/drc_coverage.mk
 -include eco/rules.mk
+-include scripts/released_layouts.mk
 
 # RUN RECORD PICTURES
 # Reduced copies of the layout pictures for runs/ and the README.
