@@ -20,14 +20,15 @@ CHECK_TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.def)
         check-channels check-layers check-drop-sum check-flat-timing check-four-state-case check-reset-bypass-case \
         check-latency-case check-vt-mix-case check-utilization-case check-channels-case check-layers-case \
         check-drop-sum-case check-flat-timing-case check-scan-shift check-scan-shift-partition check-scan-shift-top \
-        check-scan-shift-case check-memory-map check-memory-map-case check-spares check-spares-case
+        check-scan-shift-case check-memory-map check-memory-map-case check-spares check-spares-case check-outline \
+        check-outline-case
 
 checks: check-four-state check-reset-bypass check-latency check-vt-mix check-utilization check-channels check-layers \
         check-drop-sum check-flat-timing check-scan-shift check-withdrawn check-memory-map check-spares
 
 checks-cases: check-four-state-case check-reset-bypass-case check-latency-case check-vt-mix-case check-utilization-case \
               check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case \
-              check-memory-map-case check-spares-case
+              check-memory-map-case check-spares-case check-outline-case
 
 # SIMULATION
 # $(1) check, $(2) run name, $(3) design files. The cell models come last, since their timescale would
@@ -128,6 +129,35 @@ check-layers-case:
 	else \
 	  echo "layers refuses tests/cases/floorplan_chain.def"; \
 	fi
+
+# OUTLINE
+# The die width and the result and AHB pin row under the spine, for a derivative top. The released tops are
+# wider than the default bound by design, so the check stays out of the checks list.
+OUTLINE_MAX_WIDTH ?= 250
+OUTLINE_PIN_MARGIN ?= 0
+
+check-outline:
+	python3 scripts/checks/floorplan.py --check outline --top $(CHECK_TOP_DEF) --partition $(CHECK_CHAIN_DEF) \
+	  --max-width $(OUTLINE_MAX_WIDTH) --pin-margin $(OUTLINE_PIN_MARGIN)
+
+# The bad inputs are a four-row top with the released grades' 38.472 um spine, which makes the die too wide,
+# and one whose pin row runs past both edges of its spine. Both are edits of floorplan_tall_top.def, which
+# passes the channels and outline checks.
+check-outline-case:
+	@status=0; \
+	for case in "outline_wide_top:die wider than $(OUTLINE_MAX_WIDTH) um" \
+	    "outline_pins_top:2 of 5 result and AHB pins outside the spine"; do \
+	  layout=tests/cases/$${case%%:*}.def; \
+	  if output=$$(python3 scripts/checks/floorplan.py --check outline --top $$layout \
+	      --partition tests/cases/floorplan_tall_chain.def --max-width $(OUTLINE_MAX_WIDTH) --pin-margin 0); then \
+	    echo "$$output"; echo "outline passed $$layout"; status=1; \
+	  elif echo "$$output" | grep -E '^outline: FAIL' | grep -qF "$${case#*:}"; then \
+	    echo "$$output" | grep '^outline: FAIL'; echo "outline refuses $$layout"; \
+	  else \
+	    echo "$$output"; echo "outline refused $$layout for another reason"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SPARE CELLS
 # Each level's final DEF against the group count and distance in its own settings and the mix in the cell
