@@ -12,14 +12,17 @@ GHz in ``func``, and each grade has its own package (see `Speed grades`_).
 Release 1.4 is metal revision 1 of the top in both grades (see `Metal
 revision 1`_).
 Unless a table gives both, the figures in these notes are those of the 1.1 GHz
-grade. They come from run r08 (layouts of commit 3d2ff04, SIGNOFF PASS at both
-levels in whole runs). The release build, run r13 on commit f4af08d, repeats
-these layouts exactly. The package and its view checks are described in run
-r12, and the mutants of the top's draw in run r11. Power and static drop come
-from run r15, at SS on the same layouts. A clean clone of commit b428560
-rebuilt the 1.1 GHz layouts with ``make signoff``, and they came out byte for
-byte those of release 1.1 by DEF, with the same figures (r28). Figures that
-rest on the SRAM model are marked as estimates (see `SRAM model`_).
+grade of release 1.4. The partition's figures come from the whole sign-off
+runs with ``--record`` on release 1.3's layouts (r33), and the top's from
+those of the ECO'd top (r34). The release builds of run r36, from clean
+clones of commit 768acc3, repeat every one of these layouts exactly (MD5),
+and their sign-off runs compared the recorded figures equal. Figures read
+from sign-off's reports beyond the recorded ones are quoted with r33 for the
+partition and r36 for the ECO'd top. Where a figure has no counterpart on
+these layouts, the note gives it with the release and run that it describes.
+Releases 1.0 to 1.2 share one set of 1.1 GHz layouts (r08, repeated in r13,
+r20 and r29). Figures that rest on the SRAM model are marked as estimates
+(see `SRAM model`_).
 
 Package
 -------
@@ -107,65 +110,72 @@ in a session of its own, at that one corner alone.
 Note that sign-off extracts every corner with one set of RC rules. The three
 SPEF files of each level are identical (the manifest gives them one checksum).
 
-.. list-table:: Timing at hand-off, 1.1 GHz (r20, r24)
+.. list-table:: Timing at hand-off, 1.1 GHz, release 1.4
    :header-rows: 1
 
    * - Figure
-     - ``toa_chain``
-     - ``toa_combiner``
-     - Flat
+     - ``toa_chain`` (r33)
+     - ``toa_combiner_eco1`` (r36)
+     - Flat, release 1.3's top (r33)
    * - ``func`` setup at SS
-     - +32.5 ps
-     - +70.3 ps
-     - +32.0 ps
+     - +24.8 ps
+     - +63.7 ps
+     - +24.3 ps
    * - Hold at FF
-     - +14.0 ps (estimate)
-     - +14.7 ps
-     - +14.0 ps
+     - +16.5 ps
+     - +12.1 ps
+     - +12.0 ps
 
 The top's own run times the partitions by their Liberty views. Its worst setup
-path runs from ``u_adder_tree.power[0]`` to ``u_detector.after_pending``, and
-its worst output is ``cir2_ready`` at +130.5 ps. Flat timing across the
+path is the impulse-response input ``cir0_valid`` into ``u_chain_0``, and its
+worst output is ``res_data[13]`` at +144.3 ps (r36). Flat timing across the
 hierarchy is the project's check, ``make check-flat-timing``. It links both
 final netlists, reads sign-off's extraction of each level and counts the port
 budgets from the top run's reference registers, in the same flat session as
 ``make handoff-flat``, so the two give one figure. It runs both modes at SS,
 TT and FF, and fails when an extraction or a reference is missing or a
-sign-off run is not of the layout in the build (r24). Its worst setup path
-lies inside a partition. Through a partition pin the least ``func`` slack is
-+84.5 ps setup at SS and +24.1 ps hold at FF. ``make
-check-flat-timing-flow-estimate`` reads the flow's own extraction instead,
-for a layout that has no sign-off run yet, and is never the figure to quote.
+sign-off run is not of the layout in the build (r24). On the 1.1 GHz layouts
+of releases 1.0 to 1.2 its worst setup path lay inside a partition, and
+through a partition pin the least ``func`` slack was +84.5 ps setup at SS and
++24.1 ps hold at FF (r24). No later run records the figures through a pin.
+``make check-flat-timing-flow-estimate`` reads the flow's own extraction
+instead, for a layout that has no sign-off run yet, and is never the figure
+to quote.
 
 The top's timing views are read back as the one cell of a harness with the
 top's ports, in ``func`` with its constraints and in ``shift`` with the shift
 constraints, whose constants on ``test_mode`` and ``scan_en`` select the
 view's shift arcs. Each mode's port table is compared with the one that the
-top's own session of that mode writes. They agree within 1.6 ps at SS, TT and
-FF in both modes (r19, r24, ``checks/views_*.txt``). In ``func`` the reset
-pins are listed but not judged at setup. Their bound ignores clock latency,
-which a timing model cannot hold, and the views read ``rst_core_n`` and
-``rst_fabric_n`` 367 and 268 ps optimistic at SS. A chip-level check of those
-two bounds must time the top's own netlist. In ``shift`` no pin is exempt,
+top's own session of that mode writes. In release 1.4's packages they agree
+within 1.4 ps (1.1 GHz) and 3.8 ps (1.2 GHz) at SS, TT and FF in both modes
+(r36, ``checks/views_*.txt``). In ``func`` the reset pins are listed but not
+judged at setup. Their bound ignores clock latency, which a timing model
+cannot hold, and on release 1.0's layouts the views read ``rst_core_n`` and
+``rst_fabric_n`` 367 and 268 ps optimistic at SS (r12). A chip-level check of
+those two bounds must time the top's own netlist. In ``shift`` no pin is exempt,
 since ``test_mode`` takes both resets past their synchronizers. There
 ``rst_fabric_n`` reaches ``ahb_hreadyout`` with no register between, and that
 path is compared by its delay from port to port (263.05 ps in the top and
-263.09 ps in the view at SS).
+263.09 ps in the view at SS on the 1.1 GHz layouts of releases 1.0 to 1.2,
+r24).
 
 The partition's views agree with flat timing of both netlists, on sign-off's
 extraction, within 5 ps at every partition pin in both modes and at every
-corner (``make handoff-flat``, ``checks/flat_*.txt``; largest difference
--2.6 ps at SS, r18). The layout flow of the top read functional views of the
+corner (``make handoff-flat``, ``checks/flat_*.txt``). The largest
+difference is 3.2 ps at 1.1 GHz and 2.0 ps at 1.2 GHz in release 1.4's
+packages (r36). The layout flow of the top read functional views of the
 partition written from the flow's own extraction, which reads about 13% more
-capacitance and put the partition's outputs up to 10.6 ps later at SS (r18).
+capacitance and put the partition's outputs up to 10.6 ps later at SS on
+release 1.0's layouts (r18).
 
 Every reading in the package counts the port budgets from the register that
 sign-off's run of the level took as the reference, the register whose clock
 arrival lies nearest the mean, as the effective constraints in
-``sdc/effective/`` name it. In the 1.1 GHz package the top's is a register of
-``u_detector.power_history`` for ``clk_core`` (``[5][11]`` at SS,
-``[39][28]`` at TT, ``[9][1]`` at FF) and one of ``u_register_file`` for
-``clk_fabric``. A session left to choose would take another, and a flat
+``sdc/effective/`` name it. In the 1.1 GHz package of release 1.4 the top's
+``clk_core`` reference is ``u_threshold.product[31]`` at SS,
+``u_sequencer.count[9]`` at TT and ``u_detector.power_history[45][23]`` at
+FF, and that of ``clk_fabric`` a register of ``u_register_file`` at every
+corner (r36). A session left to choose would take another, and a flat
 session takes one inside a partition, whose tree then earns reconvergence
 credit that the views' run cannot give (r19). Each slack table in
 ``checks/`` states its reference register.
@@ -177,8 +187,10 @@ Both grades are built from the same RTL, bench and scripts, and the
 Makefile's ``GRADE`` (1100, the default, or 1200) selects the grade. The
 partition is synthesized at the 1.1 GHz period in both and keeps the
 released core of 105.408 x 102.06 um. The 1.2 GHz grade is closed after
-placement by the flow's own timing repair (Vt swap and sizing) at 0.833 ns,
-on the layouts of commit b428560 (runs r25 to r27).
+placement by the flow's own timing repair (Vt swap and sizing) at 0.833 ns
+(runs r25 to r27). Its release 1.3 layouts were signed off with the record at
+commit 949a0c2 (r33), and its ECO'd top of release 1.4 was built from a clean
+clone of commit 768acc3 (r36).
 
 The two packages have in common:
 
@@ -219,54 +231,57 @@ buffers, and the top's functional paths from its west edge into the far
 column then missed setup (r27). The partition's views and sign-off run of the
 1.2 GHz package assume that delay. Inside the block the top's own wire from
 the west edge provides it, and the top repairs hold where its wire is
-shorter. Flat hold across the hierarchy checks it in both modes: the worst
-hold through a partition pin at FF is +30.7 ps, from ``scan_in[21]`` into
-``u_chain_5`` (``make check-flat-timing GRADE=1200``, r29). A chip that uses
+shorter. Flat hold across the hierarchy checks it in both modes. On release
+1.2's layouts the worst hold through a partition pin at FF was +30.7 ps, from
+``scan_in[21]`` into ``u_chain_5`` (``make check-flat-timing GRADE=1200``,
+r29), and no later run records that figure. A chip that uses
 the 1.2 GHz ``toa_chain`` views outside this top must hold its scan inputs
 stable until at least 60 ps after the mean clock arrival at the partition's
 registers, from which its budgets count, at every corner and in both modes.
 
-.. list-table:: Timing at hand-off, both grades (r20, r27, r28)
+.. list-table:: Timing at hand-off, both grades, release 1.4 (r33, r36)
    :header-rows: 1
 
    * - Figure
      - Grade
-     - ``toa_chain``
-     - ``toa_combiner``
+     - ``toa_chain`` (r33)
+     - ECO'd top (r36)
    * - ``func`` setup at SS
      - 1.1 GHz
-     - +32.5 ps
-     - +70.3 ps
+     - +24.8 ps
+     - +63.7 ps
    * -
      - 1.2 GHz
-     - +21.1 ps
-     - +19.9 ps
+     - +16.1 ps
+     - +37.6 ps
    * - Hold at FF
      - 1.1 GHz
-     - +14.0 ps (estimate)
-     - +14.7 ps
+     - +16.5 ps
+     - +12.1 ps
    * -
      - 1.2 GHz
-     - +15.1 ps
-     - +14.8 ps
+     - +13.8 ps
+     - +13.3 ps
 
-The 1.1 GHz figures were repeated by the clean-clone build of commit b428560,
-in which both levels gave SIGNOFF PASS (29 and 30 checks) and every project
-check passed (r28). The 1.2 GHz figures are from the grade's whole sign-off runs
-with ``--record`` on the layouts of commit b428560, which gave SIGNOFF PASS
-with 28 checks at the partition and 29 at the top, levels included (r27). The
-partition's worst setup path lies in the interpolator's multiplier step, from
-``u_segment1_interpolator.window[1][10]`` to a partial product, and its worst
-hold path at FF lies inside the interpolator too, so neither touches a macro.
-The top's worst setup path is the impulse-response input ``cir3_valid`` into
-``u_chain_3``, held to the absolute 360 ps budget.
+The partition figures are from the whole runs with ``--record`` on release
+1.3's layouts (r33), and the top's from the ECO'd tops' whole runs with
+``--record`` (r34). The clean-clone builds of commit 768acc3 repeated every
+layout and gave SIGNOFF PASS with 29 checks at each partition, 30 at each
+base top and 31 at each ECO'd top, and every project check passed on the
+ECO'd tops (r36). At 1.2 GHz the partition's worst setup path is its output
+``scan_out[1]``, from ``u_power.square[1][2]``, and its worst hold path at FF
+lies inside the interpolator, so neither touches a macro. The top's worst
+setup path lies in the adder tree, from ``u_adder_tree.quad_sum[0]`` to
+``u_adder_tree.power[22]`` (r36).
 
 Flat timing of the 1.2 GHz grade comes from ``make check-flat-timing
-GRADE=1200`` on sign-off's extraction of both levels (r29). The worst setup
-path in ``func`` runs from ``cir3_valid`` to ``u_chain_3/u_ingest.cir_ready``
-at every corner.
+GRADE=1200`` on sign-off's extraction of both levels. On release 1.3's
+layouts it gives +24.1 ps of setup at SS and +13.3 ps of hold at FF (r33).
+The table below is release 1.2's (r29), since no later run records the other
+corners and modes. On those layouts the worst setup path in ``func`` ran from
+``cir3_valid`` to ``u_chain_3/u_ingest.cir_ready`` at every corner.
 
-.. list-table:: Flat timing at 1.2 GHz, worst slack in ps (r29)
+.. list-table:: Flat timing at 1.2 GHz, release 1.2, worst slack in ps (r29)
    :header-rows: 1
 
    * - Mode
@@ -295,10 +310,10 @@ at every corner.
      - +23.7
      - +14.8
 
-``make handoff-flat GRADE=1200`` holds the partition's 1.2 GHz views to that
-flat timing and passes in both modes at every corner, with the largest
-difference -4.1 ps (hold at ``u_chain_1/scan_out[3]``) against the 5 ps bound.
-``make handoff GRADE=1200`` writes 241 files, and its manifest passes (r29).
+``make handoff-flat GRADE=1200`` holds the partition's 1.2 GHz views to flat
+timing and passes in both modes at every corner, with the largest difference
+2.0 ps against the 5 ps bound. The 1.2 GHz package of revision 1 holds 245
+files, and its manifest passes (r36).
 
 Clocks
 ------
@@ -328,7 +343,7 @@ registers on the extracted layout, as its clocks check gives it (the figures
 same in both modes. The port budgets count from it, so the chip's tree should
 take it as the block's latency.
 
-.. list-table:: Insertion delay (release 1.3, r33, sign-off's clocks check)
+.. list-table:: Insertion delay (release 1.4, r36, sign-off's clocks check)
    :header-rows: 1
 
    * - Pin
@@ -338,7 +353,7 @@ take it as the block's latency.
      - FF
    * - ``clk_core``
      - 1.1 GHz
-     - 399.0 ps
+     - 399.1 ps
      - 302.4 ps
      - 247.5 ps
    * - ``clk_fabric``
@@ -357,12 +372,13 @@ take it as the block's latency.
      - 211.7 ps
      - 174.8 ps
 
-Release 1.2 gave 399.5 and 472.0 ps for ``clk_core`` at SS (r08, r27), so the
-core clock's latency moved by 0.5 and 2.1 ps. In the 1.2 GHz grade
-``clk_fabric`` comes 23.3 ps earlier than release 1.2's 299.1 ps at SS, and
-13.1 and 7.7 ps earlier at TT and FF, and ``clk_core`` 6.9 and 9.5 ps earlier
-at TT and FF. These are changes that the chip's tree must take for that
-grade.
+Release 1.3's tops give the same figures but for ``clk_core`` at 1.1 GHz and
+SS, 399.0 ps (r33). Release 1.2 gave 399.5 and 472.0 ps for ``clk_core`` at SS
+(r08, r27), so the core clock's latency moved by 0.4 and 2.1 ps. In the
+1.2 GHz grade ``clk_fabric`` comes 23.3 ps earlier than release 1.2's 299.1 ps
+at SS, and 13.1 and 7.7 ps earlier at TT and FF, and ``clk_core`` 6.9 and
+9.5 ps earlier at TT and FF. These are changes that the chip's tree must take
+for that grade.
 
 The flow builds each clock's trunk by script from the floorplan, from its west
 pin along the row channel to the middle of the spine, so that it does not move
@@ -373,23 +389,25 @@ registers' tap. The tree builder works below the taps only, and the timer
 chooses the cells of each delay run to bring the mean latency of the registers
 behind it to the clock's target latency. At 1.2 GHz the fabric clock's run is
 a single stage, whose slowest cell still leaves its registers 28 ps ahead of
-the target, which is why that figure moved. The table's figures are those of the
-release run (r33), on the layouts with spare cells.
+the target, which is why that figure moved. The table's figures are those of
+release 1.4's ECO'd tops (r36), whose clock trees are release 1.3's unchanged
+(the frozen check, r34).
 
 The partitions' registers hang below their own ``clk_core`` pins, which add
-170.9 ps at SS, 124.0 ps at TT and 98.6 ps at FF (the partition's own clocks
-check, r08). The partitions hold most of the core registers, and the port
+181.7 ps at SS, 131.9 ps at TT and 105.1 ps at FF (the partition's own clocks
+check, r33). The partitions hold most of the core registers, and the port
 budgets count from the mean arrival, so their registers must arrive with the
 top's own. After the tree is built, each partition clock pin gets one balance
-buffer (instances ``clock_balance_*``). The flow tries six buffer cells on each
-pin and keeps the one that brings the mean latency of that partition's
-registers (166.4 ps from its pin at SS, written beside the partition's view)
-closest to the mean of the top's registers. The table gives the delay each pin
-wanted and the delay its buffer added, with placement parasitics. The tree
-builder itself is given no ``BUFx4``, which it had put on the trunk's long
-wires at up to 70 ps a stage (r08).
+buffer (instances ``clock_balance_*``). The flow tries six buffer cells on
+each pin and keeps the one that brings the mean latency of that partition's
+registers (written beside the partition's view, 166.4 ps from its pin at SS on
+the partition of releases 1.0 to 1.2, r08) closest to the mean of the top's
+registers. The table gives the delay each pin of the 1.1 GHz top of releases
+1.0 to 1.2 wanted and the delay its buffer added, with placement parasitics,
+from the flow's log. The tree builder itself is given no ``BUFx4``, which it
+had put on the trunk's long wires at up to 70 ps a stage (r08).
 
-.. list-table:: Balance buffers at the clock tree stage (r08, SS, flow's log)
+.. list-table:: Balance buffers, releases 1.0 to 1.2 (r08, clock tree stage, SS)
    :header-rows: 1
 
    * - Pin
@@ -438,24 +456,36 @@ wires at up to 70 ps a stage (r08).
      - 33.4 ps
      - 284.3 ps
 
-The final netlist holds the same eight cells. On the final layout, flat timing
-puts the mean clock arrival of the partitions' registers at 428.3 ps and of the
-top's own at 424.5 ps at SS (flow's extraction, r08). The port budgets of the
-top's run with the views and of flat timing now count from arrivals 1.6 ps
-apart (395.7 and 397.3 ps), where r06 had them 29 ps apart.
+The final netlist of those layouts held the same eight cells. On their final
+layout, flat timing put the mean clock arrival of the partitions' registers at
+428.3 ps and of the top's own at 424.5 ps at SS (flow's extraction, r08), and
+the port budgets of the top's run with the views and of flat timing counted
+from arrivals 1.6 ps apart (395.7 and 397.3 ps), where r06 had them 29 ps
+apart. Since r19 both count from the register that sign-off's run of the top
+takes.
 
-In the 1.2 GHz grade the partition's registers lie 198.2 ps behind its clock
-pin at SS, 145.1 ps at TT and 115.8 ps at FF (the partition's clocks check,
-r27), and the top's tree comes out longer. One buffer a pin fell up to 30 ps
+Since release 1.3 the trunk is built from the floorplan (r30). Every
+partition pin of the 1.1 GHz top now takes ``BUFx6f_ASAP7_75t_SL``, the
+fastest of the six (r30), in the final netlists of release 1.3's top and of
+the ECO'd top (r33, r36). No run records the delay that each of these pins
+wanted or was given.
+
+In the 1.2 GHz grade the partition's registers lie 186.1 ps behind its clock
+pin at SS, 135.0 ps at TT and 107.3 ps at FF (the partition's clocks check,
+r33), and the top's tree comes out longer. One buffer a pin fell up to 30 ps
 short of the top's register latency, and the scan inputs into three partitions
 then missed setup (r25). The flow therefore tries a second buffer in series
 when the first leaves 10 ps or more of what the pin wanted (r26). At the clock
-tree stage of the grade's final build every pin took two, a
+tree stage of release 1.2's build every pin took two, a
 ``BUFx4_ASAP7_75t_R`` of 37.5 to 42.4 ps followed by a buffer of 18.0 to
 33.0 ps, for 61.0 to 68.1 ps wanted (flow's log of commit b428560's build,
-SS).
+SS). In the final netlists of release 1.3's top and of the ECO'd top every
+pin again has two, a ``BUFx4_ASAP7_75t_R`` followed by another at
+``u_chain_0``, ``u_chain_1``, ``u_chain_4`` and ``u_chain_5`` and by a
+``BUFx2_ASAP7_75t_R`` at the other four (r33, r36). No run records the
+delays of these buffers.
 
-.. list-table:: Skew left by the top's tree (r08)
+.. list-table:: Skew left by the top's tree, 1.1 GHz
    :header-rows: 1
 
    * - Figure
@@ -463,36 +493,38 @@ SS).
      - ``clk_fabric``
      - Source
    * - Port registers, ``func``, SS / TT / FF
-     - 11.0 / 10.3 / 11.1 ps (at most 45.5)
-     - 8.3 / 6.2 / 7.1 ps (at most 125)
-     - sign-off, check clocks
+     - 7.0 / 6.1 / 5.4 ps (at most 45.5)
+     - 3.9 / 4.2 / 4.9 ps (at most 125)
+     - sign-off, check clocks, ECO'd top (r36)
    * - Port registers, ``shift``, SS / TT / FF
-     - 11.0 / 11.2 / 12.3 ps (at most 500)
-     - 8.3 / 6.2 / 7.1 ps (at most 500)
-     - sign-off, check clocks
+     - 11.9 / 12.1 / 12.0 ps (at most 500)
+     - 3.9 / 4.2 / 4.9 ps (at most 500)
+     - sign-off, check clocks, ECO'd top (r36)
    * - Worst setup skew, extracted, SS
      - 194.8 ps
      - 102.1 ps
-     - flow's final skew report
+     - flow's final skew report, releases 1.0 to 1.2 (r08)
    * - Latency spread at the clock tree stage, SS
      - 395.9 to 499.3 ps
      - 329.0 to 394.5 ps
-     - flow's clock tree latency report
+     - flow's clock tree latency report, releases 1.0 to 1.2 (r08)
 
-The worst core pair in the final skew report runs from an adder-tree register
-(416.6 ps) to the clock pin of the detector's history gate (233.5 ps). A clock
-gate's pin sits ahead of the registers it feeds, so that figure is the gate's
-own place in the tree, not the spread between registers. The fabric pair is
-two register-file registers at 314.3 and 265.4 ps. Both figures include the
-setup uncertainty (27.3 and 75 ps) less CRPR (15.6 and 21.8 ps). Both flow
-reports count each partition pin with its view's internal clock latency. The
-clock tree stage's spread is taken with early and late derates and without
-CRPR, before routing, and its earliest core sink is the partition pin
-``u_chain_2/clk_core``. Sign-off's skew figure over the top's own registers is
-25.0 ps, and the worst clock-pin slew is 28.1 ps at TT against 60 ps (r08).
-In the 1.2 GHz grade the same figures are 23.0 ps and 28.3 ps, and the port
-registers' skew is at most 4.7 ps on ``clk_core`` and 9.4 ps on
-``clk_fabric`` in ``func``, and 6.9 and 18.0 ps in ``shift`` (r27).
+On the layouts of releases 1.0 to 1.2 the worst core pair in the final skew
+report ran from an adder-tree register (416.6 ps) to the clock pin of the
+detector's history gate (233.5 ps, r08). A clock gate's pin sits ahead of the
+registers it feeds, so that figure is the gate's own place in the tree, not
+the spread between registers. The fabric pair was two register-file registers
+at 314.3 and 265.4 ps. Both figures include the setup uncertainty (27.3 and
+75 ps) less CRPR (15.6 and 21.8 ps). Both flow reports count each partition
+pin with its view's internal clock latency. The clock tree stage's spread is
+taken with early and late derates and without CRPR, before routing, and its
+earliest core sink is the partition pin ``u_chain_2/clk_core``. Sign-off's
+skew figure over the top's own registers is 62.0 ps, and the worst clock-pin
+slew is 31.2 ps at TT against 60 ps, at the spare flop ``spare_021_00_SDFHx1``
+(r36). Releases 1.0 to 1.2 read 25.0 and 28.1 ps (r08). In the 1.2 GHz grade
+the same figures are 59.4 ps and 27.7 ps, and the port registers' skew is at
+most 7.7 ps on ``clk_core`` and 5.9 ps on ``clk_fabric`` in ``func``, and 9.4
+and 5.9 ps in ``shift`` (r36).
 
 Port budgets
 ------------
@@ -602,12 +634,12 @@ of kit cells that synthesis keeps, an inverter on ``test_mode``
 (``u_mode_inverter``) and an ``AO22x2`` (``u_bypass_select``) that has the pin
 in its ``test_mode`` term alone. With ``test_mode`` low the pin therefore
 reaches only the synchronizer's first stage, which sign-off's crossings check
-verifies for both pins in ``func`` (r08, r09). The final netlist holds both
-selects under these names, with the inverters resized by the flow.
-``make check-reset-bypass`` runs the RTL in test mode with ``scan_en`` low.
-With the r08 checks it passed: every ``cir{k}_ready`` follows the core pin at
-the first core edge, and ``ahb_hreadyout`` follows the fabric pin before any
-fabric edge.
+verifies for both pins in ``func`` (r09, and on the ECO'd tops in r36). The
+final netlist holds both selects under these names, with the inverters resized
+by the flow. ``make check-reset-bypass`` runs the RTL in test mode with
+``scan_en`` low. It passed among release 1.4's project checks on both ECO'd
+tops (r36): every ``cir{k}_ready`` follows the core pin at the first core
+edge, and ``ahb_hreadyout`` follows the fabric pin before any fabric edge.
 
 Impulse-response streams
 ------------------------
@@ -750,14 +782,15 @@ Results
   a consumer that stalls for long stalls the estimator too.
 * The record's sequence number restarts at 0 after a core reset.
 * With every stream at full rate a measurement takes 2,374 core cycles in
-  both grades (bench workload run, r08 and r27).
+  both grades (bench workload run, r33 and r36).
 
 Physical
 --------
 
 * The die is 482.868 x 224.640 um (108,471 um2 against the goal of 108,500
-  um2), and the partition's is 107.6 x 104.2 um (11,211 um2 against 11,250
-  um2, r08). Both outlines and every pin are the same in the two grades (r27).
+  um2, r36), and the partition's is 107.6 x 104.2 um (11,211 um2 against
+  11,250 um2, r33). Both outlines and every pin are the same in the two grades
+  (r27, r33).
   All wide interfaces are on the south edge, in the estimator's chain order 0,
   4, 1, 5, 2, 6, 3, 7 from the west, with the result and AHB groups in the
   middle. Clocks, resets and scan are on the west edge.
@@ -789,90 +822,90 @@ The 3% static drop per rail is shared between the levels, because their drops
 add. Each level's limits hold its share (``ir_drop_pct``), and the project's
 drop sum adds the two levels rail by rail. The targets hold at SS, so
 sign-off analyzes power and drop at SS (0.63 V, 100 C), and every share
-below is of 0.63 V. The typical figures, shares of 0.70 V, are given for
-comparison with release 1.0.
+below is of 0.63 V. The SS figures below are the partition's of r33 and the
+ECO'd top's of r36. The typical figures, shares of 0.70 V, are release 1.0's
+(r15), given for comparison.
 
-.. list-table:: Static drop (r15, estimates)
+.. list-table:: Static drop, SS of release 1.4 and TT of release 1.0 (estimates)
    :header-rows: 1
 
    * - Level
      - Share
      - ``VDD`` at SS
      - ``VSS`` at SS
-     - ``VDD`` at TT
-     - ``VSS`` at TT
+     - ``VDD`` at TT, release 1.0
+     - ``VSS`` at TT, release 1.0
      - Fed from
    * - ``toa_chain``
      - 0.8%
-     - 0.247% (1.56 mV)
+     - 0.247% (1.55 mV)
      - 0.246% (1.55 mV)
      - 0.224% (1.57 mV)
      - 0.199% (1.40 mV)
      - its 19 M6 supply pin shapes a rail
-   * - ``toa_combiner``
+   * - ``toa_combiner``, ECO'd top
      - 2.2%
-     - 1.512% (9.52 mV)
-     - 1.558% (9.81 mV)
+     - 1.519% (9.57 mV)
+     - 1.566% (9.86 mV)
      - 1.259% (8.81 mV)
      - 1.297% (9.08 mV)
      - the bump points above
    * - Sum per rail
      - 3%
-     - 1.758%
-     - 1.804%
+     - 1.766%
+     - 1.812%
      - 1.483%
      - 1.496%
      - ``make check-drop-sum`` and the hand-off drop report
 
 The worst top points on both rails are the supply connection of the
-south-row partition ``u_chain_2``, at both corners. At SS the other
-partitions' connections follow within 3.2 mV on ``VDD`` and 1.6 mV on
-``VSS``.
+south-row partition ``u_chain_2`` (r36), as they were at both corners on
+release 1.0's layouts. There the other partitions' connections followed
+within 3.2 mV on ``VDD`` and 1.6 mV on ``VSS`` at SS (r15).
 
-Each partition counts at the power of its own workload run, 42.43 mW at SS
-(43.61 mW at TT) on the partition's design bench, and the block draws
-347.8 mW at SS (358.6 mW at TT) on the top's workload (r15, estimates). Of
-the block's SS figure, 8.37 mW is the top's own cells and 339.4 mW the
-partitions.
+Each partition counts at the power of its own workload run, 42.64 mW at SS on
+the partition's design bench (r33), and the block draws 349.99 mW at SS on
+the top's workload (r36, estimates). Of the block's SS figure, 8.87 mW is the
+top's own cells and 341.12 mW the partitions. At TT release 1.0's partition
+drew 43.61 mW and its block 358.6 mW (r15).
 
-The 1.2 GHz grade runs both workloads with ``clk_core`` at 0.833 ns. Its
-figures at SS are from the grade's sign-off runs with ``--record`` on the
-layouts of commit b428560, and the 1.1 GHz figures from the clean-clone build
-of the same commit, which repeats r15 (r28).
+The 1.2 GHz grade runs both workloads with ``clk_core`` at 0.833 ns. The
+figures at SS below are from the whole sign-off runs of release 1.3's
+partitions (r33) and of the ECO'd tops (r36).
 
-.. list-table:: Power and static drop at SS by grade (estimates)
+.. list-table:: Power and static drop at SS by grade, release 1.4 (estimates)
    :header-rows: 1
 
    * - Figure
      - 1.1 GHz
      - 1.2 GHz
    * - Partition power, own workload
-     - 42.43 mW
-     - 45.45 mW
+     - 42.64 mW
+     - 45.51 mW
    * - Of which the eight SRAMs
      - 36.74 mW
      - 38.91 mW
    * - Of which the clock network
-     - 0.85 mW
-     - 0.94 mW
+     - 0.97 mW
+     - 0.99 mW
    * - Block power, top's workload
-     - 347.82 mW
-     - 373.09 mW
+     - 349.99 mW
+     - 373.55 mW
    * - Of which the eight partitions
-     - 339.44 mW
-     - 363.61 mW
+     - 341.12 mW
+     - 364.10 mW
    * - Of which the top's own clock network
-     - 2.07 mW
-     - 2.09 mW
+     - 2.40 mW
+     - 2.45 mW
    * - Partition drop, ``VDD`` / ``VSS``
      - 0.247% / 0.246%
      - 0.261% / 0.261%
    * - Top drop, ``VDD`` / ``VSS``
-     - 1.512% / 1.558%
-     - 1.620% / 1.669%
+     - 1.519% / 1.566%
+     - 1.622% / 1.671%
    * - Sum over both levels, ``VDD`` / ``VSS``
-     - 1.758% / 1.804%
-     - 1.881% / 1.930%
+     - 1.766% / 1.812%
+     - 1.883% / 1.932%
 
 Both grades stay within 3% per rail and each level within its share. ``make
 check-drop-sum GRADE=1200`` is the check of the grade's sum, and it passes.
@@ -891,13 +924,14 @@ parts:
 That is about three times the specification's assumption of 1.5 mW a macro,
 so the drops above carry about three times the SRAM current that the
 specification assumes. No drop was computed with 1.5 mW a macro. At
-1.2 GHz the macro's own figure is 3.36 mW, 4.86 mW a macro in all (r28).
+1.2 GHz the macro's own figure is 3.36 mW, 4.86 mW a macro in all (r33).
 
 The flow's drop report before routing loads each partition with the
-partition's own sign-off power at SS (42.43 mW) and refuses a run of
-another corner. It reads 9.58 mV on ``VDD`` and 8.38 mV on ``VSS`` (1.52%
-and 1.33% of 0.63 V at SS) with vectorless activity, against sign-off's
-9.52 and 9.81 mV with the workload's (r15).
+partition's own sign-off power at SS and refuses a run of another corner. On
+release 1.0's layouts, with 42.43 mW a partition, it read 9.58 mV on ``VDD``
+and 8.38 mV on ``VSS`` (1.52% and 1.33% of 0.63 V at SS) with vectorless
+activity, against sign-off's 9.52 and 9.81 mV with the workload's (r15). No
+later run records it.
 
 Scan
 ----
@@ -964,10 +998,9 @@ between the domains is bounded to one shift period there, since the tester
 runs the two clocks unrelated.
 
 ``make check-scan-shift`` shifts a flush and a pattern through every chain of
-the final netlists without delays. On the r08 layouts it passed both levels,
-4 chains of 644 to 645 flops in the partition and 36 chains of 645 to 1,508 at
-the top. With ``GRADE=1200`` it passes the same chains on the grade's final
-netlists (r29).
+the final netlists without delays. On release 1.3's final netlists it passed
+the top's 36 chains of 653 to 1,508 flops, 26,291 in all, in both grades
+(r33), and it passed again on both ECO'd tops (r36).
 
 Spare cells
 -----------
@@ -1032,9 +1065,10 @@ where it stood.
 
 At the top the spare flops hang on a clock tap of their own, behind the core
 clock's delay run, so that they do not deepen the registers' tree. They arrive
-later than the registers' mean (the figure is in r30 and r31), so a change
-that uses one must time its paths with that arrival. In a partition the spare
-flops are sinks of the partition's tree with its other registers.
+38.4 ps (1.1 GHz) and 23.6 ps (1.2 GHz) after the mean of the other registers
+on the flow's extraction of the release layouts (r31), so a change that uses
+one must time its paths with that arrival. In a partition the spare flops are
+sinks of the partition's tree with its other registers.
 
 SRAM model
 ----------
@@ -1043,8 +1077,10 @@ The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
 
 * The constraints derate the macro by 0.90 early and 1.10 late at every corner,
   in place of the 5% on other cells. Slacks of paths that touch a macro are
-  estimates at SS and FF. The partition's worst hold at FF (+14.0 ps, r08) ends
-  at a macro's write-data pin.
+  estimates at SS and FF. The partition's worst hold at FF (+16.5 ps, r33)
+  runs between two calibration registers and touches no macro. On the
+  partition of releases 1.0 to 1.2 it was +14.0 ps and ended at a macro's
+  write-data pin (r08).
 * The specification assumes 1.5 mW a macro for the drop analysis, which the
   partition's limits add to each macro. Sign-off's power runs also take the
   macro's own power from its typical view and the workload's activity, 3.093
@@ -1059,15 +1095,16 @@ The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
 What sign-off left unproven
 ---------------------------
 
-The sign-off command passed every check that applied at both levels in r08.
-Its notes say what it left out:
+The sign-off command passed every check that applied at both levels of the
+1.1 GHz grade, the partition (r33) and the ECO'd top (r36). Its notes say
+what it left out:
 
 * Equivalence of netlist and RTL was checked with ``scan_en`` at 0, and the
   scan outputs were not compared. The chains are covered by the ``shift``
   timing and the project's shift simulation.
 * Part of that comparison rests on 20,000 random cycles rather than proof:
-  1,243 of 8,114 compare points in the partition (squarer cross terms) and 45
-  of 16,909 at the top (threshold product).
+  1,245 of 8,133 compare points in the partition (squarer cross terms) and 43
+  of 16,927 at the top (threshold product).
 * The crossing check did not search ``shift``, and takes an input that the
   constraints time against a clock as synchronous. It checks structure only,
   and leaves Gray coding, pulse widths and the data's stability to the bench.
@@ -1080,8 +1117,8 @@ Its notes say what it left out:
   out. The drop is static, with ideal sources.
 * One set of RC rules serves the slow and the fast corner.
 * The DRC deck ran on 36 of the partition's 121 windows and 226 of the top's
-  1,127. Markers in rules that a stock block breaks too are not judged: 20,715
-  in 11 rules in the partition and 182,022 in 14 at the top.
+  1,127. Markers in rules that a stock block breaks too are not judged: 20,462
+  in 11 rules in the partition and 189,062 in 15 at the top.
 * The kit has no LVS deck. Metal and vias were traced to
   the cells' pins without device extraction, and at the top the partition was
   traced to its pins and not checked inside.
@@ -1090,14 +1127,16 @@ Its notes say what it left out:
   checked.
 * Two control mutants of the partition's draw (90 and 96) were set aside by
   rule without proof and redrawn. The partition's scores of 30 of 30 and 20 of
-  20 count its own bench, listed as an extra bench. By the top-level bench
-  alone, which is what a release counts, they are 28 of 30 and 19 of 20.
-* Three mutants of the top's draw survive (7, 29 and 97, r11).
+  20 are those of its own bench, its design bench since r16.
+* Three mutants of the top's draw survive (7, 29 and 97, r36), as in r11.
 * The top lists 15 constant outputs (``ahb_hrdata[31:17]``) and 17 unread
   inputs (``ahb_htrans[0]``, ``ahb_hwdata[31:16]``) with their reasons.
-* Antenna, frozen, rebuilt, faults and record had nothing to judge. The kit has
-  no antenna rules, no ECO freeze, rebuilt view or fault is listed, and r08 wrote its
-  figures to the run table rather than comparing them.
+* Antenna, rebuilt and faults had nothing to judge at either level, nor frozen
+  and levels at the partition. The kit has no antenna rules, no rebuilt view or
+  fault is listed, and the partition freezes nothing and holds no hardened
+  block. The ECO'd top's frozen check passed its 21 items against release
+  1.3's routed top (r34), and the record check compared the recorded figures
+  of both levels (r36).
 * The top's constraints check noted that the design description gives the
   flow both modes' constraints, while the main mode reads only the functional
   ones.
@@ -1120,16 +1159,19 @@ Open items
   survivors.
 * The equivalence of RTL and netlist leaves the compare points above to random
   cycles.
-* The top's drop report before routing reads 1.52% of 0.63 V at ``VDD`` with
-  vectorless activity, against sign-off's 1.51% at SS with the workload's
-  (r15).
+* On release 1.0's layouts the top's drop report before routing read 1.52% of
+  0.63 V at ``VDD`` with vectorless activity, against sign-off's 1.51% at SS
+  with the workload's (r15). No later run records the report.
 * The top's die is 108,471 um2 against its goal of 108,500 um2.
 * The top's tree now moves by at most 4 ps with one more site of spine, but
   that layout missed ``res_data[23]`` by 8.4 ps and the hold of
   ``scan_in[3]`` into ``u_chain_0`` by 5.0 ps at 1.2 GHz (r33). A change of
   the top's placement at 1.2 GHz needs its own sign-off.
-* DRC over every window: see r32 for the windows that sign-off's draws and
-  the stand-in checked on the release 1.3 layouts, and those not run.
+* DRC over every window stays open, since sign-off's draws favour windows
+  with cells. The stand-in checked the windows that no draw reached on
+  release 1.3's layouts, leaving out the top's windows over partitions (r32).
+  On the ECO'd tops it checked every window with a changed wire and every
+  never-drawn window over a partition, in both grades (r35).
 * The 1.2 GHz partition counts on 60 ps of the top's wire at its scan inputs
   (see `Speed grades`_). Flat hold across the hierarchy checks it inside this
   top, and a chip that places the partition by itself must meet it.
