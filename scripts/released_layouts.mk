@@ -17,12 +17,13 @@ released_compare = \
 
 .PHONY: released-layouts released-layouts-compare released-layouts-case
 
-# The router repeats its result exactly only at the thread count that the releases were built with.
+# The router repeats its result exactly only at the thread count that the releases were built with. The
+# abstract is named because the top's hold stage reads the partition's fast view without listing it.
 released-layouts:
 	@status=0; \
 	if [ "$(THREADS)" != 8 ]; then echo "released-layouts: THREADS is $(THREADS), the releases were built at 8"; status=1; fi; \
-	$(MAKE) --no-print-directory route top eco GRADE=1100 || { echo "released-layouts: the 1.1 GHz build failed"; status=1; }; \
-	$(MAKE) --no-print-directory route top eco GRADE=1200 || { echo "released-layouts: the 1.2 GHz build failed"; status=1; }; \
+	$(MAKE) --no-print-directory route abstract top eco GRADE=1100 || { echo "released-layouts: the 1.1 GHz build failed"; status=1; }; \
+	$(MAKE) --no-print-directory route abstract top eco GRADE=1200 || { echo "released-layouts: the 1.2 GHz build failed"; status=1; }; \
 	$(released_compare); \
 	exit $$status
 
