@@ -20,11 +20,19 @@ foreach inst [$block getInsts] {
     lappend band_y [expr {[$box yMax] / $dbu - $sram_band / 2}]
   }
 }
+# Between neighbouring bands the rows are spread evenly at most bump_step apart, so that a row stands over
+# every band, the middle ones of the tall die too.
 set band_y [lsort -real -unique $band_y]
-if {[llength $band_y] != 2} { error "expected one SRAM band along each of two rows, found [llength $band_y]" }
-lassign $band_y y_first y_last
-set rows [expr {int(ceil(($y_last - $y_first) / $bump_step - 1e-9))}]
-set row_step [expr {($y_last - $y_first) / $rows}]
+if {[llength $band_y] < 2} { error "expected SRAM bands along two rows or more, found [llength $band_y]" }
+set row_y [list [lindex $band_y 0]]
+set row_steps {}
+foreach y_low [lrange $band_y 0 end-1] y_high [lrange $band_y 1 end] {
+  set steps [expr {int(ceil(($y_high - $y_low) / $bump_step - 1e-9))}]
+  set step [expr {($y_high - $y_low) / $steps}]
+  for {set index 1} {$index <= $steps} {incr index} { lappend row_y [expr {$y_low + $index * $step}] }
+  lappend row_steps [format %.2f $step]
+}
+set rows [expr {[llength $row_y] - 1}]
 set x_first [expr {$die_x0 + $bump_pad / 2}]
 set x_last [expr {$die_x1 - $bump_pad / 2}]
 set columns [expr {int(ceil(($x_last - $x_first) / $bump_step - 1e-9))}]
@@ -48,7 +56,7 @@ foreach net_name {VDD VSS} {
 set half [expr {$bump_pad / 2}]
 foreach net_name {VDD VSS} { set points($net_name) {}; set bumps($net_name) {} }
 for {set row 0} {$row <= $rows} {incr row} {
-  set y [expr {$y_first + $row * $row_step}]
+  set y [lindex $row_y $row]
   for {set column 0} {$column <= $columns} {incr column} {
     set x [expr {$x_first + $column * $column_step}]
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
@@ -80,6 +88,6 @@ foreach net_name {VDD VSS} volts [list $supply_volts 0] {
   foreach bump $bumps($net_name) { puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" {*}$bump $bump_pad $volts] }
   close $vsrc
 }
-puts [format "bumps: %d rows at %.2f um, %d columns at %.2f um; VDD %d bumps and %d points, VSS %d bumps and %d points" \
-  [expr {$rows + 1}] $row_step [expr {$columns + 1}] $column_step \
+puts [format "bumps: %d rows at %s um, %d columns at %.2f um; VDD %d bumps and %d points, VSS %d bumps and %d points" \
+  [expr {$rows + 1}] [join [lsort -unique $row_steps] " and "] [expr {$columns + 1}] $column_step \
   [llength $bumps(VDD)] [llength $points(VDD)] [llength $bumps(VSS)] [llength $points(VSS)]]

@@ -145,3 +145,28 @@ proc rebalance_clock_pin {name wanted} {
   foreach buffer $buffers cell [lindex $best 0] { $buffer swapMaster [[ord::get_db] findMaster $cell] }
   puts [format "eco: %s wants %.1f ps with %s, %.1f ps with %s" $name $first [join $cells] [lindex $best 1] [join [lindex $best 0]]]
 }
+
+# Before the tree the clocks are ideal, and the timer puts a partition's clock pin its view's clock tree path
+# ahead of the top's registers (151 ps early, 198 ps late at SS). The tree brings the pins elsewhere, so
+# placement moves them to the arrival that the released top's tree gave them against the registers' mean.
+proc view_clock_tree_path {kind} {
+  set file [open $::env(CHAIN_LIB)]
+  set text [read $file]
+  close $file
+  set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
+  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> delay]} {
+    error "no ${kind}_clock_tree_path in $::env(CHAIN_LIB)"
+  }
+  return $delay
+}
+
+proc place_partition_clock_pins {} {
+  global chain_master place_pin_early place_pin_late
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"]
+  set early [expr {$place_pin_early + [view_clock_tree_path min]}]
+  set late [expr {$place_pin_late + [view_clock_tree_path max]}]
+  set_clock_latency -min $early $pins
+  set_clock_latency -max $late $pins
+  puts [format "place: %d partition clock pins at %.1f ps early and %.1f ps late, latency %.1f and %.1f ps over the view's" \
+    [llength $pins] $place_pin_early $place_pin_late $early $late]
+}

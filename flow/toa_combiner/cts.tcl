@@ -23,9 +23,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $chain_master} { lappend column_x [[$inst getBBox] xMin] }
 }
 set column_x [lsort -integer -unique $column_x]
-if {[llength $column_x] != 4} { error "cts: the partitions stand in [llength $column_x] columns, not 4" }
+if {[llength $column_x] ni {2 4}} { error "cts: the partitions stand in [llength $column_x] columns, not 2 or 4" }
 set chain_width [[[ord::get_db] findMaster $chain_master] getWidth]
-set hub_x [expr {([lindex $column_x 1] + $chain_width + [lindex $column_x 2]) / 2.0 / $dbu}]
+set spine_west [lindex $column_x [expr {[llength $column_x] / 2 - 1}]]
+set spine_east [lindex $column_x [expr {[llength $column_x] / 2}]]
+set hub_x [expr {($spine_west + $chain_width + $spine_east) / 2.0 / $dbu}]
 
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]

@@ -4,6 +4,10 @@ set_thread_count $threads
 read_db $out_dir/detail_place.odb
 read_sdc $func_sdc
 source $rc_script
+if {$place_clock_pins} {
+  source flow/toa_combiner/clock.tcl
+  place_partition_clock_pins
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # WIRES
@@ -19,3 +23,5 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_design_area
+source flow/toa_combiner/boundary.tcl
+report_stream_paths place

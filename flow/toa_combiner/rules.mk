@@ -14,7 +14,24 @@ TOP_CHAIN_LIB ?= $(CHAIN_BUILD)/toa_chain_slow.lib
 TOP_CHAIN_FAST_LIB ?= $(CHAIN_BUILD)/toa_chain_fast.lib
 TOP_CHAIN_VIEWS ?= corners
 
-TOP_ENV := KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) THREADS=$(THREADS) \
+# TALL DERIVATIVE
+# TOP_LEVEL=toa_combiner_tall builds revision 1's function in the tall outline, from revision 1's RTL (the
+# base files with the patches in eco/ applied to copies), at 1.1 GHz only.
+ifeq ($(TOP_LEVEL),toa_combiner_tall)
+ifneq ($(GRADE),1100)
+$(error toa_combiner_tall is built at GRADE=1100 only)
+endif
+TOP_SHAPE := tall
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_combiner_eco1.json"))["files"]))')
+TOP_RTL_READY := $(filter-out build/eco1/%,$(TOP_RTL)) build/eco1/rtl/.patched
+TOP_BUMPS := signoff/toa_combiner_tall.bumps.toml
+else
+TOP_SHAPE := wide
+TOP_RTL_READY := $(TOP_RTL)
+TOP_BUMPS := signoff/toa_combiner.bumps.toml
+endif
+
+TOP_ENV := TOP_SHAPE=$(TOP_SHAPE) KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) THREADS=$(THREADS) \
            CHAIN_LEF=$(TOP_CHAIN_LEF) CHAIN_LIB=$(TOP_CHAIN_LIB) CHAIN_FAST_LIB=$(TOP_CHAIN_FAST_LIB) \
            CHAIN_VIEWS=$(TOP_CHAIN_VIEWS) ROUTE_SETTINGS=$(ROUTE_SETTINGS)
 
@@ -25,7 +42,7 @@ top: top-gds top-picture
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) flow/common/cells.tcl $(TOP_CHAIN_LIB) $(KIT_DIR)/.done
+$(TOP_NETLIST): $(TOP_RTL_READY) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) flow/common/cells.tcl $(TOP_CHAIN_LIB) $(KIT_DIR)/.done
 	mkdir -p $(@D)
 	$(SYNTH) $(SYNTH_SCRIPT) top=toa_combiner kit=$(KIT_DIR) "sources=$(TOP_RTL)" sdc=$(TOP_FUNC_SDC) \
 	  out=$(@D) cells=flow/common/cells.tcl threads=$(THREADS) blackbox=toa_chain libs=$(TOP_CHAIN_LIB) \
@@ -41,7 +58,7 @@ $(TOP_BUILD)/spares.odb: $(TOP_BUILD)/power.odb flow/common/spares.tcl
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/spares.odb
 $(TOP_BUILD)/detail_place.odb: $(TOP_BUILD)/global_place.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail_place.odb $(ROUTE_SETTINGS) $(TOP_CHAIN_LIB)
-$(TOP_BUILD)/hold.odb: $(TOP_BUILD)/cts.odb $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/hold.odb: $(TOP_BUILD)/cts.odb $(TOP_SHIFT_SDC) $(TOP_CHAIN_FAST_LIB)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/hold.odb
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/finish.odb: $(TOP_BUILD)/eco.odb
@@ -59,11 +76,19 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 	test -s $@
 
 # PLACEMENT REPORT
-$(TOP_BUILD)/place_setup.rpt: $(TOP_BUILD)/detail_place.odb flow/toa_combiner/report_place.tcl
+$(TOP_BUILD)/place_setup.rpt: $(TOP_BUILD)/detail_place.odb flow/toa_combiner/report_place.tcl flow/toa_combiner/boundary.tcl
 	$(TOP_ENV) $(PNR) flow/toa_combiner/report_place.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/report_place.log; exit 1; }
 	@! grep -E '\[(WARNING|ERROR) STA-' $(TOP_BUILD)/logs/report_place.log || { echo "report_place: warnings above"; exit 1; }
-	@grep -E '^(tns|wns|worst slack|Design area)' $(TOP_BUILD)/logs/report_place.log
+	@grep -E '^(tns|wns|worst slack|Design area|place:)' $(TOP_BUILD)/logs/report_place.log
+
+# BOUNDARY AFTER THE TREE
+$(TOP_BUILD)/cts_boundary.rpt: $(TOP_BUILD)/cts.odb flow/toa_combiner/report_cts.tcl flow/toa_combiner/boundary.tcl
+	$(TOP_ENV) $(PNR) flow/toa_combiner/report_cts.tcl > $(TOP_BUILD)/logs/report_cts.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/report_cts.log; exit 1; }
+	@! grep -E '\[(WARNING|ERROR) STA-' $(TOP_BUILD)/logs/report_cts.log || { echo "report_cts: warnings above"; exit 1; }
+	grep -E '^(cts:|worst slack)' $(TOP_BUILD)/logs/report_cts.log > $@
+	cat $@
 
 # GDS
 # The routed DEF is streamed with the kit's cell layouts and the partition's own GDS. The SRAM model has
@@ -82,7 +107,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-power: $(TOP_BUILD)/power.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-place: $(TOP_BUILD)/detail_place.odb $(TOP_BUILD)/place_setup.rpt
-top-cts: $(TOP_BUILD)/cts.odb
+top-cts: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_boundary.rpt
 top-hold: $(TOP_BUILD)/hold.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
@@ -100,7 +125,7 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/power.odb flow/toa_combiner/bumps.
 # The drop analysis of sign-off reads the committed copy, so that the configuration stands without a build.
 .PHONY: signoff-bumps
 signoff-bumps: $(TOP_BUILD)/power_sources.toml
-	cp $< signoff/toa_combiner.bumps.toml
+	cp $< $(TOP_BUMPS)
 
 # The partitions draw the power of the partition's own sign-off run, which must stand before this report and
 # be of its corner (SS, as the slow views that the report reads).
@@ -141,3 +166,23 @@ clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	rm -f $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.rpt $(TOP_BUILD)/*.png $(TOP_BUILD)/*.toml \
 	  $(TOP_BUILD)/*.vsrc $(TOP_BUILD)/*.csv $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.gds $(TOP_BUILD)/final.v
+
+# TALL DERIVATIVE SIGN-OFF
+# The partition and the tall derivative from the checkout to GDS, then the sign-off command on both (the
+# partition first, since the derivative's views and drop report follow its run) and the project's own
+# checks on the derivative. Every step runs even when one before it fails, and the target fails if any did.
+TALL_LEVEL := toa_combiner_tall
+TALL_CHECKS := TOP_LEVEL=$(TALL_LEVEL) CHECKS_DESIGN=designs/toa_combiner_eco1.json
+
+.PHONY: signoff-tall
+signoff-tall:
+	@test $(GRADE) = 1100 || { echo "signoff-tall: the derivative is built at GRADE=1100 only"; exit 1; }
+	$(MAKE) route abstract picture
+	$(MAKE) top $(TALL_CHECKS)
+	status=0; \
+	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
+	$(MAKE) signoff-views || status=1; \
+	$(MAKE) top-ir $(TALL_CHECKS) || status=1; \
+	signoff run signoff/$(TALL_LEVEL).toml || status=1; \
+	$(MAKE) -k checks check-outline $(TALL_CHECKS) || status=1; \
+	exit $$status

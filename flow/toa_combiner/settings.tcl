@@ -17,6 +17,7 @@ set corner_process {slow SS typical TT fast FF}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # FLOORPLAN
+set shape [expr {[info exists ::env(TOP_SHAPE)] ? $::env(TOP_SHAPE) : "wide"}]   ;# wide, or tall for the derivative
 set site asap7sc7p5t
 set chain_master toa_chain
 set west_margin 2.16                 ;# die edge to partitions, for the west pins
@@ -97,6 +98,12 @@ set spare_distance 22.0              ;# from any point of the rows to a spare of
 
 # PLACEMENT
 set place_density 0.65
+set spine_density_cap 0               ;# percent of the spine that global placement may fill, 0 for no cap
+set place_clock_pins 0                ;# 1: time placement with the partitions' clock pins where the tree puts them
+set place_pin_early -201.0            ;# partition clock pins against the registers' mean, released top (flow's extraction)
+set place_pin_late -167.6
+set stream_repeaters 0                ;# 1: repeaters in the channels on the buses to the far rows
+set stream_repeater BUFx12f_ASAP7_75t_L
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
@@ -152,4 +159,27 @@ set route_overflow_limit 10          ;# tracks of global-route overflow left to 
 set fill_cells {}                    ;# each threshold voltage has its own implant, so its own filler
 foreach flavor $vt_flavors {
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# TALL DERIVATIVE
+# TOP_SHAPE=tall stands the same partitions in two columns of four rows, the spine between the columns.
+# Rows 0-1 and 2-3 face each other across a row channel, and rows 1 and 2 turn their SRAM edges to a
+# narrow channel of their own, which holds the repeaters of the far rows' estimator buses and the clock
+# trunk. Each row pair holds the two chains that the adder tree sums first, so that their power buses meet
+# in one channel.
+# The spine is the only way up the die for the top's own logic, whose widest cut holds some 2,500 nets. At
+# its density width of 20 um the global route overflowed by some 126,000 gcell edges, and at the 32.6 um
+# that the width bound leaves by 11,700. At 40 um the top routed and met timing (run r38).
+if {$shape eq "tall"} {
+  unset fixed_spine
+  set place_clock_pins 1
+  set stream_repeaters 1
+  set tall_rows {{0 2} {1 3} {4 6} {5 7}}                  ;# chains of each row from the south, west column first
+  set tall_orient {{R0 MY} {MX R180} {R0 MY} {MX R180}}
+  set tall_pin_order {{0 4 1 5} {2 6 3 7}}                ;# estimator buses under each column from the west
+  set macro_channel 6.0                                   ;# between the SRAM edges of rows 1 and 2, at most
+  set spine_min_width 40.0
+  set row_channel 8.2                                     ;# the partitions' pins and their buffers need no more
+  set place_density 0.80
+  set spare_groups 55
 }

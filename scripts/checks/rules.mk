@@ -163,7 +163,7 @@ check-outline-case:
 # Each level's final DEF against the group count and distance in its own settings and the mix in the cell
 # choice.
 # $(1) levels, each as its name, DEF and settings
-check_spares = python3 scripts/checks/spares.py --grade $(GRADE) --cells flow/common/cells.tcl \
+check_spares = python3 scripts/checks/spares.py --grade $(GRADE) --shape $(TOP_SHAPE) --cells flow/common/cells.tcl \
   $(addprefix --lef ,$(CHAIN_LEFS)) $(foreach level,$(1),--level $(subst :, ,$(level)))
 
 # An ECO'd top (TOP_LEVEL ending in _eco1) has used spares, and the kinds it used are judged against the

@@ -12,6 +12,8 @@ ROW = re.compile(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
                  r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?\s*;\s*$")
 SET = re.compile(r"^\s*set\s+(\w+)\s+(.*)$")
 GRADE_BLOCK = re.compile(r"^\s*if\s*\{\s*\$grade\s+(?:eq|==)\s+\"?(\w+)\"?\s*\}\s*\{\s*$")
+SHAPE_BLOCK = re.compile(r"^\s*if\s*\{\s*\$shape\s+(?:eq|==)\s+\"?(\w+)\"?\s*\}\s*\{\s*$")
+SHAPE = "wide"
 NUMBER = re.compile(r"^[0-9]+(\.[0-9]*)?$")
 ROTATED = {"E", "W", "FE", "FW"}
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
@@ -24,7 +26,7 @@ class CheckError(Exception):
 # SETTINGS
 # Values of plain set commands, at the top level of the file or in an if block on the speed grade. A
 # setting inside any other block can't be read without Tcl, so it is refused.
-def read_settings(path, names, grade):
+def read_settings(path, names, grade, shape="wide"):
     try:
         with open(path) as settings_file:
             lines = settings_file.read().splitlines()
@@ -51,12 +53,16 @@ def read_settings(path, names, grade):
                 value = value[1:-1]
             if any(block is None for block in blocks):
                 raise CheckError(f"{path}:{index}: {match.group(1)} is set inside a block that the check cannot read")
-            if all(block == grade for block in blocks):
+            if all(block in (grade, "shape:" + shape) for block in blocks):
                 values[match.group(1)] = value.split()
             continue
         grade_match = GRADE_BLOCK.match(code)
         if grade_match:
             blocks.append(grade_match.group(1))
+            continue
+        shape_match = SHAPE_BLOCK.match(code)
+        if shape_match:
+            blocks.append("shape:" + shape_match.group(1))
             continue
         change = code.count("{") - code.count("}")
         for _ in range(max(0, -change)):
@@ -329,7 +335,7 @@ def largest_distance(rectangles, centres, step):
 # from their free spares against the remaining bound, which a level with used spares must be given.
 def check_level(level, def_path, settings_path, remaining_path, kinds, per_group, masters, sizes, sites, pins, grade):
     failures = []
-    settings = read_settings(settings_path, {"spare_groups", "spare_distance"}, grade)
+    settings = read_settings(settings_path, {"spare_groups", "spare_distance"}, grade, SHAPE)
     groups = setting_number(settings, "spare_groups", settings_path)
     bound = setting_number(settings, "spare_distance", settings_path)
     if groups != int(groups) or groups < 1:
@@ -465,7 +471,10 @@ def main():
     parser.add_argument("--remaining", nargs=2, action="append", default=[], metavar=("NAME", "SETTINGS"),
                         help="settings with spare_distance_remaining for a level whose spares a change has used")
     parser.add_argument("--grade", default="1100")
+    parser.add_argument("--shape", default="wide", help="floorplan shape whose settings blocks apply (wide or tall)")
     args = parser.parse_args()
+    global SHAPE
+    SHAPE = args.shape
 
     failures = []
     summaries = []
