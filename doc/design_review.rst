@@ -333,3 +333,82 @@ command's help before the work began. Its findings, each fixed in the plan:
      - The 1.2 GHz top view's hold miss of ``ahb_hready`` in shift.
      - The view writer, with ``scan_en`` held at 1 by case analysis, saw through three slave flops that share one scan chain at 1.2 GHz and read that hold 4.5 to 8.6 ps tighter than the top's own timing. The shift view is now written with a false path from ``scan_en``.
      - ``make handoff-views`` in both grades, r37
+
+The tall derivative
+-------------------
+
+The tall derivative (``toa_combiner_tall``) places the same block and the
+released partitions in two columns of four rows at 1.1 GHz, with revision 1's
+function. Its plan was read against the requirements, the released top's
+floorplan, constraints and reports, and the locked limits before the layout
+work began. The findings were fixed in the plan as below, the fix of T2 in
+part and that of T3 with a floor that followed from routing. The points that
+the derivative raises are listed after them as D1 to D8. Run r38 records the
+floorplan and placement, r39 closure and sign-off with the perturbed build,
+r40 the DRC windows and r41 the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Placement is judged with ideal clocks, but each partition's views carry 166.4 ps of its own clock latency, and the built tree reaches the partitions' clock pins about 198.5 ps before the top's mean arrival. On the released top ``cir0_valid`` into ``u_chain_0`` has 197.6 ps from port to pin against 396.1 ps with ideal clocks. Every path into a partition reads 198.5 ps too good at placement, and every path out of one too bad, four times the real slack of +49.4 ps.
+     - serious
+     - Placement is timed with the partitions' clock pins at the arrival that the released top's tree gave them against its registers' mean (-201.0 ps early, -167.6 ps late at SS on the flow's extraction), since with ideal clocks the timer puts a pin only its view's clock tree path ahead. After the clock tree stage the boundary is reported again on the trial route, and both figures are recorded.
+     - Placed timing in r38, the boundary report after the tree (``flow/toa_combiner/report_cts.tcl``) and sign-off's timing in r39
+   * - T2
+     - The plan named the command, power and scan paths as the ones that the outline lengthens, and they keep 600, 700 and 92 ps. The binding paths are the estimator inputs (``cir0_valid`` +49.4 ps, ``cir1_valid`` +51.0 ps over about 171 um today). With every bus on the south edge the far pair of rows is at least 329 um away, 208 um of it over abutting rows where no repeater stands (about 37 ps of wire), and a clock hub on the first channel puts the far partitions' clock pins 290 um away (about 4 ps more derate). That leaves about zero slack.
+     - serious
+     - Followed in part. The far rows' estimator paths are named, each far bus takes a ``BUFx12f`` repeater in the row 0-1 channel and one in the 5.94 um channel between the facing SRAM edges of rows 1 and 2, and the clock hub stands in the spine at the die's mid-height, within 190 um of every partition clock pin. We departed from the fix's chain-to-row assignment (far rows for chains 0, 4, 3 and 7, whose buses stand over their pins): it put the partners of every first pair of the adder tree 230 um apart, and the pair sums missed by up to 135 ps at placement. The far rows hold chains 4 to 7, so the pairs face each other across one channel. The buses of chains 4 and 7 stand over their pins, and those of chains 5 and 6 jog some 55 um.
+     - Placed timing of every ``cir4`` to ``cir7`` path (r38), their signed-off timing (r39), the clock tree's figures in r39
+   * - T3
+     - The released grades fix the spine at 38.448 um. Kept, the derivative is 255.7 um wide and 113,800 um2, over its width bound and its area goal. Sized at 35% alone, the spine (19.44 um after rounding) clears the 136 result and AHB pins under it by only 0.03 um.
+     - moderate
+     - The spine is the largest of the density width, the floor and the pin row, and the derivative does not keep the fixed spine. The floor then rose to 40 um for routing, since narrower spines overflowed the global route (r38). The die is 257.31 x 443.34 um, 114,076 um2, which misses the area goal of 110,000 um2 by 3.7% and the width bound of 250 um by 7.31 um. Both misses stay open.
+     - ``make check-outline`` (width, pin row), sign-off's goal on ``die_area_um2`` (r39)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 40 26
+
+   * - ID
+     - Point
+     - Answer
+     - Covered by
+   * - D1
+     - The derivative is written into the specification before it is closed.
+     - The specification's Derivative section derives the outline (spine from its three terms and the floor's reason, each channel with its reason, the die), gives the chain-to-row assignment and its reason, the pin plan, the grid and bumps for the four SRAM bands, the clock trunk and hub, and how a later metal revision changes ``CONFIG.REVISION``. The interface gives the derivative's pin map. The flow's TALL DERIVATIVE settings came first (commit daa7070), and the section was written from them ahead of closure.
+     - The specification's Derivative section, the interface's pins of the tall derivative
+   * - D2
+     - The floorplan and placement are judged before routing.
+     - Placed timing with the partitions' clock pins at the tree's arrival, the placed congestion, a picture of the placed layout, and every far-row estimator path named with its slack.
+     - r38, ``make check-outline``
+   * - D3
+     - The clock tree of the new outline.
+     - The trunks and hub are built by script along the channel between rows 1 and 2 to the spine's middle, the insertion delays are measured and published, and a build with the spine one site wider (``SPINE_EXTRA_SITES=1``) is timed by sign-off's timing group to show how far the tree moves.
+     - r39 with the perturbed build, the integration note's Derivative section
+   * - D4
+     - Power of the tall die.
+     - The released grid, the bump rows over all four SRAM bands and the rows between them, and the static drop of the tall die at SS, summed over both levels against 3% per rail, with a picture of the drop map.
+     - Sign-off's grid and ir checks at the derivative, ``make check-drop-sum``, r39
+   * - D5
+     - Sign-off of both levels.
+     - ``make signoff-tall`` from a clean checkout builds the partition and the derivative to GDS and runs the sign-off command on both and the project's checks on the derivative. The partition must come out byte for byte the released one, and ``make released-layouts`` shows that the derivative's flow changes leave every released layout as it was. The derivative's runs are then made with ``--record`` and ``--release``, and ``signoff lock`` compares its limits with the lock. While the area goal is missed (T3) the derivative's run cannot give SIGNOFF PASS, and ``make check-outline`` fails on the width.
+     - ``make signoff-tall``, ``make released-layouts``, ``signoff lock``, r39, r41
+   * - D6
+     - DRC over every window of the derivative.
+     - Sign-off's draws, and the stand-in on the windows that no draw reaches, about 850 windows and some 7 core-hours by the plan's count, run apart from the clean-checkout sign-off runs.
+     - ``make drc-windows`` on the derivative, r40
+   * - D7
+     - Hand-off of the derivative.
+     - ``make handoff TOP_LEVEL=toa_combiner_tall`` writes its package, ``make handoff-flat`` holds the partition's views to flat timing in it, and the integration note's Derivative section gives the chip its outline, pins, clocks and drop. The package's rules take only the grade's base and revision 1 tops so far, and refuse the derivative until they are extended.
+     - ``make handoff``, ``make handoff-flat``, the integration note's Derivative section, r41
+   * - D8
+     - The integration note's figures are those of the current release.
+     - Done. The note's figures of releases 1.0 to 1.2 were brought to release 1.4 from the release runs, and the note now cites the partition's r33 and the ECO'd top's r36 (commit d652b9c).
+     - The integration note, r33, r36

@@ -144,6 +144,89 @@ Top ports
      - fabric
      - Slave response, 1 for ERROR
 
+Pins of the tall derivative
+---------------------------
+
+``toa_combiner_tall`` has the ports of the top above, with the same names,
+widths, clocks and functions, and revision 1's register interface. Only the
+places of its pins differ. The table gives each group's edge, layer and span
+as pin centres in um from the die's south-west corner, on a die of 257.31 x
+443.34 um, read from the placed layout of run r38. South pins stand two M7
+tracks (0.128 um) apart or more, and west pins two M6 tracks apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - Group
+     - Edge
+     - Layer
+     - Span and order
+   * - ``cir0_*``
+     - south
+     - M7
+     - x = 3.344 to 29.328
+   * - ``cir4_*``
+     - south
+     - M7
+     - x = 29.776 to 55.760
+   * - ``cir1_*``
+     - south
+     - M7
+     - x = 56.144 to 82.128
+   * - ``cir5_*``
+     - south
+     - M7
+     - x = 82.512 to 108.560
+   * - ``res_valid``, ``res_data[47:0]``, ``res_ready``
+     - south
+     - M7
+     - x = 110.864 to 124.560
+   * - AHB-Lite, ``ahb_hsel`` to ``ahb_hresp``
+     - south
+     - M7
+     - x = 124.816 to 148.624
+   * - ``cir2_*``
+     - south
+     - M7
+     - x = 150.928 to 176.912
+   * - ``cir6_*``
+     - south
+     - M7
+     - x = 177.360 to 203.344
+   * - ``cir3_*``
+     - south
+     - M7
+     - x = 203.728 to 229.712
+   * - ``cir7_*``
+     - south
+     - M7
+     - x = 230.096 to 256.080
+   * - ``scan_in[33:0]``
+     - west
+     - M6
+     - y = 218.448 (bit 33) to 222.672 (bit 0)
+   * - ``scan_en``, ``test_mode``, ``rst_fabric_n``, ``rst_core_n``
+     - west
+     - M6
+     - y = 222.800 to 223.184, in that order
+   * - ``clk_core``, ``clk_fabric``
+     - west
+     - M6
+     - y = 223.504 and 224.144, four free tracks on each side
+   * - ``scan_in[35:34]``, ``scan_out[35:0]``
+     - west
+     - M6
+     - y = 224.464 (``scan_in[34]``) to 229.200 (``scan_out[35]``), in bit order
+
+Each estimator group runs ``cir{k}_valid``, ``cir{k}_data[0]`` to ``[63]`` and
+``cir{k}_ready`` from the west. The result group runs ``res_valid``,
+``res_data[0]`` to ``[47]`` and ``res_ready``, and the AHB-Lite group
+``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+``ahb_hwdata``, ``ahb_hready``, ``ahb_hrdata``, ``ahb_hreadyout`` and
+``ahb_hresp``, each bus from bit 0. The west pins stand at the channel
+between partition rows 1 and 2, about the die's mid-height.
+
 Partition ports
 ---------------
 

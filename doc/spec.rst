@@ -14,7 +14,8 @@ and placed eight times. ``toa_combiner`` is the top, which holds the shared
 logic and the eight partitions. Ports and registers are listed in the
 interface document, and the macro instances in the memory map. Release 1.4 is
 revision 1 of the top, a change of its register interface made in metal alone
-(see `Revision 1`_).
+(see `Revision 1`_). ``toa_combiner_tall`` is a derivative top with revision
+1's function and the same partitions in a tall outline (see `Derivative`_).
 
 Throughout this document an edge is a rising edge of ``clk_core`` unless a
 fabric edge is named. A register "loaded at edge E" shows its new value in the
@@ -924,3 +925,250 @@ size, and the limits' cell ceilings stay at twice the first estimates.
      - Eight partitions of 20,494 and the top. The smaller partitions
        outweigh the larger top, so the design is 11.1% under the estimate
        with N at its largest allowed value.
+
+Derivative
+----------
+
+``toa_combiner_tall`` is a derivative top for a tall, narrow slot of the chip
+floorplan with the channel estimator south of it. It is revision 1's top
+(module ``toa_combiner``, sub-word reads, ``CONFIG.REVISION`` reading 1),
+synthesized and laid out anew from revision 1's RTL in the 1.1 GHz grade. It
+holds the eight released ``toa_chain`` partitions of that grade byte for byte
+(partition DEF MD5 f433425befdbfd204622d541ed5b4683) in two columns of four
+rows, with the spine between the columns. Function, ports, latency,
+throughput, clocks, resets, port budgets, the partition's budgets and the drop
+shares are those of the top. The floorplan, the places of the pins, the bumps
+and the clock trunk are its own, and are given here.
+
+The layout is built with ``TOP_LEVEL=toa_combiner_tall``, which selects
+``TOP_SHAPE=tall`` and the TALL DERIVATIVE block of the top's settings. Every
+setting's default keeps the released layouts. Figures of the floorplan and
+placement are those of run r38, and of closure and sign-off those of r39.
+
+Outline
+~~~~~~~
+
+The outline is derived from the partition's LEF (107.568 x 104.22 um) and the
+top's own cells. Channels are rounded down to whole rows of 0.27 um. The
+spine is rounded down to whole sites of 0.054 um and widened by one.
+
+* Height: four partitions, two row channels, the channel between the SRAM
+  edges and the south margin, 4 x 104.22 + 2 x 8.1 + 5.94 + 4.32 =
+  443.34 um.
+* Width: the west margin, two partitions and the spine, 2.16 + 2 x 107.568 +
+  40.014 = 257.31 um.
+
+The floorplan takes the spine's width as the largest of three terms:
+
+* the top's own cells (3,019.2 um2 after synthesis) at 35% density over the
+  derivative's height, 19.458 um
+* the row of 136 result and AHB pins under the spine, two M7 tracks apart with
+  1 um free at each end, 19.408 um
+* the floor, ``spine_min_width``, which the derivative sets to 40 um
+
+In this outline the spine is the only way up the die for the top's own logic,
+between the south pins, the row channels and the far rows. Its widest cut
+holds about 2,500 nets. On the released top the widest cut holds 2,478 nets,
+but they pass through some 50 um of spine and column channels together. The
+placement trials of r38 routed the derivative globally at five spine widths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Global-route overflow (gcell edges)
+     - Why this width was tried
+   * - 20 um
+     - about 126,000
+     - The released floor of 20 um, just over the density width
+   * - 26.4 um
+     - 50,000 to 78,000 at placement densities 0.45 to 0.95, and 202,000 with a
+       region for the coefficient registers
+     - The widest that kept the area goal with the channels of that trial
+   * - 32.6 um
+     - 11,700 to 14,000
+     - The widest within the width bound, with the 5.94 um channel
+   * - 38 um
+     - 3 at placement
+     - Too dense for the detailed router
+   * - 40 um
+     - chosen
+     - Its routing is judged by the closure run (r39)
+
+The floor is therefore 40 um, set by routing. The die is 257.31 x 443.34 um,
+114,076 um2. This misses the derivative's area goal of 110,000 um2 by 3.7% and
+the width bound of 250 um by 7.31 um. Neither bound is relaxed, and both
+misses stay open.
+
+Global placement tends to gather the spine's logic in its lower half, next to
+the result and AHB pins, where it is too dense to route. A partial placement
+blockage over the whole spine caps the density there at ``spine_density_cap``
+percent, so that the logic spreads over the spine's height. The detailed
+placer would treat the blockage as full, so it is removed once the cells are
+spread. The cap's value for the derivative is set in the TALL DERIVATIVE
+block with the closure run (r39), and 0 turns the blockage off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Row channels 0-1 and 2-3
+     - 8.1 um
+     - The partitions' pin edges face them. They hold the pin buffers, the stream buffers beside the partition pins, the command, calibration and power nets to the spine, and in channel 0-1 the first repeater of each far-row estimator bus. At most 12 um
+   * - Channel between rows 1 and 2
+     - 5.94 um
+     - Between the SRAM edges. It holds the second repeater of each far-row estimator bus, both clock trunks, and the west pins at the die's mid-height
+   * - Spine
+     - 40.014 um
+     - The routing floor, over the density width and the pin row
+   * - West margin
+     - 2.16 um
+     - Room for the west pins
+   * - South margin
+     - 4.32 um
+     - Rows for the buffers of the south pins
+   * - Die
+     - 257.31 x 443.34 um
+     - West margin, two partitions and the spine across; the south margin, four rows and three channels up
+
+Chains by row
+~~~~~~~~~~~~~
+
+Rows count from the south. Row 1 is mirrored (MX, and R180 in the east
+column) so that rows 0 and 1 turn their pin edges to the channel between them.
+Rows 2 and 3 repeat the pattern, so rows 1 and 2 face each other with their
+SRAM edges. The east column is mirrored (MY, R180), so the command and power
+pins of every partition face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - y
+     - West column, x = 2.16 um
+     - East column, x = 149.742 um
+   * - 0
+     - 4.32 um
+     - chain 0, R0
+     - chain 2, MY
+   * - 1
+     - 116.64 um
+     - chain 1, MX
+     - chain 3, R180
+   * - 2
+     - 226.8 um
+     - chain 4, R0
+     - chain 6, MY
+   * - 3
+     - 339.12 um
+     - chain 5, MX
+     - chain 7, R180
+
+Each row pair holds the two chains whose powers the adder tree sums first
+(0 + 1, 2 + 3, 4 + 5 and 6 + 7), facing each other across one row channel, and
+each half of the die holds one quad (0 to 3 in the south, 4 to 7 in the
+north). The power buses of a pair thus meet in the channel that their pins
+face, and the sums of the two quads meet in the spine.
+
+The design review of the derivative's plan (T2) asked for the far rows to go
+to the chains whose buses already stand over their impulse-response pins,
+which are chains 0, 4, 3 and 7. We tried that assignment first and departed from it. It puts the partners
+of every first pair 230 um apart, and the pair sums missed by up to 135 ps at
+placement (r38). With the pairs kept together the far rows hold chains 4 to 7.
+Chains 4 and 7 still have their buses over their pins. The buses of chains 5
+and 6 stand over the other half of their partitions and jog some 55 um to
+reach their pins.
+
+Pins
+~~~~
+
+The pins follow the data flow as on the released top. The south edge carries
+every wide interface on M7, two tracks apart, in the channel estimator's
+order:
+
+* Under the west column, its span (1 um in from each partition edge) is cut
+  into four equal parts for the buses of chains 0, 4, 1 and 5, from the west.
+* Under the east column, the same for chains 2, 6, 3 and 7.
+* Under the spine, the 136 result and AHB pins, in the order of the released
+  top.
+* Within each estimator bus, ``cir{k}_valid`` is at the west end, then
+  ``cir{k}_data[0]`` to ``[63]``, and ``cir{k}_ready`` at the east end.
+
+The west edge carries ``clk_core`` and ``clk_fabric`` on M6 at the middle of
+the channel between rows 1 and 2, each with four free tracks on either side.
+The resets, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` stand
+around them, two tracks apart. The interface gives every group's place.
+
+Each estimator bus to rows 0 and 1 keeps the released top's scheme: a port
+buffer at the south edge and repair's buffers in the row channel beside the
+partition pin, with the net between them left to cross the south partition on
+M7. A bus to rows 2 and 3 instead takes two ``BUFx12f`` repeaters at its
+partition pin's x, one in the channel of rows 0 and 1 and one in the channel
+between rows 1 and 2, so that no wire runs over more than one partition.
+Repair's buffers between the far channel and the pin would only stand in
+series with these and are removed. The far buses run some 331 to 339 um from
+the south edge, against about 171 um for the released top's, and are the
+derivative's binding paths. Every ``cir4`` to ``cir7`` path is judged at
+placement (r38) and at sign-off (r39).
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+Before the tree is built the clocks are ideal, and the timer puts a
+partition's clock pin its view's clock tree path ahead of the top's registers
+(151 ps early and 198 ps late at SS). The built tree puts the pins elsewhere.
+Placement is therefore timed with the partitions' clock pins at the arrival
+that the released top's tree gave them against its registers' mean, -201.0 ps
+early and -167.6 ps late at SS on the flow's extraction. After the clock tree
+stage the boundary is reported again on a trial global route, path by path at
+the partition pins. Both readings go into the records (r38, r39).
+
+Clock
+~~~~~
+
+The clock tree stage builds the trunks as on the released top, but along the
+channel between rows 1 and 2. Each clock's trunk runs east from its west pin
+to the hub at the spine's middle (x = 129.732 um, and y = 223.5 um for
+``clk_core``, about the die's mid-height), with at most 125 um of wire between
+two of its buffers. At the hub ``clk_core`` splits into the partitions' tap,
+the delay run to the top's registers and the spare flops' tap, and
+``clk_fabric`` passes its own delay run, as described in `Sizes and
+margins`_. Every partition's
+clock pin lies within 190 um (Manhattan) of the hub, where a hub in the first
+row channel would leave the far rows' pins about 290 um away. The insertion
+delays are measured at sign-off (r39) and published in the integration note.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released top's: M1 and M2 rails, M5 and M6 straps over the
+spine, channels and margins, M7 straps over the whole die that take the
+partitions' M6 supply pins, and the M8 and M9 mesh. Static drop keeps the
+released shares: 0.8% inside a partition and 2.2% at the top, 3% per rail
+summed over both levels.
+
+Each partition's SRAMs stand along its edge away from the pins, so the
+derivative has four SRAM bands, at the south and north edges and on both
+sides of the channel between rows 1 and 2. A bump row stands over the middle
+of each band (y = 25.32, 199.86, 247.8 and 422.34 um). Between neighbouring
+bands the rows are spread evenly, at most 25 um apart, which gives 17 rows
+(24.93 um apart between the outer and inner bands, 23.97 um between the inner
+two). Eleven columns stand 24.13 um apart. Neighbouring bumps alternate
+between the rails, 94 on ``VDD`` and 93 on ``VSS``, each a 16 um pad on the M9
+straps. These are the bump script's figures on the r38 floorplan.
+
+Later metal revisions
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is synthesized from revision 1's RTL, so ``CONFIG.REVISION``
+is part of the read logic that synthesis built, not four spare AO22s as on
+revision 1's tops, and no bit can be set or cleared by re-tying one input. A
+later metal revision of the derivative changes the field with spare gates, as
+revision 1 did (see `Metal revision 1`_): one AO22 beside each bit's output
+buffer, fed by a decode of ``CONFIG`` in the data phase, from the spare groups
+nearest the slave. The derivative carries 55 spare groups of the kinds in
+`Spare cells`_. Such a revision sets the field to its own number and has a
+sign-off level of its own, with a frozen check against the derivative's
+routed top.
