@@ -6,11 +6,15 @@
 # The package is of the grade that GRADE selects, from that grade's builds and sign-off runs, and keeps the
 # module names and file names of the 1.1 GHz package. TOP_LEVEL=toa_combiner_eco1 (or toa_combiner_1200_eco1)
 # packages metal revision 1's top with the grade's partition into a folder of its own.
+# TOP_LEVEL=toa_combiner_tall packages the tall derivative with the released 1.1 GHz partition into
+# build/handoff_tall. It is a new layout, not a metal change, so its package is the base package, without the
+# change and mask lists.
 ifndef HANDOFF_RULES
 HANDOFF_RULES := $(lastword $(MAKEFILE_LIST))
 
 HANDOFF_ECO := $(filter %_eco1,$(TOP_LEVEL))
-HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)$(if $(HANDOFF_ECO),_eco1)
+HANDOFF_TALL := $(filter toa_combiner_tall,$(TOP_LEVEL))
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)$(if $(HANDOFF_ECO),_eco1)$(if $(HANDOFF_TALL),_tall)
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_RULES)
@@ -40,10 +44,10 @@ HANDOFF_FLAT_BOUND := 5
 # Each level of the package has the grade's build, sign-off level and sign-off run.
 HANDOFF_CHAIN := $(CHAIN_BUILD)
 HANDOFF_TOP := $(TOP_BUILD)
-# A revision keeps the released partition, whose sign-off run stays where it is when HANDOFF_SIGNOFF points
-# to the revised top's.
+# A revision and the derivative keep the released partition, whose sign-off run stays where it is when
+# HANDOFF_SIGNOFF points to the new top's.
 HANDOFF_SIGNOFF := build/signoff
-HANDOFF_CHAIN_SIGNOFF := $(if $(HANDOFF_ECO),build/signoff,$(HANDOFF_SIGNOFF))
+HANDOFF_CHAIN_SIGNOFF := $(if $(HANDOFF_ECO)$(HANDOFF_TALL),build/signoff,$(HANDOFF_SIGNOFF))
 handoff_build = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN),$(HANDOFF_TOP))
 handoff_level = $(if $(filter toa_chain,$(1)),$(CHAIN_LEVEL),$(TOP_LEVEL))
 handoff_signoff = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN_SIGNOFF),$(HANDOFF_SIGNOFF))/$(call handoff_level,$(1))
@@ -64,8 +68,12 @@ HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_b
                   constraints/toa_chain.sdc constraints/toa_combiner_func.sdc constraints/toa_combiner_shift.sdc \
                   $(HANDOFF_ECO_INPUTS)
 
-# The package takes the grade's top or its revision, whose partition is the grade's own.
+# The package takes the grade's top or its revision, whose partition is the grade's own, and at 1.1 GHz the
+# tall derivative.
 HANDOFF_TOP_LEVELS := toa_combiner$(GRADE_SUFFIX) toa_combiner$(GRADE_SUFFIX)_eco1
+ifeq ($(GRADE),1100)
+HANDOFF_TOP_LEVELS += toa_combiner_tall
+endif
 ifneq ($(filter handoff handoff-files handoff-flat handoff-views,$(MAKECMDGOALS)),)
 ifeq ($(filter $(TOP_LEVEL),$(HANDOFF_TOP_LEVELS)),)
 $(error TOP_LEVEL=$(TOP_LEVEL) is not a top of grade $(GRADE): the package takes $(HANDOFF_TOP_LEVELS))
@@ -132,7 +140,7 @@ $(if $(GRADE_SUFFIX),	if grep -q 'info exists grade' $(2); then { echo 'set grad
 endef
 
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/gds/toa_chain.gds,$(HANDOFF_CHAIN)/final.gds,make gds (flow/common/merge_gds.py)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/gds/toa_combiner.gds,$(HANDOFF_TOP)/final.gds,make top-gds (flow/common/merge_gds.py with the partition GDS)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_combiner/gds/toa_combiner.gds,$(HANDOFF_TOP)/final.gds,make top-gds$(if $(HANDOFF_TALL), TOP_LEVEL=$(TOP_LEVEL)) (flow/common/merge_gds.py with the partition GDS)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lef/toa_chain.lef,$(HANDOFF_CHAIN)/toa_chain.lef,make abstract (flow/toa_chain/views.tcl)))
 $(eval $(call handoff_constraints,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_views.sdc,$(HANDOFF_CHAIN)/views/toa_chain_views.sdc,make abstract (flow/toa_chain/views.tcl)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/toa_chain/lib/toa_chain_$(call handoff_role,$(corner)).lib,$(call handoff_chain_lib,$(corner)),make abstract (flow/toa_chain/views.tcl and merge_views.py))))
@@ -158,6 +166,10 @@ HANDOFF_CHAIN_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(HANDOFF_CHAIN) DESIGN=toa_cha
                     LEVEL=toa_chain DATABASE=$(HANDOFF_CHAIN)/finish.odb THREADS=$(THREADS)
 HANDOFF_TOP_ENV = KIT_DIR=$(KIT_DIR) OUT_DIR=$(HANDOFF_TOP) NETLIST=$(HANDOFF_TOP)/final.v CHAIN_LEF=$(HANDOFF_CHAIN)/toa_chain.lef \
                   LEVEL=toa_combiner DATABASE=$(HANDOFF_TOP)/finish.odb THREADS=$(THREADS)
+# The derivative's sessions read the top's settings of its own outline.
+ifneq ($(HANDOFF_TALL),)
+HANDOFF_TOP_ENV += TOP_SHAPE=$(TOP_SHAPE)
+endif
 # $(1) level, $(2) corner (SS when not given), $(3) mode (func when not given)
 handoff_env = $(if $(filter toa_chain,$(1)),$(HANDOFF_CHAIN_ENV),$(HANDOFF_TOP_ENV) \
               CHAIN_LIB=$(call handoff_chain_lib,$(or $(2),SS))) SDC=$(call handoff_sdc,$(1),$(or $(3),func))
