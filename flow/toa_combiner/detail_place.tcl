@@ -52,6 +52,7 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 # FAR ROWS
 # A bus to the tall die's far rows crosses two partitions. It takes a repeater in the row channel and one
 # in the channel between the SRAM edges, at the bus, so that no wire runs over more than one partition.
+# The repeaters' names leave out the port's brackets, which the parasitics' readers take for a bus.
 proc repeat_far_stream {port_buffer next pin_x name} {
   global stream_repeater chain_master partition_halo row_height
   set block [ord::get_db_block]
@@ -114,7 +115,7 @@ foreach bterm [$block getBTerms] {
       remove_buffers {*}[lmap cell [lrange $cells 1 end] {$cell getName}]
       incr removed [expr {[llength $cells] - 1}]
     }
-    incr repeated [repeat_far_stream $port_buffer $partition $pin_x [$bterm getName]]
+    incr repeated [repeat_far_stream $port_buffer $partition $pin_x [regsub -all {[][]} [$bterm getName] _]]
   }
   foreach iterm [$port_buffer getITerms] {
     set net [$iterm getNet]

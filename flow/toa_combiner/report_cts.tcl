@@ -13,6 +13,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+# The port budgets count from the register nearest the mean clock arrival, chosen when the constraints are
+# read. Read before the wires, they chose a spare flop that the routed spare tree puts 100 ps late.
+read_sdc $func_sdc
+
 # REPORTS
 source flow/toa_combiner/boundary.tcl
 report_stream_paths cts

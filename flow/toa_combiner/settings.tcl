@@ -169,7 +169,9 @@ foreach flavor $vt_flavors {
 # in one channel.
 # The spine is the only way up the die for the top's own logic, whose widest cut holds some 2,500 nets. At
 # its density width of 20 um the global route overflowed by some 126,000 gcell edges, and at the 32.6 um
-# that the width bound leaves by 11,700. At 40 um the top routed and met timing (run r38).
+# that the width bound leaves by 11,700 or more. At 40 um the logic gathered too densely for detailed
+# routing. At 44 um it routed, but the ECO left 23 pins over the slew limit at the spine's middle, where every
+# further repair broke detailed routing; at 48 um the top closed with margin (run r38).
 if {$shape eq "tall"} {
   unset fixed_spine
   set place_clock_pins 1
@@ -178,8 +180,7 @@ if {$shape eq "tall"} {
   set tall_orient {{R0 MY} {MX R180} {R0 MY} {MX R180}}
   set tall_pin_order {{0 4 1 5} {2 6 3 7}}                ;# estimator buses under each column from the west
   set macro_channel 6.0                                   ;# between the SRAM edges of rows 1 and 2, at most
-  set spine_min_width 40.0
+  set spine_min_width 48.0
   set row_channel 8.2                                     ;# the partitions' pins and their buffers need no more
-  set place_density 0.80
-  set spare_groups 55
+  set spare_groups 56
 }
