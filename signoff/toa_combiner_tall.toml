@@ -4,12 +4,14 @@ name = "toa_combiner_tall"
 patience = 3
 
 [files]
-synth = "build/toa_combiner_tall/synth/toa_combiner.v"
-def = "build/toa_combiner_tall/final.def"
-gds = "build/toa_combiner_tall/final.gds"
+synth = "build/$tall_build/synth/toa_combiner.v"
+def = "build/$tall_build/final.def"
+gds = "build/$tall_build/final.gds"
 
 [vars]
 power_corner = "SS"
+# -D tall_build=toa_combiner_tall_perturb times the layout built with the spine one site wider.
+tall_build = "toa_combiner_tall"
 
 # TALL DERIVATIVE
 # Revision 1's function in the tall outline: two columns of four partitions, the spine between them. The

@@ -177,7 +177,7 @@ TALL_CHECKS := TOP_LEVEL=$(TALL_LEVEL) CHECKS_DESIGN=designs/toa_combiner_eco1.j
 .PHONY: signoff-tall
 signoff-tall:
 	@test $(GRADE) = 1100 || { echo "signoff-tall: the derivative is built at GRADE=1100 only"; exit 1; }
-	$(MAKE) route abstract picture
+	$(MAKE) route abstract picture eco-sources
 	$(MAKE) top $(TALL_CHECKS)
 	status=0; \
 	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
@@ -186,3 +186,22 @@ signoff-tall:
 	signoff run signoff/$(TALL_LEVEL).toml || status=1; \
 	$(MAKE) -k checks check-outline $(TALL_CHECKS) || status=1; \
 	exit $$status
+
+# PERTURBED DERIVATIVE
+# The derivative built again with its spine one site wider and timed by sign-off's timing group, so that the
+# closure is seen to hold under a small change of placement.
+TALL_PERTURB := toa_combiner_tall_perturb
+
+.PHONY: perturb-tall
+perturb-tall:
+	$(MAKE) top TOP_LEVEL=$(TALL_LEVEL) TOP_BUILD=build/$(TALL_PERTURB) SPINE_EXTRA_SITES=1
+	signoff run signoff/$(TALL_LEVEL).toml -D tall_build=$(TALL_PERTURB) --only timing --out build/signoff/$(TALL_PERTURB)
+
+# DROP MAP
+# Static drop of the top's own cells at each rail from the level's sign-off run, the rails side by side,
+# red at the top's share of the limit (2.2% of 0.63 V).
+.PHONY: top-drop-map
+top-drop-map: $(TOP_BUILD)/drop_map.png
+
+$(TOP_BUILD)/drop_map.png: build/signoff/$(TOP_LEVEL)/ir/VDD.voltage.csv build/signoff/$(TOP_LEVEL)/ir/VSS.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py --voltage VDD $< --voltage VSS $(word 2,$^) --supply 0.63 --scale 2.2 --out $@
