@@ -10,7 +10,9 @@ instances in the memory map.
 The block comes in two speed grades, with ``clk_core`` at 1.1 GHz or at 1.2
 GHz in ``func``, and each grade has its own package (see `Speed grades`_).
 Release 1.4 is metal revision 1 of the top in both grades (see `Metal
-revision 1`_).
+revision 1`_). A derivative of revision 1's top for a tall, narrow slot,
+``toa_combiner_tall``, has its own outline, pins, bumps, clock figures and
+drop, all given in `Derivative`_ with its own runs (r38, r39).
 Unless a table gives both, the figures in these notes are those of the 1.1 GHz
 grade of release 1.4. The partition's figures come from the whole sign-off
 runs with ``--record`` on release 1.3's layouts (r33), and the top's from
@@ -1092,6 +1094,263 @@ The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
   simulates its own model, named in the sign-off configuration, and a
   gate-level simulation of the block should use that one.
 
+Derivative
+----------
+
+``toa_combiner_tall`` is a derivative of the top for a tall, narrow slot of
+the chip floorplan with the channel estimator to its south. It is revision 1
+of the top in the 1.1 GHz grade (module ``toa_combiner``, sub-word reads,
+``CONFIG.REVISION`` reading 1), synthesized and laid out anew from revision
+1's RTL. Its ports, their names, widths, clocks and budgets, the register map,
+the resets, the latency and the throughput are revision 1's, and so is
+everything in this note that the list at the end of this section does not
+name. It holds the eight released 1.1 GHz ``toa_chain`` partitions unchanged
+(the partition's DEF has the same MD5 as the released one), so the partition's
+views and figures are those of r33.
+
+The partitions stand in two columns of four rows with the spine between the
+columns. The west column holds chains 0, 1, 4 and 5 from the south, and the
+east column chains 2, 3, 6 and 7, so the two chains that the adder tree sums
+first face each other across one row channel (specification, Derivative).
+Figures of the floorplan and placement are from run r38, and those of closure
+and sign-off from run r39. The sign-off figures below come from a run of r39
+that left out the slack, electrical, corners, parasitics, DRC, LVS and
+antenna checks. Every check that it ran passed except the goals check, whose
+area goal is open, so the derivative is not signed off.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 265.302 x 443.340 um, 117,619 um2 (r38). The spine between the
+columns is 47.976 um wide, since it is the only way up the die for the top's
+own logic. Narrower spines overflowed the global route, failed detailed
+routing or, at 44 um, left pins over the slew limit that no repair could
+route (r38). The die therefore misses two bounds, and neither is relaxed:
+
+* the outline's goal of 110,000 um2, by 7,619 um2 (6.9%), which sign-off's
+  goals check reports as open (r39);
+* the width bound of 250 um, by 15.3 um, on which ``make check-outline``
+  fails (r38).
+
+.. list-table:: Outline of the derivative (r38)
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+   * - Partitions
+     - 107.568 x 104.220 um, columns at x = 2.160 and 157.704 um, rows at
+       y = 4.320, 116.640, 226.800 and 339.120 um
+   * - Spine
+     - 47.976 um, between the columns
+   * - Row channels 0-1 and 2-3
+     - 8.1 um, faced by the partitions' pin edges
+   * - Channel between rows 1 and 2
+     - 5.94 um, between the SRAM edges
+   * - West and south margins
+     - 2.16 and 4.32 um
+
+The pins keep the released top's edges and layers. Every wide interface is on
+the south edge on M7, in the channel estimator's order, and the clocks,
+resets, test and scan pins are on the west edge on M6. The table gives each
+group's span as pin centres in um from the die's south-west corner, read from
+the derivative's final DEF. The order of the pins inside each group is given
+in the interface (Pins of the tall derivative).
+
+.. list-table:: Pins of the derivative by group (r38)
+   :header-rows: 1
+   :widths: 46 10 8 36
+
+   * - Group
+     - Edge
+     - Layer
+     - Span
+   * - ``cir0_*``, ``cir4_*``, ``cir1_*``, ``cir5_*``, under the west column
+     - south
+     - M7
+     - x = 3.344 to 108.560
+   * - ``res_valid``, ``res_data[47:0]``, ``res_ready``
+     - south
+     - M7
+     - x = 110.928 to 127.504
+   * - AHB-Lite, ``ahb_hsel`` to ``ahb_hresp``
+     - south
+     - M7
+     - x = 127.824 to 156.560
+   * - ``cir2_*``, ``cir6_*``, ``cir3_*``, ``cir7_*``, under the east column
+     - south
+     - M7
+     - x = 158.928 to 264.080
+   * - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, ``scan_out``
+     - west
+     - M6
+     - y = 218.448 to 229.200
+   * - ``clk_core``, ``clk_fabric``
+     - west
+     - M6
+     - y = 223.504 and 224.144
+
+Each estimator bus takes about 26 um of the south edge, where the released
+top gives it about 52 um. The west pins stand at the channel between rows 1
+and 2, about the die's mid-height.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter at the middle of the west edge and run along the channel
+between rows 1 and 2 to a hub at the spine's middle (x = 133.716 um), where
+``clk_core`` splits into the partitions' tap and the delay run to the top's
+registers, as on the released top. The insertion delay below is sign-off's
+mean clock arrival at the top's own registers (the figures
+``clock_arrival_*``), the same in both modes. The port budgets count from it,
+so the chip's tree must take the derivative's own figures.
+
+.. list-table:: Insertion delay at the top's registers, sign-off's clocks check
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Derivative (r39)
+     - Revision 1's top (r36)
+   * - ``clk_core``
+     - SS
+     - 403.0 ps
+     - 399.1 ps
+   * -
+     - TT
+     - 301.5 ps
+     - 302.4 ps
+   * -
+     - FF
+     - 244.7 ps
+     - 247.5 ps
+   * - ``clk_fabric``
+     - SS
+     - 298.4 ps
+     - 298.9 ps
+   * -
+     - TT
+     - 227.2 ps
+     - 229.5 ps
+   * -
+     - FF
+     - 187.1 ps
+     - 189.0 ps
+
+The core clock comes 3.9 ps later at SS and 0.9 and 2.8 ps earlier at TT and
+FF, and the fabric clock 0.5 to 2.3 ps earlier. In ``func`` at SS the port
+registers' skew is 10.9 ps on ``clk_core`` (at most 45.5 ps) and 6.5 ps on
+``clk_fabric`` (at most 125 ps). Sign-off's skew over the top's own registers
+is 75.3 ps, and the worst clock-pin slew is 27.9 ps at TT against 60 ps
+(r39).
+
+Sign-off counts only the top's own registers. The flow's extraction of the
+finished layout (``make top-clock-report TOP_LEVEL=toa_combiner_tall``, r39,
+SS) also gives the partitions' side:
+
+* the eight partition clock pins arrive at 251.2 to 252.1 ps;
+* the top's 3,909 registers arrive at 426.8 ps on the mean, and the
+  partitions' registers at 428.1 to 429.0 ps, counted as their pin's arrival
+  plus the 176.9 ps that the partition's view gives from its pin;
+* all 24,853 core registers arrive at 428.2 ps on the mean, and the 1,508
+  fabric registers at 314.2 ps.
+
+The partitions' registers thus arrive within 2.2 ps of the top's own, where
+on the released top they arrive about 14 ps later (r30). Each partition clock
+pin has one ``BUFx4_ASAP7_75t_R`` balance buffer in the final netlist, where
+the released top has ``BUFx6f_ASAP7_75t_SL``. The flow's figures are
+estimates, and the port budgets count from sign-off's.
+
+Bumps and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's SRAMs stand along its edge away from its pins, so the
+derivative has four SRAM bands: at the south and north edges and on both
+sides of the channel between rows 1 and 2. Its bump list,
+``signoff/toa_combiner_tall.bumps.toml``, is written by the bump script from
+the derivative's grid, and the figures below are counted from it and from the
+script's log (r38).
+
+* The bumps stand in 17 rows and 11 columns, 187 in all. A row stands over
+  the middle of each SRAM band (y = 25.32, 199.86, 247.80 and 422.34 um), and
+  the rows between are spread evenly, 24.93 um apart between an outer and an
+  inner band and 23.97 um apart between the two inner bands. The columns are
+  24.93 um apart, from x = 7.2 to 256.8 um.
+* Neighbouring bumps alternate between the rails, 94 on ``VDD`` and 93 on
+  ``VSS``. Each rail repeats at 49.86 um along a row and at 47.94 to 49.87 um
+  along a column, within the 50 um pitch of the plan.
+* Each bump is a 16 um pad that feeds its rail at points 4 um apart along
+  every M9 strap of that rail under the pad, 1,196 points on ``VDD`` and
+  1,084 on ``VSS``.
+
+The shares of the 3% static drop per rail are the released ones, and the two
+levels' drops add. The table adds the partition's drop from its own sign-off
+run to the derivative's, rail by rail, as for the released top (see `Power
+feed and static drop`_). We added them from the two runs' reports, and ``make
+check-drop-sum`` was not run on the derivative.
+
+.. list-table:: Static drop of the derivative at SS, of 0.63 V (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Fed from
+   * - ``toa_chain`` (r33)
+     - 0.8%
+     - 0.247% (1.55 mV)
+     - 0.246% (1.55 mV)
+     - its 19 M6 supply pin shapes a rail
+   * - ``toa_combiner_tall`` (r39)
+     - 2.2%
+     - 1.357% (8.55 mV)
+     - 1.490% (9.39 mV)
+     - the bump points above
+   * - Sum per rail
+     - 3%
+     - 1.604%
+     - 1.736%
+     -
+
+The worst top point on ``VDD`` is the supply connection of ``u_chain_1``, and
+on ``VSS`` that of ``u_chain_2`` (r39). The derivative draws 350.85 mW at SS
+on the top's workload, with each partition at the 42.64 mW of its own run,
+so 9.73 mW is the top's own cells (r39, estimates). Revision 1's top draws
+349.99 mW, 8.87 mW of it its own (r36).
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against revision 1's top of the 1.1 GHz grade, the chip sees the following
+changes:
+
+* Outline: 265.302 x 443.340 um (117,619 um2) in place of 482.868 x 224.640
+  um (108,471 um2), with the partitions in two columns of four rows.
+* Pins: the same names, edges and layers, at the places in the table above.
+  The south groups span x = 3.344 to 264.080 um in place of 3.536 to 481.488
+  um, and the west pins y = 218.448 to 229.200 um in place of 109.136 to
+  119.888 um.
+* Bumps: 94 on ``VDD`` and 93 on ``VSS`` in 17 rows and 11 columns, in place
+  of 90 a rail in 9 rows and 20 columns, landing on the derivative's own M9
+  straps.
+* Insertion delay: ``clk_core`` 403.0 ps and ``clk_fabric`` 298.4 ps at SS,
+  in place of 399.1 and 298.9 ps, and the other corners as in the table
+  above.
+* Static drop: 1.604% on ``VDD`` and 1.736% on ``VSS`` over both levels, in
+  place of 1.766% and 1.812%.
+* Hand-off: ``make handoff TOP_LEVEL=toa_combiner_tall`` writes the package to
+  ``build/handoff_tall/``, from the derivative's build and sign-off run and
+  the released partition's. It holds the files of the base package under the
+  module names ``toa_chain`` and ``toa_combiner``, and no change or mask list,
+  since the derivative is a new layout and not a metal change. ``make
+  handoff-flat`` takes the same setting. No package of the derivative has
+  been written from r39's layout yet.
+* Misses: the die is over the outline's goal of 110,000 um2 by 6.9% and over
+  the width bound of 250 um by 15.3 um. Both stay open.
+* Later revisions: ``CONFIG.REVISION`` is part of the synthesized read logic,
+  so a later metal revision of the derivative sets it with spare gates, as
+  revision 1 did on the released top (specification, Derivative).
+
 What sign-off left unproven
 ---------------------------
 
@@ -1163,6 +1422,10 @@ Open items
   0.63 V at ``VDD`` with vectorless activity, against sign-off's 1.51% at SS
   with the workload's (r15). No later run records the report.
 * The top's die is 108,471 um2 against its goal of 108,500 um2.
+* The derivative's die is 117,619 um2 against its goal of 110,000 um2 and
+  265.302 um wide against its bound of 250 um (r38). Its sign-off run of r39
+  left out the timing, electrical, DRC and LVS checks, and no hand-off
+  package of it has been written (see `Derivative`_).
 * The top's tree now moves by at most 4 ps with one more site of spine, but
   that layout missed ``res_data[23]`` by 8.4 ps and the hold of
   ``scan_in[3]`` into ``u_chain_0`` by 5.0 ps at 1.2 GHz (r33). A change of
