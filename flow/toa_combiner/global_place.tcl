@@ -17,28 +17,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
-# SPINE DENSITY
-# The tall die's logic would gather in the spine's lower half, next to the result and AHB pins, too dense to
-# route. A partial blockage over the spine holds it to spine_density_cap, so that it fills the spine's
-# height. The detailed placer would take the blockage as full, so it goes once the cells are spread.
-set spine_blockage ""
-if {$spine_density_cap > 0} {
-  set block [ord::get_db_block]
-  set edges {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $chain_master} { lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
-  }
-  set edges [lsort -integer -unique $edges]
-  if {[llength $edges] != 4} { error "expected two columns of partitions, found edges at $edges" }
-  set die [$block getDieArea]
-  set spine_blockage [odb::dbBlockage_create $block [lindex $edges 1] [$die yMin] [lindex $edges 2] [$die yMax]]
-  $spine_blockage setMaxDensity $spine_density_cap
-  puts "spine: placement density held to $spine_density_cap% between [expr {[lindex $edges 1] / 1000.0}] and [expr {[lindex $edges 2] / 1000.0}] um"
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
-if {$spine_blockage ne ""} { odb::dbBlockage_destroy $spine_blockage }
 
 # SCAN CHAINS
 # The top's flops are stitched by clock, three chains on the core clock and one on the fabric clock,

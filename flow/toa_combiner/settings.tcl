@@ -98,7 +98,6 @@ set spare_distance 22.0              ;# from any point of the rows to a spare of
 
 # PLACEMENT
 set place_density 0.65
-set spine_density_cap 0               ;# percent of the spine that global placement may fill, 0 for no cap
 set place_clock_pins 0                ;# 1: time placement with the partitions' clock pins where the tree puts them
 set place_pin_early -201.0            ;# partition clock pins against the registers' mean, released top (flow's extraction)
 set place_pin_late -167.6
