@@ -364,12 +364,12 @@ r40 the DRC windows and r41 the release.
    * - T2
      - The plan named the command, power and scan paths as the ones that the outline lengthens, and they keep 600, 700 and 92 ps. The binding paths are the estimator inputs (``cir0_valid`` +49.4 ps, ``cir1_valid`` +51.0 ps over about 171 um today). With every bus on the south edge the far pair of rows is at least 329 um away, 208 um of it over abutting rows where no repeater stands (about 37 ps of wire), and a clock hub on the first channel puts the far partitions' clock pins 290 um away (about 4 ps more derate). That leaves about zero slack.
      - serious
-     - Followed in part. The far rows' estimator paths are named, each far bus takes a ``BUFx12f`` repeater in the row 0-1 channel and one in the 5.94 um channel between the facing SRAM edges of rows 1 and 2, and the clock hub stands in the spine at the die's mid-height, within 190 um of every partition clock pin. We departed from the fix's chain-to-row assignment (far rows for chains 0, 4, 3 and 7, whose buses stand over their pins): it put the partners of every first pair of the adder tree 230 um apart, and the pair sums missed by up to 135 ps at placement. The far rows hold chains 4 to 7, so the pairs face each other across one channel. The buses of chains 4 and 7 stand over their pins, and those of chains 5 and 6 jog some 55 um.
+     - Followed in part. The far rows' estimator paths are named, each far bus takes a ``BUFx12f`` repeater in the row 0-1 channel and one in the 5.94 um channel between the facing SRAM edges of rows 1 and 2, and the clock hub stands in the spine at the die's mid-height, within 194 um of every partition clock pin. We departed from the fix's chain-to-row assignment (far rows for chains 0, 4, 3 and 7, whose buses stand over their pins): it put the partners of every first pair of the adder tree 230 um apart, and the pair sums missed by up to 135 ps at placement. The far rows hold chains 4 to 7, so the pairs face each other across one channel. The buses of chains 4 and 7 stand over their pins, and those of chains 5 and 6 jog some 55 um.
      - Placed timing of every ``cir4`` to ``cir7`` path (r38), their signed-off timing (r39), the clock tree's figures in r39
    * - T3
      - The released grades fix the spine at 38.448 um. Kept, the derivative is 255.7 um wide and 113,800 um2, over its width bound and its area goal. Sized at 35% alone, the spine (19.44 um after rounding) clears the 136 result and AHB pins under it by only 0.03 um.
      - moderate
-     - The spine is the largest of the density width, the floor and the pin row, and the derivative does not keep the fixed spine. The floor then rose to 40 um for routing, since narrower spines overflowed the global route (r38). The die is 257.31 x 443.34 um, 114,076 um2, which misses the area goal of 110,000 um2 by 3.7% and the width bound of 250 um by 7.31 um. Both misses stay open.
+     - The spine is the largest of the density width, the floor and the pin row, and the derivative does not keep the fixed spine. The floor then rose to 48 um for routing. Spines up to 32.6 um overflowed the global route, at 40 um the logic packed too densely for detailed routing (16,608 violations), and at 44 um the ECO stage left 23 pins over the slew limit that no repair could route (r38). The die is 265.302 x 443.34 um, 117,619 um2, which misses the area goal of 110,000 um2 by 6.9% and the width bound of 250 um by 15.3 um. Both misses stay open.
      - ``make check-outline`` (width, pin row), sign-off's goal on ``die_area_um2`` (r39)
 
 .. list-table::
@@ -382,7 +382,7 @@ r40 the DRC windows and r41 the release.
      - Covered by
    * - D1
      - The derivative is written into the specification before it is closed.
-     - The specification's Derivative section derives the outline (spine from its three terms and the floor's reason, each channel with its reason, the die), gives the chain-to-row assignment and its reason, the pin plan, the grid and bumps for the four SRAM bands, the clock trunk and hub, and how a later metal revision changes ``CONFIG.REVISION``. The interface gives the derivative's pin map. The flow's TALL DERIVATIVE settings came first (commit daa7070), and the section was written from them ahead of closure.
+     - The specification's Derivative section derives the outline (spine from its three terms and the floor's reason, each channel with its reason, the die), gives the chain-to-row assignment and its reason, the pin plan, the grid and bumps for the four SRAM bands, the clock trunk and hub, and how a later metal revision changes ``CONFIG.REVISION``. The interface gives the derivative's pin map. The flow's TALL DERIVATIVE settings came first (commit daa7070), and the section was written from them ahead of closure, then brought to the closed layout's 48 um spine and die.
      - The specification's Derivative section, the interface's pins of the tall derivative
    * - D2
      - The floorplan and placement are judged before routing.

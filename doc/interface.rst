@@ -150,8 +150,8 @@ Pins of the tall derivative
 ``toa_combiner_tall`` has the ports of the top above, with the same names,
 widths, clocks and functions, and revision 1's register interface. Only the
 places of its pins differ. The table gives each group's edge, layer and span
-as pin centres in um from the die's south-west corner, on a die of 257.31 x
-443.34 um, read from the placed layout of run r38. South pins stand two M7
+as pin centres in um from the die's south-west corner, on a die of 265.302 x
+443.34 um, read from the final layout of run r39. South pins stand two M7
 tracks (0.128 um) apart or more, and west pins two M6 tracks apart.
 
 .. list-table::
@@ -181,27 +181,27 @@ tracks (0.128 um) apart or more, and west pins two M6 tracks apart.
    * - ``res_valid``, ``res_data[47:0]``, ``res_ready``
      - south
      - M7
-     - x = 110.864 to 124.560
+     - x = 110.928 to 127.504
    * - AHB-Lite, ``ahb_hsel`` to ``ahb_hresp``
      - south
      - M7
-     - x = 124.816 to 148.624
+     - x = 127.824 to 156.560
    * - ``cir2_*``
      - south
      - M7
-     - x = 150.928 to 176.912
+     - x = 158.928 to 184.912
    * - ``cir6_*``
      - south
      - M7
-     - x = 177.360 to 203.344
+     - x = 185.296 to 211.344
    * - ``cir3_*``
      - south
      - M7
-     - x = 203.728 to 229.712
+     - x = 211.728 to 237.712
    * - ``cir7_*``
      - south
      - M7
-     - x = 230.096 to 256.080
+     - x = 238.096 to 264.080
    * - ``scan_in[33:0]``
      - west
      - M6

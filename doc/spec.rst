@@ -956,7 +956,7 @@ spine is rounded down to whole sites of 0.054 um and widened by one.
   edges and the south margin, 4 x 104.22 + 2 x 8.1 + 5.94 + 4.32 =
   443.34 um.
 * Width: the west margin, two partitions and the spine, 2.16 + 2 x 107.568 +
-  40.014 = 257.31 um.
+  48.006 = 265.302 um.
 
 The floorplan takes the spine's width as the largest of three terms:
 
@@ -964,49 +964,72 @@ The floorplan takes the spine's width as the largest of three terms:
   derivative's height, 19.458 um
 * the row of 136 result and AHB pins under the spine, two M7 tracks apart with
   1 um free at each end, 19.408 um
-* the floor, ``spine_min_width``, which the derivative sets to 40 um
+* the floor, ``spine_min_width``, which the derivative sets to 48 um
+
+The floor is the largest, and the spine comes to 48.006 um after rounding.
 
 In this outline the spine is the only way up the die for the top's own logic,
-between the south pins, the row channels and the far rows. Its widest cut
-holds about 2,500 nets. On the released top the widest cut holds 2,478 nets,
-but they pass through some 50 um of spine and column channels together. The
-placement trials of r38 routed the derivative globally at five spine widths:
+between the south pins, the row channels and the far rows. Its cuts hold up to
+2,639 nets. On the released top the widest cut holds 2,478 nets, but they pass
+through some 50 um of spine and column channels together. The trials of r38
+laid out the derivative at seven spine widths. Each was judged on a global
+route of its placed database and, where it got that far, on the route and ECO
+stages:
 
 .. list-table::
    :header-rows: 1
 
    * - Spine
-     - Global-route overflow (gcell edges)
-     - Why this width was tried
+     - Trial
+     - Outcome
    * - 20 um
-     - about 126,000
-     - The released floor of 20 um, just over the density width
+     - The released floor, just over the density width, with the first
+       chain-to-row assignment and an 11.88 um middle channel
+     - 125,864 gcell edges of overflow at the route stage. The logic's cut
+       needs twice the spine's vertical tracks
    * - 26.4 um
-     - 50,000 to 78,000 at placement densities 0.45 to 0.95, and 202,000 with a
-       region for the coefficient registers
-     - The widest that kept the area goal with the channels of that trial
+     - The widest that kept the area goal, placement densities 0.45 to 0.95
+     - Overflow of 58,605 to 78,529, and 202,089 with the coefficient
+       registers held in the spine's upper end
    * - 32.6 um
-     - 11,700 to 14,000
-     - The widest within the width bound, with the 5.94 um channel
+     - The widest within the width bound, with 5.94 um channels, densities
+       0.65 and 0.8 and stronger cell inflation for routability
+     - Overflow of 11,716 to 28,414
    * - 38 um
-     - 3 at placement
-     - Too dense for the detailed router
+     - The present chain-to-row assignment and 8.1 um row channels, density 0.8
+     - Overflow of 1, with the logic packed at 68 to 70% into the spine beside
+       rows 0 and 1
    * - 40 um
-     - chosen
-     - Its routing is judged by the closure run (r39)
+     - The same at density 0.8, then densities 0.65 to 0.75 or a partial
+       blockage that held the spine to 45 or 55%
+     - At 0.8 no overflow, but detailed routing left 16,608 violations.
+       Spread over the spine's height, the logic took 1,588 hold buffers near
+       the middle. The route stage refused these layouts (3,973 to 4,300 nets
+       across 4,646 tracks beside row 1), and detailed routing left 10,444
+       violations
+   * - 44 um
+     - Density 0.65
+     - Routed with no violation and met timing, but the ECO stage left 23 pins
+       near the spine's middle over the slew limit (up to 0.60 ns against
+       0.32 ns). Every further repair there left detailed routing with 1,583
+       to 8,310 violations
+   * - 48 um
+     - Density 0.65
+     - Routed with no violation, no pin over its slew limit after the ECO
+       stage, and the flow's final setup at +43.0 ps
 
-The floor is therefore 40 um, set by routing. The die is 257.31 x 443.34 um,
-114,076 um2. This misses the derivative's area goal of 110,000 um2 by 3.7% and
-the width bound of 250 um by 7.31 um. Neither bound is relaxed, and both
-misses stay open.
+The floor is therefore 48 um, the narrowest spine of the trials that routed
+and kept every pin within its slew limit. No width between 44 and 48 um was
+tried. The die is 265.302 x 443.34 um, 117,619 um2. This misses the
+derivative's area goal of 110,000 um2 by 6.9% and the width bound of 250 um
+by 15.3 um. Neither bound is relaxed, and both misses stay open.
 
+Placement keeps the released density of 0.65, with no blockage over the spine.
 Global placement tends to gather the spine's logic in its lower half, next to
-the result and AHB pins, where it is too dense to route. A partial placement
-blockage over the whole spine caps the density there at ``spine_density_cap``
-percent, so that the logic spreads over the spine's height. The detailed
-placer would treat the blockage as full, so it is removed once the cells are
-spread. The cap's value for the derivative is set in the TALL DERIVATIVE
-block with the closure run (r39), and 0 turns the blockage off.
+the result and AHB pins. At density 0.8 this packed the spine beside rows 0
+and 1 too densely for detailed routing, and spreading the logic over the
+spine's height with lower densities or a partial blockage did not route either
+(the 40 um trials above). At 48 um the released density routes.
 
 .. list-table::
    :header-rows: 1
@@ -1021,8 +1044,8 @@ block with the closure run (r39), and 0 turns the blockage off.
      - 5.94 um
      - Between the SRAM edges. It holds the second repeater of each far-row estimator bus, both clock trunks, and the west pins at the die's mid-height
    * - Spine
-     - 40.014 um
-     - The routing floor, over the density width and the pin row
+     - 48.006 um
+     - The routing floor, over the density width and the pin row. It is 47.976 um between the placed partitions (see `Chains by row`_)
    * - West margin
      - 2.16 um
      - Room for the west pins
@@ -1030,7 +1053,7 @@ block with the closure run (r39), and 0 turns the blockage off.
      - 4.32 um
      - Rows for the buffers of the south pins
    * - Die
-     - 257.31 x 443.34 um
+     - 265.302 x 443.34 um
      - West margin, two partitions and the spine across; the south margin, four rows and three channels up
 
 Chains by row
@@ -1042,13 +1065,21 @@ Rows 2 and 3 repeat the pattern, so rows 1 and 2 face each other with their
 SRAM edges. The east column is mirrored (MY, R180), so the command and power
 pins of every partition face the spine.
 
+The floorplan sets the east column at x = 157.734 um, and placing the
+partitions moves it 0.030 um west so that their M5 pins stand on the top's M5
+tracks. The layout (final DEF) therefore has the east column at 157.704 um, a
+spine of 47.976 um between the partitions' edges and 0.030 um free east of
+the column. The south pins are placed from the floorplan's figure, so the
+pins under the spine end 1.144 um and those under the east column start
+1.224 um from the east partitions' west edge.
+
 .. list-table::
    :header-rows: 1
 
    * - Row
      - y
      - West column, x = 2.16 um
-     - East column, x = 149.742 um
+     - East column, x = 157.704 um
    * - 0
      - 4.32 um
      - chain 0, R0
@@ -1130,14 +1161,14 @@ Clock
 
 The clock tree stage builds the trunks as on the released top, but along the
 channel between rows 1 and 2. Each clock's trunk runs east from its west pin
-to the hub at the spine's middle (x = 129.732 um, and y = 223.5 um for
+to the hub at the spine's middle (x = 133.716 um, and y = 223.5 um for
 ``clk_core``, about the die's mid-height), with at most 125 um of wire between
 two of its buffers. At the hub ``clk_core`` splits into the partitions' tap,
 the delay run to the top's registers and the spare flops' tap, and
 ``clk_fabric`` passes its own delay run, as described in `Sizes and
 margins`_. Every partition's
-clock pin lies within 190 um (Manhattan) of the hub, where a hub in the first
-row channel would leave the far rows' pins about 290 um away. The insertion
+clock pin lies within 194 um (Manhattan) of the hub, where a hub in the first
+row channel would leave the far rows' pins some 300 um away. The insertion
 delays are measured at sign-off (r39) and published in the integration note.
 
 Power grid and bumps
@@ -1155,7 +1186,7 @@ sides of the channel between rows 1 and 2. A bump row stands over the middle
 of each band (y = 25.32, 199.86, 247.8 and 422.34 um). Between neighbouring
 bands the rows are spread evenly, at most 25 um apart, which gives 17 rows
 (24.93 um apart between the outer and inner bands, 23.97 um between the inner
-two). Eleven columns stand 24.13 um apart. Neighbouring bumps alternate
+two). Eleven columns stand 24.93 um apart. Neighbouring bumps alternate
 between the rails, 94 on ``VDD`` and 93 on ``VSS``, each a 16 um pad on the M9
 straps. These are the bump script's figures on the r38 floorplan.
 
@@ -1168,7 +1199,7 @@ revision 1's tops, and no bit can be set or cleared by re-tying one input. A
 later metal revision of the derivative changes the field with spare gates, as
 revision 1 did (see `Metal revision 1`_): one AO22 beside each bit's output
 buffer, fed by a decode of ``CONFIG`` in the data phase, from the spare groups
-nearest the slave. The derivative carries 55 spare groups of the kinds in
+nearest the slave. The derivative carries 56 spare groups of the kinds in
 `Spare cells`_. Such a revision sets the field to its own number and has a
 sign-off level of its own, with a frozen check against the derivative's
 routed top.
