@@ -406,7 +406,7 @@ r40 the DRC windows and r41 the release.
      - ``make drc-windows`` on the derivative, r40
    * - D7
      - Hand-off of the derivative.
-     - ``make handoff TOP_LEVEL=toa_combiner_tall`` writes its package, ``make handoff-flat`` holds the partition's views to flat timing in it, and the integration note's Derivative section gives the chip its outline, pins, clocks and drop. The package's rules take only the grade's base and revision 1 tops so far, and refuse the derivative until they are extended.
+     - ``make handoff TOP_LEVEL=toa_combiner_tall`` writes its package, ``make handoff-flat`` holds the partition's views to flat timing in it, and the integration note's Derivative section gives the chip its outline, pins, clocks and drop. The package's rules take the derivative at 1.1 GHz and write it to ``build/handoff_tall`` with the base package's files and no change or mask list, since the derivative is a new layout.
      - ``make handoff``, ``make handoff-flat``, the integration note's Derivative section, r41
    * - D8
      - The integration note's figures are those of the current release.
