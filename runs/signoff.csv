@@ -81,3 +81,17 @@ toa_combiner_eco1,setup_slack_ns,0.063656
 toa_combiner_eco1,synth_cells,20332
 toa_combiner_eco1,timed_endpoints,23404
 toa_combiner_eco1,wire_length_um,482851
+toa_combiner_tall,bench_measurement_cycles,2374
+toa_combiner_tall,cell_area_um2,4523.07
+toa_combiner_tall,core_area_um2,117547
+toa_combiner_tall,die_area_um2,117619
+toa_combiner_tall,excepted_endpoints,3024
+toa_combiner_tall,exceptions,14
+toa_combiner_tall,hold_slack_ns,0.014795
+toa_combiner_tall,max_delays_ns,10.909
+toa_combiner_tall,period_ns,0.909
+toa_combiner_tall,power_mw,350.846
+toa_combiner_tall,setup_slack_ns,0.049496
+toa_combiner_tall,synth_cells,20332
+toa_combiner_tall,timed_endpoints,23416
+toa_combiner_tall,wire_length_um,630597
