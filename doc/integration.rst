@@ -1343,8 +1343,9 @@ changes:
   the released partition's. It holds the files of the base package under the
   module names ``toa_chain`` and ``toa_combiner``, and no change or mask list,
   since the derivative is a new layout and not a metal change. ``make
-  handoff-flat`` takes the same setting. No package of the derivative has
-  been written from r39's layout yet.
+  handoff-flat`` takes the same setting. The package of r39's layout (r41)
+  holds 243 files; its partition views agree with the top's timing within
+  1.9 ps in both modes and with flat timing within 3.3 ps, against 5 ps.
 * Misses: the die is over the outline's goal of 110,000 um2 by 6.9% and over
   the width bound of 250 um by 15.3 um. Both stay open.
 * Later revisions: ``CONFIG.REVISION`` is part of the synthesized read logic,

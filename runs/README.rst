@@ -428,6 +428,50 @@ by ``make runs-pictures``.
      -
      -
      - 1771bff
+   * - r38
+     - tall derivative
+     - floorplan and placement: spine trials from 20 to 48 um, chain-to-row assignment, placement timed with the partitions' clock pins at the tree's arrival, estimator paths placed and after the tree
+     - +23.2 (placed)
+     - 0
+     -
+     - 0 (placed, 48 um)
+     -
+     - 117,619 die
+     - 30,806 (top)
+     - daa7070 to 114a6d2
+   * - r39
+     - tall derivative
+     - closure and sign-off: clock tree, hold, route, ECO; sign-off of the derivative with --record; perturbed build one spine site wider
+     - +49.5, perturbed +20.3
+     - 0
+     - +14.8, perturbed +14.5
+     - 0
+     - 0 judged (default draw)
+     - 117,619 die (goal open)
+     - 30,806 (top), 200,230 (all)
+     - 114a6d2 to f4d01c9
+   * - r40
+     - tall derivative
+     - DRC: sign-off's default draw and the stand-in on the never-drawn windows
+     -
+     -
+     -
+     -
+     - see r40
+     -
+     -
+     - see r40
+   * - r41
+     - partition and tall derivative
+     - release 1.5: clean clone, make signoff-tall, --release, released layouts' checksums, hand-off
+     - see r41
+     - 0
+     - see r41
+     - 0
+     - 0 judged
+     - 11,211 and 117,619 die
+     - 200,230
+     - f4d01c9
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -475,3 +519,7 @@ Records
    r35_drc_revision_1
    r36_release_1_4
    r37_top_view_shift_hold
+   r38_tall_floorplan
+   r39_tall_signoff
+   r40_tall_drc
+   r41_release_1_5
