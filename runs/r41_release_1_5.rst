@@ -1,5 +1,5 @@
 r41 Release 1.5: the tall derivative from a clean clone
-======================================================
+=======================================================
 
 Release 1.5 adds the tall derivative ``toa_combiner_tall`` (r38, r39). This
 run rebuilds it and the released partition from a clean clone with an empty
