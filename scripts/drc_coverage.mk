@@ -13,6 +13,19 @@ TOP_BUILD ?= build/$(TOP_LEVEL)
 
 DRC_DRAWS := build/drc_draws$(GRADE_SUFFIX)
 DRC_CORES := 4
+
+# TALL DERIVATIVE
+# The derivative's only draw is sign-off's run of it, the recorded run once it has a report and the working
+# run until then. Its partition is the released 1.1 GHz one, read by that partition's sign-off run. Tables,
+# clips and the stand-in's reports go to a folder of their own.
+ifeq ($(TOP_LEVEL),toa_combiner_tall)
+DRC_DRAWS := build/drc_draws_tall
+DRC_CHAIN_SEEDS ?=
+DRC_TOP_SEEDS ?=
+DRC_SIGNOFF_toa_combiner_tall := $(if $(wildcard build/signoff/toa_combiner_tall/report.json),build/signoff/toa_combiner_tall,build/signoff_tall_work)
+DRC_JOBS ?= 6
+endif
+
 DRC_CHAIN_SEEDS ?= default 11 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115
 DRC_TOP_SEEDS ?= 101 102 103 104 105 106 107 108 default 11
 DRC_LAYOUTS := $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
@@ -22,9 +35,10 @@ DRC_CHAIN_DRAWS := $(foreach seed,$(DRC_CHAIN_SEEDS),$(call drc_draw,$(CHAIN_LEV
 DRC_TOP_DRAWS := $(foreach seed,$(DRC_TOP_SEEDS),$(call drc_draw,$(TOP_LEVEL),$(seed)))
 
 # Finished draws of a level. Sign-off's own run of the level is its default draw, unless that draw ran apart.
+drc_signoff = $(or $(DRC_SIGNOFF_$(1)),build/signoff/$(1))
 drc_runs = $(patsubst %/report.json,%,$(wildcard $(2)) \
-  $(if $(wildcard $(DRC_DRAWS)/$(1)_default/report.json),,$(wildcard build/signoff/$(1)/report.json)))
-drc_default = $(if $(wildcard $(DRC_DRAWS)/$(1)_default/report.json),$(1)_default,$(1))
+  $(if $(wildcard $(DRC_DRAWS)/$(1)_default/report.json),,$(wildcard $(call drc_signoff,$(1))/report.json)))
+drc_default = $(if $(wildcard $(DRC_DRAWS)/$(1)_default/report.json),$(1)_default,$(notdir $(call drc_signoff,$(1))))
 
 # Top draws go first, so that with two at a time the long ones run beside the partition's.
 .PHONY: drc-draws drc-review drc-coverage drc-coverage-case drc-layouts
@@ -89,7 +103,15 @@ drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --deck $(DRC_DECK) --jobs $(D
 drc_stand_in = $(drc_windows) --gds $(2)/final.gds --top $(3) --coverage $(DRC_DRAWS)/$(1)_coverage.csv \
   $(if $(4),--sample $(4) --out $(DRC_STAND_IN)/$(1)_sample,--out $(DRC_STAND_IN)/$(1)_never_drawn)
 
-.PHONY: drc-windows drc-windows-case
+.PHONY: drc-windows drc-windows-case drc-windows-tall-case
+ifeq ($(TOP_LEVEL),toa_combiner_tall)
+drc-windows: drc-coverage
+	@$(call drc_released_partition,scripts/released_layouts.md5,$(CHAIN_BUILD)) || exit 1; \
+	status=0; \
+	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner,$(call drc_default,$(TOP_LEVEL))) --every 3 || status=1; \
+	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner) || status=1; \
+	exit $$status
+else
 drc-windows: drc-coverage
 	@status=0; \
 	$(call drc_stand_in,$(CHAIN_LEVEL),$(CHAIN_BUILD),toa_chain,$(call drc_default,$(CHAIN_LEVEL))) || status=1; \
@@ -97,6 +119,36 @@ drc-windows: drc-coverage
 	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner,$(call drc_default,$(TOP_LEVEL))) --every 3 || status=1; \
 	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner) || status=1; \
 	exit $$status
+endif
+
+# The derivative's partition windows are not run again. The stand-in passed every window of release 1.3's
+# partition at the partition's own level (run r32), so the partition's DEF and GDS must still carry the
+# released checksums, each found in the given list.
+drc_released_partition = status=0; \
+  for file in $(2)/final.def $(2)/final.gds; do \
+    awk -v path=$$file '$$2 == path' $(1) | md5sum --check --strict || status=1; \
+  done; \
+  if [ $$status -eq 0 ]; then \
+    echo "drc-windows: $(notdir $(2)) is the released partition, whose windows are not run again"; \
+  else \
+    echo "drc-windows: FAIL $(notdir $(2)) is not the released partition of $(1)"; false; \
+  fi
+
+# The bad input lists the 1.1 GHz partition's GDS with the released 1.2 GHz partition's checksum. The case
+# writes into the derivative's folder at any TOP_LEVEL and GRADE.
+DRC_TALL_CASES := build/drc_draws_tall/cases
+
+drc-windows-tall-case:
+	@mkdir -p $(DRC_TALL_CASES)
+	@if { $(call drc_released_partition,tests/cases/drc_windows_tall/partition.md5,build/toa_chain); } \
+	    > $(DRC_TALL_CASES)/partition.log 2>&1; then \
+	  cat $(DRC_TALL_CASES)/partition.log; echo "drc-windows passed a partition GDS of another checksum"; exit 1; \
+	elif grep -q '^build/toa_chain/final.gds: FAILED$$' $(DRC_TALL_CASES)/partition.log \
+	    && grep -q '^drc-windows: FAIL toa_chain is not the released partition' $(DRC_TALL_CASES)/partition.log; then \
+	  echo "drc-windows refuses a partition GDS of another checksum: $$(grep FAILED $(DRC_TALL_CASES)/partition.log)"; \
+	else \
+	  cat $(DRC_TALL_CASES)/partition.log; echo "drc-windows failed on the partition check without its verdict"; exit 1; \
+	fi
 
 # The check must refuse a layout with a 5 nm wide M2 wire in the partition, once in the partition's own
 # window c06r03 and once in the top's window c31r03, over the instance u_chain_2. In the partition the plant
