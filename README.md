@@ -13,6 +13,57 @@ release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 
 ![Routed top of revision 1 with its eight partitions](runs/toa_combiner_eco1_routed.png)
 
+## Release 1.5: the tall derivative
+
+The tall derivative `toa_combiner_tall` is the same block, with revision 1's
+function, for a tall and narrow slot in the chip floorplan: the eight
+released 1.1 GHz partitions, byte for byte, in two columns of four rows with
+the spine between the columns (the specification's Derivative section). Its
+floorplan, pins, power grid and bumps, clock trunk, scan, spares, closure and
+sign-off are its own; rows 0 and 1 hold chains 0 to 3 and rows 2 and 3 chains
+4 to 7, so that the adder tree's pairs meet in one channel, and every bus to
+a far row takes a repeater in each channel that it crosses. The released
+levels of both grades still build byte for byte (`make released-layouts`).
+
+![Routed tall derivative](runs/toa_combiner_tall_routed.png)
+
+The derivative misses its outline: the spine had to be 48 um wide for the
+top's own logic to route, so the die is 265.302 x 443.340 um, 117,619 um2
+against the goal of 110,000 um2 and 15.3 um over the 250 um width bound. The
+spine is the only path up the die for that logic, and narrower spines
+overflowed or left the router or the slew limit unmet (r38). Both misses are
+in `signoff/pending`. Everything else closed.
+
+| Target | Required | Released 1.1 GHz top, revision 1 (r34, r36, 768acc3) | Tall derivative (r39, f4d01c9) |
+|---|---|---|---|
+| Outline | die at most 110,000 um2; at most 250 um wide | 482.868 x 224.640 um, 108,471 um2 (goal 108,500) | 265.302 x 443.340 um, 117,619 um2: **open** (6.9% over); 265.3 um wide: **open** |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27.3 ps | 0.909 ns | top +63.7 ps, flat +24.3 ps | top +49.5 ps, flat +24.2 ps |
+| Hold at FF and SS, both modes | met | top +12.1 ps, flat +12.1 ps | top +14.8 ps, flat +14.6 ps |
+| Estimator paths to the far rows | met | (no far rows) | worst `cir5_valid` +51.9 ps at SS (sign-off); placed and after the tree in r38 |
+| `clk_core` insertion delay at SS | published | 399.1 ps | 403.0 ps |
+| Perturbed build (spine one site wider) | timing met | | sign-off's timing group PASS, setup +20.3 ps, hold +14.5 ps (r39) |
+| Throughput, latency | 2,400 cycles; 13 edges | 2,374; 13 | 2,374; 13 on all 16 chain segments |
+| SLVT share over all levels | at most 28% | 11.08% of 198,552 cells | 10.90% of 200,230 cells |
+| Static drop per rail at SS, both levels, of 0.63 V | 3% (top 2.2%) | VSS 1.812% | VSS 1.736% (top 1.490%), VDD 1.604% |
+| Power at SS on the workload | none stated | 349.99 mW | 350.85 mW |
+| Plain channels, layers | 12 um; M1 to M7 | 11.88 um; M1 to M7 | 8.1 um; M1 to M7 |
+| Spare cells | every kind within 22 um | 20.7 um | 20.7 um, 56 groups |
+| Scan shift | every chain | 36 chains, 26,291 flops | 36 chains, 26,297 flops |
+| DRC | no judged marker | draws and stand-in pass (r35) | sign-off's default draw passes (243 of 1,215 windows); the stand-in agrees on 81 drawn windows, its run on the 976 never-drawn ones had no verdict yet (r40) |
+| Sign-off | SIGNOFF PASS | PASS (r36) | partition SIGNOFF PASS; derivative SIGNOFF OPEN, 28 checks passed, the area goal open (r39, r41) |
+
+The figures of the derivative come from the working build's sign-off run
+with `--record` (r39) and from `make signoff-tall` on a clean clone of
+f4d01c9 with an empty build folder at eight threads (r41), whose layouts
+equal the working build's by MD5 (DEF 9e3e7dd9..., GDS 426a56a4...). In
+that clone the partition gave SIGNOFF PASS, every project check passed on the
+derivative but the outline check (width), and the derivative's run failed
+only on `record`, since the level had no recorded row yet; once the rows
+were committed the same clone ran the derivative with `--release`
+(28 checks passed and the recorded figures compared equal; SIGNOFF FAIL
+under the release bars on the open area goal alone). `make released-layouts` passed all twelve released files in
+the same clone. The perturbed build is `make perturb-tall`.
+
 ## Release 1.4: metal revision 1
 
 Release 1.4 is revision 1 of the top in both speed grades: sub-word reads
@@ -97,6 +148,37 @@ with 100% of lines and 99.1% of branches covered and its mutants passing at
 the release draw (survivors 7, 29 and 97 as in release 1.3).
 
 ## What is closed and what is open
+
+The tall derivative is closed but for its outline: every sign-off check but
+the area goal passes, and every project check but the width bound (r39,
+r41). Items that stay open for it:
+
+- The die is 117,619 um2 against the goal of 110,000 um2 and 265.3 um wide
+  against 250 um (`signoff/pending`, rows `toa_combiner_tall:goals:die_area_um2`
+  and `outline-width`). The spine is 48 um, the narrowest of the trials that
+  routed with every slew limit met (r38); spines between 44 and 48 um were
+  not tried.
+- `--release` cannot pass while the area goal is open (r41).
+- DRC: sign-off's draw reached 243 of the derivative's 1,215 windows and
+  passed them. The stand-in agreed with it on 81 of them, and its run on the
+  976 never-drawn windows had not finished when this release landed, so
+  those windows are unjudged (r40, `signoff/pending`).
+- The hand-off package (243 files, views within 1.9 ps and flat within
+  3.3 ps) was written from the clean clone's first sign-off run of the
+  derivative, whose verdict was FAIL on `record` alone; the record run of the
+  same layout later gave OPEN, and the package was not written again (r41).
+- The plan's review asked for the far rows to go to the chains whose buses
+  stand over their pins (T2). The far rows hold chains 4 to 7 instead, so
+  that the adder tree's pairs meet; chains 5 and 6 jog about 55 um, and every
+  estimator path passes (worst +51.9 ps).
+- The flow's own timing reports after the tree read the far rows' estimator
+  paths up to 120 ps pessimistic, since the stage scripts read the
+  constraints before the wires and take a late spare flop as the budgets'
+  reference; the stage scripts keep their released order so that the
+  released layouts stay as they are (r38). Sign-off's timer is not affected.
+- The perturbed build passes sign-off's timing group, but its worst path
+  moved from the detector to the adder tree and lost 29 ps, so a change of
+  the derivative's placement needs its own sign-off (r39).
 
 Revision 1 is signed off in both grades: SIGNOFF PASS at the partition, the
 base top and the ECO'd top from clean clones (the base tops on a second run
@@ -187,6 +269,16 @@ layout, simulation and equivalence tools named in
   builds, sign-off runs and checks go to folders of their own
   (`build/toa_chain_1200`, `build/signoff/toa_combiner_1200`,
   `build/checks_1200`).
+- `make signoff-tall` rebuilds the partition and the tall derivative
+  (`TOP_LEVEL=toa_combiner_tall`, 1.1 GHz only) to GDS, runs the sign-off
+  command on both and the project's own checks on the derivative, the
+  outline check (`make check-outline`) among them. `make perturb-tall` builds
+  the derivative with its spine one site wider and times it by sign-off's
+  timing group, `make top-drop-map TOP_LEVEL=toa_combiner_tall` draws its
+  drop map, and `make handoff TOP_LEVEL=toa_combiner_tall` writes its package
+  to `build/handoff_tall/`. `make released-layouts` rebuilds the six
+  released layouts of both grades without sign-off and compares every final
+  DEF and GDS with the release's checksums.
 - `make eco-sources` applies revision 1's patches to copies under
   `build/eco1/`, `make eco-synth` resynthesises revision 1's RTL for the
   equivalence check, and `make eco` runs the ECO stage on the finished base
