@@ -231,18 +231,19 @@ route-gates-case:
 	  test $$status -eq 0 && grep -q '^route gates: PASS' build/route_gates_case.log
 
 # CONTINUOUS INTEGRATION
-# Function of both levels with coverage and mutants, the partition's flow through placement with its targets and its
-# equivalence to the RTL, the route gates' and the load-state proof's bad inputs, and the early sign-off of both levels. The top is synthesized for its early run
-# into a folder of its own, with the partition as a black box, since CI builds no partition views.
+# Function of both levels with coverage and mutants (the top on revision 1's patched RTL, model and bench), the
+# cross-runs of the locked and revision 1's benches, the partition's flow through placement with its targets and its
+# equivalence to the RTL, the route gates' and the load-state proof's bad inputs, and the early sign-off of both
+# levels. The top is synthesized for its early run into a folder of its own, with the partition as a black box, since
+# CI builds no partition views.
 CI_OUT := build/ci
 
 ci: ci-function ci-flow targets targets-case route-gates-case prove prove-case equiv ci-early
 
 ci-function:
+	$(MAKE) eco-sources
 	signoff run signoff/toa_combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_function
 	signoff run signoff/toa_chain.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_chain_function
-	$(MAKE) eco-sources
-	signoff run signoff/toa_combiner_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/toa_combiner_eco1_function
 	$(MAKE) eco-cross-runs eco-cross-runs-case
 
 ci-early: $(CHAIN_BUILD)/placed.def
@@ -269,21 +270,19 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 	convert $(CHAIN_BUILD)/routed.png -resize 600x600 -colors 128 runs/$(CHAIN_LEVEL)_routed.png
 	test ! -s $(TOP_BUILD)/routed.png || convert $(TOP_BUILD)/routed.png -resize 900x -colors 128 runs/$(TOP_LEVEL)_routed.png
 	test ! -s $(TOP_BUILD)/placed.png || convert $(TOP_BUILD)/placed.png -resize 900x -colors 128 runs/$(TOP_LEVEL)_placed.png
-	test ! -s $(ECO_BUILD)/routed.png || convert $(ECO_BUILD)/routed.png -resize 900x -colors 128 runs/$(ECO_LEVEL)_routed.png
 
 # SIGN-OFF
-# Every level from the checkout to GDS, ECO stages included, then the sign-off command on each level (the
-# partition first, since its views for the top's run come from its extraction, and the top's levels check and drop
-# report read its run) and the project's own checks. Every step runs even when one before it fails, and the target
-# fails if any did.
+# The partition and the top, with revision 1's function, from the checkout to GDS, then the sign-off command on each
+# level (the partition first, since its views for the top's run come from its extraction, and the top's levels check
+# and drop report read its run) and the project's own checks. Every step runs even when one before it fails, and the
+# target fails if any did. Release 1.4's ECO'd tops are not built here: make released-layouts rebuilds them from
+# release 1.4's commit.
 .PHONY: signoff
-signoff: route abstract picture top eco
+signoff: route abstract picture eco-sources top
 	status=0; \
 	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-ir || status=1; \
 	signoff run signoff/$(TOP_LEVEL).toml || status=1; \
-	$(MAKE) check-eco-base check-eco-base-case || status=1; \
-	signoff run signoff/$(ECO_LEVEL).toml || status=1; \
-	$(MAKE) -k checks TOP_LEVEL=$(ECO_LEVEL) CHECKS_DESIGN=designs/toa_combiner_eco1.json || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status

@@ -1,5 +1,6 @@
 include = ["signoff/toa_combiner.limits.toml", "signoff/toa_combiner.bumps.toml"]
-design = "designs/toa_combiner.json"
+# Revision 1's function. Its RTL, model and bench are the patched copies that make eco-sources writes.
+design = "designs/toa_combiner_eco1.json"
 name = "toa_combiner"
 patience = 3
 

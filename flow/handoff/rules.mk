@@ -4,8 +4,9 @@
 # partition view as a prerequisite, since the flow's own rules would rebuild them: each step checks that
 # its inputs exist and stops with their names when one is missing, and the manifest lists what was not made.
 # The package is of the grade that GRADE selects, from that grade's builds and sign-off runs, and keeps the
-# module names and file names of the 1.1 GHz package. TOP_LEVEL=toa_combiner_eco1 (or toa_combiner_1200_eco1)
-# packages metal revision 1's top with the grade's partition into a folder of its own.
+# module names and file names of the 1.1 GHz package. Every top has revision 1's function in its base layers.
+# Release 1.4's ECO'd tops (toa_combiner_eco1, toa_combiner_1200_eco1) and their sign-off configurations are
+# not at the head, so their packages, with the change and mask lists, are made at release 1.4's commit.
 # TOP_LEVEL=toa_combiner_tall packages the tall derivative with the released 1.1 GHz partition into
 # build/handoff_tall. It is a new layout, not a metal change, so its package is the base package, without the
 # change and mask lists.
@@ -68,13 +69,15 @@ HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_b
                   constraints/toa_chain.sdc constraints/toa_combiner_func.sdc constraints/toa_combiner_shift.sdc \
                   $(HANDOFF_ECO_INPUTS)
 
-# The package takes the grade's top or its revision, whose partition is the grade's own, and at 1.1 GHz the
-# tall derivative.
-HANDOFF_TOP_LEVELS := toa_combiner$(GRADE_SUFFIX) toa_combiner$(GRADE_SUFFIX)_eco1
+# The package takes the grade's top, whose partition is the grade's own, and at 1.1 GHz the tall derivative.
+HANDOFF_TOP_LEVELS := toa_combiner$(GRADE_SUFFIX)
 ifeq ($(GRADE),1100)
 HANDOFF_TOP_LEVELS += toa_combiner_tall
 endif
-ifneq ($(filter handoff handoff-files handoff-flat handoff-views,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-files handoff-flat handoff-views handoff-eco-case,$(MAKECMDGOALS)),)
+ifneq ($(HANDOFF_ECO),)
+$(error TOP_LEVEL=$(TOP_LEVEL) is release 1.4's ECO'd top, which is rebuilt and packaged from release 1.4's commit 768acc3 (make released-layouts); the head holds no sign-off configuration of it)
+endif
 ifeq ($(filter $(TOP_LEVEL),$(HANDOFF_TOP_LEVELS)),)
 $(error TOP_LEVEL=$(TOP_LEVEL) is not a top of grade $(GRADE): the package takes $(HANDOFF_TOP_LEVELS))
 endif
@@ -349,7 +352,7 @@ $(HANDOFF_MASK_LIST): $(HANDOFF_STAMP) flow/handoff/mask_list.py flow/handoff/de
 # toa_combiner_eco1 whose frozen check failed.
 .PHONY: handoff-eco-case
 handoff-eco-case:
-	$(if $(HANDOFF_ECO),,$(error handoff-eco-case reads a revised top's layout: set TOP_LEVEL=toa_combiner$(GRADE_SUFFIX)_eco1))
+	$(if $(HANDOFF_ECO),,$(error handoff-eco-case reads release 1.4's ECO'd top and its sign-off configuration, which are rebuilt from release 1.4's commit 768acc3: run it there with TOP_LEVEL=toa_combiner$(GRADE_SUFFIX)_eco1))
 	@mkdir -p $(HANDOFF_CASE)
 	@sed -f tests/cases/change_list_gate_dropped.sed $(HANDOFF_ECO_LOG) > $(HANDOFF_CASE)/revision1.log
 	@! cmp -s $(HANDOFF_ECO_LOG) $(HANDOFF_CASE)/revision1.log

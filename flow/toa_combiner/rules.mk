@@ -2,7 +2,6 @@
 TOP_BUILD := build/$(TOP_LEVEL)
 TOP_FUNC_SDC := constraints/toa_combiner_func.sdc
 TOP_SHIFT_SDC := constraints/toa_combiner_shift.sdc
-TOP_RTL := rtl/toa_pkg.sv $(filter-out rtl/toa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP_BUILD)/synth/toa_combiner.v
 TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/toa_combiner/clock.tcl flow/common/cells.tcl \
             flow/common/scan.tcl flow/common/checks.tcl
@@ -14,20 +13,21 @@ TOP_CHAIN_LIB ?= $(CHAIN_BUILD)/toa_chain_slow.lib
 TOP_CHAIN_FAST_LIB ?= $(CHAIN_BUILD)/toa_chain_fast.lib
 TOP_CHAIN_VIEWS ?= corners
 
+# REVISION 1 FUNCTION
+# Every top is built from revision 1's RTL, the base files with the patches in eco/ applied to copies.
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_combiner_eco1.json"))["files"]))')
+TOP_RTL_READY := $(filter-out build/eco1/%,$(TOP_RTL)) build/eco1/rtl/.patched
+
 # TALL DERIVATIVE
-# TOP_LEVEL=toa_combiner_tall builds revision 1's function in the tall outline, from revision 1's RTL (the
-# base files with the patches in eco/ applied to copies), at 1.1 GHz only.
+# TOP_LEVEL=toa_combiner_tall builds revision 1's function in the tall outline, at 1.1 GHz only.
 ifeq ($(TOP_LEVEL),toa_combiner_tall)
 ifneq ($(GRADE),1100)
 $(error toa_combiner_tall is built at GRADE=1100 only)
 endif
 TOP_SHAPE := tall
-TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/toa_combiner_eco1.json"))["files"]))')
-TOP_RTL_READY := $(filter-out build/eco1/%,$(TOP_RTL)) build/eco1/rtl/.patched
 TOP_BUMPS := signoff/toa_combiner_tall.bumps.toml
 else
 TOP_SHAPE := wide
-TOP_RTL_READY := $(TOP_RTL)
 TOP_BUMPS := signoff/toa_combiner.bumps.toml
 endif
 

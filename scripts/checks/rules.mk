@@ -5,8 +5,9 @@
 # of that grade.
 CHECKS_BUILD := build/checks$(GRADE_SUFFIX)
 CHECKS_SIGNOFF := build/signoff
-# The ECO'd top's checks read revision 1's design file, whose RTL is patched copies.
-CHECKS_DESIGN ?= designs/toa_combiner.json
+# Every top has revision 1's function, so the checks read its design file, whose RTL is patched copies
+# (make eco-sources).
+CHECKS_DESIGN ?= designs/toa_combiner_eco1.json
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
 CHECKS_CELLS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 CHECKS_BENCH := tb/models/fakeram7_256x32.sv scripts/checks/toa_read_probe.sv scripts/checks/toa_check_bench.sv

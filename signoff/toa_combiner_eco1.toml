@@ -1,105 +1,0 @@
-include = ["signoff/toa_combiner.limits.toml", "signoff/toa_combiner.bumps.toml"]
-design = "designs/toa_combiner_eco1.json"
-name = "toa_combiner_eco1"
-patience = 3
-
-[files]
-synth = "build/toa_combiner_eco1/synth/toa_combiner.v"
-def = "build/toa_combiner_eco1/final.def"
-gds = "build/toa_combiner_eco1/final.gds"
-
-[vars]
-power_corner = "SS"
-
-# POWER
-# Power and drop at the targets' corner (SS, 0.63 V, 100 C). -D power_corner=TT gives the typical figures.
-# The bump sources of [power] come from the included bump list.
-[power]
-corner = "$power_corner"
-
-# METAL REVISION 1
-# The change is made on the base top's finished layout in metal alone. Its wires and vias use M1 to M3, so
-# every layer above M3 must match the start, supplies included.
-[frozen]
-start = "build/toa_combiner/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/toa_combiner_func.sdc"]
-vars = { grade = "1100" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/toa_combiner_shift.sdc"]
-vars = { grade = "1100" }
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "toa_chain"
-lef = "build/toa_chain/toa_chain.lef"
-gds = "build/toa_chain/final.gds"
-# Views for both modes: test_mode selects the functional or the shift arcs.
-lib = { slow = "build/toa_chain/views/toa_chain_slow_modes.lib", typical = "build/toa_chain/views/toa_chain_typical_modes.lib", fast = "build/toa_chain/views/toa_chain_fast_modes.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's own scan chains are stitched after global placement, and each partition chain ends in a top scan flop beside its scan_out pin; the spare cells (spare_*), placed by the flow after the floorplan, add flops on the chains with D tied low and gates with tied inputs and open outputs, which no output reads in functional mode"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_core_n", "rst_fabric_n"]
-to = ["u_core_reset_sync.first_stage", "u_fabric_reset_sync.first_stage"]
-reason = "each reset pin enters its own domain through a two-flop synchronizer, and the kept test-mode select masks the pin with test_mode low"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_snapshot.request", "u_snapshot_fabric.acknowledge"]
-reason = "four-phase snapshot request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_file.committed_scale", "u_register_file.committed_offset", "u_register_file.committed_coefficient"]
-to = ["u_snapshot.shadow_scale", "u_snapshot.shadow_offset", "u_snapshot.shadow_coefficient"]
-reason = "the committed set is held from acknowledge to the end of the request, and the shadows load on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sequencer.next_sequence"]
-to = ["u_register_file.commit_sequence"]
-reason = "the sequence number is held while the request stands, and the status copy loads on the synchronized request"
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
-reason = "no register has a field above bit 16, and bits not listed in the register map read 0"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and no writable field is wider than 16 bits"
