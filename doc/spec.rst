@@ -14,7 +14,8 @@ and placed eight times. ``toa_combiner`` is the top, which holds the shared
 logic and the eight partitions. Ports and registers are listed in the
 interface document, and the macro instances in the memory map. Release 1.4 is
 revision 1 of the top, a change of its register interface made in metal alone
-(see `Revision 1`_). ``toa_combiner_tall`` is a derivative top with revision
+(see `Revision 1`_), and release 1.6 carries revision 1's function in the base
+layers of both grades. ``toa_combiner_tall`` is a derivative top with revision
 1's function and the same partitions in a tall outline (see `Derivative`_).
 
 Throughout this document an edge is a rising edge of ``clk_core`` unless a
@@ -602,6 +603,27 @@ Revision 1 has sign-off levels of its own in each grade. The module is still
 The RTL, the reference model and the testbench of release 1.3 are not edited.
 Revision 1's versions of them are made by applying patches to copies
 (``make eco-sources``), so a later fix of a base file reaches both releases.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is a full mask set of both grades. ``toa_combiner`` and
+``toa_combiner_1200`` are synthesized and laid out anew from revision 1's
+patched RTL, as the derivative is, so revision 1's function is in the base
+layers and ``CONFIG.REVISION`` reads 1. Every top keeps its spare groups
+(see `Spare cells`_).
+
+The field is now part of the read logic that synthesis built, so no bit can be
+set or cleared by re-tying one input. The next metal change moves it with
+spare gates, as revision 1 did (see `Metal revision 1`_): one AO22 beside each
+bit's output buffer, fed by a decode of ``CONFIG`` in the data phase, from the
+spare groups nearest the slave. That change sets the field to its own number
+and has a sign-off level of its own, with a frozen check against release 1.6's
+routed top.
+
+The levels ``toa_combiner_eco1`` and ``toa_combiner_1200_eco1`` are release
+1.4's. They are rebuilt from release 1.4's commit and are not signed off at
+release 1.6.
 
 Floorplan
 ---------
