@@ -22,14 +22,14 @@ CHECK_TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.def)
         check-latency-case check-vt-mix-case check-utilization-case check-channels-case check-layers-case \
         check-drop-sum-case check-flat-timing-case check-scan-shift check-scan-shift-partition check-scan-shift-top \
         check-scan-shift-case check-memory-map check-memory-map-case check-spares check-spares-case check-outline \
-        check-outline-case
+        check-outline-case check-port-registers check-port-registers-case
 
 checks: check-four-state check-reset-bypass check-latency check-vt-mix check-utilization check-channels check-layers \
         check-drop-sum check-flat-timing check-scan-shift check-withdrawn check-memory-map check-spares
 
 checks-cases: check-four-state-case check-reset-bypass-case check-latency-case check-vt-mix-case check-utilization-case \
               check-channels-case check-layers-case check-drop-sum-case check-flat-timing-case check-scan-shift-case \
-              check-memory-map-case check-spares-case check-outline-case
+              check-memory-map-case check-spares-case check-outline-case check-port-registers-case
 
 # SIMULATION
 # $(1) check, $(2) run name, $(3) design files. The cell models come last, since their timescale would
@@ -156,6 +156,54 @@ check-outline-case:
 	    echo "$$output" | grep '^outline: FAIL'; echo "outline refuses $$layout"; \
 	  else \
 	    echo "$$output"; echo "outline refused $$layout for another reason"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# PORT REGISTERS
+# The top's registers on the result and AHB ports, found by tracing each pin's net in the final netlist,
+# against their pins in the final layout. No register takes write data above bit 15, the slave decodes only
+# ahb_htrans[1] and read data above bit 16 is always 0, so those ports have no register. Every top built so
+# far places the fabric reset synchronizer beyond the bound, so the check stays out of the checks list.
+PORT_REGISTERS_MAX_UM ?= 100
+PORT_REGISTERS_UNUSED := ahb_htrans[0] ahb_hwdata[31:16] ahb_hrdata[31:17]
+PORT_REGISTERS_LIBS = $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+# $(1) netlist, $(2) DEF
+check_port_registers = python3 scripts/checks/port_registers.py --netlist $(1) --def $(2) \
+  $(addprefix --lef ,$(CHAIN_LEFS)) $(addprefix --liberty ,$(PORT_REGISTERS_LIBS)) --max-distance-um $(PORT_REGISTERS_MAX_UM)
+
+check-port-registers: $(KIT_DIR)/.done
+	$(call check_port_registers,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.def) --lef $(TOP_CHAIN_LEF) \
+	  --liberty $(TOP_CHAIN_LIB) $(foreach port,$(PORT_REGISTERS_UNUSED),--unused '$(port)')
+
+# A small top with three result and two AHB registers near their pins passes. The bad inputs are its layout
+# with one result register moved about 350 um from its pin, its netlist with the write data's register fed
+# from a tie, and its netlist with an assign statement that the reader does not take.
+PORT_REGISTERS_CASE := tests/cases/port_registers
+
+check-port-registers-case: $(KIT_DIR)/.done
+	@status=0; \
+	for case in "top.v:top.def:PASS" "top.v:far.def:FAIL result outputs: .*; 1 register over" \
+	    "unreached.v:top.def:FAIL AHB inputs: .*; ahb_hwdata\[0\] reaches no register" \
+	    "unparsed.v:top.def:FAIL cannot parse line"; do \
+	  netlist=$(PORT_REGISTERS_CASE)/$${case%%:*}; rest=$${case#*:}; \
+	  layout=$(PORT_REGISTERS_CASE)/$${rest%%:*}; verdict=$${rest#*:}; \
+	  output=$$($(call check_port_registers,$$netlist,$$layout) --unused 'ahb_hwdata[1]' --unused 'ahb_hrdata[1]'); \
+	  passed=$$?; \
+	  if [ "$$verdict" = PASS ]; then \
+	    if [ $$passed -eq 0 ]; then \
+	      echo "$$output" | tail -1; echo "port_registers passes $$netlist with $$layout"; \
+	    else \
+	      echo "$$output"; echo "port_registers refused the good input $$netlist with $$layout"; status=1; \
+	    fi; \
+	  elif [ $$passed -eq 0 ]; then \
+	    echo "$$output"; echo "port_registers passed $$netlist with $$layout"; status=1; \
+	  elif echo "$$output" | grep -Eq "^port_registers: $$verdict"; then \
+	    echo "$$output" | grep -E "^port_registers: $$verdict"; echo "port_registers refuses $$netlist with $$layout"; \
+	  else \
+	    echo "$$output"; echo "port_registers refused $$netlist with $$layout for another reason"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
