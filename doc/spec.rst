@@ -899,6 +899,100 @@ series. The ECO stage tunes the delay runs and chooses the balance buffers'
 cells again on the extracted wires. The top's run with the partition views and flat timing then
 count the budgets from the same arrival.
 
+Port registers
+~~~~~~~~~~~~~~
+
+The result and AHB pins stand on the south edge under the spine, and the
+top's registers on these ports must stand near them wherever placement puts
+the rest of the logic. With the spine one site wider, the 1.2 GHz top was
+placed differently enough for ``res_data[23]`` to miss its output budget by
+8.4 ps (r33). We therefore bound the Manhattan distance from each such
+register to its pin.
+
+A port's registers are those that its data reaches, or leaves from, through
+the port buffer, repeaters and combinational cells without passing another
+register. The fabric reset synchronizer is one of them, because it holds
+``ahb_hreadyout`` low in reset. No register takes write data above bit 15,
+the slave decodes only ``ahb_htrans[1]``, and read data above bit 16 is
+always 0, so ``ahb_hwdata[31:16]``, ``ahb_htrans[0]`` and
+``ahb_hrdata[31:17]`` have no register.
+
+The time that a group leaves for logic and wire is its period, less the setup
+uncertainty, the external delay, the skew that sign-off allows a port
+register against the mean clock arrival (5% of the period), the register and
+the port buffer. The cell figures come from the sign-off timing of release
+1.3's tops at SS (r33): up to 117.7 ps from the clock to ``QN`` of
+``SDFHx1`` on a port register's worst path (4.4 fF), up to 34.5 ps of setup,
+59.1 ps for a ``BUFx2`` output buffer into the 10 fF load and 29.0 ps for a
+``BUFx2`` input buffer into a short wire.
+
+.. list-table:: Time for logic and wire at SS, ps
+   :header-rows: 1
+
+   * - Group
+     - Grade
+     - Period less uncertainty and external delay
+     - Skew allowed
+     - Register and port buffer
+     - Left
+   * - ``res_valid``, ``res_data``
+     - 1.2 GHz
+     - 358.0
+     - 41.7
+     - 176.8
+     - 139.5
+   * - ``res_valid``, ``res_data``
+     - 1.1 GHz
+     - 431.7
+     - 45.5
+     - 176.8
+     - 209.4
+   * - ``res_ready``
+     - 1.2 GHz
+     - 358.0
+     - 41.7
+     - 63.5
+     - 252.8
+   * - AHB outputs
+     - both
+     - 1,325.0
+     - 125.0
+     - 176.8
+     - 1,023.2
+   * - AHB inputs
+     - both
+     - 1,175.0
+     - 125.0
+     - 63.5
+     - 986.5
+
+A result output passes no logic between its register's inverter and the port
+buffer, so all of its time goes to wire and repeaters. ``res_ready`` passes
+51.4 ps of logic on its way to ``res_valid``. Its register stands 10.1 um from
+the pin on release 1.3's 1.2 GHz layout, and hold repair padded that path with
+154.4 ps of buffers, which still left 40.3 ps at sign-off. A longer wire would
+stand in for that padding, so the bound is a longest distance only. The AHB
+read select took 840.6 ps on its worst path at sign-off, which leaves
+182.6 ps, and the worst AHB input path kept 635 ps of slack in the flow's
+final timing of release 1.3's 1.2 GHz layout. The result outputs at 1.2 GHz
+therefore bind.
+
+The SS reports of the same runs, in both modes and grades, hold 14 stages of
+repeated wire on the top's layers, each 46 to 170 um from one buffer to the
+next with no other load. With its driving buffer, a stage took 0.39 to
+0.88 ps/um. At the slowest, a ``BUFx2`` driving 58.6 um, the binding 139.5 ps
+carry 158 um of wire. We bound every distance at 100 um, whose wire takes
+88 ps and leaves a margin of 51 ps at 1.2 GHz and 121 ps at 1.1 GHz. The
+margin is for a register that reaches its port buffer through its inverter
+alone, with no repeater. On release 1.3's 1.2 GHz layout the register of
+``res_data[12]`` stands 62.8 um from its pin and drives it that way, and it
+met its budget with 88.0 ps to spare at sign-off.
+
+``make check-port-registers`` traces every result and AHB port through a
+top's final netlist, measures each register's distance in its final layout
+and fails when one is over the bound, or when a port other than those above
+has no register.
+
 Planned size
 ~~~~~~~~~~~~
 
