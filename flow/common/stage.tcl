@@ -7,6 +7,7 @@ set kit $::env(KIT_DIR)
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
 source [file dirname [info script]]/cells.tcl
+source [file dirname [info script]]/wires.tcl
 source $::env(SETTINGS)
 
 # VIEWS

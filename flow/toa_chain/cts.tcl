@@ -68,14 +68,13 @@ report_cts -out_file $build/reports/cts.txt
 
 # REPAIR
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+time_on_wires placement $::env(SDC)
 repair_timing -setup -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 
 # REPORTS
-estimate_parasitics -placement
+time_on_wires placement $::env(SDC)
 report_clock_skew > $build/reports/cts_skew.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/cts_paths.txt
 puts [format "cts: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max] \

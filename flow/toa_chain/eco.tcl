@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # estimates of global routing.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/reports/eco_routed.spef
-read_spef $build/reports/eco_routed.spef
+time_on_wires $build/reports/eco_routed.spef $::env(SDC)
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 proc cell_places {} {

@@ -6,21 +6,18 @@ open_stage cts $hold_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# TEST PINS
+# HOLD
 # Hold is repaired with the test pins free, so that the shift paths through the scan inputs are padded
 # along with the functional ones. Sign-off holds them again in each mode.
+time_on_wires placement $::env(SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
-
-# HOLD
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 
 # REPORTS
 # Setup is reported in functional mode, so the test pins are held again.
-estimate_parasitics -placement
-read_sdc $::env(SDC)
+time_on_wires placement $::env(SDC)
 report_checks -path_delay min -group_path_count 10 -corner fast > $build/reports/hold_fast.txt
 report_checks -path_delay min -group_path_count 10 -corner slow > $build/reports/hold_slow.txt
 puts [format "hold: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] \

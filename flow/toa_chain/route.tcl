@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set overflow [routed_overflow -congestion_report_file $build/reports/congestion.txt]
 puts "routed: global, $overflow gcell overflow"
 require {$overflow == 0} "global route left $overflow gcell overflow, see $build/reports/congestion.txt"
-estimate_parasitics -global_routing
+time_on_wires global $::env(SDC)
 puts [format "routed: global, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # REPAIR ON GLOBAL ROUTES
@@ -24,8 +24,7 @@ check_placement -verbose
 set overflow [routed_overflow -end_incremental -congestion_report_file $build/reports/congestion_incremental.txt]
 puts "routed: repaired global route, $overflow gcell overflow"
 require {$overflow == 0} "repaired global route left $overflow gcell overflow, see $build/reports/congestion_incremental.txt"
-read_sdc $::env(SDC)
-estimate_parasitics -global_routing
+time_on_wires global $::env(SDC)
 puts [format "routed: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
 

@@ -35,9 +35,8 @@ file mkdir $build/views
 set file [open $build/views/toa_chain_views.sdc w]
 puts $file [join $kept \n]
 close $file
-read_sdc $build/views/toa_chain_views.sdc
 source $kit/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+time_on_wires $::env(VIEW_SPEF) $build/views/toa_chain_views.sdc
 
 # REGISTER LATENCY
 # The top balances its own registers against the mean clock latency of the partition's registers, which

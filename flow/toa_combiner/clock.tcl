@@ -52,6 +52,23 @@ proc top_register_latency {} {
   return [expr {$sum / $count}]
 }
 
+# Arrival of the spare flops against the other registers of the top
+proc report_spare_arrival {stage} {
+  global chain_master
+  set times [dict create spares {} registers {}]
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_register_clock"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $chain_master || [get_property $cell is_macro] || [string match ICG* $master]} continue
+    dict lappend times [expr {[string match spare_* [get_name $cell]] ? "spares" : "registers"}] [get_property $pin arrival_max_rise]
+  }
+  dict for {kind values} $times {
+    if {![llength $values]} continue
+    puts [format "%s: %s, %d clock pins from %.1f to %.1f ps" $stage $kind [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }

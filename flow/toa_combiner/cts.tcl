@@ -79,8 +79,9 @@ foreach cell $clock_register_delay {
 }
 set register_tap [clock_buffer clk_core_tap_registers $clock_tap_buffer $net $hub_x $trunk_y]
 # The spare flops stand in every part of the rows, far from the registers, and get a tap of their own, so
-# that they do not deepen the registers' tree.
-set spare_tap [clock_buffer clk_core_tap_spares $clock_tap_buffer $net $hub_x $trunk_y]
+# that they do not deepen the registers' tree. Fed from the end of the delay run, the spares came 24 to 38 ps
+# after the registers' mean (100 ps on the tall die), so the tap is fed and balanced as a clock gate is.
+set spare_tap [clock_buffer clk_core_tap_spares $clock_tap_buffer $hub_net $hub_x $trunk_y]
 set gates {}
 foreach iterm $loads {
   set master [[$iterm getInst] getMaster]
@@ -150,6 +151,17 @@ foreach gate $gates {
 }
 tune_delay_run cts [delay_run clk_core_delay_ $tuned] $others $clock_core_latency {estimate_parasitics -placement}
 tune_delay_run cts [delay_run clk_fabric_delay_] [clock_sinks $fabric_tap] $clock_fabric_latency {estimate_parasitics -placement}
+# The spare tap is fed once the delay run stands, since the tuned stages lie ahead of its feed too.
+set spare_buffer [$block findInst clk_core_tap_spares]
+set spares [clock_sinks $spare_tap]
+set wanted [expr {[mean_arrival $others] - [mean_arrival $spares]}]
+set feed 0
+for {set stage 1} {$stage < [llength $delay_nets]} {incr stage} {
+  if {[hub_arrival [lindex $delay_nets $stage]] - [hub_arrival $hub_net] < $wanted} { set feed $stage }
+}
+[$spare_buffer findITerm A] disconnect
+[$spare_buffer findITerm A] connect [lindex $delay_nets $feed]
+estimate_parasitics -placement
 
 # CLOCK BALANCE
 # Buffers ahead of each clock gate bring its registers to the mean of the others, and buffers ahead of
@@ -165,6 +177,10 @@ foreach gate $gates {
     [mean_arrival $gated] [mean_arrival $others]]
   incr index
 }
+balance_clock_pin [get_full_name [sta::db_to_sta_pin [$spare_buffer findITerm A]]] \
+  [expr {[mean_arrival $others] - [mean_arrival $spares]}] 0 $clock_gate_balance_stages clock_gate_balance_spares
+puts [format "cts: spare tap, %d flops at %.1f ps, the others at %.1f ps" [llength $spares] [mean_arrival $spares] \
+  [mean_arrival $others]]
 set top_latency [top_register_latency]
 set index 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"] {
@@ -182,8 +198,7 @@ puts [format "cts: register latency, top %.1f ps, partitions %.1f ps from their 
 # The port delays count from the registers' mean clock arrival once the tree stands. Setup is repaired
 # with the scan controls held, as in functional mode: left free, they would launch from a port of the core
 # clock into the fabric registers' crossing bound, a path that no mode has.
-read_sdc $func_sdc
-estimate_parasitics -placement
+time_on_wires placement $func_sdc
 foreach clock {clk_core clk_fabric} {
   set sum 0.0
   set count 0
@@ -196,6 +211,7 @@ foreach clock {clk_core clk_fabric} {
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"] {
   puts [format "cts: %s arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
+report_spare_arrival cts
 puts [format "cts: tree built, setup %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
@@ -203,7 +219,7 @@ puts [format "cts: tree built, setup %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::w
 # The long wires between the partitions, the spine and the west pins end on M6 and M7, which the placement
 # estimate prices at the average layer's resistance. Setup is repaired on a trial global route instead.
 global_route -allow_congestion
-estimate_parasitics -global_routing
+time_on_wires global $func_sdc
 puts [format "cts: global route, setup %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
@@ -211,7 +227,7 @@ check_placement -verbose
 
 # REPORTS
 global_route -allow_congestion
-estimate_parasitics -global_routing
+time_on_wires global $func_sdc
 report_clock_latency -include_internal_latency > $out_dir/cts_latency.rpt
 report_clock_skew -include_internal_latency > $out_dir/cts_skew.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/cts_setup.rpt

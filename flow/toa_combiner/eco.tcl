@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # estimates of global routing.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/eco_routed.spef
-read_spef $out_dir/eco_routed.spef
+time_on_wires $out_dir/eco_routed.spef $func_sdc
 puts [format "eco: before, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max] \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
@@ -67,12 +67,20 @@ foreach gate $gates {
   set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
   rebalance_clock_pin [get_full_name [sta::db_to_sta_pin [$gate findITerm CLK]]] {expr {[mean_arrival $others] - [mean_arrival $gated]}}
 }
+set spare_buffer [$block findInst clk_core_tap_spares]
+set spares [clock_sinks [$block findNet clk_core_tap_spares_out]]
+rebalance_clock_pin [get_full_name [sta::db_to_sta_pin [$spare_buffer findITerm A]]] {expr {[mean_arrival $others] - [mean_arrival $spares]}}
 set top_latency [top_register_latency]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $chain_master"] -filter "name == clk_core"] {
   set name [get_full_name $pin]
   rebalance_clock_pin $name {expr {$top_latency - $chain_latency - [pin_arrival $name]}}
 }
 puts [format "eco: register latency, top %.1f ps, partitions %.1f ps from their pins" [top_register_latency] $chain_latency]
+time_on_wires $out_dir/eco_routed.spef $func_sdc
+report_spare_arrival eco
+puts [format "eco: balanced, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
 # REPAIR
 # Slew and load limits first: a net whose wires grew in detailed routing can break them.
@@ -81,6 +89,8 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
+source flow/toa_combiner/scan_inputs.tcl
+pad_partition_scan_inputs eco $scan_input_hold_margin {}
 read_sdc $func_sdc
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,7 @@ write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $out_dir/final.v
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+time_on_wires $out_dir/final.spef $func_sdc
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -corner slow > $out_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner fast > $out_dir/final_hold_fast.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner slow > $out_dir/final_hold_slow.rpt
@@ -36,3 +36,16 @@ foreach corner $timing_corners {
 }
 report_design_area
 puts "final: [vt_mix]"
+
+# PATH GROUPS BY MODE
+# Shift replaces the functional constraints. Unlike OpenSTA, this timer passes the clock through a gate whose
+# SE is held at 1, so scan_en stays held as in sign-off and the registers behind the gates are still timed.
+report_groups $out_dir/groups_func $timing_corners
+suppress_message STA 3451
+suppress_message STA 1556
+time_on_wires $out_dir/final.spef -mode shift $shift_sdc
+report_groups $out_dir/groups_shift $timing_corners
+foreach corner $timing_corners {
+  puts [format "final: shift %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}

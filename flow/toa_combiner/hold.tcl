@@ -13,7 +13,7 @@ source $::env(ROUTE_SETTINGS)
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_wire_rc -clock -layer $clock_wire_layer
 global_route -allow_congestion
-estimate_parasitics -global_routing
+time_on_wires global $func_sdc
 puts [format "hold: before, setup %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
@@ -23,12 +23,17 @@ puts [format "hold: before, setup %.1f ps, hold %.1f ps at the slow and %.1f ps 
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+source flow/toa_combiner/scan_inputs.tcl
+pad_partition_scan_inputs hold $scan_input_hold_margin {
+  global_route -allow_congestion
+  time_on_wires global $func_sdc
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
 check_placement -verbose
 
 # REPORTS
-read_sdc $func_sdc
 global_route -allow_congestion
-estimate_parasitics -global_routing
+time_on_wires global $func_sdc
 report_checks -path_delay min -group_path_count 10 -corner fast > $out_dir/hold_fast.rpt
 report_checks -path_delay min -group_path_count 10 -corner slow > $out_dir/hold_slow.rpt
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded > $out_dir/hold_setup.rpt
@@ -42,14 +47,14 @@ puts [format "hold: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the sl
 # last hold repair, and the next stage reads the functional ones again.
 suppress_message STA 3451
 suppress_message STA 1556
-read_sdc -mode shift $shift_sdc
-estimate_parasitics -global_routing
+time_on_wires global -mode shift $shift_sdc
 puts [format "hold: scan shift, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-estimate_parasitics -global_routing
+global_route -allow_congestion
+time_on_wires global -mode shift $shift_sdc
 report_checks -path_delay min -group_path_count 10 -corner fast > $out_dir/hold_shift_fast.rpt
 puts [format "hold: scan shift repaired, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]

@@ -11,11 +11,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # WIRES
 # The tree as built, on a trial global route as the clock tree stage's last repair saw it.
 global_route -allow_congestion
-estimate_parasitics -global_routing
-
-# The port budgets count from the register nearest the mean clock arrival, chosen when the constraints are
-# read. Read before the wires, they chose a spare flop that the routed spare tree puts 100 ps late.
-read_sdc $func_sdc
+time_on_wires global $func_sdc
 
 # REPORTS
 source flow/toa_combiner/boundary.tcl

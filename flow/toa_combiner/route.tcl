@@ -20,7 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set overflow [routed_overflow -congestion_report_file $out_dir/congestion.rpt]
 puts "routed: global, $overflow gcell overflow"
 if {$overflow > $route_overflow_limit} { error "global route left $overflow gcell overflow, see $out_dir/congestion.rpt" }
-estimate_parasitics -global_routing
+time_on_wires global $func_sdc
 puts [format "routed: global, setup %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
@@ -34,8 +34,7 @@ check_placement -verbose
 set overflow [routed_overflow -end_incremental -congestion_report_file $out_dir/congestion_incremental.rpt]
 puts "routed: repaired global route, $overflow gcell overflow"
 if {$overflow > $route_overflow_limit} { error "repaired global route left $overflow gcell overflow, see $out_dir/congestion_incremental.rpt" }
-read_sdc $func_sdc
-estimate_parasitics -global_routing
+time_on_wires global $func_sdc
 puts [format "routed: repaired, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the slow and %.1f ps at the fast corner" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max] \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]

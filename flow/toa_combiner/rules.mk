@@ -3,8 +3,8 @@ TOP_BUILD := build/$(TOP_LEVEL)
 TOP_FUNC_SDC := constraints/toa_combiner_func.sdc
 TOP_SHIFT_SDC := constraints/toa_combiner_shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/toa_combiner.v
-TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/toa_combiner/clock.tcl flow/common/cells.tcl \
-            flow/common/scan.tcl flow/common/checks.tcl
+TOP_FLOW := flow/toa_combiner/settings.tcl flow/toa_combiner/views.tcl flow/toa_combiner/clock.tcl flow/common/cells.tcl flow/common/wires.tcl \
+            flow/common/scan.tcl flow/common/checks.tcl flow/toa_combiner/scan_inputs.tcl
 
 # The partition enters the top by its abstract and slow-corner timing view. TOP_CHAIN_VIEWS = typical
 # derates an abstract that was written at one corner alone as a typical-only view.

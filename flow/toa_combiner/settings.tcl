@@ -103,6 +103,7 @@ set place_pin_early -201.0            ;# partition clock pins against the regist
 set place_pin_late -167.6
 set stream_repeaters 0                ;# 1: repeaters in the channels on the buses to the far rows
 set stream_repeater BUFx12f_ASAP7_75t_L
+set result_register_rows 8            ;# rows above its pin in which a result port's register stands
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
@@ -151,6 +152,9 @@ if {$grade eq 1200} {
 # Sign-off reads hold inside the partitions a few ps worse when they are timed flat.
 set hold_corners {slow fast}
 set hold_margin 10
+set scan_input_hold_margin 15.0      ;# hold slack kept at each partition scan input, by the top's delay cells
+set scan_input_delay_cell BUFx2_ASAP7_75t_R
+set scan_input_pad_rounds 4
 
 # ROUTING
 set route_drc_iterations 64
@@ -179,7 +183,7 @@ if {$shape eq "tall"} {
   set tall_orient {{R0 MY} {MX R180} {R0 MY} {MX R180}}
   set tall_pin_order {{0 4 1 5} {2 6 3 7}}                ;# estimator buses under each column from the west
   set macro_channel 6.0                                   ;# between the SRAM edges of rows 1 and 2, at most
-  set spine_min_width 48.0
+  set spine_min_width 44.0
   set row_channel 8.2                                     ;# the partitions' pins and their buffers need no more
   set spare_groups 56
 }

@@ -40,6 +40,8 @@ foreach timing_corner $timing_corners {
   read_liberty {*}$corner_option [dict get $chain_libs $timing_corner]
 }
 
+source flow/common/wires.tcl
+
 # KIT SCRIPTS
 set rc_script [lindex [glob -nocomplain -directory $kit_dir -- setRC.tcl */setRC.tcl] 0]
 set tracks_script [lindex [glob -nocomplain -directory $kit_dir -- make_tracks.tcl */make_tracks.tcl] 0]
