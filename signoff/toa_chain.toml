@@ -3,11 +3,12 @@ design = "designs/toa_chain.json"
 name = "toa_chain"
 
 [files]
-synth = "build/toa_chain/synth/toa_chain.v"
-def = "build/toa_chain/final.def"
-gds = "build/toa_chain/final.gds"
+synth = "build/$layout/synth/toa_chain.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [vars]
+layout = "toa_chain"                   # -D layout=FOLDER times another build of the partition at this grade
 power_corner = "SS"
 
 # POWER

@@ -5,11 +5,13 @@ name = "toa_combiner"
 patience = 3
 
 [files]
-synth = "build/toa_combiner/synth/toa_combiner.v"
-def = "build/toa_combiner/final.def"
-gds = "build/toa_combiner/final.gds"
+synth = "build/$layout/synth/toa_combiner.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [vars]
+layout = "toa_combiner"                # -D layout=FOLDER and -D partition=FOLDER time other builds at this grade
+partition = "toa_chain"
 power_corner = "SS"
 
 # POWER
@@ -34,10 +36,10 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "toa_chain"
-lef = "build/toa_chain/toa_chain.lef"
-gds = "build/toa_chain/final.gds"
+lef = "build/$partition/toa_chain.lef"
+gds = "build/$partition/final.gds"
 # Views for both modes: test_mode selects the functional or the shift arcs.
-lib = { slow = "build/toa_chain/views/toa_chain_slow_modes.lib", typical = "build/toa_chain/views/toa_chain_typical_modes.lib", fast = "build/toa_chain/views/toa_chain_fast_modes.lib" }
+lib = { slow = "build/$partition/views/toa_chain_slow_modes.lib", typical = "build/$partition/views/toa_chain_typical_modes.lib", fast = "build/$partition/views/toa_chain_fast_modes.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -31,6 +31,7 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 set core_width [snap [expr {4 * (2 * $macro_width + $macro_channel) + 5 * $pair_gap}] $site_width]
+set core_width [expr {$core_width + $outline_extra_sites * $site_width}]
 set core_height [snap [expr {($cell_area + $macro_area) / ($utilization * $core_width)}] [expr {2 * $row_height}]]
 if {[info exists fixed_core_height]} {
   require {$core_height <= $fixed_core_height + 1e-6} "cells need a core of $core_height um, over the fixed $fixed_core_height um"

@@ -9,6 +9,8 @@ set macro_south_margin 1.08          ;# core edge to the macro row
 set core_margin 1.08                 ;# die to core on every side
 set row_height 0.27
 set site_width 0.054
+# OUTLINE_EXTRA_SITES widens the core by that many sites, to perturb the floorplan.
+set outline_extra_sites [expr {[info exists ::env(OUTLINE_EXTRA_SITES)] ? $::env(OUTLINE_EXTRA_SITES) : 0}]
 # The 1.2 GHz grade keeps the released core of 105.408 x 102.06 um, so that the top's floorplan stays as it is.
 if {$grade eq 1200} {
   set fixed_core_height 102.06

@@ -197,6 +197,30 @@ perturb-tall:
 	$(MAKE) top TOP_LEVEL=$(TALL_LEVEL) TOP_BUILD=build/$(TALL_PERTURB) SPINE_EXTRA_SITES=1
 	signoff run signoff/$(TALL_LEVEL).toml -D tall_build=$(TALL_PERTURB) --only timing --out build/signoff/$(TALL_PERTURB)
 
+# PERTURBED BUILDS
+# The grade's partition and top built again one placement site wider (the partition's core, the top's spine),
+# and each level's layout and perturbed build timed by sign-off's timing group, every run in a folder of its
+# own. A closure must hold under such a small change of placement.
+CHAIN_PERTURB := $(CHAIN_LEVEL)_perturb
+TOP_PERTURB := $(TOP_LEVEL)_perturb
+
+.PHONY: perturb perturb-chain perturb-top
+perturb: perturb-chain perturb-top
+
+perturb-chain:
+	$(MAKE) route CHAIN_BUILD=build/$(CHAIN_PERTURB) OUTLINE_EXTRA_SITES=1
+	status=0; \
+	signoff run signoff/$(CHAIN_LEVEL).toml --only timing --out build/signoff/timing_$(CHAIN_LEVEL) || status=1; \
+	signoff run signoff/$(CHAIN_LEVEL).toml -D layout=$(CHAIN_PERTURB) --only timing --out build/signoff/$(CHAIN_PERTURB) || status=1; \
+	exit $$status
+
+perturb-top:
+	$(MAKE) top TOP_BUILD=build/$(TOP_PERTURB) SPINE_EXTRA_SITES=1
+	status=0; \
+	signoff run signoff/$(TOP_LEVEL).toml --only timing --out build/signoff/timing_$(TOP_LEVEL) || status=1; \
+	signoff run signoff/$(TOP_LEVEL).toml -D layout=$(TOP_PERTURB) --only timing --out build/signoff/$(TOP_PERTURB) || status=1; \
+	exit $$status
+
 # DROP MAP
 # Static drop of the top's own cells at each rail from the level's sign-off run, the rails side by side,
 # red at the top's share of the limit (2.2% of 0.63 V).
