@@ -418,7 +418,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the top")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and the partition")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty of the cells and the partition")
-    parser.add_argument("--max-distance-um", type=float, required=True)
+    parser.add_argument("--max-distance-um", type=float, required=True, help="bound of the result groups")
+    parser.add_argument("--ahb-max-distance-um", type=float, help="bound of the AHB groups; default the same")
     parser.add_argument("--unused", action="append", default=[],
                         help="port or bus range, such as ahb_hwdata[31:16], that must reach no register")
     parser.add_argument("--details", help="file for every port, register and distance")
@@ -474,6 +475,7 @@ def main():
     failures = 0
     worst_overall = None
     for label, prefix, direction in GROUPS:
+        bound = args.ahb_max_distance_um if prefix == "ahb_" and args.ahb_max_distance_um else args.max_distance_um
         ports = sorted(bit for bit, kind in netlist.ports.items() if bit.startswith(prefix) and kind == direction)
         if not ports:
             print(f"port_registers: FAIL {label}: {args.netlist} has no such port")
@@ -514,9 +516,9 @@ def main():
                 distances.append((distance, name, port))
                 details.append(f"{label}\t{port}\t{name}\t{x:.3f}\t{y:.3f}\t{pin_x:.3f}\t{pin_y:.3f}\t{distance:.3f}")
             registers |= found
-        over = {name for distance, name, _ in distances if distance > args.max_distance_um}
+        over = {name for distance, name, _ in distances if distance > bound}
         if over:
-            problems.append(f"{count(len(over), 'register')} over {args.max_distance_um:g} um")
+            problems.append(f"{count(len(over), 'register')} over {bound:g} um")
         verdict = "FAIL" if problems else "PASS"
         failures += bool(problems)
         figures = f"{label}: {count(len(ports), 'port')}, {count(len(registers), 'register')}"
@@ -526,7 +528,7 @@ def main():
             worst = max(distances)
             figures += f", largest distance {worst[0]:.3f} um from {worst[1]} to {worst[2]}"
             worst_overall = max(worst_overall or worst, worst)
-        figures += f" (at most {args.max_distance_um:g} um)"
+        figures += f" (at most {bound:g} um)"
         shown = problems[:4] + ([f"{len(problems) - 4} more"] if len(problems) > 4 else [])
         print(f"port_registers: {verdict} {figures}" + "".join(f"; {problem}" for problem in shown))
 
@@ -540,7 +542,6 @@ def main():
     summary = f"{len(GROUPS) - failures} of {len(GROUPS)} groups passed"
     if worst_overall:
         summary += f", largest distance {worst_overall[0]:.3f} um ({worst_overall[1]} to {worst_overall[2]})"
-    summary += f" (at most {args.max_distance_um:g} um)"
     print(f"port_registers: {verdict} {summary} in {args.layout}")
     sys.exit(1 if failures else 0)
 
