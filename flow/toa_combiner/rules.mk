@@ -229,3 +229,26 @@ top-drop-map: $(TOP_BUILD)/drop_map.png
 
 $(TOP_BUILD)/drop_map.png: build/signoff/$(TOP_LEVEL)/ir/VDD.voltage.csv build/signoff/$(TOP_LEVEL)/ir/VSS.voltage.csv scripts/drop_map.py
 	python3 scripts/drop_map.py --voltage VDD $< --voltage VSS $(word 2,$^) --supply 0.63 --scale 2.2 --out $@
+
+# CONGESTION MAP
+# Usage over capacity of the top's global route at every gcell, the horizontal and the vertical layers side
+# by side, with the partitions outlined. TOP_CONGESTION_STAGE=hold routes the hold stage's database again
+# where detailed routing failed, and TOP_CONGESTION_DIR keeps the table and map out of the build folder.
+TOP_CONGESTION_STAGE ?= route
+TOP_CONGESTION_DIR ?= $(TOP_BUILD)
+TOP_CONGESTION_TABLE := $(TOP_CONGESTION_DIR)/congestion_$(TOP_CONGESTION_STAGE).txt
+
+.PHONY: top-congestion-map
+top-congestion-map: $(TOP_CONGESTION_DIR)/congestion.png
+
+$(TOP_CONGESTION_TABLE): $(TOP_BUILD)/$(TOP_CONGESTION_STAGE).odb flow/toa_combiner/congestion.tcl
+	mkdir -p $(TOP_CONGESTION_DIR)/logs
+	$(TOP_ENV) CONGESTION_STAGE=$(TOP_CONGESTION_STAGE) CONGESTION_TABLE=$@ $(PNR) flow/toa_combiner/congestion.tcl \
+	  > $(TOP_CONGESTION_DIR)/logs/congestion_$(TOP_CONGESTION_STAGE).log 2>&1 \
+	  || { tail -20 $(TOP_CONGESTION_DIR)/logs/congestion_$(TOP_CONGESTION_STAGE).log; exit 1; }
+	@! grep -E '\[(WARNING|ERROR) (STA|ODB)-' $(TOP_CONGESTION_DIR)/logs/congestion_$(TOP_CONGESTION_STAGE).log \
+	  || { echo "congestion: warnings above"; exit 1; }
+	@grep '^congestion:' $(TOP_CONGESTION_DIR)/logs/congestion_$(TOP_CONGESTION_STAGE).log
+
+$(TOP_CONGESTION_DIR)/congestion.png: $(TOP_CONGESTION_TABLE) scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< --out $@
