@@ -412,3 +412,97 @@ r40 the DRC windows and r41 the release.
      - The integration note's figures are those of the current release.
      - Done. The note's figures of releases 1.0 to 1.2 were brought to release 1.4 from the release runs, and the note now cites the partition's r33 and the ECO'd top's r36 (commit d652b9c).
      - The integration note, r33, r36
+
+Release 1.6
+-----------
+
+Release 1.6 is a full mask set of both grades and of the tall derivative,
+rebuilt at the head with a corrected flow. Every stage that times or repairs
+now reads its wires, then the constraints, then the wires again, so the flow
+times as sign-off does, and the partitions are laid out anew with it. Metal
+revision 1 is folded into the base layers, and the earlier releases are
+rebuilt from their own commits. The plan was read against the requirements,
+the released project, its records and the sign-off command's help before the
+work began, and findings F1 to F6 were fixed in it as below, F3 in part and
+F6 once its DRC run is made. The points that the release raises follow as P1
+to P7. Run r42 records the flow's correction,
+r43 the port paths, r44 the derivative's spine, r45 the perturbation gate,
+r46 the DRC windows and r47 the release. Where a figure is still to come from
+one of these runs, the table names the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan rebuilt the base tops at the head and made metal revision 1 again on them. ``make signoff`` runs the base check, which compares each base top's final DEF with release 1.3's checksum (2eec84ba... for the 1.1 GHz top), so it fails in both grades. With the check dropped, the ECO'd tops' frozen start is the new base, so the zero-cell goals and the frozen layers pass against a base that was never released, and the change and mask lists describe a metal change that no released mask set takes.
+     - serious
+     - Release 1.6 is a full mask set. ``toa_combiner`` and ``toa_combiner_1200`` take revision 1's function in their base layers from the patched sources that the derivative is built from (``designs/toa_combiner_eco1.json``), and their sign-off configurations read revision 1's bench and model. ``make signoff`` builds no ECO and runs no base check. ``toa_combiner_eco1`` and ``toa_combiner_1200_eco1`` are release 1.4's. Their configurations stay at its commit 768acc3, from which ``make released-layouts`` rebuilds them, and ``make handoff`` refuses them at the head. The RTL, the bench and ``eco/`` are unchanged.
+     - ``make released-layouts`` (release 1.4 from 768acc3), sign-off's bench, coverage and mutants checks on the head's tops of both grades, the integration note's Release 1.6 section, r47
+   * - F2
+     - The derivative at 44 um is about 261.3 um wide and 115,850 um2, at 40 um 257.3 um and 114,070 um2. The width bound needs a spine of at most 32.7 um, where r38 measured 11,716 or more gcell edges of overflow. The plan's SIGNOFF PASS for the derivative, its rows leaving the pending list and ``--release`` passing could not be met at any spine that it tried.
+     - serious
+     - The derivative's outline rows stay open at every spine tried. Its spine is now 44 um, where r38 had 48 um, and its die is 261.306 x 443.340 um (115,848 um2). At 40 um the detailed route left 15,347 violations. The die is still over the area goal of 110,000 um2 and the width bound of 250 um, and both rows stay on the pending list. The derivative's sign-off run ends SIGNOFF OPEN on the goal alone, ``make check-outline`` fails on the width alone, and ``--release`` fails on the goal alone, which the release record states. Its perturbed build is judged on timing only.
+     - r44, r47, ``make check-outline``, ``make top-congestion-map``
+   * - F3
+     - A lock-up latch at each scan input fails sign-off's structure check (no latch unless listed) and its equivalence at every partition's scan input. A delay on every scan input that is large enough for hold at FF is 1.5 to 2 times larger at SS. When the partition padded these inputs itself, the far columns' scan inputs missed functional setup at 1.2 GHz by 15 to 26 ps (r25, r27).
+     - serious
+     - No latch. The top's hold and ECO stages add delay cells (``BUFx2_ASAP7_75t_R``, one a round on the input's own net) only to partition scan inputs whose hold slack is under a margin of 15 ps (``scan_input_hold_margin``), in ``flow/toa_combiner/scan_inputs.tcl``. The specification does not yet give each port group's setup and hold margin, which the fix also asked for.
+     - Sign-off's timing, structure and equivalence checks, flat timing (``make check-flat-timing``), the perturbation gate, r42, r45, r47
+   * - F4
+     - Reading the constraints again after the parasitics applies ``set_load`` again, and sign-off's help says that a later load is timed wrongly until the parasitics are read again. The ECO and finish stages would then mis-time every output port, and the flow-against-sign-off table would show differences with the wrong cause.
+     - moderate
+     - Every stage that times or repairs, at both levels and in the partition's views, reads its wires (placement estimate, global route or extracted SPEF), then the constraints, then the wires again (``time_on_wires`` in ``flow/common/wires.tcl``). The port budgets' reference register is therefore picked on the stage's own tree and wires, and every port load is timed.
+     - The flow-against-sign-off table per level (``scripts/flow_vs_signoff.py``), r42
+   * - F5
+     - In scan shift the flow's timer passes no rising edge through a clock gate whose SE is held at 1, so the registers behind the gates are untimed, and the flow's shift reference register comes from ungated registers alone. The shift rows of the flow-against-sign-off table could not agree however the constraints are read.
+     - moderate
+     - The case does not arise in the flow, whose timer passes the clock through a gate with SE held at 1. A probe on the 1.1 GHz partition timed ``u_ingest.beat_data[0]/SI``, behind ``u_ingest_gate``, in ``shift`` with ``scan_en`` held. The flow therefore keeps ``scan_en`` held in ``shift``, as sign-off does, and the shift rows state that cause.
+     - The flow-against-sign-off table, shift rows, and the probe, r42
+   * - F6
+     - The partitions' clock tree stage reads the constraints before the parasitics too, so the corrected flow changes the partitions. The derivative's window DRC first requires the partition to carry release 1.3's checksums and stops, and the plan scoped the stand-in to the changed tops, which leaves the new partitions' never-drawn windows unchecked.
+     - moderate
+     - The partitions' clock tree stage reads the wires, the constraints and the wires again, and both grades' partitions are laid out anew. The window DRC is to cover the new partitions and tops of both grades and the derivative, with the derivative's partition gate on the new partition's checksums in place of release 1.3's, and the ``drc-windows`` row of the pending list is to be restated. Open until r46.
+     - r46, the ``drc-windows`` pending row
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 40 26
+
+   * - ID
+     - Point
+     - Answer
+     - Covered by
+   * - P1
+     - Each release is rebuilt from its own commit.
+     - ``make released-layouts`` rebuilds release 1.3 (949a0c2), 1.4 (768acc3) and 1.5 (f4d01c9), each in a git worktree of its own under ``build/released`` with an empty build folder, at eight threads and one build at a time. It compares every final DEF and GDS with ``scripts/released_layouts.md5`` and fails on a file that is missing, unlisted or changed. All 14 files passed in 1,768 s. ``make released-layouts-case`` refuses a DEF with one filler mirrored, a missing GDS and an unlisted GDS.
+     - ``make released-layouts`` and its case, r47
+   * - P2
+     - The flow times as sign-off does.
+     - Every stage reads wires, constraints and wires as in F4, so the port budgets' reference register and every ``set_load`` are timed as sign-off times them. In ``shift`` the flow holds ``scan_en``, as sign-off does (F5). The finish stages write each path group's worst setup and hold per mode and corner, and ``scripts/flow_vs_signoff.py`` sets them beside sign-off's. The table per level, before and after the correction, and the repair cells that the correction changed are in r42.
+     - ``scripts/flow_vs_signoff.py``, r42
+   * - P3
+     - Port paths by design, not by where placement leaves a register.
+     - The detailed placement stage puts each result port's register and buffers a few rows above its pin (``result_register_rows`` in ``flow/toa_combiner/detail_place.tcl``). ``make check-port-registers`` bounds the result groups at 100 um and the AHB groups at 700 um, both derived in the specification's Port registers subsection, and it is now among ``make checks``. The distances are in r43.
+     - ``make check-port-registers`` and its case, r43
+   * - P4
+     - A closure that holds under a small change of placement.
+     - ``make perturb`` builds the grade's partition with its core one site wider (11,216.4 um2) and the top with its spine one site wider (108,483.6 um2), both within their die goals, and ``make perturb-tall`` does the same for the derivative's spine. Each layout and its perturbed build are timed by sign-off's timing group (``--only timing``), each run with its own ``--out``. The top's spare flops take a clock tap of their own, fed from the core clock's delay run and balanced as a clock gate is (``flow/toa_combiner/cts.tcl``). Fed from the end of the delay run, they had arrived 24 to 38 ps after the registers' mean on release 1.3's tops and 100 ps after it on the derivative. The scan inputs take delay cells by margin (F3).
+     - ``make perturb``, ``make perturb-tall``, r42 (spare arrival), r45
+   * - P5
+     - Every level is signed off at the head.
+     - ``make signoff`` builds the grade's partition and top to GDS from the checkout, with revision 1's function in the top, and runs sign-off on both and the project's checks on the top. It no longer builds or signs off an ECO'd level (F1). ``make signoff-tall`` does the same for the derivative, whose open area goal holds it at SIGNOFF OPEN while ``make check-outline`` fails on the width (F2). The verdicts are in r47.
+     - ``make signoff`` in both grades, ``make signoff-tall``, r47
+   * - P6
+     - The derivative's spine.
+     - The spine is 44 um, where r38 closed at 48 um, and the die is 261.306 x 443.340 um (115,848 um2), still 5.3% over the area goal and 11.3 um over the width bound. At 40 um the detailed route left 15,347 violations. ``make top-congestion-map`` draws the global route's demand over capacity at every gcell, with the partitions outlined, where the router's report lists only the overflowing ones.
+     - r44, ``make check-outline``, ``make top-congestion-map``
+   * - P7
+     - Sign-off from clean checkouts.
+     - The release runs are made from clean clones of the release commit, one sign-off run at a time and never beside the window DRC (E6), with the recorded rows committed before them, since the record check reads them. The release's verdicts, figures and times are in r47.
+     - r47
