@@ -7,6 +7,20 @@ routed tops. The RTL change is ``eco/rtl.patch``, applied by ``make
 eco-sources`` to a copy of ``rtl/``, and the model and bench changes are the
 patches below.
 
+Release 1.6 folds revision 1 into the base layers of a full mask set.
+``toa_combiner`` and ``toa_combiner_1200`` are synthesized from revision 1's
+patched RTL and laid out anew, as the derivative is, and their sign-off
+configurations read revision 1's design file, with the patched model and
+bench below. ``make eco-sources`` writes those copies for every top at the
+head, and CI still runs ``make eco-cross-runs``. The ECO'd levels
+``toa_combiner_eco1`` and ``toa_combiner_1200_eco1`` and their sign-off
+configurations live at release 1.4's commit 768acc3, from which ``make
+released-layouts`` rebuilds them and compares their DEF and GDS with the
+released checksums. The rest of these
+notes is the history of release 1.4. ``make eco``, the ECO'd levels'
+sign-off, ``make check-eco-base``, ``make eco-drc-windows`` and the package of
+revision 1 are run at that commit.
+
 ECO on the routed tops
 ----------------------
 
@@ -21,12 +35,12 @@ script prints every gate with its spare and place, and every pin connection
 that it cuts or makes, and the hand-off package's change list is read from
 those lines.
 
-``make signoff`` builds and signs off the partition, the base top and the
-ECO'd top of the grade, checks the partition and base top DEFs against
-release 1.3's checksums (``make check-eco-base``) and runs the project checks
-on the ECO'd top. ``make eco-drc-windows`` runs the DRC stand-in on the ECO'd
-top's windows that hold a changed wire and on its never-drawn windows over the
-partitions (run record r35).
+At release 1.4, ``make signoff`` built and signed off the partition, the base
+top and the ECO'd top of the grade, checked the partition and base top DEFs
+against release 1.3's checksums (``make check-eco-base``) and ran the project
+checks on the ECO'd top. ``make eco-drc-windows`` ran the DRC stand-in on the
+ECO'd top's windows that hold a changed wire and on its never-drawn windows
+over the partitions (run record r35).
 
 Model and testbench
 -------------------
