@@ -13,6 +13,9 @@ Release 1.4 is metal revision 1 of the top in both grades (see `Metal
 revision 1`_). A derivative of revision 1's top for a tall, narrow slot,
 ``toa_combiner_tall``, has its own outline, pins, bumps, clock figures and
 drop, all given in `Derivative`_ with its own runs (r38, r39).
+Release 1.6 is a full mask set of both grades and of the derivative, with
+revision 1's function in the base layers (see `Release 1.6`_). Its figures
+are to come from the release runs and are not yet in these notes.
 Unless a table gives both, the figures in these notes are those of the 1.1 GHz
 grade of release 1.4. The partition's figures come from the whole sign-off
 runs with ``--record`` on release 1.3's layouts (r33), and the top's from
@@ -690,10 +693,13 @@ fields, the calibration and commit sequence above, the results and the resets
 are those of release 1.3. The interface document gives every size, alignment
 and direction in both releases.
 
-Release 1.4's tops are new sign-off levels, ``toa_combiner_eco1`` (1.1 GHz)
-and ``toa_combiner_1200_eco1`` (1.2 GHz), whose module is still
-``toa_combiner``. Their partitions are release 1.3's ``toa_chain`` and
-``toa_chain_1200``, unchanged. Each revised top is release 1.3's routed top
+Release 1.4's tops were sign-off levels of their own, ``toa_combiner_eco1``
+(1.1 GHz) and ``toa_combiner_1200_eco1`` (1.2 GHz), whose module is still
+``toa_combiner``. They are not signed off at the head, which holds no sign-off
+configuration of them. They stand at release 1.4's commit 768acc3, from which
+``make released-layouts`` rebuilds them (see `Release 1.6`_). Their
+partitions are release 1.3's ``toa_chain`` and ``toa_chain_1200``,
+unchanged. Each revised top is release 1.3's routed top
 of its grade changed in metal alone, with no cell added, removed, moved or
 resized, so its masks differ from release 1.3's only in the layers that the
 ECO's mask list names (run r34). The hand-off package carries that list. The
@@ -716,10 +722,12 @@ to its group's other tie net, and needs no further spare.
 Package of revision 1
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff TOP_LEVEL=toa_combiner_eco1`` writes the 1.1 GHz package of
-revision 1 to ``build/handoff_eco1/``, and ``make handoff GRADE=1200
-TOP_LEVEL=toa_combiner_1200_eco1`` writes the 1.2 GHz one to
-``build/handoff_1200_eco1/``. ``make handoff-flat`` takes the same settings.
+At release 1.4's commit 768acc3, ``make handoff TOP_LEVEL=toa_combiner_eco1``
+writes the 1.1 GHz package of revision 1 to ``build/handoff_eco1/``, and
+``make handoff GRADE=1200 TOP_LEVEL=toa_combiner_1200_eco1`` writes the 1.2 GHz
+one to ``build/handoff_1200_eco1/``. ``make handoff-flat`` takes the same
+settings. The head refuses both settings, since it holds no sign-off
+configuration of the ECO'd tops.
 Each package holds the files of the release 1.3 package under the same file
 and module names, made from the revised top, its sign-off run and the grade's
 released partition. Two files are added in ``toa_combiner/eco/``.
@@ -775,6 +783,81 @@ Note that a via is drawn on both of its metal layers. A layer whose only
 change is the landing of new ``V1`` vias (``M1``) therefore reads as changed,
 with no wire of its own in the diff. A layer marked ``changed`` needs a new
 mask, and every other mask is release 1.3's.
+
+Release 1.6
+-----------
+
+Release 1.6 is a full mask set of both grades and of the derivative. Every
+top is synthesized from revision 1's RTL and laid out anew, and so are both
+grades' partitions, with a flow that now times every stage as sign-off does.
+No mask is carried over from an earlier release, so the packages hold no
+change or mask list. Against release 1.4 the chip sees the following:
+
+* Function: unchanged against revision 1. ``CONFIG.REVISION`` reads 1, now
+  from the read logic in the base layers rather than from spare gates, and a
+  driver written for revision 1 needs no change.
+* Wide tops: the outline and every pin are unchanged in both grades (see
+  `Physical`_).
+* Derivative: narrower. Its spine is 44 um in place of 48 um, and its die is
+  261.306 x 443.340 um (115,848 um2) in place of 265.302 x 443.340 um (r44).
+  It still misses the area goal of 110,000 um2 and the width bound of 250 um,
+  and both stay open. The figures in `Derivative`_ are release 1.5's until the
+  release runs replace them.
+* Clock insertion delays: to be read from the release runs, in the table
+  below. The port budgets count from them, so the chip's tree must take
+  release 1.6's figures and not release 1.4's.
+* Bumps: to be read from the release runs (r47), for the wide tops and the
+  derivative.
+* Later revisions: ``CONFIG.REVISION`` is now part of the synthesized read
+  logic, so no bit can be re-tied. A later metal revision sets the field with
+  spare gates, as revision 1 did (specification, Release 1.6).
+
+Release 1.4's levels, ``toa_combiner_eco1`` and ``toa_combiner_1200_eco1``,
+stay as released. ``make released-layouts`` rebuilds them from release 1.4's
+commit 768acc3 and compares their DEF and GDS with the released checksums,
+and their packages are made at that commit.
+
+The table is left without values until run r47 gives them. The figures are to
+be sign-off's mean clock arrival at the top's own registers, as in `Clocks`_.
+
+.. list-table:: Insertion delay at the top's registers, release 1.6 (r47, values to be filled in)
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - SS
+     - TT
+     - FF
+   * - ``toa_combiner``
+     - ``clk_core``
+     -
+     -
+     -
+   * -
+     - ``clk_fabric``
+     -
+     -
+     -
+   * - ``toa_combiner_1200``
+     - ``clk_core``
+     -
+     -
+     -
+   * -
+     - ``clk_fabric``
+     -
+     -
+     -
+   * - ``toa_combiner_tall``
+     - ``clk_core``
+     -
+     -
+     -
+   * -
+     - ``clk_fabric``
+     -
+     -
+     -
 
 Results
 -------

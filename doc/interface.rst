@@ -11,6 +11,11 @@ those of release 1.3. It differs only in how the AHB-Lite slave answers byte
 and halfword reads and in one new field of ``CONFIG``, and both are given below
 beside release 1.3. The partition is the same in both releases.
 
+Release 1.6 is a full mask set with revision 1's interface in the base layers
+of both grades and of the tall derivative, so every statement below for
+revision 1 holds for it. Its ports and the wide tops' pins are those of
+release 1.4.
+
 Top ports
 ---------
 
@@ -152,7 +157,10 @@ widths, clocks and functions, and revision 1's register interface. Only the
 places of its pins differ. The table gives each group's edge, layer and span
 as pin centres in um from the die's south-west corner, on a die of 265.302 x
 443.34 um, read from the final layout of run r39. South pins stand two M7
-tracks (0.128 um) apart or more, and west pins two M6 tracks apart.
+tracks (0.128 um) apart or more, and west pins two M6 tracks apart. These
+are release 1.5's places. Release 1.6 narrows the derivative's spine to
+44 um and its die to 261.306 um wide, and its pin places are to be read from
+the final layout of run r47.
 
 .. list-table::
    :header-rows: 1
