@@ -392,6 +392,14 @@ Setup uncertainty is 3% of each period, and hold uncertainty 8 ps, in both
 modes. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as
 well. The SRAM views are typical only and are derated by 10%.
 
+At the top the spare flops hang on a ``clk_core`` tap of their own, so that
+they do not deepen the registers' tree. The tap is fed from the stage of the
+core clock's delay run that brings the spares nearest the registers' mean
+arrival without passing it, and is then balanced as a clock gate is (see
+`Sizes and margins`_). Fed from the end of the delay run, the spares arrived
+24 to 38 ps after the registers' mean on release 1.3's tops and about 100 ps
+after it on the derivative. Their arrivals in release 1.6 are in r42.
+
 Speed grades
 ~~~~~~~~~~~~
 
@@ -981,17 +989,30 @@ The SS reports of the same runs, in both modes and grades, hold 14 stages of
 repeated wire on the top's layers, each 46 to 170 um from one buffer to the
 next with no other load. With its driving buffer, a stage took 0.39 to
 0.88 ps/um. At the slowest, a ``BUFx2`` driving 58.6 um, the binding 139.5 ps
-carry 158 um of wire. We bound every distance at 100 um, whose wire takes
-88 ps and leaves a margin of 51 ps at 1.2 GHz and 121 ps at 1.1 GHz. The
-margin is for a register that reaches its port buffer through its inverter
-alone, with no repeater. On release 1.3's 1.2 GHz layout the register of
+carry 158 um of wire. We bound the result groups' distances at 100 um, whose
+wire takes 88 ps and leaves a margin of 51 ps at 1.2 GHz and 121 ps at
+1.1 GHz. The margin is for a register that reaches its port buffer through
+its inverter alone, with no repeater. On release 1.3's 1.2 GHz layout the register of
 ``res_data[12]`` stands 62.8 um from its pin and drives it that way, and it
 met its budget with 88.0 ps to spare at sign-off.
 
-``make check-port-registers`` traces every result and AHB port through a
-top's final netlist, measures each register's distance in its final layout
-and fails when one is over the bound, or when a port other than those above
-has no register.
+The AHB groups are bounded at 700 um. Their time for logic and wire
+(986.5 ps at the inputs and 1,023.2 ps at the outputs) would carry over
+1,100 um of wire at 0.88 ps/um, which is more than any distance on either
+die. The read select's logic takes most of it on the outputs, and sign-off
+times that path with every other. A bound of 100 um would also refuse the
+fabric reset synchronizer, which stood beyond it on every top built up to
+release 1.5.
+
+The detailed placement stage places each result port's register and its
+buffers in the first rows above the pin (``result_register_rows``), so the
+result groups' distances no longer depend on where global placement leaves
+the register. ``make check-port-registers`` traces every result and AHB port
+through a top's final netlist, measures each register's distance in its final
+layout and fails when one is over its group's bound, or when a port other
+than those above has no register. The check is part of ``make checks``, which
+``make signoff`` and ``make signoff-tall`` run on their tops. The distances
+of release 1.6 are in r43.
 
 Planned size
 ~~~~~~~~~~~~
