@@ -425,10 +425,10 @@ rebuilt from their own commits. The plan was read against the requirements,
 the released project, its records and the sign-off command's help before the
 work began, and findings F1 to F6 were fixed in it as below, F3 in part and
 F6 once its DRC run is made. The points that the release raises follow as P1
-to P7. Run r42 records the flow's correction,
-r43 the port paths, r44 the derivative's spine, r45 the perturbation gate,
-r46 the DRC windows and r47 the release. Where a figure is still to come from
-one of these runs, the table names the run.
+to P7. Run r42 records the flow's correction, r43 the port paths, r44 the
+derivative's spine, r45 the perturbation gate, r46 the DRC windows and r47
+the release. Where a figure is still to come from one of these runs, the table
+names the run.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ one of these runs, the table names the run.
    * - F2
      - The derivative at 44 um is about 261.3 um wide and 115,850 um2, at 40 um 257.3 um and 114,070 um2. The width bound needs a spine of at most 32.7 um, where r38 measured 11,716 or more gcell edges of overflow. The plan's SIGNOFF PASS for the derivative, its rows leaving the pending list and ``--release`` passing could not be met at any spine that it tried.
      - serious
-     - The derivative's outline rows stay open at every spine tried. Its spine is now 44 um, where r38 had 48 um, and its die is 261.306 x 443.340 um (115,848 um2). At 40 um the detailed route left 15,347 violations. The die is still over the area goal of 110,000 um2 and the width bound of 250 um, and both rows stay on the pending list. The derivative's sign-off run ends SIGNOFF OPEN on the goal alone, ``make check-outline`` fails on the width alone, and ``--release`` fails on the goal alone, which the release record states. Its perturbed build is judged on timing only.
+     - The derivative's outline rows stay open at every spine tried. Its spine is now 44 um, where r38 had 48 um, and its die is 261.306 x 443.340 um (115,848 um2). At 40 um the detailed route left 15,347 violations (r44). The die is still over the area goal of 110,000 um2 and the width bound of 250 um, and both rows stay on the pending list. The derivative's sign-off run ends SIGNOFF OPEN on the goal alone, ``make check-outline`` fails on the width alone, and ``--release`` fails on the goal alone, which the release record states. Its perturbed build is judged on timing only.
      - r44, r47, ``make check-outline``, ``make top-congestion-map``
    * - F3
      - A lock-up latch at each scan input fails sign-off's structure check (no latch unless listed) and its equivalence at every partition's scan input. A delay on every scan input that is large enough for hold at FF is 1.5 to 2 times larger at SS. When the partition padded these inputs itself, the far columns' scan inputs missed functional setup at 1.2 GHz by 15 to 26 ps (r25, r27).
@@ -480,7 +480,7 @@ one of these runs, the table names the run.
      - Covered by
    * - P1
      - Each release is rebuilt from its own commit.
-     - ``make released-layouts`` rebuilds release 1.3 (949a0c2), 1.4 (768acc3) and 1.5 (f4d01c9), each in a git worktree of its own under ``build/released`` with an empty build folder, at eight threads and one build at a time. It compares every final DEF and GDS with ``scripts/released_layouts.md5`` and fails on a file that is missing, unlisted or changed. All 14 files passed in 1,768 s. ``make released-layouts-case`` refuses a DEF with one filler mirrored, a missing GDS and an unlisted GDS.
+     - ``make released-layouts`` rebuilds release 1.3 (949a0c2), 1.4 (768acc3) and 1.5 (f4d01c9), each in a git worktree of its own under ``build/released`` with an empty build folder, at eight threads and one build at a time. It compares every final DEF and GDS with ``scripts/released_layouts.md5`` and fails on a file that is missing, unlisted or changed. All 14 files passed in 1,768 s (r47). ``make released-layouts-case`` refuses a DEF with one filler mirrored, a missing GDS and an unlisted GDS.
      - ``make released-layouts`` and its case, r47
    * - P2
      - The flow times as sign-off does.
@@ -500,7 +500,7 @@ one of these runs, the table names the run.
      - ``make signoff`` in both grades, ``make signoff-tall``, r47
    * - P6
      - The derivative's spine.
-     - The spine is 44 um, where r38 closed at 48 um, and the die is 261.306 x 443.340 um (115,848 um2), still 5.3% over the area goal and 11.3 um over the width bound. At 40 um the detailed route left 15,347 violations. ``make top-congestion-map`` draws the global route's demand over capacity at every gcell, with the partitions outlined, where the router's report lists only the overflowing ones.
+     - The spine is 44 um, where r38 closed at 48 um, and the die is 261.306 x 443.340 um (115,848 um2), still 5.3% over the area goal and 11.3 um over the width bound (r44). At 40 um the detailed route left 15,347 violations. ``make top-congestion-map`` draws the global route's demand over capacity at every gcell, with the partitions outlined, where the router's report lists only the overflowing ones.
      - r44, ``make check-outline``, ``make top-congestion-map``
    * - P7
      - Sign-off from clean checkouts.
