@@ -159,8 +159,8 @@ as pin centres in um from the die's south-west corner, on a die of 265.302 x
 443.34 um, read from the final layout of run r39. South pins stand two M7
 tracks (0.128 um) apart or more, and west pins two M6 tracks apart. These
 are release 1.5's places. Release 1.6 narrows the derivative's spine to
-44 um and its die to 261.306 um wide, and its pin places are to be read from
-the final layout of run r47.
+44 um and its die to 261.306 um wide (r44), and its pin places are to be
+read from the final layout of run r47.
 
 .. list-table::
    :header-rows: 1
