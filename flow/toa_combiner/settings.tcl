@@ -172,9 +172,9 @@ foreach flavor $vt_flavors {
 # in one channel.
 # The spine is the only way up the die for the top's own logic, whose widest cut holds some 2,500 nets. At
 # its density width of 20 um the global route overflowed by some 126,000 gcell edges, and at the 32.6 um
-# that the width bound leaves by 11,700 or more. At 40 um the logic gathered too densely for detailed
-# routing. At 44 um it routed, but the ECO left 23 pins over the slew limit at the spine's middle, where every
-# further repair broke detailed routing; at 48 um the top closed with margin (run r38).
+# that the width bound leaves by 11,700 or more (run r38). At 40 um the logic gathers too densely for
+# detailed routing, which left 15,347 violations. At 44 um the top closes now that the flow times on its own
+# wires; before that, its ECO chased pessimistic paths and left 23 pins over the slew limit (run r44).
 if {$shape eq "tall"} {
   unset fixed_spine
   set place_clock_pins 1
