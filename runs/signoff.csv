@@ -1,30 +1,30 @@
 name,figure,value
 toa_chain,bench_measurement_cycles,2374
-toa_chain,cell_area_um2,3154.19
+toa_chain,cell_area_um2,3154.4
 toa_chain,core_area_um2,10757.9
 toa_chain,die_area_um2,11210.7
 toa_chain,excepted_endpoints,0
 toa_chain,exceptions,4
-toa_chain,hold_slack_ns,0.016514
+toa_chain,hold_slack_ns,0.015092
 toa_chain,period_ns,0.909
-toa_chain,power_mw,42.6399
-toa_chain,setup_slack_ns,0.024847
+toa_chain,power_mw,42.5446
+toa_chain,setup_slack_ns,0.039641
 toa_chain,synth_cells,19118
 toa_chain,timed_endpoints,11108
-toa_chain,wire_length_um,145136
+toa_chain,wire_length_um,143497
 toa_chain_1200,bench_measurement_cycles,2374
-toa_chain_1200,cell_area_um2,3158.77
+toa_chain_1200,cell_area_um2,3154.06
 toa_chain_1200,core_area_um2,10757.9
 toa_chain_1200,die_area_um2,11210.7
 toa_chain_1200,excepted_endpoints,0
 toa_chain_1200,exceptions,4
-toa_chain_1200,hold_slack_ns,0.013824
+toa_chain_1200,hold_slack_ns,0.013315
 toa_chain_1200,period_ns,0.833
-toa_chain_1200,power_mw,45.5125
-toa_chain_1200,setup_slack_ns,0.016138
+toa_chain_1200,power_mw,45.5169
+toa_chain_1200,setup_slack_ns,0.015975
 toa_chain_1200,synth_cells,19118
 toa_chain_1200,timed_endpoints,11108
-toa_chain_1200,wire_length_um,146604
+toa_chain_1200,wire_length_um,146312
 toa_combiner,bench_measurement_cycles,2374
 toa_combiner,cell_area_um2,4402.23
 toa_combiner,core_area_um2,108341
