@@ -276,13 +276,15 @@ runs-pictures: $(CHAIN_BUILD)/routed.png
 # level (the partition first, since its views for the top's run come from its extraction, and the top's levels check
 # and drop report read its run) and the project's own checks. Every step runs even when one before it fails, and the
 # target fails if any did. Release 1.4's ECO'd tops are not built here: make released-layouts rebuilds them from
-# release 1.4's commit.
+# release 1.4's commit. SIGNOFF_ARGS goes to each sign-off run, such as --release or --record.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: route abstract picture eco-sources top
 	status=0; \
-	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
+	signoff run signoff/$(CHAIN_LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-ir || status=1; \
-	signoff run signoff/$(TOP_LEVEL).toml || status=1; \
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

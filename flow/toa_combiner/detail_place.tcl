@@ -124,44 +124,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "stream port buffers moved to the row channel: $moved, far rows: $removed buffers removed and $repeated repeaters put in"
 
-# RESULT REGISTERS
-# Each register that drives a result port stands with its port buffer a few rows above its pin, so that the
-# port's path does not rest on where global placement left the register. Only buffers and inverters stand
-# between such a register and its pin.
-proc port_driver_path {bterm} {
-  set cells {}
-  set net [$bterm getNet]
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return {} }
-    lappend cells $driver
-    if {[[$driver getMaster] isSequential]} { return $cells }
-    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}}]
-    set inputs [lsearch -all -inline -not $inputs ""]
-    if {[llength $inputs] != 1} { return {} }
-    set net [lindex $inputs 0]
-  }
-}
-set placed 0
-foreach bterm [$block getBTerms] {
-  if {![string match res_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-  set cells [port_driver_path $bterm]
-  if {![llength $cells]} { error "result port [$bterm getName] is not driven by a register through buffers" }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set step 0
-  foreach cell $cells {
-    incr step
-    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] \
-      [expr {int([[$block getCoreArea] yMin] + $step * $result_register_rows * $row_height * $dbu / [llength $cells])}]
-  }
-  incr placed
-}
-puts "result registers placed above their pins: $placed"
-
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
 detailed_placement

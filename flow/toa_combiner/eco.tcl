@@ -97,30 +97,59 @@ check_placement -verbose
 
 # ROUTES OF CHANGED CELLS
 # Each net of a new, resized or moved cell loses its wires and is routed again.
-set after [cell_places]
-set nets {}
-set changed 0
-dict for {name place} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+proc route_changes {before round} {
+  global out_dir route_overflow_limit route_drc_iterations min_layer max_layer
+  set block [ord::get_db_block]
+  set nets {}
+  set changed 0
+  dict for {name place} [cell_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
   }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: $round, $changed cells changed, [dict size $nets] nets routed again"
+  set overflow [routed_overflow -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt]
+  puts "eco: $round, global route, $overflow gcell overflow"
+  if {$overflow > $route_overflow_limit} { error "the ECO's global route left $overflow gcell overflow, see $out_dir/congestion_eco.rpt" }
+  file delete $out_dir/eco_drc.rpt
+  detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_drc_iterations \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  set violations [routed_violations $out_dir/eco_drc.rpt]
+  puts "eco: $round, $violations router violations"
+  if {$violations > 0} { error "$violations violations left after the ECO route, see $out_dir/eco_drc.rpt" }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: $changed cells changed, [dict size $nets] nets routed again"
-set overflow [routed_overflow -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt]
-puts "eco: global route, $overflow gcell overflow"
-if {$overflow > $route_overflow_limit} { error "the ECO's global route left $overflow gcell overflow, see $out_dir/congestion_eco.rpt" }
+route_changes $before repair
 
-file delete $out_dir/eco_drc.rpt
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_drc_iterations \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-set violations [routed_violations $out_dir/eco_drc.rpt]
-puts "eco: $violations router violations"
-if {$violations > 0} { error "$violations violations left after the ECO route, see $out_dir/eco_drc.rpt" }
+# SLEW ON ROUTED WIRES
+# The repairs above judge slew on the wires as they stood, and a net routed again can come out longer. Any
+# pin still over its limit on the extracted wires gets one more round of repair_design, for a few rounds.
+proc slew_violators {} {
+  global out_dir
+  report_check_types -max_slew -violators > $out_dir/eco_slew.rpt
+  set file [open $out_dir/eco_slew.rpt]
+  set count [regexp -all {VIOLATED} [read $file]]
+  close $file
+  return $count
+}
+for {set round 0} 1 {incr round} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/eco_routed.spef
+  time_on_wires $out_dir/eco_routed.spef $func_sdc
+  set over [slew_violators]
+  puts "eco: after [expr {$round ? "slew round $round" : "repair"}], $over pins over their slew limit"
+  if {!$over || $round == $eco_slew_rounds} break
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  check_placement -verbose
+  route_changes $before "slew round [expr {$round + 1}]"
+}
 write_db $out_dir/eco.odb

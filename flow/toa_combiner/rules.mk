@@ -180,10 +180,10 @@ signoff-tall:
 	$(MAKE) route abstract picture eco-sources
 	$(MAKE) top $(TALL_CHECKS)
 	status=0; \
-	signoff run signoff/$(CHAIN_LEVEL).toml || status=1; \
+	signoff run signoff/$(CHAIN_LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-ir $(TALL_CHECKS) || status=1; \
-	signoff run signoff/$(TALL_LEVEL).toml || status=1; \
+	signoff run signoff/$(TALL_LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-outline $(TALL_CHECKS) || status=1; \
 	exit $$status
 

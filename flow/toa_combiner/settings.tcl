@@ -109,6 +109,7 @@ set max_layer M7
 set clock_min_layer M4
 set setup_margin 0.0
 set eco_setup_margin 20.0            ;# flat timing reads the paths through partition pins some 15 ps worse than the views
+set eco_slew_rounds 3                ;# rounds of slew repair on the ECO's routed wires
 
 # CLOCK TREE
 # Built at the slow corner on M5 wires, to 60 ps of slew at the registers. Given BUFx4, the builder put it
