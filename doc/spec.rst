@@ -1079,8 +1079,9 @@ and the clock trunk are its own, and are given here.
 
 The layout is built with ``TOP_LEVEL=toa_combiner_tall``, which selects
 ``TOP_SHAPE=tall`` and the TALL DERIVATIVE block of the top's settings. Every
-setting's default keeps the released layouts. Figures of the floorplan and
-placement are those of run r38, and of closure and sign-off those of r39.
+setting's default keeps the released layouts. Figures of the floorplan and of
+the layout as built are release 1.6's, from run r44. The spine trials are
+those of r38 and r44, and release 1.5's closure and sign-off are in r39.
 
 Outline
 ~~~~~~~
@@ -1093,50 +1094,57 @@ spine is rounded down to whole sites of 0.054 um and widened by one.
   edges and the south margin, 4 x 104.22 + 2 x 8.1 + 5.94 + 4.32 =
   443.34 um.
 * Width: the west margin, two partitions and the spine, 2.16 + 2 x 107.568 +
-  48.006 = 265.302 um.
+  44.01 = 261.306 um.
 
 The floorplan takes the spine's width as the largest of three terms:
 
-* the top's own cells (3,019.2 um2 after synthesis) at 35% density over the
-  derivative's height, 19.458 um
+* the top's own cells (3,020.3 um2 after synthesis) at 35% density over the
+  derivative's height, 19.465 um
 * the row of 136 result and AHB pins under the spine, two M7 tracks apart with
   1 um free at each end, 19.408 um
-* the floor, ``spine_min_width``, which the derivative sets to 48 um
+* the floor, ``spine_min_width``, which the derivative sets to 44 um
 
-The floor is the largest, and the spine comes to 48.006 um after rounding.
+The floor is the largest, and the spine comes to 44.01 um after rounding.
 
 In this outline the spine is the only way up the die for the top's own logic,
 between the south pins, the row channels and the far rows. Its cuts hold up to
 2,639 nets. On the released top the widest cut holds 2,478 nets, but they pass
 through some 50 um of spine and column channels together. The trials of r38
-laid out the derivative at seven spine widths. Each was judged on a global
-route of its placed database and, where it got that far, on the route and ECO
-stages:
+laid out the derivative at seven spine widths. Those of r44 tried 40 and 44 um
+again with release 1.6's flow, in which every stage times on its own wires.
+Each was judged on a global route of its placed database and, where it got
+that far, on the route and ECO stages:
 
 .. list-table::
    :header-rows: 1
 
    * - Spine
+     - Run
      - Trial
      - Outcome
    * - 20 um
+     - r38
      - The released floor, just over the density width, with the first
        chain-to-row assignment and an 11.88 um middle channel
      - 125,864 gcell edges of overflow at the route stage. The logic's cut
        needs twice the spine's vertical tracks
    * - 26.4 um
+     - r38
      - The widest that kept the area goal, placement densities 0.45 to 0.95
      - Overflow of 58,605 to 78,529, and 202,089 with the coefficient
        registers held in the spine's upper end
    * - 32.6 um
+     - r38
      - The widest within the width bound, with 5.94 um channels, densities
        0.65 and 0.8 and stronger cell inflation for routability
      - Overflow of 11,716 to 28,414
    * - 38 um
+     - r38
      - The present chain-to-row assignment and 8.1 um row channels, density 0.8
      - Overflow of 1, with the logic packed at 68 to 70% into the spine beside
        rows 0 and 1
    * - 40 um
+     - r38
      - The same at density 0.8, then densities 0.65 to 0.75 or a partial
        blockage that held the spine to 45 or 55%
      - At 0.8 no overflow, but detailed routing left 16,608 violations.
@@ -1144,29 +1152,49 @@ stages:
        the middle. The route stage refused these layouts (3,973 to 4,300 nets
        across 4,646 tracks beside row 1), and detailed routing left 10,444
        violations
+   * - 40 um
+     - r44
+     - Release 1.6's flow, density 0.65
+     - Overflow of 2 gcell edges, 1 after the route stage's repair, and
+       detailed routing left 15,347 violations. The spine's east edge beside
+       rows 1 and 2 (x = 145.9 to 150.5 um, y = 155 to 210 um) uses 96 to 98%
+       of its vertical tracks, and 7.7% of the gcells outside the partitions
+       use 90% or more of theirs, against 3.1% at 44 um
    * - 44 um
-     - Density 0.65
+     - r38
+     - Density 0.65, with every stage reading the constraints before the
+       wires
      - Routed with no violation and met timing, but the ECO stage left 23 pins
        near the spine's middle over the slew limit (up to 0.60 ns against
-       0.32 ns). Every further repair there left detailed routing with 1,583
-       to 8,310 violations
+       0.32 ns). Timed that way, the flow read the far rows' paths
+       pessimistically and its repair chased them. Every further repair there
+       left detailed routing with 1,583 to 8,310 violations
+   * - 44 um
+     - r44
+     - Release 1.6's flow, density 0.65
+     - No overflow, with the worst vertical gcells at 92 to 93% beside row 1
+       and along the spine's east edge. Routed with no violation, and the ECO
+       stage's two slew rounds left no pin over its slew limit. The flow's
+       final setup is +11.7 ps at SS and its hold +15.6 ps at FF
    * - 48 um
+     - r38
      - Density 0.65
      - Routed with no violation, no pin over its slew limit after the ECO
-       stage, and the flow's final setup at +43.0 ps
+       stage, and the flow's final setup at +43.0 ps. This was release 1.5's
+       layout
 
-The floor is therefore 48 um, the narrowest spine of the trials that routed
-and kept every pin within its slew limit. No width between 44 and 48 um was
-tried. The die is 265.302 x 443.34 um, 117,619 um2. This misses the
-derivative's area goal of 110,000 um2 by 6.9% and the width bound of 250 um
-by 15.3 um. Neither bound is relaxed, and both misses stay open.
+The floor is therefore 44 um, the narrowest spine tried that routes. No
+width between 40 and 44 um was tried. The die is 261.306 x 443.34 um,
+115,847 um2. This misses the derivative's area goal of 110,000 um2 by 5.3%
+and the width bound of 250 um by 11.3 um. Neither bound is relaxed, and both
+misses stay open.
 
 Placement keeps the released density of 0.65, with no blockage over the spine.
 Global placement tends to gather the spine's logic in its lower half, next to
 the result and AHB pins. At density 0.8 this packed the spine beside rows 0
 and 1 too densely for detailed routing, and spreading the logic over the
 spine's height with lower densities or a partial blockage did not route either
-(the 40 um trials above). At 48 um the released density routes.
+(the 40 um trials above). At 44 um the released density routes.
 
 .. list-table::
    :header-rows: 1
@@ -1181,8 +1209,8 @@ spine's height with lower densities or a partial blockage did not route either
      - 5.94 um
      - Between the SRAM edges. It holds the second repeater of each far-row estimator bus, both clock trunks, and the west pins at the die's mid-height
    * - Spine
-     - 48.006 um
-     - The routing floor, over the density width and the pin row. It is 47.976 um between the placed partitions (see `Chains by row`_)
+     - 44.01 um
+     - The routing floor, over the density width and the pin row. It is 43.992 um between the placed partitions (see `Chains by row`_)
    * - West margin
      - 2.16 um
      - Room for the west pins
@@ -1190,7 +1218,7 @@ spine's height with lower densities or a partial blockage did not route either
      - 4.32 um
      - Rows for the buffers of the south pins
    * - Die
-     - 265.302 x 443.34 um
+     - 261.306 x 443.34 um
      - West margin, two partitions and the spine across; the south margin, four rows and three channels up
 
 Chains by row
@@ -1202,13 +1230,13 @@ Rows 2 and 3 repeat the pattern, so rows 1 and 2 face each other with their
 SRAM edges. The east column is mirrored (MY, R180), so the command and power
 pins of every partition face the spine.
 
-The floorplan sets the east column at x = 157.734 um, and placing the
-partitions moves it 0.030 um west so that their M5 pins stand on the top's M5
-tracks. The layout (final DEF) therefore has the east column at 157.704 um, a
-spine of 47.976 um between the partitions' edges and 0.030 um free east of
+The floorplan sets the east column at x = 153.738 um, and placing the
+partitions moves it 0.018 um west so that their M5 pins stand on the top's M5
+tracks. The layout (final DEF) therefore has the east column at 153.72 um, a
+spine of 43.992 um between the partitions' edges and 0.018 um free east of
 the column. The south pins are placed from the floorplan's figure, so the
-pins under the spine end 1.144 um and those under the east column start
-1.224 um from the east partitions' west edge.
+pins under the spine end 1.128 um and those under the east column start
+1.24 um from the east partitions' west edge.
 
 .. list-table::
    :header-rows: 1
@@ -1216,7 +1244,7 @@ pins under the spine end 1.144 um and those under the east column start
    * - Row
      - y
      - West column, x = 2.16 um
-     - East column, x = 157.704 um
+     - East column, x = 153.72 um
    * - 0
      - 4.32 um
      - chain 0, R0
@@ -1278,8 +1306,9 @@ between rows 1 and 2, so that no wire runs over more than one partition.
 Repair's buffers between the far channel and the pin would only stand in
 series with these and are removed. The far buses run some 331 to 339 um from
 the south edge, against about 171 um for the released top's, and are the
-derivative's binding paths. Every ``cir4`` to ``cir7`` path is judged at
-placement (r38) and at sign-off (r39).
+derivative's binding paths. Every ``cir4`` to ``cir7`` path was judged at
+placement (r38) and at sign-off (r39) on release 1.5's layout, and is judged
+again by release 1.6's sign-off (r47).
 
 Placement timing
 ~~~~~~~~~~~~~~~~
@@ -1298,15 +1327,15 @@ Clock
 
 The clock tree stage builds the trunks as on the released top, but along the
 channel between rows 1 and 2. Each clock's trunk runs east from its west pin
-to the hub at the spine's middle (x = 133.716 um, and y = 223.5 um for
+to the hub at the spine's middle (x = 131.724 um, and y = 223.504 um for
 ``clk_core``, about the die's mid-height), with at most 125 um of wire between
 two of its buffers. At the hub ``clk_core`` splits into the partitions' tap,
 the delay run to the top's registers and the spare flops' tap, and
 ``clk_fabric`` passes its own delay run, as described in `Sizes and
-margins`_. Every partition's
-clock pin lies within 194 um (Manhattan) of the hub, where a hub in the first
-row channel would leave the far rows' pins some 300 um away. The insertion
-delays are measured at sign-off (r39) and published in the integration note.
+margins`_. Every partition's clock pin lies within 191.5 um (Manhattan) of
+the hub, where a hub in the first row channel would leave the far rows' pins
+some 300 um away. Sign-off measures the insertion delays (release 1.6's in
+r47), and the integration note publishes them.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
