@@ -155,12 +155,10 @@ Pins of the tall derivative
 ``toa_combiner_tall`` has the ports of the top above, with the same names,
 widths, clocks and functions, and revision 1's register interface. Only the
 places of its pins differ. The table gives each group's edge, layer and span
-as pin centres in um from the die's south-west corner, on a die of 265.302 x
-443.34 um, read from the final layout of run r39. South pins stand two M7
-tracks (0.128 um) apart or more, and west pins two M6 tracks apart. These
-are release 1.5's places. Release 1.6 narrows the derivative's spine to
-44 um and its die to 261.306 um wide (r44), and its pin places are to be
-read from the final layout of run r47.
+as pin centres in um from the die's south-west corner, on a die of 261.306 x
+443.34 um with a 44 um spine, read from the final layout of run r44. South
+pins stand two M7 tracks (0.128 um) apart or more, and west pins two M6
+tracks apart.
 
 .. list-table::
    :header-rows: 1
@@ -189,27 +187,27 @@ read from the final layout of run r47.
    * - ``res_valid``, ``res_data[47:0]``, ``res_ready``
      - south
      - M7
-     - x = 110.928 to 127.504
+     - x = 110.864 to 126.032
    * - AHB-Lite, ``ahb_hsel`` to ``ahb_hresp``
      - south
      - M7
-     - x = 127.824 to 156.560
+     - x = 126.352 to 152.592
    * - ``cir2_*``
      - south
      - M7
-     - x = 158.928 to 184.912
+     - x = 154.960 to 180.944
    * - ``cir6_*``
      - south
      - M7
-     - x = 185.296 to 211.344
+     - x = 181.328 to 207.312
    * - ``cir3_*``
      - south
      - M7
-     - x = 211.728 to 237.712
+     - x = 207.696 to 233.744
    * - ``cir7_*``
      - south
      - M7
-     - x = 238.096 to 264.080
+     - x = 234.128 to 260.112
    * - ``scan_in[33:0]``
      - west
      - M6
