@@ -799,10 +799,10 @@ change or mask list. Against release 1.4 the chip sees the following:
 * Wide tops: the outline and every pin are unchanged in both grades (see
   `Physical`_).
 * Derivative: narrower. Its spine is 44 um in place of 48 um, and its die is
-  261.306 x 443.340 um (115,848 um2) in place of 265.302 x 443.340 um (r44).
+  261.306 x 443.340 um (115,847 um2) in place of 265.302 x 443.340 um (r44).
   It still misses the area goal of 110,000 um2 and the width bound of 250 um,
-  and both stay open. The figures in `Derivative`_ are release 1.5's until the
-  release runs replace them.
+  and both stay open. The outline and pins in `Derivative`_ are release 1.6's,
+  and its other figures release 1.5's until the release runs replace them.
 * Clock insertion delays: to be read from the release runs, in the table
   below. The port budgets count from them, so the chip's tree must take
   release 1.6's figures and not release 1.4's.
@@ -1195,8 +1195,9 @@ The partitions stand in two columns of four rows with the spine between the
 columns. The west column holds chains 0, 1, 4 and 5 from the south, and the
 east column chains 2, 3, 6 and 7, so the two chains that the adder tree sums
 first face each other across one row channel (specification, Derivative).
-Figures of the floorplan and placement are from run r38, and those of closure
-and sign-off from run r39. The sign-off figures below come from a run of r39
+The outline and the pins are release 1.6's, from run r44. The bumps are from
+run r38, and the figures of closure and sign-off from run r39, both on
+release 1.5's layout. The sign-off figures below come from a run of r39
 that left out the slack, electrical, corners, parasitics, DRC, LVS and
 antenna checks. Every check that it ran passed except the goals check, whose
 area goal is open, so the derivative is not signed off.
@@ -1204,27 +1205,27 @@ area goal is open, so the derivative is not signed off.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The die is 265.302 x 443.340 um, 117,619 um2 (r38). The spine between the
-columns is 47.976 um wide, since it is the only way up the die for the top's
-own logic. Narrower spines overflowed the global route, failed detailed
-routing or, at 44 um, left pins over the slew limit that no repair could
-route (r38). The die therefore misses two bounds, and neither is relaxed:
+The die is 261.306 x 443.340 um, 115,847 um2 (r44). The spine between the
+columns is 43.992 um wide, since it is the only way up the die for the top's
+own logic. Narrower spines overflowed the global route (r38) or failed
+detailed routing, at 40 um with 15,347 violations (r44). The die therefore
+misses two bounds, and neither is relaxed:
 
-* the outline's goal of 110,000 um2, by 7,619 um2 (6.9%), which sign-off's
-  goals check reports as open (r39);
-* the width bound of 250 um, by 15.3 um, on which ``make check-outline``
-  fails (r38).
+* the outline's goal of 110,000 um2, by 5,847 um2 (5.3%), which stays open in
+  sign-off's goals check;
+* the width bound of 250 um, by 11.3 um, on which ``make check-outline``
+  fails.
 
-.. list-table:: Outline of the derivative (r38)
+.. list-table:: Outline of the derivative (r44)
    :header-rows: 1
 
    * - Item
      - Size or place
    * - Partitions
-     - 107.568 x 104.220 um, columns at x = 2.160 and 157.704 um, rows at
+     - 107.568 x 104.220 um, columns at x = 2.160 and 153.720 um, rows at
        y = 4.320, 116.640, 226.800 and 339.120 um
    * - Spine
-     - 47.976 um, between the columns
+     - 43.992 um, between the columns
    * - Row channels 0-1 and 2-3
      - 8.1 um, faced by the partitions' pin edges
    * - Channel between rows 1 and 2
@@ -1239,7 +1240,7 @@ group's span as pin centres in um from the die's south-west corner, read from
 the derivative's final DEF. The order of the pins inside each group is given
 in the interface (Pins of the tall derivative).
 
-.. list-table:: Pins of the derivative by group (r38)
+.. list-table:: Pins of the derivative by group (r44)
    :header-rows: 1
    :widths: 46 10 8 36
 
@@ -1254,15 +1255,15 @@ in the interface (Pins of the tall derivative).
    * - ``res_valid``, ``res_data[47:0]``, ``res_ready``
      - south
      - M7
-     - x = 110.928 to 127.504
+     - x = 110.864 to 126.032
    * - AHB-Lite, ``ahb_hsel`` to ``ahb_hresp``
      - south
      - M7
-     - x = 127.824 to 156.560
+     - x = 126.352 to 152.592
    * - ``cir2_*``, ``cir6_*``, ``cir3_*``, ``cir7_*``, under the east column
      - south
      - M7
-     - x = 158.928 to 264.080
+     - x = 154.960 to 260.112
    * - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, ``scan_out``
      - west
      - M6
@@ -1407,10 +1408,10 @@ What differs for the chip
 Against revision 1's top of the 1.1 GHz grade, the chip sees the following
 changes:
 
-* Outline: 265.302 x 443.340 um (117,619 um2) in place of 482.868 x 224.640
+* Outline: 261.306 x 443.340 um (115,847 um2) in place of 482.868 x 224.640
   um (108,471 um2), with the partitions in two columns of four rows.
 * Pins: the same names, edges and layers, at the places in the table above.
-  The south groups span x = 3.344 to 264.080 um in place of 3.536 to 481.488
+  The south groups span x = 3.344 to 260.112 um in place of 3.536 to 481.488
   um, and the west pins y = 218.448 to 229.200 um in place of 109.136 to
   119.888 um.
 * Bumps: 94 on ``VDD`` and 93 on ``VSS`` in 17 rows and 11 columns, in place
@@ -1429,8 +1430,8 @@ changes:
   handoff-flat`` takes the same setting. The package of r39's layout (r41)
   holds 243 files; its partition views agree with the top's timing within
   1.9 ps in both modes and with flat timing within 3.3 ps, against 5 ps.
-* Misses: the die is over the outline's goal of 110,000 um2 by 6.9% and over
-  the width bound of 250 um by 15.3 um. Both stay open.
+* Misses: the die is over the outline's goal of 110,000 um2 by 5.3% and over
+  the width bound of 250 um by 11.3 um. Both stay open.
 * Later revisions: ``CONFIG.REVISION`` is part of the synthesized read logic,
   so a later metal revision of the derivative sets it with spare gates, as
   revision 1 did on the released top (specification, Derivative).
