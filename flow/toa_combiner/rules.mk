@@ -252,3 +252,27 @@ $(TOP_CONGESTION_TABLE): $(TOP_BUILD)/$(TOP_CONGESTION_STAGE).odb flow/toa_combi
 
 $(TOP_CONGESTION_DIR)/congestion.png: $(TOP_CONGESTION_TABLE) scripts/congestion_map.py
 	python3 scripts/congestion_map.py $< --out $@
+
+# PORT GROUPS
+# Worst setup and hold of each port group in both modes at SS and FF, timed by the flow's timer on sign-off's
+# extraction of the level and with the partition's views from sign-off's extraction, for the specification's
+# port section. The level's sign-off run must stand before it.
+TOP_PORT_SIGNOFF ?= build/signoff/$(TOP_LEVEL)
+
+.PHONY: top-port-groups
+top-port-groups: $(TOP_BUILD)/port_groups.rpt
+
+$(TOP_BUILD)/port_groups.rpt: $(TOP_BUILD)/finish.odb flow/toa_combiner/port_groups.tcl $(TOP_PORT_SIGNOFF)/report.json
+	rm -f $@.new
+	for mode in func shift; do \
+	  for corner in slow:SS fast:FF; do \
+	    log=$(TOP_BUILD)/logs/port_groups_$${mode}_$${corner%%:*}.log; \
+	    $(TOP_ENV) CHAIN_LIB=$(CHAIN_BUILD)/views/toa_chain_slow_modes.lib CHAIN_FAST_LIB=$(CHAIN_BUILD)/views/toa_chain_fast_modes.lib \
+	      PORT_MODE=$$mode PORT_CORNER=$${corner%%:*} PORT_SPEF=$(TOP_PORT_SIGNOFF)/parasitics/$${corner##*:}.spef \
+	      $(PNR) flow/toa_combiner/port_groups.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^ports:' $$log >> $@.new; \
+	  done; \
+	done
+	test $$(grep -c '^ports:' $@.new) -eq 36
+	mv $@.new $@
+	cat $@
