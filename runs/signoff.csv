@@ -26,33 +26,33 @@ toa_chain_1200,synth_cells,19118
 toa_chain_1200,timed_endpoints,11108
 toa_chain_1200,wire_length_um,146312
 toa_combiner,bench_measurement_cycles,2374
-toa_combiner,cell_area_um2,4402.23
+toa_combiner,cell_area_um2,4368.98
 toa_combiner,core_area_um2,108341
 toa_combiner,die_area_um2,108471
 toa_combiner,excepted_endpoints,3024
 toa_combiner,exceptions,14
-toa_combiner,hold_slack_ns,0.011925
+toa_combiner,hold_slack_ns,0.014564
 toa_combiner,max_delays_ns,10.909
 toa_combiner,period_ns,0.909
-toa_combiner,power_mw,349.99
-toa_combiner,setup_slack_ns,0.063656
-toa_combiner,synth_cells,20345
+toa_combiner,power_mw,349.051
+toa_combiner,setup_slack_ns,0.019612
+toa_combiner,synth_cells,20365
 toa_combiner,timed_endpoints,23404
-toa_combiner,wire_length_um,481467
+toa_combiner,wire_length_um,487819
 toa_combiner_1200,bench_measurement_cycles,2374
-toa_combiner_1200,cell_area_um2,4362.23
+toa_combiner_1200,cell_area_um2,4520.78
 toa_combiner_1200,core_area_um2,108341
 toa_combiner_1200,die_area_um2,108471
 toa_combiner_1200,excepted_endpoints,3024
 toa_combiner_1200,exceptions,14
-toa_combiner_1200,hold_slack_ns,0.013327
+toa_combiner_1200,hold_slack_ns,0.013439
 toa_combiner_1200,max_delays_ns,10.833
 toa_combiner_1200,period_ns,0.833
-toa_combiner_1200,power_mw,373.563
-toa_combiner_1200,setup_slack_ns,0.037579
-toa_combiner_1200,synth_cells,20122
+toa_combiner_1200,power_mw,374.221
+toa_combiner_1200,setup_slack_ns,0.02389
+toa_combiner_1200,synth_cells,20138
 toa_combiner_1200,timed_endpoints,23404
-toa_combiner_1200,wire_length_um,480732
+toa_combiner_1200,wire_length_um,497629
 toa_combiner_1200_eco1,bench_measurement_cycles,2374
 toa_combiner_1200_eco1,cell_area_um2,4362.23
 toa_combiner_1200_eco1,core_area_um2,108341
