@@ -61,7 +61,9 @@ set_load 10 [all_outputs]
 # Every pin but the stream meets a top register at the spine over up to about 250 um of top wiring.
 # Its clock to output of about 60 ps and 100 ps of repeated wire at SS give 160 ps, and 250 ps leaves
 # the top room for its own repeaters. The impulse-response pins see the top's 360 ps budget plus the
-# same wire from the south-edge ports, so cir_valid, cir_data and cir_ready get 460 ps.
+# same wire from the south-edge ports, so cir_valid, cir_data and cir_ready get 460 ps. At 1.1 GHz the
+# tall derivative's far rows take some 160 ps of repeated wire over 339 um from the south edge, and its
+# estimator paths kept 2 ps, so cir_valid and cir_data get 560 ps in that grade (run r44).
 # The scan outputs run up to about 420 um along the row channel to the top's west-edge ports, whose own
 # budget is 450 ps, and flat timing of the top showed about 200 ps of repeated wire there, so they get 650 ps.
 # In shift every pin gets the tester's 3 ns, since the scan path crosses the top on wires alone.
@@ -70,7 +72,7 @@ set outside [at_mean_arrival clk_core]
 if {$mode eq "func"} {
   set_input_delay {*}$outside -max 250 [all_inputs -no_clocks]
   set_output_delay {*}$outside -max 250 [all_outputs]
-  set_input_delay {*}$outside -max 460 [get_ports {cir_valid cir_data[*]}]
+  set_input_delay {*}$outside -max [expr {$grade eq 1100 ? 560 : 460}] [get_ports {cir_valid cir_data[*]}]
   set_output_delay {*}$outside -max 460 [get_ports cir_ready]
   set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 } else {

@@ -32,12 +32,13 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 # Port budgets of the partition, from the top's floorplan. The impulse-response
 # pins see the top's 360 ps budget plus up to 100 ps of M7 wiring from the south
-# edge to the row channel. Every other pin meets a top register at the spine,
+# edge to the row channel, and its inputs 200 ps at this grade for the tall
+# derivative's far rows. Every other pin meets a top register at the spine,
 # whose clock-to-output and wiring take up to 250 ps.
 [[timing.port]]
 name = ["cir*"]
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.46]
 
 # The scan outputs run up to about 420 um to the top's west edge, whose own budget is 450 ps.
