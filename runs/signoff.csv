@@ -1,17 +1,17 @@
 name,figure,value
 toa_chain,bench_measurement_cycles,2374
-toa_chain,cell_area_um2,3154.4
+toa_chain,cell_area_um2,3124.3
 toa_chain,core_area_um2,10757.9
 toa_chain,die_area_um2,11210.7
 toa_chain,excepted_endpoints,0
 toa_chain,exceptions,4
-toa_chain,hold_slack_ns,0.015092
+toa_chain,hold_slack_ns,0.015971
 toa_chain,period_ns,0.909
-toa_chain,power_mw,42.5446
-toa_chain,setup_slack_ns,0.039641
-toa_chain,synth_cells,19118
+toa_chain,power_mw,42.6705
+toa_chain,setup_slack_ns,0.039024
+toa_chain,synth_cells,18983
 toa_chain,timed_endpoints,11108
-toa_chain,wire_length_um,143497
+toa_chain,wire_length_um,150549
 toa_chain_1200,bench_measurement_cycles,2374
 toa_chain_1200,cell_area_um2,3154.06
 toa_chain_1200,core_area_um2,10757.9
@@ -82,16 +82,16 @@ toa_combiner_eco1,synth_cells,20332
 toa_combiner_eco1,timed_endpoints,23404
 toa_combiner_eco1,wire_length_um,482851
 toa_combiner_tall,bench_measurement_cycles,2374
-toa_combiner_tall,cell_area_um2,4523.07
-toa_combiner_tall,core_area_um2,117547
-toa_combiner_tall,die_area_um2,117619
+toa_combiner_tall,cell_area_um2,4558.83
+toa_combiner_tall,core_area_um2,115777
+toa_combiner_tall,die_area_um2,115847
 toa_combiner_tall,excepted_endpoints,3024
 toa_combiner_tall,exceptions,14
-toa_combiner_tall,hold_slack_ns,0.014795
+toa_combiner_tall,hold_slack_ns,0.010285
 toa_combiner_tall,max_delays_ns,10.909
 toa_combiner_tall,period_ns,0.909
-toa_combiner_tall,power_mw,350.846
-toa_combiner_tall,setup_slack_ns,0.049496
-toa_combiner_tall,synth_cells,20332
+toa_combiner_tall,power_mw,351.198
+toa_combiner_tall,setup_slack_ns,0.048431
+toa_combiner_tall,synth_cells,20372
 toa_combiner_tall,timed_endpoints,23416
-toa_combiner_tall,wire_length_um,630597
+toa_combiner_tall,wire_length_um,666345
