@@ -97,7 +97,10 @@ set spare_groups 50
 set spare_distance 22.0              ;# from any point of the rows to a spare of every kind
 
 # PLACEMENT
-set place_density 0.65
+# On the 1.1 GHz partition with its 560 ps estimator budget the wide top's spine logic at 0.65 crowded the
+# spine's junction with the channel between the partition rows, where detailed routing kept some 30
+# violations after 21 iterations; at 0.60 it routes (run r47).
+set place_density [expr {$grade eq 1100 && $shape eq "wide" ? 0.60 : 0.65}]
 set place_clock_pins 0                ;# 1: time placement with the partitions' clock pins where the tree puts them
 set place_pin_early -201.0            ;# partition clock pins against the registers' mean, released top (flow's extraction)
 set place_pin_late -167.6
