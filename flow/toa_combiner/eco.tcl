@@ -85,7 +85,7 @@ puts [format "eco: balanced, setup %.1f ps, TNS %.1f ps, hold %.1f ps at the slo
 # REPAIR
 # Slew and load limits first: a net whose wires grew in detailed routing can break them.
 global_route -start_incremental
-repair_design
+repair_design {*}$eco_slew_options
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
@@ -147,7 +147,7 @@ for {set round 0} 1 {incr round} {
   if {!$over || $round == $eco_slew_rounds} break
   set before [cell_places]
   global_route -start_incremental
-  repair_design
+  repair_design {*}$eco_slew_options
   detailed_placement
   check_placement -verbose
   route_changes $before "slew round [expr {$round + 1}]"

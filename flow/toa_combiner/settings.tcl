@@ -113,6 +113,9 @@ set clock_min_layer M4
 set setup_margin 0.0
 set eco_setup_margin 20.0            ;# flat timing reads the paths through partition pins some 15 ps worse than the views
 set eco_slew_rounds 3                ;# rounds of slew repair on the ECO's routed wires
+# Sign-off's extraction put one pin of the 1.1 GHz top at the slew limit (0.32 ns) where the flow's read just
+# under it, so the ECO's repair of that top also takes pins within 5% of the limit (run r47).
+set eco_slew_options [expr {$grade eq 1100 && $shape eq "wide" ? {-slew_margin 5} : {}}]
 
 # CLOCK TREE
 # Built at the slow corner on M5 wires, to 60 ps of slew at the registers. Given BUFx4, the builder put it
