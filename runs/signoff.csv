@@ -13,18 +13,18 @@ toa_chain,synth_cells,18983
 toa_chain,timed_endpoints,11108
 toa_chain,wire_length_um,150549
 toa_chain_1200,bench_measurement_cycles,2374
-toa_chain_1200,cell_area_um2,3154.06
+toa_chain_1200,cell_area_um2,3145.68
 toa_chain_1200,core_area_um2,10757.9
 toa_chain_1200,die_area_um2,11210.7
 toa_chain_1200,excepted_endpoints,0
 toa_chain_1200,exceptions,4
-toa_chain_1200,hold_slack_ns,0.013315
+toa_chain_1200,hold_slack_ns,0.014126
 toa_chain_1200,period_ns,0.833
-toa_chain_1200,power_mw,45.5169
-toa_chain_1200,setup_slack_ns,0.015975
-toa_chain_1200,synth_cells,19118
+toa_chain_1200,power_mw,45.5802
+toa_chain_1200,setup_slack_ns,0.008741
+toa_chain_1200,synth_cells,18983
 toa_chain_1200,timed_endpoints,11108
-toa_chain_1200,wire_length_um,146312
+toa_chain_1200,wire_length_um,145646
 toa_combiner,bench_measurement_cycles,2374
 toa_combiner,cell_area_um2,4368.98
 toa_combiner,core_area_um2,108341
@@ -40,19 +40,19 @@ toa_combiner,synth_cells,20365
 toa_combiner,timed_endpoints,23404
 toa_combiner,wire_length_um,487819
 toa_combiner_1200,bench_measurement_cycles,2374
-toa_combiner_1200,cell_area_um2,4520.78
+toa_combiner_1200,cell_area_um2,4493.59
 toa_combiner_1200,core_area_um2,108341
 toa_combiner_1200,die_area_um2,108471
 toa_combiner_1200,excepted_endpoints,3024
 toa_combiner_1200,exceptions,14
-toa_combiner_1200,hold_slack_ns,0.013439
+toa_combiner_1200,hold_slack_ns,0.014544
 toa_combiner_1200,max_delays_ns,10.833
 toa_combiner_1200,period_ns,0.833
-toa_combiner_1200,power_mw,374.221
-toa_combiner_1200,setup_slack_ns,0.02389
-toa_combiner_1200,synth_cells,20138
+toa_combiner_1200,power_mw,374.353
+toa_combiner_1200,setup_slack_ns,0.014079
+toa_combiner_1200,synth_cells,20047
 toa_combiner_1200,timed_endpoints,23404
-toa_combiner_1200,wire_length_um,497629
+toa_combiner_1200,wire_length_um,481910
 toa_combiner_1200_eco1,bench_measurement_cycles,2374
 toa_combiner_1200_eco1,cell_area_um2,4362.23
 toa_combiner_1200_eco1,core_area_um2,108341
