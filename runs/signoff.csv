@@ -26,19 +26,19 @@ toa_chain_1200,synth_cells,18983
 toa_chain_1200,timed_endpoints,11108
 toa_chain_1200,wire_length_um,145646
 toa_combiner,bench_measurement_cycles,2374
-toa_combiner,cell_area_um2,4368.98
+toa_combiner,cell_area_um2,4369.23
 toa_combiner,core_area_um2,108341
 toa_combiner,die_area_um2,108471
 toa_combiner,excepted_endpoints,3024
 toa_combiner,exceptions,14
-toa_combiner,hold_slack_ns,0.014564
+toa_combiner,hold_slack_ns,0.014183
 toa_combiner,max_delays_ns,10.909
 toa_combiner,period_ns,0.909
-toa_combiner,power_mw,349.051
-toa_combiner,setup_slack_ns,0.019612
-toa_combiner,synth_cells,20365
+toa_combiner,power_mw,350.372
+toa_combiner,setup_slack_ns,0.053599
+toa_combiner,synth_cells,20372
 toa_combiner,timed_endpoints,23404
-toa_combiner,wire_length_um,487819
+toa_combiner,wire_length_um,502140
 toa_combiner_1200,bench_measurement_cycles,2374
 toa_combiner_1200,cell_area_um2,4493.59
 toa_combiner_1200,core_area_um2,108341
