@@ -423,8 +423,8 @@ times as sign-off does, and the partitions are laid out anew with it. Metal
 revision 1 is folded into the base layers, and the earlier releases are
 rebuilt from their own commits. The plan was read against the requirements,
 the released project, its records and the sign-off command's help before the
-work began, and findings F1 to F6 were fixed in it as below, F3 in part and
-F6 once its DRC run is made. The points that the release raises follow as P1
+work began, and findings F1 to F6 were fixed in it as below, F6 only in
+part, since its DRC run was not made. The points that the release raises follow as P1
 to P7. Run r42 records the flow's correction, r43 the port paths, r44 the
 derivative's spine, r45 the perturbation gate, r46 the DRC windows and r47
 the release. Where a figure is still to come from one of these runs, the table
@@ -447,12 +447,12 @@ names the run.
    * - F2
      - The derivative at 44 um is about 261.3 um wide and 115,850 um2, at 40 um 257.3 um and 114,070 um2. The width bound needs a spine of at most 32.7 um, where r38 measured 11,716 or more gcell edges of overflow. The plan's SIGNOFF PASS for the derivative, its rows leaving the pending list and ``--release`` passing could not be met at any spine that it tried.
      - serious
-     - The derivative's outline rows stay open at every spine tried. Its spine is now 44 um, where r38 had 48 um, and its die is 261.306 x 443.340 um (115,848 um2). At 40 um the detailed route left 15,347 violations (r44). The die is still over the area goal of 110,000 um2 and the width bound of 250 um, and both rows stay on the pending list. The derivative's sign-off run ends SIGNOFF OPEN on the goal alone, ``make check-outline`` fails on the width alone, and ``--release`` fails on the goal alone, which the release record states. Its perturbed build is judged on timing only.
+     - The derivative's outline rows stay open at every spine tried. Its spine is now 44 um, where r38 had 48 um, and its die is 261.306 x 443.340 um (115,847 um2). At 40 um the detailed route left 15,347 violations (r44). The die is still over the area goal of 110,000 um2 and the width bound of 250 um, and both rows stay on the pending list. The derivative's sign-off run ends SIGNOFF OPEN on the goal alone, ``make check-outline`` fails on the width alone, and ``--release`` fails on the goal alone, which the release record states. Its perturbed build is judged on timing only.
      - r44, r47, ``make check-outline``, ``make top-congestion-map``
    * - F3
      - A lock-up latch at each scan input fails sign-off's structure check (no latch unless listed) and its equivalence at every partition's scan input. A delay on every scan input that is large enough for hold at FF is 1.5 to 2 times larger at SS. When the partition padded these inputs itself, the far columns' scan inputs missed functional setup at 1.2 GHz by 15 to 26 ps (r25, r27).
      - serious
-     - No latch. The top's hold and ECO stages add delay cells (``BUFx2_ASAP7_75t_R``, one a round on the input's own net) only to partition scan inputs whose hold slack is under a margin of 15 ps (``scan_input_hold_margin``), in ``flow/toa_combiner/scan_inputs.tcl``. The specification does not yet give each port group's setup and hold margin, which the fix also asked for.
+     - No latch. The top's hold and ECO stages add delay cells (``BUFx2_ASAP7_75t_R``, one a round on the input's own net) only to partition scan inputs whose hold slack is under a margin of 15 ps (``scan_input_hold_margin``), in ``flow/toa_combiner/scan_inputs.tcl``. The specification's Port paths subsection gives each port group's path, budget and margin at SS and FF (r43).
      - Sign-off's timing, structure and equivalence checks, flat timing (``make check-flat-timing``), the perturbation gate, r42, r45, r47
    * - F4
      - Reading the constraints again after the parasitics applies ``set_load`` again, and sign-off's help says that a later load is timed wrongly until the parasitics are read again. The ECO and finish stages would then mis-time every output port, and the flow-against-sign-off table would show differences with the wrong cause.
@@ -467,7 +467,7 @@ names the run.
    * - F6
      - The partitions' clock tree stage reads the constraints before the parasitics too, so the corrected flow changes the partitions. The derivative's window DRC first requires the partition to carry release 1.3's checksums and stops, and the plan scoped the stand-in to the changed tops, which leaves the new partitions' never-drawn windows unchecked.
      - moderate
-     - The partitions' clock tree stage reads the wires, the constraints and the wires again, and both grades' partitions are laid out anew. The window DRC is to cover the new partitions and tops of both grades and the derivative, with the derivative's partition gate on the new partition's checksums in place of release 1.3's, and the ``drc-windows`` row of the pending list is to be restated. Open until r46.
+     - The partitions' clock tree stage reads the wires, the constraints and the wires again, and both grades' partitions are laid out anew. The window DRC is to cover the new partitions and tops of both grades and the derivative, with the derivative's partition gate on the new partition's checksums in place of release 1.3's, and the ``drc-windows`` row of the pending list is restated. Open: sign-off's default draw ran at every level, but the stand-in was not run on release 1.6's never-drawn windows and the derivative's gate still checks release 1.3's checksums (r46).
      - r46, the ``drc-windows`` pending row
 
 .. list-table::
@@ -488,11 +488,11 @@ names the run.
      - ``scripts/flow_vs_signoff.py``, r42
    * - P3
      - Port paths by design, not by where placement leaves a register.
-     - The detailed placement stage puts each result port's register and buffers a few rows above its pin (``result_register_rows`` in ``flow/toa_combiner/detail_place.tcl``). ``make check-port-registers`` bounds the result groups at 100 um and the AHB groups at 700 um, both derived in the specification's Port registers subsection, and it is now among ``make checks``. The distances are in r43.
+     - Right after global placement, before the scan chains are stitched and the next stage's repair, the flow puts each result port's register and buffers a few rows above its pin (``result_register_rows`` in ``flow/toa_combiner/global_place.tcl``). ``make check-port-registers`` bounds the result groups at 100 um and the AHB groups at 700 um, both derived in the specification's Port registers subsection, and it is now among ``make checks``. The distances are in r43.
      - ``make check-port-registers`` and its case, r43
    * - P4
      - A closure that holds under a small change of placement.
-     - ``make perturb`` builds the grade's partition with its core one site wider (11,216.4 um2) and the top with its spine one site wider (108,483.6 um2), both within their die goals, and ``make perturb-tall`` does the same for the derivative's spine. Each layout and its perturbed build are timed by sign-off's timing group (``--only timing``), each run with its own ``--out``. The top's spare flops take a clock tap of their own, fed from the core clock's delay run and balanced as a clock gate is (``flow/toa_combiner/cts.tcl``). Fed from the end of the delay run, they had arrived 24 to 38 ps after the registers' mean on release 1.3's tops and 100 ps after it on the derivative. The scan inputs take delay cells by margin (F3).
+     - ``make perturb`` builds the grade's partition with its core one site wider (11,216.4 um2) and the top with its spine one site wider (108,483.6 um2), both within their die goals, and ``make perturb-tall`` does the same for the derivative's spine. Each layout and its perturbed build are timed by sign-off's timing group (``--only timing``), each run with its own ``--out``. The derivative's first 44 um layout missed in its perturbed build by 12.4 ps on the far rows' estimator inputs, so at 1.1 GHz the partition's estimator inputs now get 560 ps, and every perturbed build then passed with no path group moving by more than its margin (r44, r45). The top's spare flops take a clock tap of their own, fed from the core clock's delay run and balanced as a clock gate is (``flow/toa_combiner/cts.tcl``). Fed from the end of the delay run, they had arrived 24 to 38 ps after the registers' mean on release 1.3's tops and 100 ps after it on the derivative. The scan inputs take delay cells by margin (F3).
      - ``make perturb``, ``make perturb-tall``, r42 (spare arrival), r45
    * - P5
      - Every level is signed off at the head.
@@ -500,9 +500,9 @@ names the run.
      - ``make signoff`` in both grades, ``make signoff-tall``, r47
    * - P6
      - The derivative's spine.
-     - The spine is 44 um, where r38 closed at 48 um, and the die is 261.306 x 443.340 um (115,848 um2), still 5.3% over the area goal and 11.3 um over the width bound (r44). At 40 um the detailed route left 15,347 violations. ``make top-congestion-map`` draws the global route's demand over capacity at every gcell, with the partitions outlined, where the router's report lists only the overflowing ones.
+     - The spine is 44 um, where r38 closed at 48 um, and the die is 261.306 x 443.340 um (115,847 um2), still 5.3% over the area goal and 11.3 um over the width bound (r44). At 40 um the detailed route left 15,347 violations. ``make top-congestion-map`` draws the global route's demand over capacity at every gcell, with the partitions outlined, where the router's report lists only the overflowing ones.
      - r44, ``make check-outline``, ``make top-congestion-map``
    * - P7
      - Sign-off from clean checkouts.
-     - The release runs are made from clean clones of the release commit, one sign-off run at a time and never beside the window DRC (E6), with the recorded rows committed before them, since the record check reads them. The release's verdicts, figures and times are in r47.
+     - The release runs are made from clean clones of the release commit, one top-level sign-off run at a time, with the recorded rows committed before a release run, since the record check reads them. The window DRC did not run beside them; it did not run on release 1.6 at all (r46). The release's verdicts, figures and times are in r47.
      - r47

@@ -803,11 +803,13 @@ change or mask list. Against release 1.4 the chip sees the following:
   It still misses the area goal of 110,000 um2 and the width bound of 250 um,
   and both stay open. The outline and pins in `Derivative`_ are release 1.6's,
   and its other figures release 1.5's until the release runs replace them.
-* Clock insertion delays: to be read from the release runs, in the table
-  below. The port budgets count from them, so the chip's tree must take
-  release 1.6's figures and not release 1.4's.
-* Bumps: to be read from the release runs (r47), for the wide tops and the
-  derivative.
+* Clock insertion delays: in the table below. ``clk_core`` at SS moves from
+  399.1 to 402.2 ps at 1.1 GHz and from 469.9 to 475.4 ps at 1.2 GHz. The
+  port budgets count from these figures, so the chip's tree must take release
+  1.6's and not release 1.4's.
+* Bumps: unchanged on the wide tops (the committed bump list is the same).
+  The derivative's list is new for its narrower die: 11 columns 24.53 um
+  apart, with 94 VDD and 93 VSS bumps.
 * Later revisions: ``CONFIG.REVISION`` is now part of the synthesized read
   logic, so no bit can be re-tied. A later metal revision sets the field with
   spare gates, as revision 1 did (specification, Release 1.6).
@@ -817,10 +819,12 @@ stay as released. ``make released-layouts`` rebuilds them from release 1.4's
 commit 768acc3 and compares their DEF and GDS with the released checksums,
 and their packages are made at that commit.
 
-The table is left without values until run r47 gives them. The figures are to
-be sign-off's mean clock arrival at the top's own registers, as in `Clocks`_.
+The figures are sign-off's mean clock arrival at the top's own registers, as
+in `Clocks`_, from the sign-off runs of r47: the 1.2 GHz top's release run in
+a clean clone, and the record runs of the 1.1 GHz top and the derivative in
+the working build.
 
-.. list-table:: Insertion delay at the top's registers, release 1.6 (r47, values to be filled in)
+.. list-table:: Insertion delay at the top's registers, release 1.6 (r47)
    :header-rows: 1
 
    * - Level
@@ -830,34 +834,34 @@ be sign-off's mean clock arrival at the top's own registers, as in `Clocks`_.
      - FF
    * - ``toa_combiner``
      - ``clk_core``
-     -
-     -
-     -
+     - 402.2 ps
+     - 304.9 ps
+     - 249.7 ps
    * -
      - ``clk_fabric``
-     -
-     -
-     -
+     - 299.3 ps
+     - 228.3 ps
+     - 187.0 ps
    * - ``toa_combiner_1200``
      - ``clk_core``
-     -
-     -
-     -
+     - 475.4 ps
+     - 362.0 ps
+     - 296.4 ps
    * -
      - ``clk_fabric``
-     -
-     -
-     -
+     - 293.7 ps
+     - 226.3 ps
+     - 187.4 ps
    * - ``toa_combiner_tall``
      - ``clk_core``
-     -
-     -
-     -
+     - 403.9 ps
+     - 301.5 ps
+     - 244.4 ps
    * -
      - ``clk_fabric``
-     -
-     -
-     -
+     - 296.3 ps
+     - 225.2 ps
+     - 184.7 ps
 
 Results
 -------

@@ -472,6 +472,72 @@ by ``make runs-pictures``.
      - 11,211 and 117,619 die
      - 200,230
      - f4d01c9
+   * - r42
+     - both grades, both levels, tall derivative
+     - the flow times as sign-off does: wires, constraints, wires at every stage; spare tap; flow against sign-off per level; repair cells
+     - see r42
+     - 0
+     - see r42
+     - 0
+     -
+     -
+     - see r42
+     - 7a3a9ec to 22458f0
+   * - r43
+     - tops of both grades, tall derivative
+     - port paths: result registers above their pins, port register bound, scan input padding by margin, port group margins
+     - see r43
+     - 0
+     - see r43
+     - 0
+     -
+     -
+     -
+     - 7a3a9ec to ba81ca5
+   * - r44
+     - tall derivative
+     - the spine once more: 44 um closes, 40 um left 15,347 router violations; congestion map; partition's estimator budget 560 ps
+     - +48.4
+     - 0
+     - +10.3
+     - 0 (44 um), 2 (40 um)
+     - 0 judged (default draw)
+     - 115,847 die (goal open)
+     - 31,490 (top), 198,018 (all)
+     - 7a3a9ec to d083334
+   * - r45
+     - every level
+     - perturbation gate: each level one placement site wider, timed by sign-off's timing group
+     - see r45
+     - 0
+     - see r45
+     - 0
+     -
+     - 11,216.4 and 108,483.6 die
+     -
+     - ba81ca5 to 22458f0
+   * - r46
+     - every level
+     - DRC windows of release 1.6: sign-off's default draws only; stand-in not run
+     -
+     -
+     -
+     -
+     - see r46
+     -
+     -
+     - 96d5976
+   * - r47
+     - every level
+     - release 1.6: record runs, clean clone with --record and --release, released layouts, 1.1 GHz top's density and ECO slew margin, memory kills
+     - see r47
+     - 0
+     - see r47
+     - 0
+     - 0 judged (default draws)
+     - 11,211, 108,471 and 115,847 die
+     - 194,836 and 199,769 (all)
+     - 96d5976 to 8800c39
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -523,3 +589,9 @@ Records
    r39_tall_signoff
    r40_tall_drc
    r41_release_1_5
+   r42_flow_timing
+   r43_port_paths
+   r44_tall_spine
+   r45_perturbation_gate
+   r46_drc_windows_1_6
+   r47_release_1_6
