@@ -480,7 +480,7 @@ names the run.
      - Covered by
    * - P1
      - Each release is rebuilt from its own commit.
-     - ``make released-layouts`` rebuilds release 1.3 (949a0c2), 1.4 (768acc3) and 1.5 (f4d01c9), each in a git worktree of its own under ``build/released`` with an empty build folder, at eight threads and one build at a time. It compares every final DEF and GDS with ``scripts/released_layouts.md5`` and fails on a file that is missing, unlisted or changed. All 14 files passed in 1,768 s (r47). ``make released-layouts-case`` refuses a DEF with one filler mirrored, a missing GDS and an unlisted GDS.
+     - ``make released-layouts`` rebuilds release 1.3 (949a0c2), 1.4 (768acc3) and 1.5 (f4d01c9), each in a git worktree of its own under ``build/released`` with an empty build folder, at eight threads and one build at a time. It compares every final DEF and GDS with ``scripts/released_layouts.md5`` and fails on a file that is missing, unlisted or changed. All 14 files passed, in 1,768 s in the working checkout and in 2,194 s in the clean clone of r47. ``make released-layouts-case`` refuses a DEF with one filler mirrored, a missing GDS and an unlisted GDS.
      - ``make released-layouts`` and its case, r47
    * - P2
      - The flow times as sign-off does.

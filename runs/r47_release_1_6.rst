@@ -31,7 +31,8 @@ built all five layouts and signed them off one top-level run at a time, with
    signoff run signoff/toa_combiner_1200.toml --release
      SIGNOFF PASS toa_combiner_1200: 29 passed (record compared equal)
 
-``lock`` is not applicable in a clone without the locked files beside it;
+``make released-layouts`` had also passed all 14 files in the working
+checkout (1,768 s). ``lock`` is not applicable in a clone without the locked files beside it;
 ``signoff lock`` in the working build gave LOCK PASS. Every project check of
 ``make signoff`` passed in both grades, and on the derivative every one but
 the outline check (width, as listed) and the two that read its sign-off run
