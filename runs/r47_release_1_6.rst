@@ -26,6 +26,9 @@ built all five layouts and signed them off one top-level run at a time, with
    make signoff-tall SIGNOFF_ARGS=--release       729 s
      SIGNOFF PASS toa_chain: 28 passed           (record compared equal)
      toa_combiner_tall: killed for memory, no verdict
+   signoff run signoff/toa_combiner_tall.toml --release   (run again alone)
+     fail die_area_um2: 1.1585e+05 (at most 1.1e+05)
+     SIGNOFF FAIL toa_combiner_tall (not signed off): 28 passed; failed: goals  (record compared equal)
    signoff run signoff/toa_chain_1200.toml --release
      SIGNOFF PASS toa_chain_1200: 28 passed (record compared equal)
    signoff run signoff/toa_combiner_1200.toml --release
@@ -86,10 +89,11 @@ Memory
 Two top-level sign-off runs at once exceed this machine's 47 GB (r36). Twice
 in this session a run was killed when a second one's timing overlapped it:
 the working build's first record run of the repaired 1.1 GHz top, and the
-clean clone's release run of the derivative. The first was run again alone.
-The second was not, so the derivative's ``--release`` verdict is missing;
-its record run (SIGNOFF OPEN on the area goal alone, 28 checks passed) is
-from the working build at 13:22, on a layout equal to the clone's by MD5.
+clean clone's release run of the derivative. Both were run again alone. The derivative's record
+run (SIGNOFF OPEN on the area goal alone, 28 checks passed) is from the
+working build, on a layout equal to the clone's by MD5, and its release run
+in the clone failed on the area goal alone, as it must while the goal is
+open.
 
 Layouts
 -------
@@ -130,7 +134,6 @@ comparison pass. Their cause was not traced in this session, and release
 Not done
 --------
 
-* A clean-clone ``--release`` run of the repaired 1.1 GHz top, and of the
-  derivative, whose run was killed for memory.
+* A clean-clone ``--release`` run of the repaired 1.1 GHz top.
 * The window DRC stand-in (r46).
 * The hand-off packages' view misses above.

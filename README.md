@@ -61,7 +61,7 @@ already had. `rtl/`, `tb/` and `eco/` are unchanged.
 | Result registers from their pins | at most 100 um | 4.5 um | 4.4 um | 3.2 um |
 | Scan shift | every chain | 36 chains, 26,291 flops | 36 chains, 26,291 flops | 36 chains, 26,297 flops |
 | DRC | no judged marker | sign-off's default draw passes; other windows **open** (r46) | the same | the same |
-| Sign-off | SIGNOFF PASS, `--record` and `--release` | partition PASS with `--record` (working build) and `--release` (clean clone); top PASS with `--record` (working build), no clean release run: **open** | partition and top PASS with `--record` (clean clone), `--release` PASS (clean clone) | SIGNOFF OPEN with `--record` on the area goal alone (working build); `--release` killed for memory: **open** |
+| Sign-off | SIGNOFF PASS, `--record` and `--release` | partition PASS with `--record` (working build) and `--release` (clean clone); top PASS with `--record` (working build), no clean release run: **open** | partition and top PASS with `--record` (clean clone), `--release` PASS (clean clone) | SIGNOFF OPEN with `--record` on the area goal alone (working build); `--release` (clean clone) fails on the area goal alone, 28 checks passed: **open** |
 
 The figures come from the sign-off runs of r47: the 1.2 GHz levels from a
 clean clone of commit 96d5976 (`--record`, then `--release` in the same
@@ -71,7 +71,8 @@ top from the working build's `--record` run after its ECO fix (commit
 22458f0), which no clean clone ran. `make released-layouts` passed all 14
 files of releases 1.3 to 1.5 in the same clone, `signoff lock` passed in the
 working build, and CI (`.ci/run` on a clean clone with an empty home folder)
-passed on 96d5976 in 921 s.
+passed on 96d5976 in 921 s and on 9fdaa68 in 628 s; the commits after
+9fdaa68 change only documents and records.
 
 ### Earlier releases
 
@@ -113,18 +114,17 @@ Items that stay open:
   `outline-width`). The spine is the only way up the die for the top's own
   logic, 44 um is the narrowest that routed, and 40 um left 15,347
   violations in detailed routing (r38, r44). Its sign-off therefore ends
-  SIGNOFF OPEN, its `--release` run cannot pass while the goal is open (this
-  release's run was killed for memory) and `make check-outline` fails on the
-  width (r47).
+  SIGNOFF OPEN, its `--release` run fails on the goal alone and `make
+  check-outline` fails on the width (r47).
 - DRC over every window stays in `signoff/pending` under its `tool:` row.
   Sign-off's default draw passed at every level of release 1.6, but the
   stand-in was not run on release 1.6's never-drawn windows (85 a partition,
   901 a wide top, 972 on the derivative), and the derivative's partition gate
   in `make drc-windows` still checks release 1.3's checksums (r46).
 - The 1.1 GHz top has no `--release` run from a clean clone of the final
-  commit, and the derivative's `--release` run was killed for memory, so
-  neither release verdict is in hand (r47). Two top-level sign-off runs at
-  once exceed the machine's memory.
+  commit: its ECO's slew margin (22458f0) came after the clean clone's
+  commit, whose 1.1 GHz top failed sign-off's electrical check on one pin at
+  the slew limit (r47).
 - The hand-off packages. `make handoff` passed at 1.1 GHz from the working
   build's record run (views within 2.3 ps of the top's own timing, flat
   within 2.9 ps, 243 files). At 1.2 GHz (clean clone) and on the derivative
