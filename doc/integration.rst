@@ -224,6 +224,8 @@ They differ in the following:
   in series, where the 1.1 GHz grade has one;
 * at 1.2 GHz the partition's scan inputs count on at least 60 ps of the
   top's wire (below);
+* the partition's estimator inputs (``cir_valid``, ``cir_data``) have 560 ps
+  at 1.1 GHz, for the tall derivative's far rows, and 460 ps at 1.2 GHz;
 * the manifest states the grade and ``clk_core``.
 
 Note that the 1.2 GHz partition relies on the top for the hold time of its
@@ -619,8 +621,9 @@ one domain alone.
        samples the pin low. A transfer that completes at that edge is
        performed, and one caught by the reset is not. The staging and
        committed calibration return to their reset values, and a snapshot in
-       flight is discarded and retried after release. No measurement starts
-       until a snapshot has completed after release.
+       flight is discarded and retried after release. A measurement whose
+       snapshot was kept before the reset uses it, and any other waits for a
+       snapshot completed after release.
 
 The core reset's minimum covers the synchronizer, the reset register, the
 clock gates' latches and two edges at every gated register, and lets the

@@ -339,7 +339,7 @@ Result port
 
 ``res_valid`` rises when a record is loaded and stays high, with
 ``res_data`` stable, until an edge samples ``res_ready`` high. A record is
-never dropped or overwritten. While a record waits, the next measurement's
+never dropped or overwritten, except by a core reset. While a record waits, the next measurement's
 detection pass does not start, so its buffers stay full and the chains'
 ``cir{k}_ready`` stay low. ``res_ready`` may be held high.
 

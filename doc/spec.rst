@@ -411,8 +411,9 @@ Speed grades
 ~~~~~~~~~~~~
 
 The block is built in two speed grades that differ in the functional period
-of ``clk_core`` and in one partition budget, the minimum delay of the scan
-inputs (see `Sizes and margins`_). Each grade has its own sign-off levels.
+of ``clk_core`` and in two partition budgets, the estimator inputs (560 ps at
+1.1 GHz, 460 ps at 1.2 GHz) and the minimum delay of the scan inputs (see
+`Sizes and margins`_). Each grade has its own sign-off levels.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +497,14 @@ address phase sampled at the end of that second cycle is accepted normally. A
 master that had a transfer in its data phase sees it fail. A master with no
 transfer in progress ignores the response.
 
+A reset that begins during a two-cycle ERROR, the release ERROR included,
+holds ``ahb_hreadyout`` low from P + 1 as well, so the master can see the
+ERROR's first cycle without its second, and the transfer ends with the next
+release ERROR.
+
 The minimum fabric reset is 8 ``clk_fabric`` cycles. The core domain keeps
-running through a fabric reset, but a measurement cannot start until a
-snapshot has completed after release.
+running through a fabric reset. A measurement whose snapshot was kept before
+the reset uses it, and any other waits for a snapshot completed after release.
 
 Calibration snapshot
 --------------------
@@ -874,7 +880,9 @@ Setup uncertainty is 27.3 ps in ``func`` (3% of 0.909 ns) at 1.1 GHz, 25 ps
 (3% of 0.833 ns) at 1.2 GHz and 300 ps in ``shift``. The partition's port
 budgets follow from the top's floorplan. The impulse-response pins see the
 top's 360 ps plus up to 100 ps of M7 wiring from the south edge to the row
-channel, so they have 460 ps. Every other partition pin meets a top register
+channel, so they have 460 ps at 1.2 GHz. At 1.1 GHz they have 560 ps, since
+that partition also serves the tall derivative, whose far rows add a repeater
+in each channel crossed. Every other partition pin meets a top register
 at the spine, whose clock-to-output and wiring take up to 250 ps. The scan
 outputs get 650 ps. Each partition chain ends in a top scan flop in the row
 channel near the west pins, so the wire of up to 430 um from an east partition
