@@ -48,9 +48,13 @@ if {$mode eq "func"} {
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its own delays and checks get the wider derate.
+# The SRAM has a typical view only, so its own delays and checks get the wider derate. Its setup and hold
+# checks are positive, so 1.10 at both sides is the pessimistic direction: the hold check takes the early
+# factor and the setup check the late one.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

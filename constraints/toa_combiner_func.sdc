@@ -45,6 +45,13 @@ if {[llength $typical_only]} {
   set_timing_derate -early 0.90 -cell_delay $typical_only
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
+# The macro's setup and hold checks are positive and take 1.10 at both sides, the pessimistic direction. A
+# partition's typical view already holds them so derated from the partition's own constraints.
+set macro_checks [get_lib_cells -quiet {*/fakeram7_256x32}]
+if {[llength $macro_checks]} {
+  set_timing_derate -early 1.10 -cell_check $macro_checks
+  set_timing_derate -late 1.10 -cell_check $macro_checks
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

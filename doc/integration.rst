@@ -1167,8 +1167,9 @@ SRAM model
 
 The kit's ``fakeram7_256x32`` has a typical Liberty view only, and no layout.
 
-* The constraints derate the macro by 0.90 early and 1.10 late at every corner,
-  in place of the 5% on other cells. Slacks of paths that touch a macro are
+* The constraints derate the macro's delays by 0.90 early and 1.10 late at
+  every corner, in place of the 5% on other cells, and its setup and hold
+  checks by 1.10 at both sides. Slacks of paths that touch a macro are
   estimates at SS and FF. The partition's worst hold at FF (+16.5 ps, r33)
   runs between two calibration registers and touches no macro. On the
   partition of releases 1.0 to 1.2 it was +14.0 ps and ended at a macro's

@@ -390,7 +390,8 @@ Clocks
 
 Setup uncertainty is 3% of each period, and hold uncertainty 8 ps, in both
 modes. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as
-well. The SRAM views are typical only and are derated by 10%.
+well. The SRAM views are typical only, and their delays and their setup and
+hold checks are derated by 10% in the pessimistic direction.
 
 At the top the spare flops hang on a ``clk_core`` tap of their own, so that
 they do not deepen the registers' tree. The tap is fed from the stage of the
