@@ -382,8 +382,11 @@ zero-wait OKAY response. A mapped word is a word that the register map lists.
      - ERROR (two cycles), no effect
      - As release 1.3
    * - First transfer cycle after a fabric reset releases
-     - ERROR (two cycles), see the specification's Resets section
-     - As release 1.3
+     - ERROR (two cycles), see the specification's Resets section; a transfer
+       sampled in its first cycle gets a one-cycle ERROR
+     - ERROR (two cycles) for a transfer in its data phase; a transfer sampled
+       in its first cycle, which only another slave's data phase allows, is
+       handled as at any other edge, see the specification's Resets section
 
 A read has no effect on any register in either release. A sub-word read
 returns the same 32 bits as a word read of its word would in the same cycle,

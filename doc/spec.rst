@@ -496,7 +496,11 @@ its data phase or not. ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the
 cycle after Q + 2, and high with ``ahb_hreadyout`` high in the next cycle. The
 address phase sampled at the end of that second cycle is accepted normally. A
 master that had a transfer in its data phase sees it fail. A master with no
-transfer in progress ignores the response.
+transfer in progress ignores the response. A bus samples an address phase at
+the end of the first cycle, Q + 3, only while another slave's data phase
+drives ``ahb_hready`` high. That transfer is handled as at any other edge,
+IDLE and BUSY get the zero-wait OKAY, and the release ERROR ends after its
+first cycle, on which no master waits.
 
 A reset that begins during a two-cycle ERROR, the release ERROR included,
 holds ``ahb_hreadyout`` low from P + 1 as well, so the master can see the
@@ -522,8 +526,9 @@ Core side
 The core arms the snapshot at reset and at each start edge S. At the first edge
 that samples any registered ``buf_start`` high while armed, and after the
 acknowledge of the previous snapshot has fallen, it raises ``req`` and
-disarms. ``req`` carries the sequence number of the next measurement,
-held stable while ``req`` is high.
+disarms. ``req`` carries the sequence number of the next measurement, loaded
+as ``req`` rises and held until the next request rises, through a core reset
+too, so the fabric never samples it while it changes.
 
 1. While ``req`` is high, the first edge that samples the synchronized
    acknowledge high loads the shadow registers from the committed set.

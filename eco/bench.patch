@@ -9,7 +9,42 @@
  
    // ===========================================================================
    // CLOCKS
-@@ -616,6 +618,38 @@
+@@ -86,8 +88,19 @@
+   logic ahb_hreadyout;
+   logic ahb_hresp;
+ 
+-  // Single slave on the bus
+-  assign ahb_hready = ahb_hreadyout;
++  // Single slave on the bus, or with bus_shared a bus on which a default slave answers every data phase whose
++  // address phase did not select the block, with a zero-wait OKAY
++  logic bus_shared;
++  logic bus_data_block;
++  logic bus_idle_quiet;                  // the master's idle cycles leave the block unselected
++  logic bus_idle_select;                 // or select it with bus_idle_trans
++  logic [1:0] bus_idle_trans;
++
++  always @(posedge clk_fabric) begin
++    if (ahb_hready === 1'b1) bus_data_block <= ahb_hsel === 1'b1;
++  end
++
++  assign ahb_hready = bus_shared && !bus_data_block ? 1'b1 : ahb_hreadyout;
+ 
+   toa_combiner dut (
+     .clk_core      (clk_core),
+@@ -561,9 +574,10 @@
+         ahb_hwrite <= ahb_address_request.write;
+         ahb_hsize <= ahb_address_request.size;
+       end else begin
+-        // Idle cycles, sometimes selected with IDLE or BUSY
+-        ahb_hsel <= random_range(0, 3) == 0;
++        // Idle cycles, sometimes selected with IDLE or BUSY; a test can keep them unselected or select them
++        ahb_hsel <= (random_range(0, 3) == 0 && !bus_idle_quiet) || bus_idle_select;
+         ahb_htrans <= random_range(0, 3) == 0 ? 2'b01 : 2'b00;
++        if (bus_idle_select) ahb_htrans <= bus_idle_trans;
+         ahb_haddr <= 12'(random_word());
+         ahb_hwrite <= 1'(random_word());
+         ahb_hsize <= 3'b010;
+@@ -616,6 +630,38 @@
      while (ahb_done_id < ahb_next_id - 1) @(negedge clk_fabric);
    endtask
  
@@ -48,7 +83,7 @@
    // ===========================================================================
    // TEST STEPS
    // ===========================================================================
-@@ -764,6 +798,7 @@
+@@ -764,6 +810,7 @@
      logic [31:0] value;
      int seq_expected;
      default_paths = 4;
@@ -56,7 +91,7 @@
  
      // Offsets 0 and 1023, coefficients at their limits
      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-@@ -818,6 +853,33 @@
+@@ -818,6 +865,33 @@
        ahb_read(ADDR_STATUS, value);
        while (model.req) @(negedge clk_core);
      end
@@ -90,7 +125,50 @@
      wait_records(records_seen + 2);
    endtask
  
-@@ -1173,6 +1235,27 @@
+@@ -1140,6 +1214,42 @@
+     core_cycles(3);
+     test_mode = 1'b0;
+     wait_records(records_seen + 1);
++    check_reset_during_request();
++  endtask
++
++  // A core reset from 0 to 5 edges after edge B, which takes beat 0 of measurement 1, 2 or 3 (numbered from
++  // the reset before), while a commit is pending. The request rises at B + 2 and the reset withdraws it while
++  // the fabric may sample it, so STATUS then names the request's number with no commit pending, or keeps the
++  // commit pending with its number of before.
++  task automatic check_reset_during_request();
++    logic [31:0] status_before;
++    logic [31:0] value;
++    @(negedge clk_core);
++    stall_request = 0;
++    ready_mode = 0;
++    for (int delay = 0; delay < 6; delay++) begin
++      int number;
++      number = 1 + delay % 3;
++      reset_core(CORE_RESET_MIN);
++      ndp_limit = next_ndp - 1 + number;
++      wait_records(records_seen + number);
++      wait_idle();
++      write_random_calibration(delay);
++      commit();
++      ahb_read(ADDR_STATUS, status_before);
++      check(status_before[16] === 1'b1, $sformatf("reset during a request: STATUS reads %h before it", status_before));
++      ndp_limit = ndp_limit + 1;
++      while ((cir_valid & cir_ready) === '0) @(negedge clk_core);
++      if (delay > 0) core_cycles(delay);
++      core_reset_request = CORE_RESET_MIN;
++      core_cycles(CORE_RESET_MIN + 2);
++      ahb_read(ADDR_STATUS, value);
++      check(value === {15'd0, 1'b0, 16'(number)} || value === status_before,
++            $sformatf("reset %0d edges after beat 0 of measurement %0d: STATUS reads %h, %h before", delay, number,
++                      value, status_before));
++    end
++    ndp_limit = 1 << 30;
++    wait_records(records_seen + 1);
+   endtask
+ 
+   // Fabric reset at each cycle of a write and a read, and during the snapshot
+@@ -1173,6 +1283,27 @@
          commit();
        end
      end
@@ -118,7 +196,15 @@
      wait_records(1);
  
      // During the snapshot: at each core cycle of the request's crossing and
-@@ -1204,7 +1287,7 @@
+@@ -1198,16 +1329,74 @@
+       while (model.req) @(negedge clk_core);
+     end
+ 
++    check_release_error_shared_bus();
++
+     // Both resets together, then an access in the first cycle after each
+     fork
+       reset_core(CORE_RESET_MIN);
        reset_fabric(FABRIC_RESET_MIN);
      join
      ahb_read(ADDR_CONFIG, value);
@@ -127,7 +213,66 @@
      wait_records(records_seen + 2);
    endtask
  
-@@ -1377,7 +1460,7 @@
++  // On a bus whose default slave holds ahb_hready high through a fabric reset, a transfer sampled at Q + 3, in
++  // the first cycle of the release ERROR, gets a response of its own: a read of CONFIG and a write of SCALE go
++  // through as at any other edge, and IDLE and BUSY get the zero-wait OKAY.
++  task automatic check_release_error_shared_bus();
++    logic [31:0] value;
++    logic error;
++    int gap_max;
++    gap_max = ahb_gap_max;
++    ahb_drain();
++    @(negedge clk_fabric);
++    ahb_gap_max = 0;
++    bus_idle_quiet = 1'b1;
++    fabric_cycles(2);
++    bus_shared = 1'b1;
++    for (int kind = 0; kind < 4; kind++) begin
++      int id;
++      logic [31:0] scale;
++      scale = 32'(random_range(1, 65535));
++      fabric_reset_request = FABRIC_RESET_MIN;
++      while (rst_fabric_n !== 1'b0) @(negedge clk_fabric);
++      while (rst_fabric_n !== 1'b1) @(negedge clk_fabric);
++      // Between Q - 1 and Q: the transfer's address phase is driven from Q + 2
++      fabric_cycles(2);
++      if (kind == 0) id = ahb_enqueue(1'b0, ADDR_CONFIG, '0, 3'b010);
++      else if (kind == 1) id = ahb_enqueue(1'b1, ADDR_SCALE, scale, 3'b010);
++      else begin
++        bus_idle_select = 1'b1;
++        bus_idle_trans = kind == 2 ? 2'b00 : 2'b01;
++      end
++      @(negedge clk_fabric);
++      bus_idle_select = 1'b0;
++      check(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0 && ahb_hready === 1'b1,
++            $sformatf("shared bus: the release ERROR's first cycle shows hresp %b hreadyout %b hready %b", ahb_hresp,
++                      ahb_hreadyout, ahb_hready));
++      @(negedge clk_fabric);
++      if (kind < 2) begin
++        ahb_collect(id, value, error);
++        check(!error && (kind == 1 || value == CONFIG_VALUE),
++              $sformatf("shared bus: a %s sampled in the release ERROR's first cycle gives %h, error %b",
++                        kind == 0 ? "read of CONFIG" : "write of SCALE", value, error));
++        if (kind == 1) begin
++          ahb_read(ADDR_SCALE, value);
++          check(value == (scale & 32'hffff), $sformatf("shared bus: SCALE reads %h after a write of %h sampled in the release ERROR's first cycle", value, scale));
++        end
++      end else begin
++        check(ahb_hresp === 1'b0 && ahb_hreadyout === 1'b1,
++              $sformatf("shared bus: %s sampled in the release ERROR's first cycle gets hresp %b hreadyout %b",
++                        kind == 2 ? "IDLE" : "BUSY", ahb_hresp, ahb_hreadyout));
++      end
++      fabric_cycles(2);
++    end
++    bus_shared = 1'b0;
++    bus_idle_quiet = 1'b0;
++    ahb_gap_max = gap_max;
++  endtask
++
+   // Small coefficients on full-scale single taps put one coefficient's least
+   // significant bit into the fit. Each chain in turn starts its stream first
+   // and raises the snapshot request alone, while CTRL writes that carry no
+@@ -1377,7 +1566,7 @@
      logic [31:0] value;
      logic error;
      ahb_read(ADDR_CONFIG, value);
@@ -136,7 +281,7 @@
      ahb_read(ADDR_SCALE, value);
      check(value == 32'h400, $sformatf("SCALE resets to %h", value));
      ahb_read(coef_address(7, K0), value);
-@@ -1389,12 +1472,147 @@
+@@ -1389,12 +1578,147 @@
      ahb_transfer(1'b0, coef_address(0, N), '0, value, error);
      check(error, "a read past the last coefficient was not refused");
      ahb_transfer(1'b0, ADDR_SCALE, '0, value, error, 3'b001);
@@ -285,11 +430,16 @@
    // ===========================================================================
    // SEQUENCE
    // ===========================================================================
-@@ -1431,6 +1649,7 @@
+@@ -1431,6 +1755,12 @@
      res_valid_seen = 1'b0;
      error_responses = 0;
      compare_hold = 0;
 +    held_sub_word_reads = 0;
++    bus_shared = 1'b0;
++    bus_data_block = 1'b1;
++    bus_idle_quiet = 1'b0;
++    bus_idle_select = 1'b0;
++    bus_idle_trans = 2'b00;
  
      streams_on = 1'b0;
      ndp_limit = 1 << 30;

@@ -21,6 +21,7 @@ EXPECTED = {
         r"^sub-word read after a write: ",
         r"^sub-word read after a fabric reset: ",
         r"^sub-word reads behind a stalled CTRL write: read \d ",
+        r"^shared bus: a read of CONFIG sampled in the release ERROR's first cycle gives [0-9a-f]{8}, error 0$",
     ],
     "locked-on-revision1": [
         r"^CONFIG reads [0-9a-f]{8}$",

@@ -8,6 +8,15 @@
  
    // Sequencer timeline, in core edges after the start edge S
    localparam int READ_START = 8 * (N + 1) + 1;                  // R0
+@@ -341,7 +342,7 @@
+       ack_sync2 = 1'b0;
+       armed = 1'b1;
+       req = 1'b0;
+-      req_seq = '0;
++      // The request's number is kept, since the fabric can still sample the request after the reset drops it
+       snap_valid = 1'b0;
+       snap_state = SNAPSHOT_IDLE;
+       confirm_count = 0;
 @@ -469,8 +470,12 @@
    // FABRIC EDGE
    // ===========================================================================
@@ -31,7 +40,17 @@
      if (addr == 12'h00C) return {16'b0, stage_scale};
      if (addr[11:8] == 4'h1 && word == 0) return {22'b0, stage_offset[chain]};
      if (addr[11:8] == 4'h1 && word <= N) return {16'b0, stage_coef[chain][word - 1]};
-@@ -586,7 +591,7 @@
+@@ -577,7 +582,8 @@
+         next_state = DATA_ERROR_FIRST;
+         next_hreadyout = 1'b0;
+         next_hresp = 1'b1;
+-      end else if (data_state == DATA_ERROR_FIRST) begin
++      end else if (data_state == DATA_ERROR_FIRST && !ahb_hready) begin
++        // A high ahb_hready in the ERROR's first cycle is another slave's, and the edge samples as any other
+         next_state = DATA_ERROR_SECOND;
+         next_hreadyout = 1'b1;
+         next_hresp = 1'b1;
+@@ -586,7 +592,7 @@
          next_hreadyout = !(req_sync2 || ack);
        end else if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
          next_state = access_kind(ahb_haddr, ahb_hwrite, ahb_hsize);
@@ -40,7 +59,7 @@
          case (next_state)
            DATA_ERROR_FIRST: begin
              next_hreadyout = 1'b0;
-@@ -597,7 +602,7 @@
+@@ -597,7 +603,7 @@
            end
            DATA_READ: begin
              next_read_phase = 1'b1;

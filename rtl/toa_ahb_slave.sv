@@ -61,11 +61,13 @@ module toa_ahb_slave
         RESPONSE_RESET: begin
           response <= RESPONSE_ERROR_FIRST;
         end
-        RESPONSE_ERROR_FIRST: begin
-          response <= RESPONSE_ERROR_SECOND;
-        end
         default: begin
-          if (ahb_hready) begin
+          // In an ERROR's first cycle a low ahb_hready is this slave's own, and the second cycle follows. A
+          // high one is another slave's: no transfer of this slave is in its data phase (the release ERROR),
+          // and the edge samples an address phase as any other does.
+          if (response == RESPONSE_ERROR_FIRST && !ahb_hready) begin
+            response <= RESPONSE_ERROR_SECOND;
+          end else if (ahb_hready) begin
             if (!address_accept) begin
               response <= RESPONSE_IDLE;
             end else if (address_error) begin

@@ -81,6 +81,7 @@ module toa_combiner
   logic                                                   loader_busy;
   logic [SEQUENCE_BITS-1:0]                               next_sequence;
   logic [SEQUENCE_BITS-1:0]                               measurement_sequence;
+  logic [SEQUENCE_BITS-1:0]                               request_sequence;
   logic                                                   cmd_valid;
   logic [TAP_BITS-1:0]                                    cmd_tap;
   logic                                                   buf_release;
@@ -164,7 +165,7 @@ module toa_combiner
     .write_data            (ahb_hwdata),
     .read_data             (register_read_data),
     .snapshot_taken        (snapshot_taken),
-    .request_sequence      (next_sequence),
+    .request_sequence      (request_sequence),
     .committed_scale       (committed_scale),
     .committed_offset      (committed_offset),
     .committed_coefficient (committed_coefficient)
@@ -172,7 +173,8 @@ module toa_combiner
 
   // SNAPSHOT
   // The request and the acknowledge each cross through a synchronizer. The
-  // sequence number and the committed set cross as data qualified by them.
+  // request's sequence number and the committed set cross as data qualified
+  // by them.
   toa_snapshot_fabric u_snapshot_fabric (
     .clk            (clk_fabric),
     .reset_n        (fabric_reset_n),
@@ -187,7 +189,9 @@ module toa_combiner
     .reset_n               (core_reset_n),
     .start                 (start),
     .buffer_started        (buffer_started),
+    .next_sequence         (next_sequence),
     .request               (snapshot_request),
+    .request_sequence      (request_sequence),
     .acknowledge           (snapshot_acknowledge),
     .committed_scale       (committed_scale),
     .committed_offset      (committed_offset),

@@ -6,7 +6,9 @@ module toa_snapshot
   input  logic                                                   reset_n,
   input  logic                                                   start,            // start edge of a measurement
   input  logic                                                   buffer_started,   // a chain took beat 0
+  input  logic [SEQUENCE_BITS-1:0]                               next_sequence,    // number of the next measurement
   output logic                                                   request,
+  output logic [SEQUENCE_BITS-1:0]                               request_sequence, // the request's number
   input  logic                                                   acknowledge,      // fabric domain
   input  logic [SCALE_BITS-1:0]                                  committed_scale,
   input  logic [CHAINS-1:0][TAP_BITS-1:0]                        committed_offset,
@@ -84,6 +86,15 @@ module toa_snapshot
       armed <= 1'b1;
     end else if (state == SNAPSHOT_IDLE && buffer_started) begin
       armed <= 1'b0;
+    end
+  end
+
+  // The request's number is loaded as the request rises and held until the next one rises. A core reset
+  // drops the request and clears the sequencer's number while the fabric can still sample the request for
+  // up to three of its edges, so this register has no reset: the minimum core reset outlasts that window.
+  always_ff @(posedge clk) begin
+    if (state == SNAPSHOT_IDLE && armed && buffer_started && reset_n) begin
+      request_sequence <= next_sequence;
     end
   end
 

@@ -68,9 +68,9 @@ reason = "the committed set is held from acknowledge to the end of the request, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.next_sequence"]
+from = ["u_snapshot.request_sequence"]
 to = ["u_register_file.commit_sequence"]
-reason = "the sequence number is held while the request stands, and the status copy loads on the synchronized request"
+reason = "the request's number is loaded as the request rises and held until the next request rises, through a core reset too, whose minimum of 24 core cycles outlasts the fabric's sampling of the withdrawn request; the status copy loads on the synchronized request"
 
 # STRUCTURE
 [[allow]]
