@@ -88,7 +88,7 @@ global_route -start_incremental
 repair_design {*}$eco_slew_options
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 source flow/toa_combiner/scan_inputs.tcl
 pad_partition_scan_inputs eco $scan_input_hold_margin {}
 read_sdc $func_sdc

@@ -97,10 +97,11 @@ set spare_groups 50
 set spare_distance 22.0              ;# from any point of the rows to a spare of every kind
 
 # PLACEMENT
-# On the 1.1 GHz partition with its 560 ps estimator budget the wide top's spine logic at 0.65 crowded the
-# spine's junction with the channel between the partition rows, where detailed routing kept some 30
-# violations after 21 iterations; at 0.60 it routes (run r47).
-set place_density [expr {$grade eq 1100 && $shape eq "wide" ? 0.60 : 0.65}]
+# The wide top's logic stands in its spine. At 1.1 GHz, densities of 0.55 to 0.65 left the spine's north end
+# empty and filled the vertical layers of its south half, where the staging, committed and shadow copies of
+# the calibration lie, to about 90%, and detailed routing or the ECO's reroutes there did not close (runs
+# r47, r48). At 0.50, about the spine's mean fill, the logic spreads over the whole spine.
+set place_density [expr {$grade eq 1100 && $shape eq "wide" ? 0.50 : 0.65}]
 set place_clock_pins 0                ;# 1: time placement with the partitions' clock pins where the tree puts them
 set place_pin_early -201.0            ;# partition clock pins against the registers' mean, released top (flow's extraction)
 set place_pin_late -167.6
@@ -113,9 +114,10 @@ set clock_min_layer M4
 set setup_margin 0.0
 set eco_setup_margin 20.0            ;# flat timing reads the paths through partition pins some 15 ps worse than the views
 set eco_slew_rounds 3                ;# rounds of slew repair on the ECO's routed wires
-# Sign-off's extraction put one pin of the 1.1 GHz top at the slew limit (0.32 ns) where the flow's read just
-# under it, so the ECO's repair of that top also takes pins within 5% of the limit (run r47).
-set eco_slew_options [expr {$grade eq 1100 && $shape eq "wide" ? {-slew_margin 5} : {}}]
+# The ECO repairs slew to the limit itself: on the 1.2 GHz top sign-off reads each of the 41 pins over
+# 200 ps 3 to 8% below the flow (run r48). A 5% margin on the 1.1 GHz top (run r47) took 41 pins in the
+# spine's south half, whose reroutes did not close (run r48).
+set eco_slew_options {}
 
 # CLOCK TREE
 # Built at the slow corner on M5 wires, to 60 ps of slew at the registers. Given BUFx4, the builder put it
@@ -159,6 +161,11 @@ if {$grade eq 1200} {
 # Sign-off reads hold inside the partitions a few ps worse when they are timed flat.
 set hold_corners {slow fast}
 set hold_margin 10
+# With a margin at or over 0 the hold repair also pads ends that meet it narrowly. The ECO works on extracted
+# routed wires, where the 10 ps margin covers the flow's difference from sign-off (2.0 ps, run r42), so on
+# the 1.1 GHz wide top, whose spine has the least room to reroute (run r48), it repairs the ends under the
+# margin alone.
+set eco_hold_options [expr {$grade eq 1100 && $shape eq "wide" ? {-hold_missed_only} : {}}]
 set scan_input_hold_margin 15.0      ;# hold slack kept at each partition scan input, by the top's delay cells
 set scan_input_delay_cell BUFx2_ASAP7_75t_R
 set scan_input_pad_rounds 4
