@@ -7,7 +7,8 @@ import sys
 TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S", re.S)
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_")
-PASS_CELL = re.compile(r"^(BUF|INV|HB\d)\w*_ASAP7_75t_")
+PASS_CELL = re.compile(r"^(BUF|INV|CKINV|HB\d)\w*_ASAP7_75t_")
+INVERTING_CELL = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 CLOCK_CELL = re.compile(r"^(BUF|INV|ICG)\w*_ASAP7_75t_")
 SEARCH_DEPTH = 32
 MIN_SIGNATURE = 32
@@ -310,7 +311,7 @@ class Tracer:
                         output = self.net_at(module, index, "Y")
                         if output is not None and output not in seen:
                             seen.add(output)
-                            following.append((output, inversions + cell.startswith("INV")))
+                            following.append((output, inversions + bool(INVERTING_CELL.match(cell))))
             if found:
                 return found
             frontier = following
