@@ -14,8 +14,10 @@ revision 1`_). A derivative of revision 1's top for a tall, narrow slot,
 ``toa_combiner_tall``, has its own outline, pins, bumps, clock figures and
 drop, all given in `Derivative`_ with its own runs (r38, r39).
 Release 1.6 is a full mask set of both grades and of the derivative, with
-revision 1's function in the base layers (see `Release 1.6`_). Its figures
-are to come from the release runs and are not yet in these notes.
+revision 1's function in the base layers (see `Release 1.6`_), and release
+1.7 another, with two repairs of the RTL (see `Release 1.7`_). Their clock
+insertion delays are in those sections; their other figures are in the
+README and runs r47 and r48, and are not yet in these notes.
 Unless a table gives both, the figures in these notes are those of the 1.1 GHz
 grade of release 1.4. The partition's figures come from the whole sign-off
 runs with ``--record`` on release 1.3's layouts (r33), and the top's from
@@ -865,6 +867,71 @@ the working build.
      - 296.3 ps
      - 225.2 ps
      - 184.7 ps
+
+Release 1.7
+-----------
+
+Release 1.7 is again a full mask set of both grades and of the derivative:
+every partition and top is laid out anew, and the packages hold no change or
+mask list. Against release 1.6 the chip sees the following:
+
+* Function: a transfer that the bus samples in the first cycle of the
+  slave's release ERROR, which a bus can do only while another slave's data
+  phase holds ``ahb_hready`` high, gets the response of any other edge
+  (specification, Fabric reset); and ``STATUS.COMMIT_SEQ`` after a core reset
+  that withdrew a request names that request's measurement or keeps the
+  commit pending (specification, Calibration snapshot). No register changes,
+  ``CONFIG.REVISION`` still reads 1, and a driver needs no change.
+* Wide tops and derivative: the outlines, the settings that place the pins
+  and the committed bump lists are release 1.6's.
+* Clock insertion delays: in the table below. The port budgets count from
+  them, so the chip's tree must take release 1.7's figures.
+* Timing: the partitions' constraints now derate the SRAM's setup and hold
+  checks by 10%, so the partition views of release 1.7 hold them.
+
+The figures are sign-off's mean clock arrival at the top's own registers, as
+in `Clocks`_, from the sign-off runs of r48: the 1.2 GHz top's release run
+and the record runs of the 1.1 GHz top and the derivative, in the working
+build. Hand-off packages were not written for release 1.7.
+
+.. list-table:: Insertion delay at the top's registers, release 1.7 (r48)
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - SS
+     - TT
+     - FF
+   * - ``toa_combiner``
+     - ``clk_core``
+     - 405.7 ps
+     - 308.8 ps
+     - 253.7 ps
+   * -
+     - ``clk_fabric``
+     - 306.3 ps
+     - 236.3 ps
+     - 196.8 ps
+   * - ``toa_combiner_1200``
+     - ``clk_core``
+     - 468.7 ps
+     - 353.2 ps
+     - 287.6 ps
+   * -
+     - ``clk_fabric``
+     - 304.5 ps
+     - 235.0 ps
+     - 194.2 ps
+   * - ``toa_combiner_tall``
+     - ``clk_core``
+     - 402.3 ps
+     - 299.4 ps
+     - 241.6 ps
+   * -
+     - ``clk_fabric``
+     - 290.1 ps
+     - 218.7 ps
+     - 178.2 ps
 
 Results
 -------

@@ -53,8 +53,9 @@ of ``toa_combiner_eco1`` and ``toa_combiner_1200_eco1`` names both copies as
 its bench and model. The base level keeps the locked files, so a later fix in
 ``tb/`` reaches both levels, and a fix under a patched hunk stops the build.
 
-The model differs from release 1.3's in three places, each following the
-interface document (AHB-Lite slave and Register map):
+The model differs from release 1.3's in five places, the first three
+following the interface document (AHB-Lite slave and Register map) and the
+last two the specification (Fabric reset and Calibration snapshot):
 
 - A register is decoded from ``ahb_haddr[11:2]``, and a read of any size
   returns the register's whole word.
@@ -64,6 +65,10 @@ interface document (AHB-Lite slave and Register map):
   unmapped addresses and writes of read-only registers.
 - ``CONFIG`` reads 0x105, with ``REVISION`` 1 in bits 11:8 and
   ``INTERP_TAPS`` 5 in bits 2:0.
+- An ERROR's first cycle steps to its second only while ``ahb_hready`` is
+  low; with it high, the edge samples an address phase as any other.
+- A core reset keeps the request's sequence number, which ``STATUS.COMMIT_SEQ``
+  takes if the fabric acknowledges the withdrawn request.
 
 Changed checks
 ~~~~~~~~~~~~~~
@@ -123,6 +128,10 @@ each refused transfer ERROR.
      - ``calibration``
    * - A byte read of a coefficient with its address phase at each of nine cycles from three before a fabric reset to five after it, a halfword read as the first access after release, then a byte read of ``COEF[k][K0]`` that must give its reset value 0x4000
      - ``fabric_resets``
+   * - On a shared bus whose default slave answers every data phase that the block was not selected for, a fabric reset with the bus held ready, then at Q + 3, in the release ERROR's first cycle, a word read of ``CONFIG`` (OKAY with 0x105), a word write of ``SCALE`` (OKAY, and read back), an IDLE and a BUSY (each the zero-wait OKAY)
+     - ``fabric_resets``
+   * - A core reset 0 to 5 edges after the edge that takes beat 0 of measurement 1, 2 or 3 with a commit pending, then a read of ``STATUS``: the request's number with no commit pending, or the commit still pending with its number of before
+     - ``core_resets``
 
 Both patches keep the bench running in Verilator, which sign-off uses, and in
 the simulator.
@@ -144,7 +153,8 @@ its mismatch count, and every mismatch falls into one of two kinds:
 - a failed check message of the expected set: for revision 1's bench on the
   base RTL, the new checks and the replaced ``CONFIG`` and halfword checks
   (the refused transfers must pass there, apart from the read-back of
-  ``CONFIG``, whose value is revision 1's); for the locked bench on revision
+  ``CONFIG`` and the shared-bus read of ``CONFIG``, whose value is revision
+  1's); for the locked bench on revision
   1's RTL, only its ``CONFIG`` checks and its halfword refusal;
 - a comparison of the slave's outputs with the model within two fabric edges
   of a transfer whose response differs between the revisions, which is a read

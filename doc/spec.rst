@@ -652,6 +652,15 @@ The levels ``toa_combiner_eco1`` and ``toa_combiner_1200_eco1`` are release
 1.4's. They are rebuilt from release 1.4's commit and are not signed off at
 release 1.6.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is again a full mask set of both grades and of the derivative. It
+repairs the slave's release ERROR (see `Fabric reset`_) and the request's
+sequence number through a core reset (see `Core side`_), and its partitions are
+closed with the SRAM's checks derated (see `Clocks`_). No register changes,
+and ``CONFIG.REVISION`` still reads 1.
+
 Floorplan
 ---------
 

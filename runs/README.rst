@@ -538,11 +538,24 @@ by ``make runs-pictures``.
      - 11,211, 108,471 and 115,847 die
      - 194,836 and 199,769 (all)
      - 96d5976 to 8800c39
+   * - r48
+     - every level
+     - release 1.7: the release ERROR and the request's number repaired, the SRAM's checks derated, every level laid out again; the 1.1 GHz top's density and ECO
+     - see r48
+     - 0
+     - see r48
+     - 0
+     - 0 judged (default draws)
+     - 11,211, 108,471 and 115,847 die
+     - see r48
+     - aaeba41 to c8076ac
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
-test. The one since is the reset synchronizer's bypass (r09), for the
-crossings report's line that the core reset's crossing was not verified.
+test. Since then: the reset synchronizer's bypass (r09), for the crossings
+report's line that the core reset's crossing was not verified, and the AHB
+slave's release ERROR and the snapshot's request number (r48), for two
+failing cases of the interface and the specification.
 
 Records
 -------
@@ -595,3 +608,4 @@ Records
    r45_perturbation_gate
    r46_drc_windows_1_6
    r47_release_1_6
+   r48_release_1_7

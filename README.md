@@ -11,68 +11,54 @@ ahead of the strongest peak and reports it to 1/256 of a tap, with an
 AHB-Lite register file on a second clock. The buffers use the memory
 release's 256x32 macro in place of the withdrawn 256x64, 64 macros in all.
 
-![Routed 1.1 GHz top of release 1.6 with its eight partitions](runs/toa_combiner_routed.png)
+![Routed 1.1 GHz top of release 1.7 with its eight partitions](runs/toa_combiner_routed.png)
 
-## Release 1.6: a full mask set of both grades
+## Release 1.7: three repairs on a new mask set
 
-Release 1.6 is the block's next full mask set in both grades and the tall
-derivative. Every layout is new, partitions included, built by a flow that
-times as sign-off does, and metal revision 1 is folded into the base layers:
-the tops have revision 1's function (sub-word reads, `CONFIG.REVISION`
-reading 1) from the base RTL and the patches under `eco/`, as the derivative
-already had. `rtl/`, `tb/` and `eco/` are unchanged.
+Release 1.7 repairs two faults of the RTL and one of the constraints, and
+lays out every level of both grades and the tall derivative again with
+release 1.6's flow (r48).
 
-- The flow's stages read their wires, then the constraints, then the wires
-  again, so that the port budgets' reference register is picked on the
-  stage's own tree and wires and every port load is timed. The flow's final
-  hold agrees with sign-off's within 2.0 ps at every level and in both modes,
-  and its binding setup within 1.1 ps on the 1.2 GHz top and 6.3 to 9.8 ps
-  pessimistic elsewhere; the rows that differ by more than 10 ps are traced
-  (r42).
-- The top's spare flops keep their own clock tap, now fed from the delay run
-  and balanced like a clock gate (r42).
-- Each result port's register stands a few rows above its pin (4.5 um at
-  most), the estimator buses keep the drivers that the flow places, and the
-  top's hold stage pads a partition scan input only where it falls short of a
-  15 ps margin, which none did (r43). The specification's port section gives
-  every group's budget and margin.
-- Every level was built again one placement site wider and passes sign-off's
-  timing group, with no path group moving by more than its margin (r45).
-- At 1.1 GHz the partition's estimator inputs get 560 ps, for the
-  derivative's far rows, and the wide top places at a density of 0.60 (r44,
-  r47).
-- The derivative's spine is 44 um (48 um in release 1.5); 40 um did not
-  route (r44).
-- Release 1.4's ECO'd tops are not built at the head; `make
-  released-layouts` rebuilds every earlier release from its own commit.
+- AHB slave: a transfer that a bus samples in the first cycle of the release
+  ERROR after a fabric reset (edge Q + 3), which it can only while another
+  slave's data phase holds `ahb_hready` high, is handled as at any other
+  edge, and IDLE and BUSY there get the zero-wait OKAY.
+- Snapshot: `STATUS.COMMIT_SEQ` takes the request's number from a register
+  loaded as the request rises and held through a core reset, so a core reset
+  that withdraws a request leaves the number stable while the fabric can
+  still sample it.
+- Constraints: the SRAM's setup and hold checks are derated by 10% at every
+  corner, as the specification states, and not only its delays. On the new
+  partitions this costs the worst path into a macro 5.0 ps; neither
+  partition's worst path ends at a macro.
+- Revision 1's model and bench follow the repairs, with a shared bus and two
+  new steps that fail on the RTL before the repairs and pass after it.
+- The 1.1 GHz wide top places at a density of 0.50, and its ECO takes no slew
+  margin and pads no hold end that meets the margin: at 0.60 and 0.55 the
+  spine's south half, where the three copies of the calibration lie, did not
+  route through the ECO.
 
 | Target | Required | 1.1 GHz | 1.2 GHz | Tall derivative (1.1 GHz) |
 |---|---|---|---|---|
 | Outline | die at most 108,500 um2 (wide tops); 110,000 um2 and 250 um wide (derivative) | 482.868 x 224.640 um, 108,471 um2 | 482.868 x 224.640 um, 108,471 um2 | 261.306 x 443.340 um, 115,847 um2: **open** (5.3% over); 261.3 um wide: **open** |
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 0.909 ns; 0.833 ns | partition +39.0 ps, top +53.6 ps, flat +38.5 ps | partition +8.7 ps, top +14.1 ps, flat +14.1 ps | top +48.4 ps, flat +38.3 ps |
-| Hold at FF and SS, both modes | met | partition +16.0 ps, top +14.2 ps, flat +14.2 ps | partition +14.1 ps, top +14.5 ps, flat +14.1 ps | top +10.3 ps, flat +10.3 ps |
-| Perturbed build, one site wider | timing met, no group moving by more than its margin | partition -9.9 ps, top -1.1 ps | partition -0.4 ps, top +24.6 ps | -16.5 ps |
-| Flow against sign-off | every difference over 10 ps traced | r42 | r42 | r42 |
-| `clk_core` insertion delay at SS | published | 402.2 ps | 475.4 ps | 403.9 ps |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | 0.909 ns; 0.833 ns | partition +30.8 ps, top +85.8 ps, flat +30.8 ps | partition +20.4 ps, top +60.0 ps, flat +32.4 ps | top +33.6 ps, flat +30.8 ps |
+| Hold at FF and SS, both modes | met | partition +17.1 ps, top +4.7 ps, flat +4.7 ps | partition +14.5 ps, top +5.6 ps, flat +5.5 ps | top +15.1 ps, flat +15.1 ps |
+| `clk_core` insertion delay at SS | published | 405.7 ps | 468.7 ps | 402.3 ps |
 | Throughput, latency | 2,400 cycles; 13 edges | 2,374; 13 | 2,374; 13 | 2,374; 13 |
-| SLVT share over all levels | at most 28% | 10.60% of 194,836 cells | 20.59% of 199,769 cells | 10.49% of 198,018 cells |
-| Static drop per rail at SS, both levels, of 0.63 V | 3% | VSS 1.813% | VSS 1.934% | VSS 1.781% |
-| Power at SS on the workload | none stated | top 350.37 mW | top 374.35 mW | top 351.20 mW |
-| Result registers from their pins | at most 100 um | 4.5 um | 4.4 um | 3.2 um |
-| Scan shift | every chain | 36 chains, 26,291 flops | 36 chains, 26,291 flops | 36 chains, 26,297 flops |
-| DRC | no judged marker | sign-off's default draw passes; other windows **open** (r46) | the same | the same |
-| Sign-off | SIGNOFF PASS, `--record` and `--release` | partition PASS with `--record` (working build) and `--release` (clean clone); top PASS with `--record` (working build), no clean release run: **open** | partition and top PASS with `--record` (clean clone), `--release` PASS (clean clone) | SIGNOFF OPEN with `--record` on the area goal alone (working build); `--release` (clean clone) fails on the area goal alone, 28 checks passed: **open** |
+| SLVT share over all levels | at most 28% | 9.70% of 198,755 cells | 17.67% of 198,766 cells | 9.81% of 202,055 cells |
+| Static drop per rail at SS, both levels, of 0.63 V | 3% | VSS 1.811% | VSS 1.937% | VSS 1.778% |
+| Power at SS on the workload | none stated | top 349.69 mW | top 374.65 mW | top 351.01 mW |
+| Result registers from their pins | at most 100 um | 4.3 um | 4.3 um | 3.5 um |
+| Scan shift | every chain | 36 chains, 26,307 flops | 36 chains, 26,307 flops | 36 chains, 26,313 flops |
+| DRC | no judged marker | sign-off's default draw passes; other windows **open** | the same | the same |
+| Sign-off | SIGNOFF PASS, `--record` and `--release` | partition and top PASS with `--record` and with `--release` | partition and top PASS with `--record` and with `--release` | SIGNOFF OPEN with `--record` on the area goal alone; `--release` fails on the area goal alone, 29 checks passed |
 
-The figures come from the sign-off runs of r47: the 1.2 GHz levels from a
-clean clone of commit 96d5976 (`--record`, then `--release` in the same
-clone), the 1.1 GHz partition and the derivative from the working build's
-`--record` runs on layouts that the clone repeats by MD5, and the 1.1 GHz
-top from the working build's `--record` run after its ECO fix (commit
-22458f0), which no clean clone ran. `make released-layouts` passed all 14
-files of releases 1.3 to 1.5 in the same clone, `signoff lock` passed in the
-working build, and CI (`.ci/run` on a clean clone with an empty home folder)
-passed on 96d5976 in 921 s and on 9fdaa68 in 628 s; the commits after
-9fdaa68 change only documents and records.
+The figures come from r48's sign-off runs in the working build, on the
+layouts that commit 5d2cd49 builds: every level from the sources of commit
+aaeba41, and the 1.1 GHz top with the flow settings of commit c8076ac, which
+leave every other level as it was. Flat figures are the project's flat timing
+check over all corners and modes. CI (`.ci/run` on a clean clone with an empty home folder) passed on
+5d2cd49 in 1,002 s; the commits after it change documents and records only.
 
 ### Earlier releases
 
@@ -85,9 +71,12 @@ that built the release, one build at a time at eight threads, the count at
 which the router repeats its result. Every final DEF and GDS is compared by
 MD5 with its release's row in `scripts/released_layouts.md5`, and a changed,
 missing or unlisted file fails the run. `make released-layouts-compare`
-compares what the worktrees hold without building. A release 1.4 package of
-revision 1 (`make handoff TOP_LEVEL=toa_combiner_eco1`) and the ECO'd tops'
-sign-off configurations live at 768acc3.
+compares what the worktrees hold without building. Release 1.6 is rebuilt by
+`make signoff` (each grade) and `make signoff-tall` at its commit d52e5a4;
+`make released-layouts` does not yet hold its checksums. A release 1.4
+package of revision 1 (`make handoff TOP_LEVEL=toa_combiner_eco1`) and the
+ECO'd tops' sign-off configurations, with the ECO scripts under `eco/` that
+the new layouts no longer need, run at 768acc3.
 
 | Release | What it added | Records |
 |---|---|---|
@@ -96,15 +85,15 @@ sign-off configurations live at 768acc3.
 | 1.3 | spare cells at both levels and a top clock tree built by script | r30 to r33 |
 | 1.4 | metal revision 1 on release 1.3's routed tops (`toa_combiner_eco1`, `toa_combiner_1200_eco1`) | r34 to r37 |
 | 1.5 | the tall derivative `toa_combiner_tall` on the released 1.1 GHz partitions | r38 to r41 |
+| 1.6 | a full mask set of both grades with revision 1 in the base layers, a flow that times as sign-off does, port paths held by the floorplan, the perturbation gate, a 44 um derivative spine | r42 to r47 |
 
 ## What is closed and what is open
 
-Release 1.6 is closed at the 1.2 GHz grade's two levels and the 1.1 GHz
-partition (SIGNOFF PASS with `--record`, and the release bars from a clean
-clone), at the 1.1 GHz top with `--record` in the working build, and on the
-derivative but for its outline: every check of its record run passed but the
-area goal, and every project check but the width bound (r47). Every
-perturbed build passed (r45).
+Release 1.7 is closed at both grades' partitions and tops: SIGNOFF PASS
+with `--record` and with `--release` at each, and every project check
+passing (r48). The derivative is closed but for its outline: its record run
+passed every check but the area goal, its `--release` run fails on the goal alone with 29 checks passed, and
+every project check passed but the width bound. `signoff lock` passes.
 
 Items that stay open:
 
@@ -115,32 +104,27 @@ Items that stay open:
   logic, 44 um is the narrowest that routed, and 40 um left 15,347
   violations in detailed routing (r38, r44). Its sign-off therefore ends
   SIGNOFF OPEN, its `--release` run fails on the goal alone and `make
-  check-outline` fails on the width (r47).
+  check-outline` fails on the width (r48).
 - DRC over every window stays in `signoff/pending` under its `tool:` row.
-  Sign-off's default draw passed at every level of release 1.6, but the
-  stand-in was not run on release 1.6's never-drawn windows (85 a partition,
-  901 a wide top, 972 on the derivative), and the derivative's partition gate
-  in `make drc-windows` still checks release 1.3's checksums (r46).
-- The 1.1 GHz top has no `--release` run from a clean clone of the final
-  commit: its ECO's slew margin (22458f0) came after the clean clone's
-  commit, whose 1.1 GHz top failed sign-off's electrical check on one pin at
-  the slew limit (r47).
-- The hand-off packages. `make handoff` passed at 1.1 GHz from the working
-  build's record run (views within 2.3 ps of the top's own timing, flat
-  within 2.9 ps, 243 files). At 1.2 GHz (clean clone) and on the derivative
-  (working build) the top's slow view misses its 5 ps bound on one AHB hold
-  arc (-7.1 ps at `ahb_hreadyout`, -6.6 ps at `ahb_hready`): the 1.2 GHz
-  package's manifest fails on the two missing view checks, and the
-  derivative's lists them as failed. The cause was not traced (r47).
+  Sign-off's default draw passed at every level of release 1.7 (36 of 121
+  windows of each partition, 226 of 1,127 of each wide top, 243 of 1,215 of
+  the derivative), but the stand-in was not run on the never-drawn windows of
+  release 1.6 or 1.7 (r46, r48).
+- The release runs were made in the working build, not in a clean clone;
+  CI runs the function, the partition's flow to placement and the early
+  sign-off on a clean clone, not the layouts.
+- Not run on release 1.7's layouts: the hand-off packages (`make handoff`,
+  `make handoff-flat`), the perturbed builds of r45, the flow-against-sign-off
+  table of r42, the port group table of r43 and the spare flops' arrivals.
+  The packages and figures that the documents give for those are release
+  1.6's and describe release 1.6's layouts.
 - The flow's timer and sign-off's pick the budgets' reference register
   differently, so the flow reads output ports and the fabric clock's ports up
   to 44 ps pessimistic, and it does not time the partitions' shift-only arcs
-  (r42). Every difference over 10 ps is traced there; none is optimistic on a
-  binding path.
-- On routed wires the 1.2 GHz top's spare flops reach 11 ps past its latest
-  register (r42, the specification's Clocks section).
-- The 1.1 GHz wide top places at a density of 0.60, set after its route at
-  0.65 did not converge; the 1.2 GHz top and the derivative keep 0.65 (r47).
+  (r42, release 1.6's layouts).
+- The 1.1 GHz wide top's spine is the block's tightest routing: at 0.55 to
+  0.65 its south half did not route through the ECO (r47, r48), so a change
+  of that top's logic needs its layout judged at the ECO, not at placement.
 - Top mutant 105 of the draw with seed 23 (bit 15 of the sequence number
   stuck) still counts as a survivor. No bench run reaches it, since it first
   differs after 32,768 measurements. `make prove` proves the sequence number
@@ -152,18 +136,21 @@ Items that stay open:
 - Proofs for the top's gate-enable survivors use our own models of the clock
   gate cell and the SRAM, and five partition mutants set aside by sign-off's
   own rule have no proof of ours (r16, r17).
-- The equivalence of RTL and netlist leaves 1,245 of 8,133 compare points of
-  the partition, and 43 of 16,927 of the top, to 20,000 random cycles.
+- The equivalence of RTL and netlist leaves about 1,245 of 8,133 compare
+  points of the partition, and 41 to 43 of some 16,970 of a top, to 20,000
+  random cycles.
 - Each SRAM counts about 3.1 mW (1.1 GHz) or 3.4 mW (1.2 GHz) from its
   typical view plus the 1.5 mW that the limits add, against the
   specification's assumption of 1.5 mW a macro (r15, r28).
+- `CONFIG.REVISION` still reads 1 on release 1.7, so software cannot tell it
+  from release 1.6 by the register.
 - `make check-flat-timing-flow-estimate` and `make
   boundary-report-flow-estimate` keep the flow's own extraction for work
   before sign-off; their figures are estimates and are not quoted.
 
-RTL freeze is declared at commit cbac839. The one RTL change since is the
-reset synchronizer's bypass (r09). Revision 1's RTL, model and bench are the
-patches under `eco/`, which release 1.6 builds into every top.
+RTL freeze is declared at commit cbac839. The RTL changes since are the reset
+synchronizer's bypass (r09) and release 1.7's two repairs (r48). Revision 1's
+RTL, model and bench are the patches under `eco/`, which every top builds in.
 
 ## Building and testing
 
