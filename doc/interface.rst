@@ -7,14 +7,20 @@ eight times inside the top. Every port below is active high unless its name
 ends in ``_n``. Widths are in bits.
 
 Release 1.4 is metal revision 1 of the top in both speed grades. Its ports are
-those of release 1.3. It differs only in how the AHB-Lite slave answers byte
-and halfword reads and in one new field of ``CONFIG``, and both are given below
-beside release 1.3. The partition is the same in both releases.
+those of release 1.3. It differs from release 1.3 only in how the AHB-Lite
+slave answers byte and halfword reads and in one new field of ``CONFIG``, and
+both are given below beside release 1.3. The partition is the same in both
+releases.
 
 Release 1.6 is a full mask set with revision 1's interface in the base layers
-of both grades and of the tall derivative, so every statement below for
-revision 1 holds for it. Its ports and the wide tops' pins are those of
-release 1.4.
+of both grades and of the tall derivative. Its ports and the wide tops' pins
+are those of release 1.4. Release 1.7 is again a full mask set of both grades
+and of the derivative, with release 1.6's ports and pins.
+
+Every statement below for revision 1 holds for releases 1.4, 1.6 and 1.7 but
+one. Releases up to 1.6 answer a transfer sampled in the first cycle of the
+release ERROR with a one-cycle ERROR. Release 1.7 handles it as at any other
+edge.
 
 Top ports
 ---------
@@ -382,8 +388,7 @@ zero-wait OKAY response. A mapped word is a word that the register map lists.
      - ERROR (two cycles), no effect
      - As release 1.3
    * - First transfer cycle after a fabric reset releases
-     - ERROR (two cycles), see the specification's Resets section; a transfer
-       sampled in its first cycle gets a one-cycle ERROR
+     - As revision 1
      - ERROR (two cycles) for a transfer in its data phase; a transfer sampled
        in its first cycle, which only another slave's data phase allows, is
        handled as at any other edge, see the specification's Resets section
