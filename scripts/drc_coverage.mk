@@ -16,8 +16,8 @@ DRC_CORES := 4
 
 # TALL DERIVATIVE
 # The derivative's only draw is sign-off's run of it, the recorded run once it has a report and the working
-# run until then. Its partition is the released 1.1 GHz one, read by that partition's sign-off run. Tables,
-# clips and the stand-in's reports go to a folder of their own.
+# run until then. Its partition is the 1.1 GHz one, read by that partition's sign-off run. Tables, clips and
+# the stand-in's reports go to a folder of their own.
 ifeq ($(TOP_LEVEL),toa_combiner_tall)
 DRC_DRAWS := build/drc_draws_tall
 DRC_CHAIN_SEEDS ?=
@@ -103,10 +103,14 @@ drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --deck $(DRC_DECK) --jobs $(D
 drc_stand_in = $(drc_windows) --gds $(2)/final.gds --top $(3) --coverage $(DRC_DRAWS)/$(1)_coverage.csv \
   $(if $(4),--sample $(4) --out $(DRC_STAND_IN)/$(1)_sample,--out $(DRC_STAND_IN)/$(1)_never_drawn)
 
+# Once the stand-in passes both of the partition's runs, the checksums of the DEF and GDS that it judged are
+# written beside its reports, for the derivative's gate below; a run that fails removes them.
+DRC_PARTITION_PASSED := $(DRC_STAND_IN)/$(CHAIN_LEVEL)_passed.md5
+
 .PHONY: drc-windows drc-windows-case drc-windows-tall-case
 ifeq ($(TOP_LEVEL),toa_combiner_tall)
 drc-windows: drc-coverage
-	@$(call drc_released_partition,scripts/released_layouts.md5,$(CHAIN_BUILD)) || exit 1; \
+	@$(call drc_judged_partition,build/drc_draws/stand_in/toa_chain_passed.md5,$(CHAIN_BUILD)) || exit 1; \
 	status=0; \
 	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner,$(call drc_default,$(TOP_LEVEL))) --every 3 || status=1; \
 	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner) || status=1; \
@@ -114,37 +118,39 @@ drc-windows: drc-coverage
 else
 drc-windows: drc-coverage
 	@status=0; \
+	rm -f $(DRC_PARTITION_PASSED); \
 	$(call drc_stand_in,$(CHAIN_LEVEL),$(CHAIN_BUILD),toa_chain,$(call drc_default,$(CHAIN_LEVEL))) || status=1; \
 	$(call drc_stand_in,$(CHAIN_LEVEL),$(CHAIN_BUILD),toa_chain) || status=1; \
+	if [ $$status -eq 0 ]; then md5sum $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds > $(DRC_PARTITION_PASSED); fi; \
 	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner,$(call drc_default,$(TOP_LEVEL))) --every 3 || status=1; \
 	$(call drc_stand_in,$(TOP_LEVEL),$(TOP_BUILD),toa_combiner) || status=1; \
 	exit $$status
 endif
 
-# The derivative's partition windows are not run again. The stand-in passed every window of release 1.3's
-# partition at the partition's own level (run r32), so the partition's DEF and GDS must still carry the
-# released checksums, each found in the given list.
-drc_released_partition = status=0; \
+# The derivative's partition windows are not run again. The derivative places the 1.1 GHz partition, whose
+# windows make drc-windows at GRADE=1100 judges at the partition's own level, so the partition's DEF and GDS
+# must carry the checksums that that run wrote once it passed, each found in the given list.
+drc_judged_partition = status=0; \
   for file in $(2)/final.def $(2)/final.gds; do \
     awk -v path=$$file '$$2 == path' $(1) | md5sum --check --strict || status=1; \
   done; \
   if [ $$status -eq 0 ]; then \
-    echo "drc-windows: $(notdir $(2)) is the released partition, whose windows are not run again"; \
+    echo "drc-windows: $(notdir $(2)) is the partition whose windows passed at its own level, not run again"; \
   else \
-    echo "drc-windows: FAIL $(notdir $(2)) is not the released partition of $(1)"; false; \
+    echo "drc-windows: FAIL $(notdir $(2)) is not the partition whose windows passed in $(1)"; false; \
   fi
 
-# The bad input lists the 1.1 GHz partition's GDS with the released 1.2 GHz partition's checksum. The case
+# The bad input lists the 1.1 GHz partition's GDS with release 1.3's 1.2 GHz partition's checksum. The case
 # writes into the derivative's folder at any TOP_LEVEL and GRADE.
 DRC_TALL_CASES := build/drc_draws_tall/cases
 
 drc-windows-tall-case:
 	@mkdir -p $(DRC_TALL_CASES)
-	@if { $(call drc_released_partition,tests/cases/drc_windows_tall/partition.md5,build/toa_chain); } \
+	@if { $(call drc_judged_partition,tests/cases/drc_windows_tall/partition.md5,build/toa_chain); } \
 	    > $(DRC_TALL_CASES)/partition.log 2>&1; then \
 	  cat $(DRC_TALL_CASES)/partition.log; echo "drc-windows passed a partition GDS of another checksum"; exit 1; \
 	elif grep -q '^build/toa_chain/final.gds: FAILED$$' $(DRC_TALL_CASES)/partition.log \
-	    && grep -q '^drc-windows: FAIL toa_chain is not the released partition' $(DRC_TALL_CASES)/partition.log; then \
+	    && grep -q '^drc-windows: FAIL toa_chain is not the partition whose windows passed' $(DRC_TALL_CASES)/partition.log; then \
 	  echo "drc-windows refuses a partition GDS of another checksum: $$(grep FAILED $(DRC_TALL_CASES)/partition.log)"; \
 	else \
 	  cat $(DRC_TALL_CASES)/partition.log; echo "drc-windows failed on the partition check without its verdict"; exit 1; \
