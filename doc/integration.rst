@@ -17,7 +17,7 @@ Release 1.6 is a full mask set of both grades and of the derivative, with
 revision 1's function in the base layers (see `Release 1.6`_), and release
 1.7 another, with two repairs of the RTL (see `Release 1.7`_). Their clock
 insertion delays are in those sections; their other figures are in the
-README and runs r47 and r48, and are not yet in these notes.
+README and runs r47 to r49, and are not yet in these notes.
 Unless a table gives both, the figures in these notes are those of the 1.1 GHz
 grade of release 1.4. The partition's figures come from the whole sign-off
 runs with ``--record`` on release 1.3's layouts (r33), and the top's from
@@ -892,7 +892,7 @@ mask list. Against release 1.6 the chip sees the following:
 The figures are sign-off's mean clock arrival at the top's own registers, as
 in `Clocks`_, from the sign-off runs of r48: the 1.2 GHz top's release run
 and the record runs of the 1.1 GHz top and the derivative, in the working
-build. Hand-off packages were not written for release 1.7.
+build.
 
 .. list-table:: Insertion delay at the top's registers, release 1.7 (r48)
    :header-rows: 1
@@ -932,6 +932,16 @@ build. Hand-off packages were not written for release 1.7.
      - 290.1 ps
      - 218.7 ps
      - 178.2 ps
+
+The hand-off packages of release 1.7 (``make handoff`` at each grade and with
+``TOP_LEVEL=toa_combiner_tall``, which runs ``make handoff-flat`` too) were
+written in the working build from the release runs of r48, 243 files each,
+their manifests naming commit df93a6f, and each passed its checks (r49): the
+top's views against its own timing within 1.1 ps (1.1 GHz), 1.1 ps (1.2 GHz)
+and 1.4 ps (derivative), in both modes at every corner, against the bound of 5
+ps, and the partition's views against flat timing within 3.4, 4.1 and 3.6 ps.
+The derivative's package comes from its ``--release`` run, which failed on the
+area goal alone.
 
 Results
 -------
@@ -1223,11 +1233,13 @@ table whose ``start`` is the database that the change started from, and whose
 where it stood.
 
 At the top the spare flops hang on a clock tap of their own, behind the core
-clock's delay run, so that they do not deepen the registers' tree. They arrive
-38.4 ps (1.1 GHz) and 23.6 ps (1.2 GHz) after the mean of the other registers
-on the flow's extraction of the release layouts (r31), so a change that uses
-one must time its paths with that arrival. In a partition the spare flops are
-sinks of the partition's tree with its other registers.
+clock's delay run, so that they do not deepen the registers' tree. On
+release 1.7's layouts, at SS on sign-off's extraction, their mean arrival is
+11.3 ps after the mean of the other registers at 1.1 GHz, 16.2 ps before it at
+1.2 GHz and 4.3 ps after it on the derivative, where the six spare flops of
+groups 8 to 13 arrive 81 to 100 ps after the mean (r49). A change that uses a
+spare flop must time its paths with that flop's own arrival. In a partition
+the spare flops are sinks of the partition's tree with its other registers.
 
 SRAM model
 ----------

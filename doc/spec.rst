@@ -399,14 +399,21 @@ core clock's delay run that brings the spares nearest the registers' mean
 arrival without passing it, and is then balanced as a clock gate is (see
 `Sizes and margins`_). Fed from the end of the delay run, the spares arrived
 24 to 38 ps after the registers' mean on release 1.3's tops and about 100 ps
-after it on the derivative. In release 1.6 they lie within the registers'
-spread on the derivative's routed wires and within 2.5 ps of it on the
-1.1 GHz top, but up to 11 ps after the latest register on the 1.2 GHz top
-(r42). The balance is set on the tree stage's placement estimates, and the
-spares' one tap serves 50 flops in every part of the rows while the
-registers gather in the spine, so the routed spare tree reads a wider spread
-than the registers'. The spares carry no functional path, and sign-off's
-shift hold covers their place on the scan chains.
+after it on the derivative. On release 1.7's routed layouts, at SS on
+sign-off's extraction, the spares' mean arrival is 11.3 ps after the
+registers' mean on the 1.1 GHz top and 16.2 ps before it on the 1.2 GHz
+top, and the latest spare comes 21.7 ps after the latest register on the
+1.1 GHz top and 4.9 ps before it on the 1.2 GHz top. On the
+derivative 50 of the 56 spares lie within 5.7 ps of the registers' spread,
+but the six of groups 8 to 13, in the spine's south half, arrive 70 to 89 ps
+after the latest register: one branch net of the spare tree, with 394 um of
+routed wire, feeds their leaf buffers (r49). The balance is set on the tree
+stage's placement estimates, and the spares' one tap serves 50 flops in
+every part of the rows while the registers gather in the spine, so the
+routed spare tree reads a wider spread than the registers'. The spares carry
+no functional path, and sign-off's shift hold covers their place on the
+scan chains. A metal change that uses a spare flop must time it at its own
+arrival.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -1051,13 +1058,14 @@ Port paths
 Each port group of the top is held by what the floorplan and the flow place
 on its path, so that a small change of placement moves it by less than its
 margin. The table gives each group's path, its functional budget and its
-margin in ``func`` at SS (setup) and FF (hold) on release 1.6's layouts
-(r43). The margins are the flow's timer on sign-off's extraction with the
+margin in ``func`` at SS (setup) and FF (hold) on release 1.7's layouts
+(r49). The margins are the flow's timer on sign-off's extraction with the
 partition's sign-off views, which reads output ports some 20 to 55 ps below
-sign-off (r42). At 1.2 GHz ``res_ready`` into ``res_valid``'s register is the
-top's worst path at sign-off, +14.1 ps. In ``shift`` every port has the tester's 3 ns, every group
-keeps its functional hold figure, since the paths are the same, and setup
-keeps at least 3.2 ns.
+sign-off (r42, r49). No port group holds a top's worst setup path at
+sign-off in release 1.7: those lie inside the top's core logic, +85.8 ps
+(1.1 GHz), +60.0 ps (1.2 GHz) and +33.6 ps (derivative). In ``shift`` every
+port has the tester's 3 ns, every group keeps its functional hold figure,
+since the paths are the same, and setup keeps at least 3.2 ns.
 
 .. list-table:: Port paths of the top, margins in ps (SS setup / FF hold)
    :header-rows: 1
@@ -1071,57 +1079,57 @@ keeps at least 3.2 ns.
    * - ``cir{k}_valid``, ``cir{k}_data``
      - Port buffer at the south edge, the other buffers in the row channel at the partition pin, a repeater in each channel crossed on the derivative's far rows, into the partition's 560 ps (1.1 GHz) or 460 ps (1.2 GHz) input budget
      - 360 ps input
-     - +95.8 / +35.6
-     - +42.5 / +33.3
-     - +58.3 / +51.4
+     - +94.5 / +46.9
+     - +73.5 / +25.6
+     - +48.7 / +38.5
    * - ``cir{k}_ready``
      - From the partition pin back along the same channel to the south edge
      - 360 ps output
-     - +118.3 / +97.7
-     - +81.0 / +86.0
-     - +45.3 / +94.2
+     - +96.8 / +107.4
+     - +68.0 / +96.3
+     - +63.9 / +112.2
    * - ``res_valid``, ``res_data``
      - Register, inverter and port buffer placed above the pin (Port registers)
      - 450 ps output
-     - +81.8 / +43.8
-     - +84.7 / +50.6
-     - +191.6 / +37.0
+     - +131.3 / +59.9
+     - +85.4 / +41.0
+     - +181.0 / +41.2
    * - ``res_ready``
      - Port buffer to ``res_valid``'s register, within 20 um of the pin
      - 450 ps input
-     - +139.7 / +37.6
-     - +14.1 / +45.9
-     - +99.4 / +55.5
+     - +146.7 / +33.5
+     - +71.6 / +33.0
+     - +68.5 / +59.7
    * - AHB inputs
      - Port buffers to the slave's and register file's registers in the spine, within 700 um
      - 1,250 ps input, fabric clock
-     - +565.9 / +19.5
-     - +566.5 / +19.8
-     - +639.0 / +18.8
+     - +632.0 / +17.1
+     - +635.7 / +18.4
+     - +606.4 / +19.2
    * - AHB outputs
      - Read mux and port buffers, the fabric reset synchronizer for ``ahb_hreadyout``
      - 1,100 ps output, fabric clock
-     - +230.2 / +78.2
-     - +255.9 / +79.9
-     - +351.9 / +80.5
+     - +224.5 / +78.4
+     - +230.8 / +80.0
+     - +238.9 / +82.7
    * - ``scan_in``
      - West pins along the row channel to a partition's scan input or a top scan flop
      - 360 ps input
-     - +93.1 / +33.7
-     - +78.9 / +31.0
-     - +79.8 / +10.3
+     - +106.0 / +44.6
+     - +88.7 / +26.5
+     - +67.2 / +22.8
    * - Partition scan inputs
      - Part of ``scan_in``. The top's hold stage adds delay cells where hold falls short of a 15 ps margin at the flow's fast corner, over the partition's own minimum of 0 ps (1.1 GHz) or 60 ps (1.2 GHz)
      - as ``scan_in``
-     - +93.1 / +33.7
-     - +78.9 / +31.0
-     - +79.8 / +53.5
+     - +106.0 / +44.6
+     - +88.7 / +26.5
+     - +67.2 / +55.3
    * - ``scan_out``
      - Top scan flop beside the west pins
      - 450 ps output
-     - +263.2 / +44.7
-     - +136.7 / +60.9
-     - +189.7 / +52.3
+     - +181.7 / +47.4
+     - +122.9 / +48.7
+     - +173.2 / +38.5
 
 Planned size
 ~~~~~~~~~~~~

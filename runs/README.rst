@@ -549,6 +549,17 @@ by ``make runs-pictures``.
      - 11,211, 108,471 and 115,847 die
      - see r48
      - aaeba41 to c8076ac
+   * - r49
+     - every level
+     - release 1.7's layouts: hand-off packages, port paths, flow against sign-off, spare arrivals, the DRC stand-in, a clean-clone release run
+     - see r49
+     - 0
+     - see r49
+     - 0
+     - see r49
+     - 11,211, 108,471 and 115,847 die
+     - see r48
+     - 9b29ac5, df93a6f
 
 RTL freeze is declared at commit cbac839, the last RTL change before runs r03
 to r05. Later RTL changes need a reason from a report, a review or a failing
@@ -609,3 +620,4 @@ Records
    r46_drc_windows_1_6
    r47_release_1_6
    r48_release_1_7
+   r49_release_1_7_checks

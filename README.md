@@ -38,6 +38,17 @@ release 1.6's flow (r48).
   spine's south half, where the three copies of the calibration lie, did not
   route through the ECO.
 
+On release 1.7's layouts, after r48 (r49): a clean clone of commit 9b29ac5
+with an empty build folder rebuilt every level byte for byte (MD5 of every
+final DEF and GDS) and its `--release` runs gave SIGNOFF PASS at both
+grades' partitions and tops, with every figure equal to the working build's;
+the derivative's failed on the area goal alone, as in r48. The hand-off
+packages of both grades and the derivative pass their view, flat and
+manifest checks. The DRC stand-in passed every window of the 1.1 GHz
+partition and top and of the 1.2 GHz partition that sign-off's draw did not
+reach (the derivative's windows were still running at this commit). The specification's port path table and the spare
+flops' arrivals now give release 1.7's figures.
+
 | Target | Required | 1.1 GHz | 1.2 GHz | Tall derivative (1.1 GHz) |
 |---|---|---|---|---|
 | Outline | die at most 108,500 um2 (wide tops); 110,000 um2 and 250 um wide (derivative) | 482.868 x 224.640 um, 108,471 um2 | 482.868 x 224.640 um, 108,471 um2 | 261.306 x 443.340 um, 115,847 um2: **open** (5.3% over); 261.3 um wide: **open** |
@@ -50,8 +61,8 @@ release 1.6's flow (r48).
 | Power at SS on the workload | none stated | top 349.69 mW | top 374.65 mW | top 351.01 mW |
 | Result registers from their pins | at most 100 um | 4.3 um | 4.3 um | 3.5 um |
 | Scan shift | every chain | 36 chains, 26,307 flops | 36 chains, 26,307 flops | 36 chains, 26,313 flops |
-| DRC | no judged marker | sign-off's default draw passes; other windows **open** | the same | the same |
-| Sign-off | SIGNOFF PASS, `--record` and `--release` | partition and top PASS with `--record` and with `--release` | partition and top PASS with `--record` and with `--release` | SIGNOFF OPEN with `--record` on the area goal alone; `--release` fails on the area goal alone, 29 checks passed |
+| DRC | no judged marker | sign-off's default draw passes; the stand-in passes every other window of both levels | sign-off's default draw passes; the stand-in passes every other partition window; top's other windows **open** | sign-off's default draw passes; the stand-in passes its 81 drawn top windows; other windows **open** |
+| Sign-off | SIGNOFF PASS, `--record` and `--release` | partition and top PASS with `--record` and with `--release`, `--release` again in a clean clone | partition and top PASS with `--record` and with `--release`, `--release` again in a clean clone | SIGNOFF OPEN with `--record` on the area goal alone; `--release` fails on the area goal alone, 29 checks passed |
 
 The figures come from r48's sign-off runs in the working build, on the
 layouts that commit 5d2cd49 builds: every level from the sources of commit
@@ -105,23 +116,30 @@ Items that stay open:
   violations in detailed routing (r38, r44). Its sign-off therefore ends
   SIGNOFF OPEN, its `--release` run fails on the goal alone and `make
   check-outline` fails on the width (r48).
-- DRC over every window stays in `signoff/pending` under its `tool:` row.
-  Sign-off's default draw passed at every level of release 1.7 (36 of 121
-  windows of each partition, 226 of 1,127 of each wide top, 243 of 1,215 of
-  the derivative), but the stand-in was not run on the never-drawn windows of
-  release 1.6 or 1.7 (r46, r48).
-- The release runs were made in the working build, not in a clean clone;
-  CI runs the function, the partition's flow to placement and the early
-  sign-off on a clean clone, not the layouts.
-- Not run on release 1.7's layouts: the hand-off packages (`make handoff`,
-  `make handoff-flat`), the perturbed builds of r45, the flow-against-sign-off
-  table of r42, the port group table of r43 and the spare flops' arrivals.
-  The packages and figures that the documents give for those are release
-  1.6's and describe release 1.6's layouts.
+- DRC over every window stays in `signoff/pending` under its `tool:` row,
+  since sign-off checks 36 windows or a fifth of a larger die. Sign-off's
+  default draw passed at every level of release 1.7 (36 of 121 windows of
+  each partition, 226 of 1,127 of each wide top, 243 of 1,215 of the
+  derivative, r48). The stand-in (`make drc-windows`) passed every other
+  window of the 1.1 GHz partition and top and of the 1.2 GHz partition
+  (r49). Unjudged: the 1.2 GHz top's 901 never-drawn windows (stopped after
+  155, no verdict) and the derivative's 972 never-drawn top windows, still running at this commit. Release 1.6's
+  never-drawn windows were never run.
+- The perturbed builds of r45 (`make perturb`, `make perturb-tall`) were not
+  run on release 1.7.
 - The flow's timer and sign-off's pick the budgets' reference register
   differently, so the flow reads output ports and the fabric clock's ports up
   to 44 ps pessimistic, and it does not time the partitions' shift-only arcs
-  (r42, release 1.6's layouts).
+  (r42, r49). On release 1.7 it reads the tops' worst hold, at the reset
+  ports in `shift` at FF, 3.5 ps (1.1 GHz) and 4.3 ps (1.2 GHz) optimistic:
+  sign-off's fast extraction puts both the synchronizer's clock and the
+  budget's reference register later, by amounts that do not cancel (r49).
+- On the derivative six spare flops (groups 8 to 13, in the spine's south
+  half) are clocked 70 to 89 ps after the latest register at SS, behind one
+  branch net of the spare tree with 394 um of routed wire; the other spares
+  lie within 5.7 ps of the registers' spread. They carry no functional path
+  and sign-off's shift hold passed over them; a metal change that uses one
+  must time it at its own arrival (r49, specification Clocks).
 - The 1.1 GHz wide top's spine is the block's tightest routing: at 0.55 to
   0.65 its south half did not route through the ECO (r47, r48), so a change
   of that top's logic needs its layout judged at the ECO, not at placement.
