@@ -143,11 +143,11 @@ every window that no draw reached. At ``DRC_JOBS`` 7 (1.1 GHz) and 3 or 4
    1.2 GHz   toa_chain_1200 36 drawn windows PASS, 85 never-drawn windows PASS
              toa_combiner_1200  76 drawn windows PASS; 901 never-drawn windows stopped after 155, no verdict
    derivative partition gate: toa_chain is the partition whose windows passed at its own level
-             toa_combiner_tall  81 drawn windows PASS (13 stock rules); 972 never-drawn windows
-                                still running at DRC_JOBS 14 at this commit, no verdict
+             toa_combiner_tall  81 drawn windows PASS, 972 never-drawn windows PASS (13 stock rules,
+                                DRC_JOBS 14, about 80 minutes, 256 with the latch-up rule on a second clip)
 
 Each PASS is 0 markers outside the stock rules of the level's two sign-off
-runs (14 rules at 1.1 GHz, 15 at 1.2 GHz); markers among the SRAM pins' own
+runs (14 rules at 1.1 GHz, 15 at 1.2 GHz, 13 on the derivative); markers among the SRAM pins' own
 shapes are left out as r32 describes. The 1.2 GHz run was stopped once after
 its partition to give the 1.1 GHz top the cores, and started again with the
 partition's windows taken from its cache; it was stopped a second time, 155

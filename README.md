@@ -45,8 +45,8 @@ grades' partitions and tops, with every figure equal to the working build's;
 the derivative's failed on the area goal alone, as in r48. The hand-off
 packages of both grades and the derivative pass their view, flat and
 manifest checks. The DRC stand-in passed every window of the 1.1 GHz
-partition and top and of the 1.2 GHz partition that sign-off's draw did not
-reach (the derivative's windows were still running at this commit). The specification's port path table and the spare
+partition and top, of the 1.2 GHz partition and of the derivative's top that
+sign-off's draw did not reach. The specification's port path table and the spare
 flops' arrivals now give release 1.7's figures.
 
 | Target | Required | 1.1 GHz | 1.2 GHz | Tall derivative (1.1 GHz) |
@@ -61,7 +61,7 @@ flops' arrivals now give release 1.7's figures.
 | Power at SS on the workload | none stated | top 349.69 mW | top 374.65 mW | top 351.01 mW |
 | Result registers from their pins | at most 100 um | 4.3 um | 4.3 um | 3.5 um |
 | Scan shift | every chain | 36 chains, 26,307 flops | 36 chains, 26,307 flops | 36 chains, 26,313 flops |
-| DRC | no judged marker | sign-off's default draw passes; the stand-in passes every other window of both levels | sign-off's default draw passes; the stand-in passes every other partition window; top's other windows **open** | sign-off's default draw passes; the stand-in passes its 81 drawn top windows; other windows **open** |
+| DRC | no judged marker | sign-off's default draw passes; the stand-in passes every other window of both levels | sign-off's default draw passes; the stand-in passes every other partition window; top's other windows **open** | sign-off's default draw passes; the stand-in passes every other window of the top; its partition is the 1.1 GHz one |
 | Sign-off | SIGNOFF PASS, `--record` and `--release` | partition and top PASS with `--record` and with `--release`, `--release` again in a clean clone | partition and top PASS with `--record` and with `--release`, `--release` again in a clean clone | SIGNOFF OPEN with `--record` on the area goal alone; `--release` fails on the area goal alone, 29 checks passed |
 
 The figures come from r48's sign-off runs in the working build, on the
@@ -69,7 +69,7 @@ layouts that commit 5d2cd49 builds: every level from the sources of commit
 aaeba41, and the 1.1 GHz top with the flow settings of commit c8076ac, which
 leave every other level as it was. Flat figures are the project's flat timing
 check over all corners and modes. CI (`.ci/run` on a clean clone with an empty home folder) passed on
-5d2cd49 in 1,002 s; the commits after it change documents and records only.
+9d02213 in 1,224 s, beside the DRC stand-in; the commits after it change documents and records only.
 
 ### Earlier releases
 
@@ -121,10 +121,10 @@ Items that stay open:
   default draw passed at every level of release 1.7 (36 of 121 windows of
   each partition, 226 of 1,127 of each wide top, 243 of 1,215 of the
   derivative, r48). The stand-in (`make drc-windows`) passed every other
-  window of the 1.1 GHz partition and top and of the 1.2 GHz partition
-  (r49). Unjudged: the 1.2 GHz top's 901 never-drawn windows (stopped after
-  155, no verdict) and the derivative's 972 never-drawn top windows, still running at this commit. Release 1.6's
-  never-drawn windows were never run.
+  window of the 1.1 GHz partition and top, of the 1.2 GHz partition and of
+  the derivative's top, whose partition is the 1.1 GHz one (r49). Unjudged:
+  the 1.2 GHz top's 901 never-drawn windows (stopped after 155, no verdict).
+  Release 1.6's never-drawn windows were never run.
 - The perturbed builds of r45 (`make perturb`, `make perturb-tall`) were not
   run on release 1.7.
 - The flow's timer and sign-off's pick the budgets' reference register
